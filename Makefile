@@ -1,0 +1,22 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+BUILD := build
+LANES ?= 4
+THREADS ?= 4
+
+.PHONY: all model bench signoff clean
+
+all: tile-place top-place
+
+include flow/tile/tile.mk
+include flow/top/top.mk
+
+model:
+	sh model/murphi/run.sh
+
+bench:
+	signoff run signoff/dispatch_top.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)/*
