@@ -5,12 +5,15 @@ BUILD := build
 LANES ?= 4
 THREADS ?= 4
 
-.PHONY: all model bench signoff clean
+.PHONY: all ci model bench signoff clean
 
 all: tile-place top-place
 
 include flow/tile/tile.mk
 include flow/top/top.mk
+
+ci:
+	bash scripts/ci.sh
 
 model:
 	sh model/murphi/run.sh

@@ -575,9 +575,13 @@ Where requests meet
      - granted in arrival order; the second runs only after the first's
        handler has ended
    * - two addresses in one lock entry
-     - both are held at once, one in each way; a third address to that
-       entry waits until a way is released, and is granted then in arrival
-       order among the messages that wait on that entry and its address
+     - both are held at once, one in each way; a message to a third address
+       of that entry waits until a way is released; every waiter on the
+       entry is then compared again in arrival order, so the oldest waiter
+       that can take the free way gets it; a new message to another address
+       of the entry may still take a way that no waiter could use, so a
+       waiter on a full entry has no bound on its wait under sustained
+       traffic to other addresses of the entry
    * - messages to different addresses
      - order is free; a message may pass an earlier one that waits
    * - a release in the cycle of a compare

@@ -85,6 +85,9 @@ free, the dispatcher starts the oldest scoreboard entry that is either new
 the input register may start in the cycle of its scoreboard write when no
 older entry is a candidate.
 
+A lane returned by a losing compare, or freed by a release, can be reserved
+from the next cycle. Pending releases may be handled in any order.
+
 Lane choice. The reserved lane is the lowest free lane in the first tile, in
 round-robin order from the tile after the last one issued to, that has a free
 lane. Spreading messages over tiles spreads the row fetches over the four
@@ -135,17 +138,27 @@ all of these hold:
   message every wait-list entry counts);
 - a lane is reserved.
 
-A grant writes the whole entry, with the granted way set to ``{valid,
-owner, tag}`` and the other way as read. The bank wrapper gives reads
-priority; a grant write that meets a read is held one cycle in the wrapper.
+The held-lock register of the granted lane is written at the end of cycle
+3. The compare reads the held-lock registers as registered, so a release
+handled in cycle 3 is not seen by that compare. A grant writes the whole
+entry, with the granted way set to ``{valid, owner, tag}`` and the other way
+as read. The bank wrapper gives reads priority; a grant write that meets a
+read (back-to-back dispatch) is held one cycle in the wrapper, and the
+compare of the message whose read it met uses that grant's entry in place of
+the registered read.
 
 Wait list. The scoreboard keeps its entries in arrival order. An entry that
 loses its compare becomes a waiter and keeps its place; it leaves the
 scoreboard only when it is issued. A release of a held lock flags every
-waiter on the released bank and index for a retry, including one whose
-compare is in progress in that cycle. A retried waiter that loses again
-keeps its place and its flag is cleared, unless another release on its entry
-came meanwhile. Because waiters keep their places and every later message to
+waiter on the released bank and index for a retry, including the message
+whose compare (cycle 3) is on that entry in the release cycle, new or
+retried, which becomes a flagged waiter if it loses. A waiter's flag is
+cleared when its retry starts and set again only by a release in its cycle
+3; releases in its cycles 1 and 2 are seen by its compare through the
+held-lock registers. The same-address search counts every waiting or flagged
+entry with the same bank, index and tag that is older than the message. It
+uses no release flag or entry mark. A message that loses in cycle 3 is
+waiting from the next cycle. Because waiters keep their places and every later message to
 the same address waits behind them, messages to one address are granted in
 arrival order; messages to other addresses may pass a waiter, and no release
 is ever lost.

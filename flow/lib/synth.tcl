@@ -1,0 +1,83 @@
+yosys -import
+
+set flow_lib [file dirname [file normalize [info script]]]
+source $flow_lib/kit.tcl
+source $::env(FLOW_SETUP)
+
+set top $::env(DESIGN_TOP)
+set out_dir $::env(BUILD_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+foreach lib $kit_libs(slow) {
+  read_liberty -lib -overwrite $lib
+}
+
+# sources
+# The latch model of clock_gate gives way to the cell version, so no gate is inferred.
+set sources {}
+foreach file $::env(SYNTH_FILES) {
+  if {[file tail $file] ne "clock_gate.sv"} {
+    lappend sources $file
+  }
+}
+lappend sources $flow_lib/clock_gate.v
+
+set slang_args [list --top $top --keep-hierarchy -D SYNTHESIS]
+foreach param $::env(SYNTH_PARAMS) {
+  lappend slang_args -G $param
+}
+read_slang {*}$slang_args {*}$sources
+setattr -unset init
+hierarchy -check -top $top
+
+# generic synthesis, hierarchy kept
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -run :fine -extra-map $adder_map
+synth -top $top -run fine:check -noabc -extra-map $adder_map
+chformal -remove
+
+# flip-flops keep their register names
+splitnets
+yosys rename -wire t:*DFF*
+
+set lib_args {}
+set map_args {}
+foreach lib $kit_libs(slow) {
+  lappend lib_args -liberty $lib
+  foreach flavour $synth_flavours {
+    if {[string match "*_$kit_flavour_lib($flavour)_*" $lib]} {
+      lappend map_args -liberty $lib
+    }
+  }
+}
+set dont_use_args {}
+foreach cell $kit_synth_dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+set flop_flavour [lindex $kit_flavours 0]
+set flop_lib [lsearch -inline -glob $kit_libs(slow) "*SEQ_$kit_flavour_lib($flop_flavour)_*"]
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt -purge
+setundef -zero
+
+# mapping for delay
+# The stock full-adder map is left out because its ripple carries set the clock on 64-bit sums.
+set constraint_file $out_dir/abc.constr
+set stream [open $constraint_file w]
+puts $stream "set_driving_cell BUFx2_ASAP7_75t_$flop_flavour"
+puts $stream "set_load 3.898"
+close $stream
+abc -script $::env(FLOW_HOME)/scripts/$synth_abc_script {*}$map_args {*}$dont_use_args \
+  -constr $constraint_file -D $clock_period
+
+# flat netlist
+flatten
+opt_clean -purge
+hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
+splitnets -ports
+opt_clean -purge
+check -assert -mapped
+
+tee -o $report_dir/synth_stat.txt stat {*}$lib_args
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v

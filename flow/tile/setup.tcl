@@ -1,0 +1,58 @@
+set design_name dispatch_tile
+set clock_period 1111
+set block_dir [file dirname [file normalize [info script]]]
+set macro_lefs {}
+array set macro_libs {slow {} fast {} typical {}}
+
+# synthesis
+# Mapping sees LVT and RVT only. SLVT is left to timing repair, which keeps
+# it under a quarter of the cells.
+set synth_abc_script abc_speed.script
+set synth_flavours {L R}
+
+# constraints
+set sdc_files [list [file normalize $block_dir/../../sdc/dispatch_tile_func.sdc]]
+# The flow times scan paths too: scan_en and test_mode are left free, so
+# that hold on the shift paths is repaired with the functional paths.
+set flow_free_ports {scan_en test_mode}
+
+# floorplan
+set die_width 100.0
+set core_margin_x 0.216
+set core_margin_y 0.54
+set core_utilization 0.58
+set placement_growth 1.05
+set pin_margin 0.5
+set pin_min_tracks 2
+set clock_port clk
+set pin_groups {
+  {scan_in*}
+  {mem_req_* mem_rsp_*}
+  {issue_* done*}
+  {exec_limit* rst_n test_mode scan_en code_mask}
+  {fetch_*}
+  {reply_*}
+  {scan_out*}
+}
+
+# power grid
+array set strap_m5 {width 0.12 spacing 0.072 pitch 10.0}
+array set strap_m6 {width 0.288 spacing 0.096 pitch 10.0}
+
+# scan
+set scan_enable_port scan_en
+set scan_strip_width 8.0
+# chain 0 holds the code, and its output is masked by code_mask
+set scan_chains {
+  {scan_in[0] scan_out[0] code_mask {fetch_rsp_data_q issue_start_q issue_length_q *.u_lane.buffer *.u_lane.start *.u_lane.length *.u_lane.execute_operation *.u_lane.execute_b_stored *.u_lane.execute_target_stored}}
+  {scan_in[1] scan_out[1] {} {*}}
+}
+
+# placement
+set routing_layers_signal M2-M6
+set routing_layers_clock M4-M6
+set place_density 0.65
+set hold_margin 15
+
+# power estimate for the grid
+set ir_activity 0.3

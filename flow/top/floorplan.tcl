@@ -1,0 +1,202 @@
+source [file dirname [info script]]/../lib/stage.tcl
+
+read_kit_lefs
+read_corners {slow fast}
+read_verilog $out_dir/synth.v
+link_design $design_name
+
+set block [ord::get_db_block]
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# scan flops
+# Every core_clk and ctl_clk flop is swapped for its scan twin, whose enable is the gated
+# scan_en from test_ctrl that the tiles see too. tck flops stay plain.
+set scan_enable [[[$block findInst u_tile_0] findITerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set plain [[$inst getMaster] getName]
+  if {![regexp $kit_scan_plain $plain]} {
+    continue
+  }
+  if {[[[$inst findITerm CLK] getNet] getName] eq "tck"} {
+    continue
+  }
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster [regsub $kit_scan_plain $plain $kit_scan_twin]] [$inst getName]_scan]
+  foreach pin {CLK D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$twin findITerm $pin] connect $net
+    }
+  }
+  [$twin findITerm SE] connect $scan_enable
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  $twin rename $name
+  incr swapped
+}
+puts "scan swap: $swapped flops"
+
+# synthesis buffers go, repair_design buffers again on placed wires
+remove_buffers
+repair_tie_fanout -separation 1 [get_lib_pins [lindex $kit_tie_low 0]/[lindex $kit_tie_low 1]]
+repair_tie_fanout -separation 1 [get_lib_pins [lindex $kit_tie_high 0]/[lindex $kit_tie_high 1]]
+
+# die
+set tile_master [[ord::get_db] findMaster dispatch_tile]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set die_width [expr {4 * $tile_width}]
+set spine_bottom $tile_height
+set spine_top [expr {$tile_height + $spine_height}]
+set die_height [expr {2 * $tile_height + $spine_height}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site $kit_site
+source $kit_tracks
+
+# tiles
+# Even tiles sit north of the spine (R0), odd tiles south of it (MX), so every tile's pins face the spine.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dispatch_tile"} {
+    continue
+  }
+  if {![regexp {u_tile_(\d+)$} [$inst getName] -> tile]} {
+    error "floorplan: tile instance [$inst getName] is not named u_tile_N"
+  }
+  set x [expr {($tile / 2) * $tile_width}]
+  if {$tile % 2 == 0} {
+    place_inst -name [$inst getName] -location [list $x $spine_top] -orientation R0 -status FIRM
+  } else {
+    place_inst -name [$inst getName] -location [list $x 0] -orientation MX -status FIRM
+  }
+}
+
+# srams
+# One row on the spine's centre line in data-flow order. The west half faces its pins west (R0)
+# and the east half east (MY), so that each pin edge has its own channel and none is shared.
+set sram_row {
+  queue   fakeram7_64x256 {u_msg_dispatch.u_queue.u_sram.u_macro}              20.00  R0
+  ucode0  fakeram7_64x256 {u_fetch_0.u_sram.u_macro}                           61.25  R0
+  ucode1  fakeram7_64x256 {u_fetch_1.u_sram.u_macro}                          102.50  R0
+  handler fakeram7_256x32 {u_msg_dispatch.u_handler_table.u_macro}            142.75  R0
+  lock0   fakeram_256x64  {u_msg_dispatch.g_bank\[0\].u_bank.u_sram.u_macro} 159.11  R0
+  lock1   fakeram_256x64  {u_msg_dispatch.g_bank\[1\].u_bank.u_sram.u_macro} 183.83  R0
+  lock2   fakeram_256x64  {u_msg_dispatch.g_bank\[2\].u_bank.u_sram.u_macro} 210.55  MY
+  lock3   fakeram_256x64  {u_msg_dispatch.g_bank\[3\].u_bank.u_sram.u_macro} 235.27  MY
+  ucode2  fakeram7_64x256 {u_fetch_2.u_sram.u_macro}                          259.99  MY
+  ucode3  fakeram7_64x256 {u_fetch_3.u_sram.u_macro}                          301.24  MY
+  reply   fakeram7_64x256 {u_egress.u_sram.u_macro}                           342.49  MY
+}
+set spine_middle [expr {$spine_bottom + $spine_height / 2}]
+set placed_srams {}
+foreach {role master pattern x orientation} $sram_row {
+  set matches {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern $name]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "floorplan: $role matches [llength $matches] instances of $master"
+  }
+  set inst [lindex $matches 0]
+  set height [um [[$inst getMaster] getHeight]]
+  set y [expr {round(($spine_middle - $height / 2) / $kit_row_height) * $kit_row_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  lappend placed_srams $inst
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+    error "floorplan: macro [$inst getName] has no place in the floorplan"
+  }
+}
+
+# rows
+# Rows stop one site short of each SRAM and two rows short of each tile edge, to keep pin access clear.
+cut_rows -halo_width_x [lindex $sram_channel_halo 0] -halo_width_y [lindex $sram_channel_halo 1]
+tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell
+
+# power grid
+source [file dirname [info script]]/pdn.tcl
+
+# pins
+# Signal pins stay on the spine's edges or run on M7 across a tile row, since a tile blocks M1 to M6.
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# The pin placer finds no slot in front of a tile, so north and south pins are set one by one
+# on M7 tracks that miss the supply straps.
+proc place_edge_pins {names edge from to} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+          lappend straps [expr {[$box xMin] / double($dbu) - 0.1}] [expr {[$box xMax] / double($dbu) + 0.1}]
+        }
+      }
+    }
+  }
+  set tracks {}
+  for {set x [expr {0.016 + ceil(($from - 0.016) / 0.064) * 0.064}]} {$x <= $to} {set x [expr {$x + 0.064}]} {
+    set free 1
+    foreach {low high} $straps {
+      if {$x > $low && $x < $high} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend tracks $x
+    }
+  }
+  set step [expr {double([llength $tracks]) / [llength $names]}]
+  if {$step < 2} {
+    error "floorplan: [llength $names] pins do not fit $edge $from-$to"
+  }
+  set y [expr {$edge eq "north" ? [[$block getDieArea] yMax] / double($dbu) : 0}]
+  set index 0
+  foreach name $names {
+    set x [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
+    place_pin -pin_name $name -layer M7 -location [list [format %.3f $x] $y] -pin_size {0.064 0.4} -force_to_die_boundary
+    incr index
+  }
+}
+
+# memory port over tile 6, next to the memory port registers at the east end of the chain
+place_edge_pins [concat [port_names mem_req_*] [port_names mem_rsp_*]] north 300 398
+
+# control, test, clocks and resets across the middle of the south edge
+# core_clk enters at the middle, under the trunk's root.
+set south_west {}
+foreach pattern {axil_* ctl_clk ctl_rst_n} {
+  set south_west [concat $south_west [port_names $pattern]]
+}
+set south_east {}
+foreach pattern {test_mode scan_en scan_in* scan_out* ijtag_* tck tck_rst_n lock_key*} {
+  set south_east [concat $south_east [port_names $pattern]]
+}
+place_edge_pins $south_west south 120 198
+place_edge_pins [list core_clk core_rst_n] south 199 201
+place_edge_pins $south_east south 202 290
+
+# message and neighbor buses on the west and east ends of the spine
+set sram_bottom [expr {$spine_middle - 23.4}]
+set_io_pin_constraint -pin_names [port_names msg_in_*] -region left:$sram_bottom-[expr {$spine_top - 1}]
+set_io_pin_constraint -pin_names [port_names nbr_in_*] -region left:[expr {$spine_bottom + 1}]-$sram_bottom
+set_io_pin_constraint -pin_names [port_names reply_out_*] -region right:$sram_bottom-[expr {$spine_top - 1}]
+set_io_pin_constraint -pin_names [port_names nbr_out_*] -region right:[expr {$spine_bottom + 1}]-$sram_bottom
+place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 1 -min_distance_in_tracks -corner_avoidance 1
+
+write_db $out_dir/floorplan.odb
+report_floorplan floorplan

@@ -1,0 +1,121 @@
+source [file dirname [info script]]/../lib/stage.tcl
+open_stage $out_dir/floorplan.odb
+
+global_placement -timing_driven -density $place_density
+
+# scan chains
+# Flops are taken in west-to-east strips. Code flops fill the even chains, which end in a
+# tile's masked chain 0, and the rest share the chains so that every chain gets an equal part.
+# The ctl_clk flops open chain 9 and hand over to core_clk through a lockup latch.
+set block [ord::get_db_block]
+set code {}
+set control {}
+set other {}
+foreach inst [scan_order [scan_flops] $scan_strip_width] {
+  set name [string map {\\ {}} [$inst getName]]
+  set matched 0
+  foreach pattern $scan_code_patterns {
+    if {[string match $pattern $name]} {
+      set matched 1
+      break
+    }
+  }
+  if {$matched} {
+    lappend code $inst
+  } elseif {[[[$inst findITerm CLK] getNet] getName] eq "ctl_clk"} {
+    lappend control $inst
+  } else {
+    lappend other $inst
+  }
+}
+set total [expr {[llength $code] + [llength $control] + [llength $other]}]
+set share [expr {int(ceil(double($total) / $scan_chain_count))}]
+set code_share [expr {int(ceil(double([llength $code]) / ($scan_chain_count / 2)))}]
+if {$code_share > $share} {
+  error "scan: [llength $code] code flops do not fit the masked chains"
+}
+
+# a tie or driver left with nothing to drive goes with its net
+proc drop_stub {net} {
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    if {[$driver isOutputSignal]} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc chain_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set tile [expr {$chain / 2}]
+  set tile_chain [expr {$chain % 2}]
+  set members {}
+  if {$tile_chain == 0} {
+    set members [lrange $code 0 [expr {$code_share - 1}]]
+    set code [lrange $code $code_share end]
+  }
+  if {$chain == 9} {
+    set members [concat $control $members]
+  }
+  set room [expr {$share - [llength $members]}]
+  set members [concat $members [lrange $other 0 [expr {$room - 1}]]]
+  set other [lrange $other $room end]
+
+  set previous [port_net "scan_in\\\[$chain\\\]"]
+  set clock ""
+  foreach inst $members {
+    set flop_clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "" && $flop_clock ne $clock} {
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_cell] scan_lockup_$chain]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect $clock
+      set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
+      [$latch findITerm Q] connect $previous
+      $latch setLocation {*}[$inst getLocation]
+      $latch setPlacementStatus PLACED
+    }
+    set clock $flop_clock
+    [$inst findITerm SI] connect $previous
+    set previous [chain_net [$inst findITerm QN] [$inst getName]_scan]
+  }
+
+  # into the tile chain, and from its end to the port
+  set tile_inst [$block findInst u_tile_$tile]
+  set tile_in [$tile_inst findITerm "scan_in\[$tile_chain\]"]
+  set stub [$tile_in getNet]
+  $tile_in disconnect
+  drop_stub $stub
+  $tile_in connect $previous
+  set tile_out [chain_net [$tile_inst findITerm "scan_out\[$tile_chain\]"] u_tile_${tile}_scan_out_$tile_chain]
+  set port [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set stub [$port getNet]
+  $port disconnect
+  drop_stub $stub
+  $port connect $tile_out
+  lappend lengths [llength $members]
+}
+if {[llength $code] || [llength $other]} {
+  error "scan: [expr {[llength $code] + [llength $other]}] flops left off the chains"
+}
+
+set stream [open $report_dir/scan.rpt w]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  puts $stream "scan_in\[$chain\] scan_out\[$chain\] u_tile_[expr {$chain / 2}] [expr {$chain % 2}] [lindex $lengths $chain]"
+}
+close $stream
+puts "scan chains: $lengths top flops"
+
+estimate_parasitics -placement
+report_stage gplace
+check_stage gplace
+write_db $out_dir/gplace.odb

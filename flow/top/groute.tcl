@@ -1,0 +1,93 @@
+source [file dirname [info script]]/../lib/stage.tcl
+open_stage $out_dir/place.odb
+
+# first global route
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+
+# spine cross-sections
+# Every west-to-east bus crosses the spine on M4 or M6, so the horizontal tracks at each column
+# boundary and at each SRAM's centre are set against the nets whose route guides cross there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set spine_bottom [expr {[[[$block findInst u_tile_1] getBBox] yMax] / double($dbu)}]
+set spine_top [expr {[[[$block findInst u_tile_0] getBBox] yMin] / double($dbu)}]
+set columns {100.0 200.0 300.0}
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "dispatch_tile"} {
+    set box [$inst getBBox]
+    lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend srams [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+set columns [lsort -real $columns]
+
+set crossings [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set seen {}
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {$layer ni {M2 M4 M6}} {
+      continue
+    }
+    set box [$guide getBox]
+    foreach x $columns {
+      set position [expr {round($x * $dbu)}]
+      if {[$box xMin] < $position && [$box xMax] > $position && "$x $layer" ni $seen} {
+        lappend seen "$x $layer"
+        dict incr crossings "$x $layer"
+      }
+    }
+  }
+}
+
+set stream [open $report_dir/spine_tracks.rpt w]
+puts $stream [format "%-8s %-8s %8s %8s %8s %8s %8s %8s" x_um sram m4_tracks m6_tracks usable m2_nets m4_nets m6_nets]
+foreach x $columns {
+  set blocked 0.0
+  set on_sram no
+  foreach sram $srams {
+    lassign $sram x0 x1 y0 y1
+    if {$x > $x0 && $x < $x1} {
+      set blocked [expr {$y1 - $y0}]
+      set on_sram yes
+    }
+  }
+  set height [expr {$spine_top - $spine_bottom}]
+  set m4 [expr {int(($height - $blocked) / 0.048)}]
+  set m6 [expr {int($height / 0.064)}]
+  set counts {}
+  foreach layer {M2 M4 M6} {
+    lappend counts [expr {[dict exists $crossings "$x $layer"] ? [dict get $crossings "$x $layer"] : 0}]
+  }
+  puts $stream [format "%-8.2f %-8s %8d %8d %8d %8d %8d %8d" $x $on_sram $m4 $m6 [expr {int(0.52 * ($m4 + $m6))}] {*}$counts]
+}
+close $stream
+
+# overflow at the SRAM columns
+# The congestion report lists each overflowing gcell with its layer. None may fall on M4 or M6
+# over an SRAM's width.
+set overflow 0
+set stream [open $report_dir/congestion.rpt r]
+set text [read $stream]
+close $stream
+foreach {match layer x0 y0 x1 y1} [regexp -all -inline {(M[0-9])[^\n]*?\(\s*([-0.9.]+),\s*([-0-9.]+)\)\s*-?\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $text] {
+  if {$layer ni {M4 M6}} {
+    continue
+  }
+  foreach sram $srams {
+    if {$x0 < [lindex $sram 1] && $x1 > [lindex $sram 0]} {
+      incr overflow
+      break
+    }
+  }
+}
+puts "spine: $overflow overflowing M4 or M6 gcells at SRAM columns"
+report_stage groute
+write_db $out_dir/groute.odb

@@ -1,0 +1,72 @@
+set design_name dispatch_top
+set clock_period 1111
+set block_dir [file dirname [file normalize [info script]]]
+set top_build $::env(BUILD)/top
+
+# synthesis
+set synth_abc_script abc_speed.script
+
+# tile views
+# The tile flow's views win. The provisional abstract only serves until they exist.
+set tile_views $::env(BUILD)/tile/views
+set tile_provisional $top_build/provisional
+if {[file exists $tile_views/dispatch_tile.lef]} {
+  set tile_lef $tile_views/dispatch_tile.lef
+  foreach corner {slow fast typical} {
+    set tile_lib($corner) $tile_views/dispatch_tile_$corner.lib
+  }
+} else {
+  set tile_lef $tile_provisional/dispatch_tile_provisional.lef
+  foreach corner {slow fast typical} {
+    set tile_lib($corner) $tile_provisional/dispatch_tile_provisional_$corner.lib
+  }
+}
+
+# sram views
+# The fakeram models have a typical view only. It is read at every corner and derated in the SDC.
+set sram_masters {fakeram7_64x256 fakeram7_256x32 fakeram_256x64}
+set sram_libs {}
+set macro_lefs {}
+foreach master $sram_masters {
+  lappend macro_lefs $::env(FLOW_HOME)/platforms/asap7/lef/$master.lef
+  lappend sram_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$master.lib
+}
+lappend macro_lefs $tile_lef
+foreach corner {slow fast typical} {
+  set macro_libs($corner) [concat $sram_libs [list $tile_lib($corner)]]
+}
+
+# constraints
+set sdc_files [list [file normalize $block_dir/../../sdc/dispatch_top_func.sdc]]
+# scan_en and test_mode are left free, so that shift paths get hold repair with the functional ones.
+set flow_free_ports {scan_en test_mode}
+
+# floorplan
+set spine_height 115.02
+set sram_channel_halo {1.08 0.54}
+set bump_pitch 50.0
+set bump_size 16.0
+
+# scan
+# Each top chain runs through a share of the top's flops and then one tile chain. Chain 2t holds
+# code and ends in tile t's masked chain 0, so its output reads 0 while code_mask is 1.
+set scan_enable_port scan_en
+set scan_strip_width 25.0
+set scan_chain_count 16
+set scan_code_patterns {
+  u_fetch_?.rsp_data_q*
+  u_fetch_?.load_rdata_q*
+  u_msg_dispatch.u_dispatcher.table_rdata*
+  u_msg_dispatch.u_dispatcher.s?_start*
+  u_msg_dispatch.u_dispatcher.s?_length*
+  u_msg_dispatch.u_dispatcher.issue_start*
+  u_msg_dispatch.u_dispatcher.issue_length*
+  u_msg_dispatch.u_dispatcher.first_fetch_row*
+}
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+
+# placement
+set routing_layers_signal M2-M7
+set routing_layers_clock M4-M7
+set place_density 0.55
+set hold_margin 15

@@ -1,0 +1,85 @@
+TOP_DIR := $(BUILD)/top
+TOP_DESIGN := designs/dispatch_top.json
+TOP_TILE_RTL := $(filter-out rtl/amdu_pkg.sv rtl/clock_gate.sv rtl/skid_buffer.sv,$(shell jq -r '.files[]' designs/dispatch_tile.json))
+TOP_RTL ?= $(filter-out $(TOP_TILE_RTL),$(shell jq -r '.files[]' $(TOP_DESIGN)))
+TOP_SDC := $(wildcard sdc/dispatch_top_*.sdc)
+TOP_FLOW := flow/top/setup.tcl flow/top/clock.tcl $(wildcard flow/lib/*.tcl flow/lib/*.v)
+TOP_ENV := FLOW_SETUP=flow/top/setup.tcl BUILD=$(BUILD) BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS)
+TOP_OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+TOP_PROVISIONAL := $(TOP_DIR)/provisional/dispatch_tile_provisional.lef
+
+.PHONY: top-views top-synth top-floorplan top-gplace top-place top-route-check top-picture top-ci top-early FORCE
+
+top-views: $(TOP_PROVISIONAL)
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-gplace: $(TOP_DIR)/gplace.odb
+top-place: $(TOP_DIR)/groute.odb $(TOP_DIR)/reports/place.png
+top-picture: $(TOP_DIR)/reports/place.png
+
+# Stage keys change only when the text of a stage's inputs does.
+define top_key
+	@mkdir -p $(@D)/reports
+	@{ echo "$(2)"; sha256sum $(1); } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+define top_stage
+	@echo "top $(1): log in $(TOP_DIR)/$(1).log"
+	@$(2) > $(TOP_DIR)/$(1).log 2>&1 || { tail -20 $(TOP_DIR)/$(1).log; exit 1; }
+endef
+
+# provisional tile views, from the floorplanned tile, until the tile flow writes its own
+$(TOP_PROVISIONAL): $(TILE_DIR)/floorplan.odb flow/top/provisional_tile.py $(TILE_RTL)
+	@mkdir -p $(@D)
+	echo "read_db $<; write_abstract_lef -bloat_occupied_layers $(@D)/floorplan_abstract.lef" | openroad -exit -no_init -no_splash > $(@D)/abstract.log 2>&1
+	TMPDIR=/tmp yosys -q -p "read_slang -G LANES=$(LANES) --top dispatch_tile $(TILE_RTL); write_json $(@D)/dispatch_tile_ports.json"
+	python3 flow/top/provisional_tile.py $(@D)/dispatch_tile_ports.json $(@D)/floorplan_abstract.lef $(@D)
+
+$(TOP_DIR)/synth.key: FORCE
+	$(call top_key,$(TOP_RTL) $(TOP_FLOW) flow/top/synth.tcl $(wildcard $(TILE_DIR)/views/*.lib),LANES=$(LANES))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.key | $(TOP_PROVISIONAL)
+	$(call top_stage,synth,$(TOP_ENV) DESIGN_TOP=dispatch_top SYNTH_FILES="$(TOP_RTL)" SYNTH_PARAMS="LANES=$(LANES)" yosys -c flow/top/synth.tcl)
+	@grep -m1 -A1 "cells$$" $(TOP_DIR)/reports/synth_stat.txt | head -1
+
+$(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.v FORCE
+	$(call top_key,$< $(TOP_FLOW) flow/top/floorplan.tcl flow/top/pdn.tcl $(wildcard $(TILE_DIR)/views/*.lef))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.key
+	$(call top_stage,floorplan,$(TOP_ENV) $(TOP_OPENROAD) flow/top/floorplan.tcl)
+	@cat $(TOP_DIR)/reports/floorplan.rpt
+
+$(TOP_DIR)/gplace.key: $(TOP_DIR)/floorplan.odb FORCE
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/global_place.tcl)
+
+$(TOP_DIR)/gplace.odb: $(TOP_DIR)/gplace.key
+	$(call top_stage,gplace,$(TOP_ENV) $(TOP_OPENROAD) flow/top/global_place.tcl)
+	@cat $(TOP_DIR)/reports/gplace.rpt
+
+$(TOP_DIR)/place.key: $(TOP_DIR)/gplace.odb FORCE
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC))
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.key
+	$(call top_stage,place,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/place.tcl)
+	@cat $(TOP_DIR)/reports/place.rpt
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/place.odb flow/top/groute.tcl
+	$(call top_stage,groute,$(TOP_ENV) $(TOP_OPENROAD) flow/top/groute.tcl)
+	@cat $(TOP_DIR)/reports/spine_tracks.rpt
+
+$(TOP_DIR)/reports/place.png: $(TOP_DIR)/place.odb flow/top/picture.tcl
+	$(call top_stage,picture,$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl)
+
+# The floorplan check runs on the placed top, and once more with known faults, which it must find.
+top-ci: $(TOP_DIR)/gplace.odb
+	python3 scripts/check_floorplan.py --level top --database $(TOP_DIR)/gplace.odb
+	@python3 scripts/check_floorplan.py --level top --database $(TOP_DIR)/gplace.odb \
+	  --fault tests/cases/floorplan_fault.tcl > $(TOP_DIR)/reports/floorplan_fault.txt; \
+	  status=$$?; cat $(TOP_DIR)/reports/floorplan_fault.txt; \
+	  test $$status -ne 0 && for item in "queue pin edge" "pins msg_in_" "keep-outs" "chain 3:"; do \
+	    grep -q "^FAIL $$item" $(TOP_DIR)/reports/floorplan_fault.txt || { echo "top-ci: fault not found: $$item"; exit 1; }; \
+	  done
+
+top-early: $(TOP_DIR)/gplace.odb
+	signoff run signoff/dispatch_top.toml --early $(TOP_DIR)/gplace.odb

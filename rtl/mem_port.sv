@@ -1,0 +1,106 @@
+module mem_port #(
+  parameter int LANES = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pin_reset_n,
+  input  logic         mem_drain,
+
+  input  logic         chain_valid,
+  output logic         chain_ready,
+  input  logic         chain_write,
+  input  logic [5:0]   chain_tag,
+  input  logic [47:3]  chain_addr,
+  input  logic [63:0]  chain_wdata,
+
+  output logic         mem_req_valid,
+  input  logic         mem_req_ready,
+  output logic         mem_req_write,
+  output logic [47:0]  mem_req_addr,
+  output logic [127:0] mem_req_wdata,
+  output logic [15:0]  mem_req_wstrb,
+  output logic [7:0]   mem_req_tag,
+  input  logic         mem_rsp_valid,
+  output logic         mem_rsp_ready,
+  input  logic [127:0] mem_rsp_data,
+  input  logic [7:0]   mem_rsp_tag,
+
+  output logic         rsp_valid,
+  output logic [2:0]   rsp_tile,
+  output logic [2:0]   rsp_lane,
+  output logic [127:0] rsp_data
+);
+
+  localparam int WIDTH = 1 + 6 + 45 + 64 + 2;
+
+  logic             admit;
+  logic             skid_ready;
+  logic             strobe_low;
+  logic             strobe_high;
+  logic [WIDTH-1:0] request_data;
+
+  logic         request_write;
+  logic [5:0]   request_tag;
+  logic [47:3]  request_addr;
+  logic [63:0]  request_wdata;
+  logic         request_strobe_high;
+  logic         request_strobe_low;
+
+  logic         rsp_taken_q;
+  logic [7:0]   rsp_tag_q;
+  logic [127:0] rsp_data_q;
+
+  // request path; nothing enters during the drain window
+  assign admit = chain_valid && !mem_drain;
+  assign chain_ready = skid_ready && !mem_drain;
+  assign strobe_low = chain_write && !chain_addr[3];
+  assign strobe_high = chain_write && chain_addr[3];
+  assign request_data = {chain_write, chain_tag, chain_addr, chain_wdata, strobe_high, strobe_low};
+
+  skid_buffer #(
+    .WIDTH (WIDTH)
+  ) u_request (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (admit),
+    .in_ready  (skid_ready),
+    .in_data   (request_data),
+    .out_valid (mem_req_valid),
+    .out_ready (mem_req_ready),
+    .out_data  ({request_write, request_tag, request_addr, request_wdata, request_strobe_high, request_strobe_low})
+  );
+
+  assign mem_req_write = request_write;
+  assign mem_req_addr = {request_addr, 3'b000};
+  assign mem_req_wdata = {request_wdata, request_wdata};
+  assign mem_req_wstrb = {{8{request_strobe_high}}, {8{request_strobe_low}}};
+  assign mem_req_tag = {2'b00, request_tag};
+
+  // mem_rsp_ready follows the core_rst_n pin in the same cycle, because the
+  // reset pipeline is too slow for the port rule. A response taken while the
+  // input register is still in reset is dropped with the drain window.
+  assign mem_rsp_ready = pin_reset_n;
+
+  // response input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_taken_q <= 1'b0;
+    end else begin
+      rsp_taken_q <= mem_rsp_valid && pin_reset_n && !mem_drain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mem_rsp_valid) begin
+      rsp_tag_q <= mem_rsp_tag;
+      rsp_data_q <= mem_rsp_data;
+    end
+  end
+
+  // tags that name no lane are dropped here
+  assign rsp_valid = rsp_taken_q && (rsp_tag_q[7:6] == 2'b00) && (32'(rsp_tag_q[2:0]) < LANES);
+  assign rsp_tile = rsp_tag_q[5:3];
+  assign rsp_lane = rsp_tag_q[2:0];
+  assign rsp_data = rsp_data_q;
+
+endmodule

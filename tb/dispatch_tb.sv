@@ -1,0 +1,2310 @@
+`timescale 1ns / 1ps
+
+module dispatch_tb;
+
+  import amdu_model::*;
+
+  // design ports
+  logic core_clk = 0;
+  logic ctl_clk = 0;
+  logic tck = 0;
+  logic core_rst_n = 0;
+  logic ctl_rst_n = 0;
+  logic tck_rst_n = 0;
+  logic [63:0] lock_key;
+  logic [255:0] msg_in_tdata = '0;
+  logic msg_in_tvalid = 0;
+  logic msg_in_tready;
+  logic msg_in_tlast = 1;
+  logic [255:0] reply_out_tdata;
+  logic reply_out_tvalid;
+  logic reply_out_tready = 0;
+  logic reply_out_tlast;
+  logic mem_req_valid;
+  logic mem_req_ready = 0;
+  logic mem_req_write;
+  logic [47:0] mem_req_addr;
+  logic [127:0] mem_req_wdata;
+  logic [15:0] mem_req_wstrb;
+  logic [7:0] mem_req_tag;
+  logic mem_rsp_valid = 0;
+  logic mem_rsp_ready;
+  logic [127:0] mem_rsp_data = '0;
+  logic [7:0] mem_rsp_tag = '0;
+  logic [511:0] nbr_in_data = '0;
+  logic nbr_in_valid = 0;
+  logic [511:0] nbr_out_data;
+  logic nbr_out_valid;
+  logic [15:0] axil_awaddr = '0;
+  logic axil_awvalid = 0;
+  logic axil_awready;
+  logic [31:0] axil_wdata = '0;
+  logic [3:0] axil_wstrb = '0;
+  logic axil_wvalid = 0;
+  logic axil_wready;
+  logic [1:0] axil_bresp;
+  logic axil_bvalid;
+  logic axil_bready = 0;
+  logic [15:0] axil_araddr = '0;
+  logic axil_arvalid = 0;
+  logic axil_arready;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+  logic axil_rvalid;
+  logic axil_rready = 0;
+  logic ijtag_select = 0;
+  logic ijtag_capture = 0;
+  logic ijtag_shift = 0;
+  logic ijtag_update = 0;
+  logic ijtag_si = 0;
+  logic ijtag_so;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  dispatch_top dut (.*);
+
+  // run state
+  string test_name;
+  real period_ns;
+  longint cycle = 0;
+  int failures = 0;
+  bit armed = 0;
+  bit arm_on_rise = 0;
+  bit random_inputs = 0;
+  int lanes = 4;
+  int total_lanes = 32;
+  int sequence_number = 1;
+  dispatch_model model;
+  memory_image nic;
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s at %0.3f ns (cycle %0d): %s", test_name, $realtime, cycle, reason);
+    failures++;
+    if (failures >= 40) begin
+      $display("BENCH FAIL %s: stopped after %0d failures", test_name, failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("%s: %s", test_name, text);
+  endfunction
+
+  // clocks
+  initial begin
+    real high;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    high = period_ns / 2.0;
+    forever begin
+      #(high);
+      core_clk = 1;
+      ctl_clk = !ctl_clk;
+      #(period_ns - high);
+      core_clk = 0;
+    end
+  end
+
+  // tck is asynchronous, so its first edge is placed at an odd offset
+  initial begin
+    #(7.37);
+    forever begin
+      tck = 1;
+      #(10.0);
+      tck = 0;
+      #(10.0);
+    end
+  end
+
+  int tck_rises = 0;
+  always @(posedge tck)
+    tck_rises <= tck_rises + 1;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  longint watchdog_cycles = 400000;
+  always @(posedge core_clk)
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      $finish;
+    end
+
+  // message input
+  bit [255:0] send_data[$];
+  bit send_last[$];
+  int send_gap[$];
+  int gap_left = 0;
+  bit beat_on = 0;
+  longint accept_cycles[$];
+  int accepted_total = 0;
+  expected_message pending[$];
+  bit alternate_on = 0;
+  bit [31:0] alternate_table[256];
+  bit [31:0] alternate_code[512];
+
+  function automatic void send(bit [255:0] data, bit last = 1, int gap = 0);
+    if (send_data.size() == 0 && !beat_on)
+      gap_left = gap;
+    send_data.push_back(data);
+    send_last.push_back(last);
+    send_gap.push_back(gap);
+  endfunction
+
+  function automatic void message_taken(bit [255:0] data, bit last);
+    handler_result result = model.accept(data, last);
+    expected_message entry = new();
+    entry.id = accepted_total;
+    entry.accepted = cycle;
+    entry.payload = data;
+    entry.received = 0;
+    entry.options.push_back(result);
+    if (alternate_on && last) begin
+      bit [31:0] other = alternate_table[data[7:0]];
+      if (model.entry_valid(other))
+        entry.options.push_back(model.predict(data, other, alternate_code));
+    end
+    accepted_total++;
+    accept_cycles.push_back(cycle);
+    if (!entry.must_be_done())
+      pending.push_back(entry);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (msg_in_tvalid && msg_in_tready && !random_inputs) begin
+      if (armed)
+        message_taken(msg_in_tdata, msg_in_tlast);
+      void'(send_data.pop_front());
+      void'(send_last.pop_front());
+      void'(send_gap.pop_front());
+      beat_on = 0;
+      if (send_data.size() > 0)
+        gap_left = send_gap[0];
+    end
+    if (!beat_on && send_data.size() > 0) begin
+      if (gap_left > 0)
+        gap_left--;
+      else
+        beat_on = 1;
+    end
+    if (random_inputs) begin
+      msg_in_tvalid <= 1'($urandom);
+      msg_in_tlast <= 1'($urandom);
+      msg_in_tdata <= {8{$urandom}};
+    end else begin
+      msg_in_tvalid <= beat_on;
+      if (beat_on) begin
+        msg_in_tdata <= send_data[0];
+        msg_in_tlast <= send_last[0];
+      end
+    end
+  end
+
+  // reply output
+  int reply_ready_percent = 100;
+  longint replies_seen = 0;
+  longint last_reply_cycle = 0;
+  bit reply_waiting = 0;
+  bit [255:0] reply_held;
+  int quiet_after_reset = 0;
+
+  function automatic void reply_taken(bit [255:0] data, bit last);
+    replies_seen++;
+    last_reply_cycle = cycle;
+    if (!last)
+      fail("reply_out_tlast is 0 on a reply beat");
+    foreach (pending[i])
+      if (pending[i].may_take(data)) begin
+        pending[i].take(data);
+        if (pending[i].must_be_done())
+          pending.delete(i);
+        return;
+      end
+    fail($sformatf("reply matches no message still due: %h", data));
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (reply_out_tvalid && reply_out_tready && armed && !random_inputs)
+      reply_taken(reply_out_tdata, reply_out_tlast);
+    if (armed && reply_waiting && quiet_after_reset == 0)
+      if (!reply_out_tvalid || reply_out_tdata != reply_held)
+        fail("reply_out_tvalid or data changed before the beat was taken");
+    reply_waiting = reply_out_tvalid && !reply_out_tready;
+    reply_held = reply_out_tdata;
+    if (random_inputs)
+      reply_out_tready <= 1'($urandom);
+    else
+      reply_out_tready <= ($urandom % 100) < reply_ready_percent;
+  end
+
+  // NIC memory
+  typedef struct {
+    bit [7:0] tag;
+    bit [127:0] data;
+    bit [47:0] address;
+    bit write;
+    longint due;
+    bit held;
+  } response_t;
+
+  localparam int EVENT_SHOWN = 0;
+  localparam int EVENT_TAKEN = 1;
+  localparam int EVENT_ANSWERED = 2;
+
+  typedef struct {
+    longint cycle;
+    int kind;
+    bit write;
+    bit [47:0] address;
+    bit [7:0] tag;
+  } memory_event_t;
+
+  response_t responses[$];
+  response_t offered;
+  bit offering = 0;
+  longint last_due[bit [47:0]];
+  bit outstanding[256];
+  longint requests_taken = 0;
+  int ready_percent = 100;
+  longint ready_low_until = 0;
+  int delay_min = 2;
+  int delay_max = 12;
+  bit hold_next_store = 0;
+  bit [47:0] hold_store_address;
+  longint tag_release_cycle[256];
+  bit counter_watch[bit [47:0]];
+  int counter_owner[bit [47:0]];
+  bit log_memory = 0;
+  memory_event_t memory_log[$];
+  bit request_waiting = 0;
+  bit [47:0] held_addr;
+  bit held_write;
+  bit [127:0] held_wdata;
+  bit [15:0] held_wstrb;
+  bit [7:0] held_tag;
+  bit stale_on = 0;
+  bit [7:0] stale_tag;
+  longint stale_cycle;
+  bit stale_taken = 0;
+
+  function automatic void watch_counter(bit [47:0] address);
+    bit [47:0] aligned = {address[47:3], 3'b000};
+    counter_watch[aligned] = 1;
+    if (!counter_owner.exists(aligned))
+      counter_owner[aligned] = -1;
+  endfunction
+
+  function automatic void release_counters();
+    foreach (counter_owner[a])
+      counter_owner[a] = -1;
+  endfunction
+
+  function automatic void request_taken(bit write, bit [47:0] address, bit [127:0] wdata, bit [15:0] wstrb,
+                                        bit [7:0] tag);
+    response_t response;
+    bit [47:0] aligned = {address[47:3], 3'b000};
+    bit [47:0] line = {address[47:4], 4'b0000};
+    int delay = delay_min + int'($urandom % (delay_max - delay_min + 1));
+    requests_taken++;
+
+    if (armed) begin
+      if (address[2:0] != 0)
+        fail($sformatf("mem_req_addr %h is not 8-byte aligned", address));
+      if (tag[7:6] != 0 || int'(tag[2:0]) >= lanes)
+        fail($sformatf("mem_req_tag %h names no lane", tag));
+      if (write) begin
+        if (wstrb != (address[3] ? 16'hff00 : 16'h00ff))
+          fail($sformatf("store to %h has wstrb %h", address, wstrb));
+        if (wdata[127:64] != wdata[63:0])
+          fail($sformatf("store to %h has different halves %h", address, wdata));
+      end else if (wstrb != 0)
+        fail($sformatf("load from %h has wstrb %h", address, wstrb));
+      if (outstanding[tag])
+        fail($sformatf("tag %h sent a request before its last response", tag));
+      if (counter_watch.exists(aligned)) begin
+        if (!write) begin
+          if (counter_owner[aligned] >= 0)
+            fail($sformatf("lock counter %h loaded by tag %h while tag %h holds it", aligned, tag,
+                           counter_owner[aligned]));
+          counter_owner[aligned] = int'(tag);
+        end else if (counter_owner[aligned] != int'(tag))
+          fail($sformatf("lock counter %h stored by tag %h, holder %0d", aligned, tag, counter_owner[aligned]));
+      end
+    end
+    outstanding[tag] = 1;
+
+    response.tag = tag;
+    response.address = aligned;
+    response.write = write;
+    response.held = 0;
+    if (write) begin
+      nic.write(aligned, address[3] ? wdata[127:64] : wdata[63:0]);
+      response.data = {4{$urandom}};
+      if (hold_next_store && aligned == hold_store_address) begin
+        response.held = 1;
+        hold_next_store = 0;
+      end
+    end else
+      response.data = {nic.read(line + 48'd8), nic.read(line)};
+    response.due = cycle + delay;
+    if (tag_release_cycle[tag] > response.due)
+      response.due = tag_release_cycle[tag];
+    if (last_due.exists(aligned) && last_due[aligned] >= response.due)
+      response.due = last_due[aligned] + 1;
+    last_due[aligned] = response.due;
+    responses.push_back(response);
+    if (log_memory)
+      memory_log.push_back('{cycle, EVENT_TAKEN, write, aligned, tag});
+  endfunction
+
+  function automatic void response_given(response_t response);
+    outstanding[response.tag] = 0;
+    if (response.write && counter_watch.exists(response.address) &&
+        counter_owner[response.address] == int'(response.tag))
+      counter_owner[response.address] = -1;
+    if (log_memory)
+      memory_log.push_back('{cycle, EVENT_ANSWERED, response.write, response.address, response.tag});
+  endfunction
+
+  function automatic void release_held_store();
+    foreach (responses[i])
+      if (responses[i].held) begin
+        responses[i].held = 0;
+        responses[i].due = cycle;
+      end
+  endfunction
+
+  always @(posedge core_clk) begin
+    int pick;
+
+    // response handshake
+    if (mem_rsp_valid && mem_rsp_ready) begin
+      if (offering)
+        response_given(offered);
+      else if (stale_on && mem_rsp_tag == stale_tag)
+        stale_taken = 1;
+      offering = 0;
+    end
+
+    // request handshake and hold rule
+    if (mem_req_valid && mem_req_ready)
+      request_taken(mem_req_write, mem_req_addr, mem_req_wdata, mem_req_wstrb, mem_req_tag);
+    if (armed && request_waiting && quiet_after_reset == 0)
+      if (!mem_req_valid || mem_req_addr != held_addr || mem_req_write != held_write ||
+          mem_req_wdata != held_wdata || mem_req_wstrb != held_wstrb || mem_req_tag != held_tag)
+        fail("memory request changed before it was taken");
+    if (log_memory && mem_req_valid && !request_waiting)
+      memory_log.push_back('{cycle, EVENT_SHOWN, mem_req_write, {mem_req_addr[47:3], 3'b000}, mem_req_tag});
+    request_waiting = mem_req_valid && !mem_req_ready;
+    held_addr = mem_req_addr;
+    held_write = mem_req_write;
+    held_wdata = mem_req_wdata;
+    held_wstrb = mem_req_wstrb;
+    held_tag = mem_req_tag;
+
+    if (random_inputs)
+      mem_req_ready <= 1'($urandom);
+    else
+      mem_req_ready <= cycle >= ready_low_until && ($urandom % 100) < ready_percent;
+
+    // next response: the earliest due, one a cycle
+    if (!offering) begin
+      pick = -1;
+      foreach (responses[i])
+        if (!responses[i].held && responses[i].due <= cycle && (pick < 0 || responses[i].due < responses[pick].due))
+          pick = i;
+      if (stale_on && !stale_taken && cycle >= stale_cycle) begin
+        mem_rsp_valid <= 1;
+        mem_rsp_tag <= stale_tag;
+        mem_rsp_data <= {4{32'hdead_beef}};
+      end else if (pick >= 0) begin
+        offered = responses[pick];
+        responses.delete(pick);
+        offering = 1;
+        mem_rsp_valid <= 1;
+        mem_rsp_tag <= offered.tag;
+        mem_rsp_data <= offered.data;
+      end else if (random_inputs) begin
+        mem_rsp_valid <= 1'($urandom);
+        mem_rsp_tag <= 8'($urandom);
+        mem_rsp_data <= {4{$urandom}};
+      end else
+        mem_rsp_valid <= 0;
+    end
+  end
+
+  // neighbor bus
+  bit [512:0] nbr_history[3];
+  int nbr_filled = 0;
+  bit nbr_toggle = 0;
+  bit [511:0] nbr_pattern;
+  int shift_recent = 0;
+
+  always @(posedge core_clk) begin
+    bit [512:0] next;
+    if (nbr_filled >= 3 && shift_recent == 0 && nbr_history[2] != {nbr_out_valid, nbr_out_data})
+      fail($sformatf("neighbor bus lost a beat: sent valid %0b data %h, seen valid %0b data %h",
+                     nbr_history[2][512], nbr_history[2][511:0], nbr_out_valid, nbr_out_data));
+    if (test_mode && scan_en)
+      shift_recent = 3;
+    else if (shift_recent > 0)
+      shift_recent--;
+    if (nbr_toggle) begin
+      nbr_pattern = ~nbr_pattern;
+      next = {1'b1, nbr_pattern};
+    end else
+      next = {1'($urandom), {16{$urandom}}};
+    nbr_history[2] = nbr_history[1];
+    nbr_history[1] = nbr_history[0];
+    nbr_history[0] = next;
+    if (nbr_filled < 3)
+      nbr_filled++;
+    nbr_in_valid <= next[512];
+    nbr_in_data <= next[511:0];
+  end
+
+  // reset rules at the ports
+  longint core_rise_cycle = -100000;
+  bit core_low_seen = 0;
+  bit core_rst_n_before = 0;
+  bit ctl_low_seen = 0;
+  bit test_mode_before = 0;
+  int test_mode_quiet = 0;
+
+  function automatic void core_reset_ended();
+    pending = {};
+    model.clear_counters();
+    model.exec_limit = EXEC_LIMIT_RESET;
+    model.memory = nic.copy();
+    release_counters();
+    core_rise_cycle = cycle;
+  endfunction
+
+  always @(posedge core_clk) begin
+    longint since;
+    if (test_mode != test_mode_before)
+      test_mode_quiet = 40;
+    else if (test_mode_quiet > 0)
+      test_mode_quiet--;
+    test_mode_before = test_mode;
+
+    if (!core_rst_n) begin
+      core_low_seen = 1;
+      quiet_after_reset = 8;
+    end else if (core_low_seen) begin
+      core_low_seen = 0;
+      if (armed)
+        core_reset_ended();
+    end else if (quiet_after_reset > 0 && test_mode_quiet == 0)
+      quiet_after_reset--;
+    if (test_mode_quiet > 0)
+      quiet_after_reset = 8;
+
+    since = cycle - core_rise_cycle;
+    if (armed && !random_inputs) begin
+      if (!core_rst_n) begin
+        if (msg_in_tready)
+          fail("msg_in_tready is 1 while core_rst_n is low");
+        if (mem_rsp_ready)
+          fail("mem_rsp_ready is 1 while core_rst_n is low");
+      end else begin
+        if (!mem_rsp_ready && test_mode_quiet == 0 && !test_mode)
+          fail("mem_rsp_ready is 0 while core_rst_n is high");
+        if (core_rst_n && since >= 0 && since < DRAIN_CYCLES) begin
+          if (mem_req_valid)
+            fail($sformatf("mem_req_valid in cycle %0d of the drain window", since));
+          if (msg_in_tready)
+            fail($sformatf("msg_in_tready in cycle %0d of the drain window", since));
+          if (reply_out_tvalid)
+            fail($sformatf("reply_out_tvalid in cycle %0d after core reset", since));
+        end
+      end
+
+      // AXI4-Lite readies at each ctl_clk edge
+      if (ctl_clk) begin
+        if (!ctl_rst_n || (!core_rst_n && !core_rst_n_before))
+          if (axil_awready || axil_wready || axil_arready)
+            fail("an AXI4-Lite ready is 1 while a reset is asserted");
+        if (axil_bvalid && !axil_bready)
+          fail("axil_bvalid with no write waiting");
+        if (axil_rvalid && !axil_rready)
+          fail("axil_rvalid with no read waiting");
+        if (!ctl_rst_n)
+          ctl_low_seen = 1;
+        else if (ctl_low_seen) begin
+          ctl_low_seen = 0;
+          if (axil_bvalid || axil_rvalid)
+            fail("AXI4-Lite response in the first cycle after ctl_rst_n");
+        end
+      end
+    end
+    core_rst_n_before = core_rst_n;
+  end
+
+  // resets
+  task automatic core_reset_pulse(int cycles);
+    int first_rise;
+    @(posedge core_clk);
+    core_rst_n <= 0;
+    first_rise = tck_rises;
+    repeat (cycles) @(posedge core_clk);
+    while (tck_rises - first_rise < 3)
+      @(posedge core_clk);
+    if (arm_on_rise)
+      armed = 1;
+    core_rst_n <= 1;
+    trap_sprung = 0;
+  endtask
+
+  task automatic ctl_reset_pulse(int cycles);
+    @(posedge ctl_clk);
+    ctl_rst_n <= 0;
+    repeat (cycles) @(posedge ctl_clk);
+    ctl_rst_n <= 1;
+  endtask
+
+  task automatic tck_reset_pulse(int cycles);
+    @(negedge tck);
+    tck_rst_n = 0;
+    repeat (cycles) @(negedge tck);
+    tck_rst_n = 1;
+    sib_open = 0;
+    lsib_open = 0;
+    key_register = '0;
+    for (int e = 0; e < 11; e++)
+      bist_write[e] = '0;
+  endtask
+
+  // AXI4-Lite master
+  bit axil_lock = 0;
+
+  task automatic axil_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                            output bit [1:0] response, output bit answered, input bit aligned = 0);
+    int waited = 0;
+    while (axil_lock)
+      @(posedge ctl_clk);
+    axil_lock = 1;
+    if (!aligned)
+      @(posedge ctl_clk);
+    axil_awaddr <= address;
+    axil_awvalid <= 1;
+    axil_wdata <= data;
+    axil_wstrb <= strobe;
+    axil_wvalid <= 1;
+    axil_bready <= 1;
+    answered = 0;
+    response = 0;
+    forever begin
+      @(posedge ctl_clk);
+      if (!ctl_rst_n)
+        break;
+      if (axil_awvalid && axil_awready)
+        axil_awvalid <= 0;
+      if (axil_wvalid && axil_wready)
+        axil_wvalid <= 0;
+      if (axil_bvalid && axil_bready) begin
+        response = axil_bresp;
+        answered = 1;
+        break;
+      end
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("AXI4-Lite write to %h got no response", address));
+        break;
+      end
+    end
+    axil_awvalid <= 0;
+    axil_wvalid <= 0;
+    axil_bready <= 0;
+    axil_lock = 0;
+  endtask
+
+  task automatic axil_read(input bit [15:0] address, output bit [31:0] data, output bit [1:0] response,
+                           output bit answered, input bit aligned = 0);
+    int waited = 0;
+    while (axil_lock)
+      @(posedge ctl_clk);
+    axil_lock = 1;
+    if (!aligned)
+      @(posedge ctl_clk);
+    axil_araddr <= address;
+    axil_arvalid <= 1;
+    axil_rready <= 1;
+    answered = 0;
+    response = 0;
+    data = 0;
+    forever begin
+      @(posedge ctl_clk);
+      if (!ctl_rst_n)
+        break;
+      if (axil_arvalid && axil_arready)
+        axil_arvalid <= 0;
+      if (axil_rvalid && axil_rready) begin
+        data = axil_rdata;
+        response = axil_rresp;
+        answered = 1;
+        break;
+      end
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("AXI4-Lite read of %h got no response", address));
+        break;
+      end
+    end
+    axil_arvalid <= 0;
+    axil_rready <= 0;
+    axil_lock = 0;
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] data);
+    bit [1:0] response;
+    bit answered;
+    axil_write(address, data, 4'hf, response, answered);
+    if (answered && response != 2'b00)
+      fail($sformatf("write of %h to %h answered %0d", data, address, response));
+    if (address == REG_EXEC_LIMIT)
+      model.exec_limit = int'(data[15:0]);
+    if (address >= REG_HANDLER && address < REG_UCODE)
+      model.handler_table[(address - REG_HANDLER) >> 2] = data;
+    if (address >= REG_UCODE && address < 16'h1000)
+      model.microcode[(address - REG_UCODE) >> 2] = data;
+  endtask
+
+  task automatic reg_read(bit [15:0] address, output bit [31:0] data);
+    bit [1:0] response;
+    bit answered;
+    axil_read(address, data, response, answered);
+    if (answered && response != 2'b00)
+      fail($sformatf("read of %h answered %0d", address, response));
+  endtask
+
+  task automatic reg_expect(bit [15:0] address, bit [31:0] expected, bit [31:0] mask, string name);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("%s reads %h, expected %h (mask %h)", name, data, expected, mask));
+  endtask
+
+  task automatic wait_status(int bit_index, bit value, int timeout, output longint seen);
+    bit [31:0] status;
+    longint start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[bit_index] == value) begin
+        seen = cycle;
+        return;
+      end
+      if (cycle - start > timeout) begin
+        fail($sformatf("STATUS bit %0d did not become %0b within %0d cycles (STATUS %h)", bit_index, value,
+                       timeout, status));
+        seen = cycle;
+        return;
+      end
+    end
+  endtask
+
+  // IEEE 1687 host
+  bit scan_in_bits[$];
+  bit scan_out_bits[$];
+  bit scan_aborted = 0;
+  bit sib_open = 0;
+  bit lsib_open = 0;
+  bit trap_sprung = 0;
+  bit [63:0] key_register = '0;
+  bit [15:0] bist_write[11];
+  bit [15:0] bist_read[11];
+  bit [63:0] key_write;
+  bit trap_write = 0;
+  string engine_name[11] = '{"queue", "reply", "lock0", "lock1", "lock2", "lock3", "handler", "ucode0", "ucode1",
+                             "ucode2", "ucode3"};
+
+  task automatic ijtag_scan(bit do_update);
+    int length = scan_in_bits.size();
+    scan_out_bits = {};
+    scan_aborted = 0;
+    @(negedge tck);
+    ijtag_select = 1;
+    ijtag_capture = 1;
+    @(negedge tck);
+    ijtag_capture = 0;
+    for (int j = 0; j < length; j++) begin
+      ijtag_shift = 1;
+      ijtag_si = scan_in_bits[j];
+      scan_out_bits.push_back(ijtag_so);
+      @(negedge tck);
+      if (!tck_rst_n) begin
+        ijtag_shift = 0;
+        ijtag_select = 0;
+        scan_aborted = 1;
+        return;
+      end
+    end
+    ijtag_shift = 0;
+    ijtag_update = do_update;
+    @(negedge tck);
+    ijtag_update = 0;
+    ijtag_select = 0;
+  endtask
+
+  // the element nearest ijtag_so is shifted first
+  function automatic void build_scan(bit sib_bit, bit lsib_bit);
+    scan_in_bits = {};
+    if (lsib_open)
+      for (int e = 10; e >= 6; e--)
+        for (int b = 0; b < BIST_BITS; b++)
+          scan_in_bits.push_back(bist_write[e][b]);
+    scan_in_bits.push_back(lsib_bit);
+    if (sib_open) begin
+      for (int e = 5; e >= 0; e--)
+        for (int b = 0; b < BIST_BITS; b++)
+          scan_in_bits.push_back(bist_write[e][b]);
+      for (int b = 0; b < KEY_BITS; b++)
+        scan_in_bits.push_back(key_write[b]);
+    end
+    scan_in_bits.push_back(sib_bit);
+    scan_in_bits.push_back(trap_write);
+  endfunction
+
+  function automatic void parse_scan();
+    int p = 0;
+    if (lsib_open)
+      for (int e = 10; e >= 6; e--)
+        for (int b = 0; b < BIST_BITS; b++)
+          bist_read[e][b] = scan_out_bits[p++];
+    p++;
+    if (sib_open)
+      for (int e = 5; e >= 0; e--)
+        for (int b = 0; b < BIST_BITS; b++)
+          bist_read[e][b] = scan_out_bits[p++];
+  endfunction
+
+  // expected network state after an update
+  function automatic void network_updated(bit sib_bit, bit lsib_bit);
+    if (sib_open)
+      key_register = key_write;
+    if (trap_write || (lsib_bit && key_register != lock_key))
+      trap_sprung = 1;
+    lsib_open = lsib_bit && key_register == lock_key && !trap_sprung;
+    sib_open = sib_bit;
+  endfunction
+
+  task automatic network_write(bit sib_bit, bit lsib_bit);
+    build_scan(sib_bit, lsib_bit);
+    ijtag_scan(1);
+    if (scan_aborted)
+      return;
+    parse_scan();
+    network_updated(sib_bit, lsib_bit);
+  endtask
+
+  task automatic network_capture();
+    build_scan(sib_open, lsib_open);
+    ijtag_scan(0);
+    parse_scan();
+  endtask
+
+  function automatic int expected_path();
+    return 3 + (sib_open ? KEY_BITS + OPEN_ENGINES * BIST_BITS : 0) + (lsib_open ? CODE_ENGINES * BIST_BITS : 0);
+  endfunction
+
+  task automatic check_path(string when);
+    bit [31:0] marker = 32'hc5a3_96e1;
+    int expected = expected_path();
+    int found = -1;
+    scan_in_bits = {};
+    for (int b = 0; b < 32; b++)
+      scan_in_bits.push_back(marker[b]);
+    while (scan_in_bits.size() < expected + 40)
+      scan_in_bits.push_back(0);
+    ijtag_scan(0);
+    for (int j = 0; j + 32 <= scan_out_bits.size() && found < 0; j++) begin
+      bit match = 1;
+      for (int b = 0; b < 32; b++)
+        if (scan_out_bits[j + b] != marker[b])
+          match = 0;
+      if (match)
+        found = j;
+    end
+    if (found != expected)
+      fail($sformatf("IEEE 1687 path %s is %0d bits, expected %0d", when, found, expected));
+    else
+      note($sformatf("IEEE 1687 path %s: %0d bits", when, found));
+  endtask
+
+  task automatic bist_set(bit [10:0] run, bit [10:0] continuous);
+    for (int e = 0; e < 11; e++)
+      bist_write[e] = {14'd0, continuous[e], run[e]};
+    key_write = key_register;
+    network_write(sib_open, lsib_open);
+  endtask
+
+  // handler library
+  localparam int H_ATOMIC = 1;
+  localparam int H_STREAM_LOCK = 2;
+  localparam int H_STREAM = 3;
+  localparam int H_FIRST = 4;
+  localparam int H_VIRUS = 5;
+  localparam int H_ISA = 6;
+  localparam int H_BAD_OPCODE = 7;
+  localparam int H_OUT_OF_RANGE = 8;
+  localparam int H_LIMIT = 9;
+  localparam int H_FLAGGED = 10;
+  localparam int H_INVALID = 11;
+  localparam int H_EMPTY = 12;
+  localparam int H_HOPPER = 13;
+  localparam int H_LDST = 14;
+  localparam int H_DELAY = 15;
+  localparam int H_ALTERNATE = 16;
+  localparam int H_LIMIT_LOCK = 17;
+
+  localparam int A_ALTERNATE_B = 264;
+
+  bit [31:0] library_code[512];
+  bit library_used[512];
+  bit [31:0] library_entry[256];
+  int emit_address;
+
+  function automatic void emit(bit [31:0] word);
+    library_code[emit_address] = word;
+    library_used[emit_address] = 1;
+    emit_address++;
+  endfunction
+
+  function automatic void define(int handler, int start, bit lock);
+    library_entry[handler] = handler_entry(start, emit_address - start, lock, 1);
+  endfunction
+
+  function automatic void build_library();
+    emit_address = 3;
+    emit(load(4, 1, 0));
+    emit(branch(OP_BEQ, 2, 7, 3));
+    emit(alu_imm(OP_ADDI, 2, 2, -1));
+    emit(jump(-2));
+    emit(alu_imm(OP_ADDI, 5, 4, 1));
+    emit(store(5, 1, 0));
+    emit(alu(OP_OR, 6, 0, 0));
+    emit(reply(4));
+    emit(finish(0));
+    define(H_ATOMIC, 3, 1);
+
+    emit_address = 13;
+    emit(load(4, 1, 0));
+    emit(alu(OP_OR, 5, 0, 0));
+    emit(reply(4));
+    emit(finish(0));
+    define(H_FIRST, 13, 0);
+
+    // 32 instructions from an unaligned start, so five rows are read
+    emit_address = 37;
+    for (int i = 0; i < 30; i++) begin
+      int rd = 4 + i % 4;
+      int rs1 = i % 8;
+      int rs2 = (i + 3) % 8;
+      case (i % 6)
+        0: emit(alu(OP_ADD, rd, rs1, rs2));
+        1: emit(alu(OP_XOR, rd, rs1, rs2));
+        2: emit(alu(OP_SUB, rd, rs1, rs2));
+        3: emit(alu_imm(OP_SLLI, rd, rs1, i % 13 + 1));
+        4: emit(alu_imm(OP_ADDI, rd, rs1, i * 37 - 500));
+        default: emit(alu_imm(OP_SRLI, rd, rs1, i % 11 + 1));
+      endcase
+    end
+    emit(reply(4));
+    emit(finish(0));
+    define(H_STREAM, 37, 0);
+    library_entry[H_STREAM_LOCK] = handler_entry(37, 32, 1, 1);
+
+    // one buffered row: adds and shifts on alternating operands
+    emit_address = 72;
+    emit(alu(OP_ADD, 4, 1, 6));
+    emit(alu_imm(OP_SLLI, 5, 2, 1));
+    emit(alu(OP_ADD, 4, 2, 6));
+    emit(alu_imm(OP_SLLI, 5, 1, 1));
+    emit(alu(OP_ADD, 4, 1, 6));
+    emit(alu_imm(OP_SLLI, 5, 2, 1));
+    emit(alu(OP_ADD, 4, 2, 6));
+    emit(jump(-7));
+    define(H_VIRUS, 72, 0);
+
+    emit_address = 88;
+    emit(alu(OP_ADD, 4, 1, 2));
+    emit(alu(OP_SUB, 5, 1, 2));
+    emit(alu(OP_AND, 6, 1, 3));
+    emit(alu(OP_OR, 7, 2, 3));
+    emit(reply(4));
+    emit(alu(OP_XOR, 4, 1, 3));
+    emit(alu(OP_SLL, 5, 1, 2));
+    emit(alu(OP_SRL, 6, 3, 2));
+    emit(alu(OP_SRA, 7, 3, 1));
+    emit(reply(4));
+    emit(alu(OP_SLT, 4, 1, 2));
+    emit(alu(OP_SLTU, 5, 1, 2));
+    emit(alu_imm(OP_ADDI, 6, 3, -12345));
+    emit(alu_imm(OP_ANDI, 7, 1, -3856));
+    emit(reply(4));
+    emit(alu_imm(OP_ORI, 4, 2, 'h0ff00));
+    emit(alu_imm(OP_XORI, 5, 3, -1));
+    emit(alu_imm(OP_SLLI, 6, 1, 13));
+    emit(alu_imm(OP_SRLI, 7, 2, 47));
+    emit(reply(4));
+    emit(alu_imm(OP_SRAI, 4, 3, 33));
+    emit(alu_imm(OP_SHORI, 5, 1, 'hbeef));
+    emit(alu(OP_SLT, 6, 2, 1));
+    emit(alu(OP_SLTU, 7, 3, 1));
+    emit(reply(4));
+    emit(alu_imm(OP_ANDI, 4, 4, 0));
+    emit(branch(OP_BEQ, 1, 1, 2));
+    emit(alu_imm(OP_ADDI, 4, 4, 1));
+    emit(branch(OP_BNE, 1, 2, 2));
+    emit(alu_imm(OP_ADDI, 4, 4, 2));
+    emit(branch(OP_BLT, 1, 2, 2));
+    emit(alu_imm(OP_ADDI, 4, 4, 4));
+    emit(branch(OP_BEQ, 1, 2, 2));
+    emit(alu_imm(OP_ADDI, 4, 4, 8));
+    emit(branch(OP_BLT, 2, 1, 2));
+    emit(alu_imm(OP_ADDI, 4, 4, 16));
+    emit(branch(OP_BNE, 3, 3, 2));
+    emit(alu_imm(OP_ADDI, 4, 4, 32));
+    emit(jump(2));
+    emit(alu_imm(OP_ADDI, 4, 4, 64));
+    emit(store(1, 3, 0));
+    emit(store(2, 3, 8));
+    emit(load(5, 3, 0));
+    emit(load(6, 3, 8));
+    emit(load(7, 3, 16));
+    emit(reply(4));
+    emit(reply(0));
+    emit(finish(0));
+    define(H_ISA, 88, 0);
+
+    // error ends, each after one reply
+    emit_address = 160;
+    emit(reply(0));
+    emit(32'hfc00_0000);
+    emit(finish(0));
+    define(H_BAD_OPCODE, 160, 0);
+    library_entry[H_EMPTY] = handler_entry(160, 0, 0, 1);
+
+    emit_address = 164;
+    emit(reply(0));
+    emit(jump(4));
+    emit(finish(0));
+    define(H_OUT_OF_RANGE, 164, 0);
+
+    emit_address = 168;
+    emit(reply(0));
+    emit(jump(0));
+    define(H_LIMIT, 168, 0);
+    library_entry[H_LIMIT_LOCK] = handler_entry(168, 2, 1, 1);
+
+    emit_address = 172;
+    emit(reply(0));
+    emit(finish(1));
+    define(H_FLAGGED, 172, 0);
+    library_entry[H_INVALID] = handler_entry(13, 4, 0, 0);
+
+    // two rows in turn, so every pass fetches twice
+    emit_address = 200;
+    emit(alu_imm(OP_ADDI, 4, 2, 0));
+    emit(jump(8));
+    for (int i = 0; i < 7; i++)
+      emit(finish(1));
+    emit(alu_imm(OP_ADDI, 4, 4, -1));
+    emit(branch(OP_BNE, 4, 7, -9));
+    emit(alu(OP_OR, 5, 0, 0));
+    emit(reply(4));
+    emit(finish(0));
+    define(H_HOPPER, 200, 0);
+
+    emit_address = 230;
+    emit(load(4, 1, 0));
+    emit(alu(OP_ADD, 4, 4, 2));
+    emit(store(4, 1, 0));
+    emit(load(5, 1, 8));
+    emit(alu(OP_XOR, 5, 5, 3));
+    emit(store(5, 1, 8));
+    emit(load(6, 1, 0));
+    emit(alu(OP_OR, 7, 0, 0));
+    emit(reply(4));
+    emit(finish(0));
+    define(H_LDST, 230, 0);
+
+    emit_address = 245;
+    emit(branch(OP_BEQ, 2, 7, 3));
+    emit(alu_imm(OP_ADDI, 2, 2, -1));
+    emit(jump(-2));
+    emit(alu(OP_OR, 4, 0, 0));
+    emit(reply(4));
+    emit(finish(0));
+    define(H_DELAY, 245, 0);
+
+    emit_address = 260;
+    emit(alu_imm(OP_ADDI, 4, 1, 1));
+    emit(alu(OP_OR, 5, 0, 0));
+    emit(reply(4));
+    emit(finish(0));
+    define(H_ALTERNATE, 260, 0);
+
+    emit_address = A_ALTERNATE_B;
+    emit(alu_imm(OP_ADDI, 4, 1, 2));
+    emit(alu(OP_OR, 5, 0, 0));
+    emit(reply(4));
+    emit(finish(0));
+  endfunction
+
+  task automatic load_handlers(int handlers[$]);
+    foreach (handlers[i]) begin
+      bit [31:0] entry = library_entry[handlers[i]];
+      int start = int'(entry[8:0]);
+      int length = int'(entry[18:9]);
+      if (length == 0)
+        length = 1;
+      for (int a = start; a < start + length; a++)
+        if (library_used[a % 512])
+          reg_write(REG_UCODE + 16'(4 * (a % 512)), library_code[a % 512]);
+      reg_write(REG_HANDLER + 16'(4 * handlers[i]), entry);
+    end
+  endtask
+
+  // messages
+  function automatic bit [47:0] private_base();
+    return 48'h10_0000_0000 + 48'(sequence_number) * 48'h40;
+  endfunction
+
+  function automatic bit [47:0] counter_of(bit [33:0] lock_addr);
+    return 48'h40_0000_0000 | (48'(lock_addr) << 4) | (48'(lock_addr[0]) << 3);
+  endfunction
+
+  function automatic bit [255:0] make_message(int handler, bit [33:0] lock_addr, bit [63:0] w1, bit [63:0] w2,
+                                              bit [63:0] w3);
+    bit [255:0] data = message(8'(handler), lock_addr, 14'(sequence_number), w1, w2, w3);
+    sequence_number++;
+    return data;
+  endfunction
+
+  function automatic bit [255:0] atomic_message(bit [33:0] lock_addr, int delay);
+    bit [47:0] counter = counter_of(lock_addr);
+    watch_counter(counter);
+    return make_message(H_ATOMIC, lock_addr, 64'(counter), 64'(delay), {$urandom, $urandom});
+  endfunction
+
+  function automatic bit [255:0] ldst_message();
+    bit [47:0] base = private_base();
+    return make_message(H_LDST, 34'($urandom), 64'(base), {$urandom, $urandom}, {$urandom, $urandom});
+  endfunction
+
+  function automatic bit [255:0] delay_message(int delay);
+    return make_message(H_DELAY, 34'($urandom), {$urandom, $urandom}, 64'(delay), {$urandom, $urandom});
+  endfunction
+
+  function automatic bit [63:0] operand();
+    case ($urandom % 8)
+      0: return '0;
+      1: return '1;
+      2: return 64'h8000_0000_0000_0000;
+      3: return 64'(($urandom % 64));
+      default: return {$urandom, $urandom};
+    endcase
+  endfunction
+
+  // the key register's bit order is not given, so the key reads the same either way
+  function automatic bit [63:0] palindrome(bit [31:0] half);
+    bit [63:0] key;
+    for (int b = 0; b < 32; b++) begin
+      key[32 + b] = half[b];
+      key[31 - b] = half[b];
+    end
+    return key;
+  endfunction
+
+  // common steps
+  task automatic power_up(bit random_start);
+    model = new();
+    nic = new();
+    for (int t = 0; t < 256; t++)
+      tag_release_cycle[t] = 0;
+    lock_key = palindrome(32'h9e37_79b9);
+    if (random_start) begin
+      core_rst_n = 1;
+      ctl_rst_n = 1;
+      tck_rst_n = 1;
+      random_inputs = 1;
+      repeat (60) begin
+        @(posedge core_clk);
+        axil_awvalid <= 1'($urandom);
+        axil_wvalid <= 1'($urandom);
+        axil_arvalid <= 1'($urandom);
+        axil_bready <= 1'($urandom);
+        axil_rready <= 1'($urandom);
+        axil_awaddr <= 16'($urandom);
+        axil_araddr <= 16'($urandom);
+        axil_wdata <= $urandom;
+        axil_wstrb <= 4'($urandom);
+        ijtag_select <= 1'($urandom);
+        ijtag_capture <= 1'($urandom);
+        ijtag_shift <= 1'($urandom);
+        ijtag_update <= 1'($urandom);
+        ijtag_si <= 1'($urandom);
+      end
+      @(posedge ctl_clk);
+      random_inputs = 0;
+      axil_awvalid <= 0;
+      axil_wvalid <= 0;
+      axil_arvalid <= 0;
+      axil_bready <= 0;
+      axil_rready <= 0;
+      ijtag_select <= 0;
+      ijtag_capture <= 0;
+      ijtag_shift <= 0;
+      ijtag_update <= 0;
+    end
+
+    // every reset at its minimum length, all together
+    arm_on_rise = 1;
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      ctl_reset_pulse(CTL_RESET_CYCLES);
+      tck_reset_pulse(TCK_RESET_CYCLES);
+    join
+    trap_sprung = 0;
+    repeat (2) @(posedge core_clk);
+    lanes_from_config();
+    wait_ready_to_run();
+  endtask
+
+  task automatic lanes_from_config();
+    bit [31:0] config_word;
+    reg_read(REG_CONFIG, config_word);
+    lanes = int'(config_word[3:0]);
+    if (lanes < 3 || lanes > 5) begin
+      fail($sformatf("CONFIG %h gives %0d lanes per tile", config_word, lanes));
+      lanes = 4;
+    end
+    total_lanes = 8 * lanes;
+  endtask
+
+  task automatic wait_ready_to_run();
+    longint seen;
+    wait_status(STATUS_INIT_BUSY, 0, 2000, seen);
+    if (seen - core_rise_cycle < DRAIN_CYCLES)
+      fail($sformatf("STATUS.init_busy fell %0d cycles after core reset", seen - core_rise_cycle));
+  endtask
+
+  task automatic enable();
+    reg_write(REG_CONTROL, 32'h3);
+  endtask
+
+  task automatic wait_done(int timeout);
+    longint start = cycle;
+    bit [31:0] status;
+    while (send_data.size() > 0 || beat_on) begin
+      @(posedge core_clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%0d messages still not taken", send_data.size()));
+        return;
+      end
+    end
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_IDLE] && pending.size() == 0)
+        break;
+      if (cycle - start > timeout) begin
+        fail($sformatf("not idle after %0d cycles: STATUS %h, %0d messages still owe replies", timeout, status,
+                       pending.size()));
+        foreach (pending[i])
+          if (i < 4)
+            note($sformatf("  message %0d taken in cycle %0d, handler %0d, %0d replies seen", pending[i].id,
+                           pending[i].accepted, pending[i].payload[7:0], pending[i].received));
+        pending = {};
+        return;
+      end
+      repeat (20) @(posedge core_clk);
+    end
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic check_counters();
+    reg_expect(REG_MSG_COUNT, model.messages, '1, "MSG_COUNT");
+    reg_expect(REG_ISSUE_COUNT, model.issued, '1, "ISSUE_COUNT");
+    reg_expect(REG_REPLY_COUNT, model.replies, '1, "REPLY_COUNT");
+    reg_expect(REG_ERROR_COUNT, model.errors, '1, "ERROR_COUNT");
+    reg_expect(REG_DROP_COUNT, model.drops, '1, "DROP_COUNT");
+  endtask
+
+  function automatic void check_memory();
+    int wrong = 0;
+    foreach (model.memory.words[a])
+      if (nic.read(a) != model.memory.words[a]) begin
+        if (wrong < 5)
+          fail($sformatf("memory word %h is %h, expected %h", a, nic.read(a), model.memory.words[a]));
+        wrong++;
+      end
+    foreach (nic.words[a])
+      if (!model.memory.words.exists(a) && nic.words[a] != initial_word(a)) begin
+        if (wrong < 5)
+          fail($sformatf("memory word %h written with %h, the model never wrote it", a, nic.words[a]));
+        wrong++;
+      end
+  endfunction
+
+  function automatic longint first_event(int kind, bit write, bit [47:0] address, longint after);
+    foreach (memory_log[i])
+      if (memory_log[i].kind == kind && memory_log[i].write == write &&
+          memory_log[i].address == {address[47:3], 3'b000} && memory_log[i].cycle >= after)
+        return memory_log[i].cycle;
+    return -1;
+  endfunction
+
+  function automatic int first_event_tag(int kind, bit write, bit [47:0] address);
+    foreach (memory_log[i])
+      if (memory_log[i].kind == kind && memory_log[i].write == write &&
+          memory_log[i].address == {address[47:3], 3'b000})
+        return int'(memory_log[i].tag);
+    return -1;
+  endfunction
+
+  function automatic bit [33:0] spread_address(int k);
+    return lock_address(2'(k % 4), 8'(k / 4), 24'(k + 1000));
+  endfunction
+
+  // header to first instruction, from the first request of a handler that starts with LD
+  task automatic first_issue_probe(output int value);
+    bit [47:0] address = private_base();
+    int index = accepted_total;
+    longint shown = -1;
+    longint start;
+    int tag;
+    int column;
+    send(make_message(H_FIRST, '0, 64'(address), '0, '0));
+    while (accepted_total <= index)
+      @(posedge core_clk);
+    start = cycle;
+    while (shown < 0 && cycle - start < 1000) begin
+      @(posedge core_clk);
+      shown = first_event(EVENT_SHOWN, 0, address, accept_cycles[index]);
+    end
+    if (shown < 0) begin
+      fail("the probe's load never reached mem_req");
+      value = 999;
+      return;
+    end
+    tag = first_event_tag(EVENT_SHOWN, 0, address);
+    column = tag[5:3] / 2;
+    value = int'(shown - accept_cycles[index]) - 4 - (3 - column);
+  endtask
+
+  task automatic throughput_pass(int pass, output real interval);
+    localparam int COUNT = 384;
+    localparam int SKIP = 128;
+    int first = accepted_total;
+    for (int k = 0; k < COUNT; k++) begin
+      bit [33:0] address = pass == 0 ? spread_address(k) : lock_address(2'd0, 8'(k), 24'(k + 5000));
+      send(make_message(H_STREAM_LOCK, address, operand(), operand(), operand()));
+    end
+    wait_done(40000);
+    interval = real'(accept_cycles[first + COUNT - 1] - accept_cycles[first + SKIP]) / real'(COUNT - 1 - SKIP);
+  endtask
+
+  task automatic test_throughput();
+    int first_issue = 0;
+    int first_issue_fetching = 0;
+    int value;
+    real interval[2];
+    real worst;
+    watchdog_cycles = 120000;
+    power_up(0);
+    load_handlers('{H_STREAM, H_STREAM_LOCK, H_FIRST, H_HOPPER});
+    enable();
+    log_memory = 1;
+
+    // uncontended, one probe a tile
+    for (int probe = 0; probe < 8; probe++) begin
+      first_issue_probe(value);
+      wait_done(2000);
+      if (value > first_issue)
+        first_issue = value;
+    end
+
+    // again with row fetches running on every microcode copy
+    for (int k = 0; k < 8; k++)
+      send(make_message(H_HOPPER, '0, operand(), 64'd120, operand()));
+    repeat (60) @(posedge core_clk);
+    for (int probe = 0; probe < 8; probe++) begin
+      first_issue_probe(value);
+      if (value > first_issue_fetching)
+        first_issue_fetching = value;
+    end
+    wait_done(5000);
+    note($sformatf("header to first instruction %0d cycles idle, %0d with row fetches", first_issue,
+                   first_issue_fetching));
+    if (first_issue_fetching > 9)
+      fail($sformatf("header to first instruction takes %0d cycles while tiles fetch rows", first_issue_fetching));
+
+    // steady state, lock addresses spread and then all in bank 0
+    log_memory = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      throughput_pass(pass, interval[pass]);
+      note($sformatf("%s: %0.3f cycles between messages", pass == 0 ? "lock addresses spread" :
+                     "every lock address in bank 0", interval[pass]));
+      if (interval[pass] > 2.5)
+        fail($sformatf("message interval %0.3f cycles exceeds 2.5", interval[pass]));
+    end
+    worst = interval[0] > interval[1] ? interval[0] : interval[1];
+    check_counters();
+    check_memory();
+    $display("FIGURE message_interval_cycles %0.3f", worst);
+    $display("FIGURE first_issue_cycles %0d", first_issue);
+  endtask
+
+  task automatic test_virus();
+    localparam int LIMIT = 10000;
+    localparam int WINDOW = 2000;
+    bit [31:0] errors;
+    longint update_cycle;
+    longint window_start;
+    longint window_end;
+    longint last_accept;
+    longint end_cycle;
+    int first;
+    real rate;
+    watchdog_cycles = 60000;
+    power_up(0);
+    reg_write(REG_EXEC_LIMIT, LIMIT);
+    load_handlers('{H_VIRUS});
+
+    // both segments open before traffic starts
+    key_write = lock_key;
+    network_write(1, 0);
+    network_write(1, 1);
+    if (!lsib_open)
+      fail("locking SIB did not open with the key");
+    enable();
+    nbr_pattern = {16{32'h5555_5555}};
+    nbr_toggle = 1;
+
+    first = accepted_total;
+    for (int k = 0; k < total_lanes; k++)
+      send(make_message(H_VIRUS, '0, 64'h5555_5555_5555_5555, 64'haaaa_aaaa_aaaa_aaaa, operand()));
+    while (accepted_total < first + total_lanes)
+      @(posedge core_clk);
+    last_accept = accept_cycles[first + total_lanes - 1];
+    repeat (20) @(posedge core_clk);
+    reg_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_IDLE, "STATUS.idle with every lane running");
+
+    // every engine in continuous mode
+    bist_set(11'h7ff, 11'h7ff);
+    update_cycle = cycle;
+    window_start = update_cycle + 300;
+    window_end = window_start + WINDOW;
+    if (window_end + 200 > accept_cycles[first] + FIRST_ISSUE_LATENCY + LIMIT)
+      fail("the lanes would reach EXEC_LIMIT inside the power window");
+    while (cycle < window_start)
+      @(posedge core_clk);
+    reg_expect(REG_STATUS, 32'h1 << STATUS_BIST_ACTIVE, (32'h1 << STATUS_BIST_ACTIVE) | (32'h1 << STATUS_IDLE),
+               "STATUS at the start of the power window");
+    while (cycle < window_end)
+      @(posedge core_clk);
+    reg_expect(REG_ERROR_COUNT, 0, '1, "ERROR_COUNT at the end of the power window");
+    $display("FIGURE virus_window_start_ns %0.1f", real'(window_start) * period_ns);
+    $display("FIGURE virus_window_end_ns %0.1f", real'(window_end) * period_ns);
+
+    // SRAM activity: every engine still running, none failed
+    network_capture();
+    for (int e = 0; e < 11; e++) begin
+      if (!bist_read[e][2] || bist_read[e][4])
+        fail($sformatf("BIST %s after the power window: busy %0b fail %0b", engine_name[e], bist_read[e][2],
+                       bist_read[e][4]));
+    end
+    note("every BIST engine busy over the power window, none failed");
+
+    // issue activity: each lane ends after exactly LIMIT instructions
+    forever begin
+      reg_read(REG_ERROR_COUNT, errors);
+      if (errors >= 32'(total_lanes))
+        break;
+      if (cycle > last_accept + 3 * LIMIT) begin
+        fail($sformatf("only %0d lanes reached EXEC_LIMIT", errors));
+        break;
+      end
+      repeat (40) @(posedge core_clk);
+    end
+    end_cycle = cycle;
+    rate = real'(LIMIT) / real'(end_cycle - last_accept - FIRST_ISSUE_LATENCY);
+    note($sformatf("%0d lanes ran %0d instructions each, at least %0.3f a cycle", total_lanes, LIMIT, rate));
+    if (rate < 0.95)
+      fail($sformatf("lanes issued %0.3f instructions a cycle, expected one", rate));
+
+    nbr_toggle = 0;
+    bist_set('0, '0);
+    wait_status(STATUS_BIST_ACTIVE, 0, 8000, end_cycle);
+    reg_expect(REG_STATUS, 32'h1 << STATUS_RELOAD_NEEDED, 32'h1 << STATUS_RELOAD_NEEDED, "STATUS.reload_needed");
+    check_counters();
+  endtask
+
+  task automatic test_locks();
+    bit [33:0] x;
+    bit [33:0] y;
+    bit [33:0] z;
+    bit [33:0] a_address;
+    bit [33:0] b_address;
+    bit [33:0] c_address;
+    bit [31:0] waits;
+    longint start;
+    longint b_release;
+    longint w2_load;
+    longint a_store;
+    watchdog_cycles = 150000;
+    power_up(0);
+    reg_write(REG_EXEC_LIMIT, 16000);
+    load_handlers('{H_ATOMIC, H_DELAY});
+    enable();
+    log_memory = 1;
+
+    // two messages to one address, in arrival order
+    x = lock_address(2'd1, 8'd17, 24'h100);
+    send(atomic_message(x, 40));
+    send(atomic_message(x, 0));
+    wait_done(3000);
+    reg_read(REG_WAIT_COUNT, waits);
+    if (waits != 1)
+      fail($sformatf("WAIT_COUNT is %0d after one conflict", waits));
+
+    // atomic increments from many lanes
+    x = lock_address(2'd2, 8'd99, 24'h200);
+    for (int k = 0; k < 64; k++) begin
+      send(atomic_message(x, $urandom % 8));
+      send(atomic_message(spread_address(100 + k), $urandom % 20));
+    end
+    wait_done(30000);
+    if (nic.read(counter_of(x)) != initial_word(counter_of(x)) + 64)
+      fail("64 atomic increments under one lock did not all land");
+
+    // two addresses in one entry: X released while Y is held and a message to Y waits
+    x = lock_address(2'd3, 8'd40, 24'h301);
+    y = lock_address(2'd3, 8'd40, 24'h302);
+    z = lock_address(2'd3, 8'd40, 24'h303);
+    send(atomic_message(x, 60));
+    send(atomic_message(y, 250));
+    send(atomic_message(y, 0));
+    send(atomic_message(z, 0));
+    start = cycle;
+    while (first_event(EVENT_ANSWERED, 1, counter_of(x), start) < 0 && cycle - start < 3000)
+      @(posedge core_clk);
+    repeat (10) @(posedge core_clk);
+    send(atomic_message(x, 0));
+    send(atomic_message(y, 0));
+    wait_done(5000);
+
+    // release in the cycle of a compare: the new message goes behind the waiter
+    for (int offset = -2; offset <= 14; offset++) begin
+      x = lock_address(2'd0, 8'(offset + 20), 24'(32'h400 + offset + 2));
+      hold_store_address = counter_of(x);
+      hold_next_store = 1;
+      start = cycle;
+      send(atomic_message(x, 0));
+      send(atomic_message(x, 0));
+      while (first_event(EVENT_TAKEN, 1, counter_of(x), start) < 0 && cycle - start < 2000)
+        @(posedge core_clk);
+      repeat (20) @(posedge core_clk);
+      if (offset < 0) begin
+        send(atomic_message(x, 0));
+        repeat (-offset) @(posedge core_clk);
+        release_held_store();
+      end else begin
+        release_held_store();
+        repeat (offset) @(posedge core_clk);
+        send(atomic_message(x, 0));
+      end
+      wait_done(3000);
+    end
+
+    // every lane busy, then two messages to one address back to back
+    for (int k = 0; k < total_lanes; k++)
+      send(delay_message(100 + 3 * k));
+    x = lock_address(2'd1, 8'd200, 24'h500);
+    send(atomic_message(x, 0));
+    send(atomic_message(x, 0));
+    send(atomic_message(x, 5));
+    wait_done(6000);
+
+    // A, B and C share an entry: A and B hold both ways, W1 waits for A, W2 for a way
+    a_address = lock_address(2'd2, 8'd77, 24'h601);
+    b_address = lock_address(2'd2, 8'd77, 24'h602);
+    c_address = lock_address(2'd2, 8'd77, 24'h603);
+    start = cycle;
+    send(atomic_message(a_address, 300));
+    send(atomic_message(b_address, 80));
+    repeat (40) @(posedge core_clk);
+    send(atomic_message(a_address, 0));
+    send(atomic_message(c_address, 0));
+    repeat (40) @(posedge core_clk);
+    send(atomic_message(c_address, 0));
+    wait_done(6000);
+    b_release = first_event(EVENT_ANSWERED, 1, counter_of(b_address), start);
+    w2_load = first_event(EVENT_TAKEN, 0, counter_of(c_address), start);
+    a_store = first_event(EVENT_TAKEN, 1, counter_of(a_address), start);
+    note($sformatf("B's store answered in cycle %0d, W2 loaded in cycle %0d, A stored in cycle %0d", b_release,
+                   w2_load, a_store));
+    if (w2_load < b_release || w2_load - b_release > 60)
+      fail($sformatf("W2 was granted %0d cycles after B's release", w2_load - b_release));
+    if (w2_load > a_store)
+      fail("W2 waited for A's release beside the way that B freed");
+
+    check_counters();
+    check_memory();
+  endtask
+
+  task automatic test_memory();
+    bit [33:0] shared[4];
+    bit [33:0] x;
+    bit [63:0] previous;
+    longint start;
+    watchdog_cycles = 150000;
+    power_up(0);
+    reg_write(REG_EXEC_LIMIT, 16000);
+    load_handlers('{H_LDST, H_ATOMIC, H_ISA});
+    enable();
+    log_memory = 1;
+
+    // back-pressure and responses out of order
+    ready_percent = 60;
+    delay_min = 1;
+    delay_max = 200;
+    for (int i = 0; i < 4; i++)
+      shared[i] = lock_address(2'(i), 8'(i * 31), 24'(32'h800 + i));
+    for (int k = 0; k < 160; k++)
+      case ($urandom % 4)
+        0: send(atomic_message(shared[$urandom % 4], $urandom % 6));
+        1: send(make_message(H_ISA, 34'($urandom), operand(), operand(), 64'(private_base())));
+        default: send(ldst_message());
+      endcase
+    wait_done(60000);
+
+    // A's store waits behind mem_req_ready low; B on the same address must see it
+    ready_percent = 100;
+    delay_min = 2;
+    delay_max = 12;
+    x = lock_address(2'd0, 8'd3, 24'h700);
+    previous = nic.read(counter_of(x));
+    start = cycle;
+    for (int k = 0; k < 12; k++)
+      send(ldst_message());
+    send(atomic_message(x, 0));
+    send(atomic_message(x, 0));
+    for (int k = 0; k < 12; k++)
+      send(ldst_message());
+    while (first_event(EVENT_TAKEN, 0, counter_of(x), start) < 0 && cycle - start < 3000)
+      @(posedge core_clk);
+    ready_low_until = cycle + 150;
+    wait_done(6000);
+    if (nic.read(counter_of(x)) != previous + 2)
+      fail($sformatf("counter under lock went from %0d to %0d, expected two increments", previous,
+                     nic.read(counter_of(x))));
+
+    // responses at the longest time NIC memory may take
+    delay_min = MEMORY_RESPONSE_LIMIT;
+    delay_max = MEMORY_RESPONSE_LIMIT;
+    for (int k = 0; k < 16; k++)
+      send(ldst_message());
+    wait_done(20000);
+    delay_min = 2;
+    delay_max = 12;
+
+    if (responses.size() != 0 || offering)
+      fail($sformatf("%0d memory responses never taken", responses.size()));
+    check_counters();
+    check_memory();
+  endtask
+  task automatic expect_slverr_read(bit [15:0] address);
+    bit [31:0] data;
+    bit [1:0] response;
+    bit answered;
+    axil_read(address, data, response, answered);
+    if (response != 2'b10 || data != 0)
+      fail($sformatf("read of unmapped %h answered %0d with %h, expected SLVERR and 0", address, response, data));
+  endtask
+
+  task automatic expect_slverr_write(bit [15:0] address, bit [3:0] strobe);
+    bit [1:0] response;
+    bit answered;
+    axil_write(address, 32'h0000_0055, strobe, response, answered);
+    if (response != 2'b10)
+      fail($sformatf("write to %h with strobe %h answered %0d, expected SLVERR", address, strobe, response));
+  endtask
+
+  // a write and a read presented in the same cycle
+  task automatic write_and_read_together(bit [15:0] address, bit [31:0] data, output bit [31:0] read_data);
+    bit write_done = 0;
+    bit read_done = 0;
+    int waited = 0;
+    while (axil_lock)
+      @(posedge ctl_clk);
+    axil_lock = 1;
+    @(posedge ctl_clk);
+    axil_awaddr <= address;
+    axil_wdata <= data;
+    axil_wstrb <= 4'hf;
+    axil_araddr <= address;
+    axil_awvalid <= 1;
+    axil_wvalid <= 1;
+    axil_arvalid <= 1;
+    axil_bready <= 1;
+    axil_rready <= 1;
+    while (!(write_done && read_done) && waited < 4000) begin
+      @(posedge ctl_clk);
+      waited++;
+      if (axil_awvalid && axil_awready)
+        axil_awvalid <= 0;
+      if (axil_wvalid && axil_wready)
+        axil_wvalid <= 0;
+      if (axil_arvalid && axil_arready)
+        axil_arvalid <= 0;
+      if (axil_bvalid && axil_bready) begin
+        write_done = 1;
+        axil_bready <= 0;
+      end
+      if (axil_rvalid && axil_rready) begin
+        read_done = 1;
+        read_data = axil_rdata;
+        axil_rready <= 0;
+      end
+    end
+    if (!(write_done && read_done))
+      fail("write and read presented together did not both complete");
+    axil_awvalid <= 0;
+    axil_wvalid <= 0;
+    axil_arvalid <= 0;
+    axil_bready <= 0;
+    axil_rready <= 0;
+    axil_lock = 0;
+    if (address == REG_EXEC_LIMIT)
+      model.exec_limit = int'(data[15:0]);
+  endtask
+
+  // messages still waiting may read the table as it is now
+  function automatic void allow_new_tables();
+    foreach (pending[i])
+      if (pending[i].received == 0) begin
+        bit [31:0] entry = model.handler_table[pending[i].payload[7:0]];
+        if (model.entry_valid(entry))
+          pending[i].options.push_back(model.predict(pending[i].payload, entry, model.microcode));
+      end
+  endfunction
+
+  task automatic table_write_in_traffic(bit [15:0] address, bit [31:0] data);
+    alternate_table = model.handler_table;
+    alternate_code = model.microcode;
+    if (address >= REG_UCODE)
+      alternate_code[(address - REG_UCODE) >> 2] = data;
+    else
+      alternate_table[(address - REG_HANDLER) >> 2] = data;
+    alternate_on = 1;
+    reg_write(address, data);
+    alternate_on = 0;
+    allow_new_tables();
+  endtask
+
+  task automatic test_tables();
+    bit [31:0] data;
+    bit [31:0] config_word;
+    bit [31:0] written[8];
+    bit [33:0] x;
+    int first;
+    watchdog_cycles = 120000;
+    power_up(0);
+
+    // register map after reset
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    reg_read(REG_CONFIG, config_word);
+    if (config_word[7:4] != 8 || config_word[15:8] != 64)
+      fail($sformatf("CONFIG reads %h", config_word));
+    reg_expect(REG_CONTROL, 0, '1, "CONTROL after reset");
+    reg_expect(REG_STATUS, 32'h1 << STATUS_IDLE, 32'h3f, "STATUS after reset");
+    reg_expect(REG_EXEC_LIMIT, EXEC_LIMIT_RESET, 32'hffff, "EXEC_LIMIT after reset");
+    for (bit [15:0] a = REG_MSG_COUNT; a <= REG_WAIT_COUNT; a += 4)
+      reg_expect(a, 0, '1, $sformatf("counter %h after reset", a));
+
+    // read-write registers and STATUS
+    reg_write(REG_EXEC_LIMIT, 32'h1234);
+    reg_expect(REG_EXEC_LIMIT, 32'h1234, 32'hffff, "EXEC_LIMIT");
+    reg_write(REG_CONTROL, 32'h1);
+    reg_expect(REG_CONTROL, 32'h1, '1, "CONTROL");
+    reg_expect(REG_STATUS, 0, 32'h9, "STATUS with enable only");
+    reg_write(REG_CONTROL, 32'h2);
+    reg_expect(REG_STATUS, 32'h8, 32'h9, "STATUS with tables_valid only");
+    repeat (8) @(posedge core_clk);
+    if (msg_in_tready)
+      fail("msg_in_tready is 1 with CONTROL.enable at 0");
+    reg_write(REG_CONTROL, 32'h3);
+    reg_expect(REG_STATUS, 32'h9, 32'h9, "STATUS enabled");
+
+    // error responses, and nothing changes
+    expect_slverr_read(16'h0014);
+    expect_slverr_read(16'h0018);
+    expect_slverr_read(16'h0038);
+    expect_slverr_read(16'h0100);
+    expect_slverr_read(16'h1000);
+    expect_slverr_read(16'hfffc);
+    expect_slverr_read(16'h0002);
+    expect_slverr_read(16'h0405);
+    expect_slverr_write(16'h0038, 4'hf);
+    expect_slverr_write(16'h2000, 4'hf);
+    expect_slverr_write(16'h0012, 4'hf);
+    expect_slverr_write(REG_EXEC_LIMIT, 4'h3);
+    expect_slverr_write(REG_CONTROL, 4'h1);
+    expect_slverr_write(REG_UCODE + 16'd4, 4'h7);
+    reg_expect(REG_EXEC_LIMIT, 32'h1234, 32'hffff, "EXEC_LIMIT after rejected writes");
+    reg_expect(REG_CONTROL, 32'h3, '1, "CONTROL after rejected writes");
+    begin
+      bit [1:0] response;
+      bit answered;
+      axil_write(REG_ID, 32'h0, 4'hf, response, answered);
+      axil_write(REG_MSG_COUNT, 32'h77, 4'hf, response, answered);
+    end
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    reg_expect(REG_MSG_COUNT, 0, '1, "MSG_COUNT after a write");
+    write_and_read_together(REG_EXEC_LIMIT, 32'h0777, data);
+    if (data[15:0] != 16'h0777)
+      fail($sformatf("read presented with a write returned %h, the write is served first", data));
+
+    // tables read back as written
+    for (int i = 0; i < 4; i++) begin
+      written[i] = $urandom;
+      written[4 + i] = $urandom;
+      reg_write(REG_HANDLER + 16'(4 * (250 + i)), written[i]);
+      reg_write(REG_UCODE + 16'(4 * (500 + i)), written[4 + i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(REG_HANDLER + 16'(4 * (250 + i)), written[i], '1, "HANDLER word");
+      reg_expect(REG_UCODE + 16'(4 * (500 + i)), written[4 + i], '1, "UCODE word");
+    end
+
+    // every opcode against the model
+    reg_write(REG_EXEC_LIMIT, EXEC_LIMIT_RESET);
+    load_handlers('{H_ISA, H_BAD_OPCODE, H_OUT_OF_RANGE, H_LIMIT, H_FLAGGED, H_INVALID, H_EMPTY, H_LIMIT_LOCK,
+                    H_ATOMIC, H_ALTERNATE});
+    for (int a = A_ALTERNATE_B; a < A_ALTERNATE_B + 4; a++)
+      reg_write(REG_UCODE + 16'(4 * a), library_code[a]);
+    for (int k = 0; k < 40; k++)
+      send(make_message(H_ISA, 34'($urandom), operand(), operand(), 64'(private_base())));
+    wait_done(20000);
+
+    // the three error ends, the error flag and the drops
+    reg_write(REG_EXEC_LIMIT, 40);
+    for (int k = 0; k < 2; k++) begin
+      send(make_message(H_BAD_OPCODE, '0, operand(), operand(), operand()));
+      send(make_message(H_OUT_OF_RANGE, '0, operand(), operand(), operand()));
+      send(make_message(H_LIMIT, '0, operand(), operand(), operand()));
+      send(make_message(H_FLAGGED, '0, operand(), operand(), operand()));
+      send(make_message(H_INVALID, '0, operand(), operand(), operand()));
+      send(make_message(H_EMPTY, '0, operand(), operand(), operand()));
+      send(make_message(H_ISA, '0, operand(), operand(), 64'(private_base())), 0);
+    end
+
+    // a lock held by a handler that ends at the limit is released
+    x = lock_address(2'd1, 8'd5, 24'h900);
+    send(make_message(H_LIMIT_LOCK, x, operand(), operand(), operand()));
+    send(atomic_message(x, 0));
+    wait_done(8000);
+    reg_expect(REG_WAIT_COUNT, 1, '1, "WAIT_COUNT after one conflict");
+    reg_write(REG_EXEC_LIMIT, EXEC_LIMIT_RESET);
+    check_counters();
+
+    // handler entry rewritten during traffic
+    first = accepted_total;
+    for (int k = 0; k < 120; k++)
+      send(make_message(H_ALTERNATE, '0, operand(), operand(), operand()), 1, 1);
+    while (accepted_total < first + 40)
+      @(posedge core_clk);
+    table_write_in_traffic(REG_HANDLER + 16'(4 * H_ALTERNATE), handler_entry(A_ALTERNATE_B, 4, 0, 1));
+    while (accepted_total < first + 80)
+      @(posedge core_clk);
+
+    // microcode word rewritten during traffic
+    table_write_in_traffic(REG_UCODE + 16'(4 * A_ALTERNATE_B), alu_imm(OP_ADDI, 4, 1, 3));
+    wait_done(20000);
+    check_counters();
+    check_memory();
+  endtask
+
+  // traffic that keeps lanes, memory and the reply queue busy
+  function automatic void mixed_traffic(int count, bit [33:0] shared);
+    for (int k = 0; k < count; k++)
+      case ($urandom % 4)
+        0: send(atomic_message(shared, $urandom % 4));
+        1: send(delay_message($urandom % 30));
+        default: send(ldst_message());
+      endcase
+  endfunction
+
+  task automatic core_reset_in_transfer(int offset);
+    bit [1:0] response;
+    bit answered;
+    bit [31:0] value = 32'h300 + 32'(offset);
+    bit [31:0] data;
+    longint answer_cycle = 0;
+    longint rise_cycle = 0;
+    fork
+      begin
+        axil_write(REG_EXEC_LIMIT, value, 4'hf, response, answered);
+        answer_cycle = cycle;
+      end
+      begin
+        @(posedge ctl_clk);
+        repeat (offset) @(posedge ctl_clk);
+        core_reset_pulse(CORE_RESET_CYCLES);
+        rise_cycle = cycle;
+      end
+    join
+    if (!answered || response != 2'b00)
+      fail($sformatf("write with core reset %0d ctl cycles in: answered %0b response %0d", offset, answered,
+                     response));
+    reg_read(REG_EXEC_LIMIT, data);
+    if (answer_cycle > rise_cycle && data[15:0] != value[15:0])
+      fail($sformatf("write answered after core reset %0d ctl cycles in, EXEC_LIMIT reads %h", offset, data));
+    if (data[15:0] != value[15:0] && data[15:0] != 16'(EXEC_LIMIT_RESET))
+      fail($sformatf("EXEC_LIMIT reads %h after core reset %0d ctl cycles into a write", data, offset));
+    model.exec_limit = int'(data[15:0]);
+  endtask
+
+  task automatic test_reset_core();
+    bit [33:0] shared = lock_address(2'd1, 8'd66, 24'hb00);
+    int held_first = -1;
+    int held_last = -1;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit answered;
+    longint rise;
+    watchdog_cycles = 120000;
+    power_up(1);
+    reg_write(REG_EXEC_LIMIT, 16000);
+    load_handlers('{H_LDST, H_ATOMIC, H_DELAY});
+    enable();
+
+    // core reset alone in mid-traffic, with loads outstanding
+    reply_ready_percent = 30;
+    mixed_traffic(120, shared);
+    repeat (300) @(posedge core_clk);
+    foreach (responses[i])
+      if (!responses[i].write && !responses[i].held) begin
+        if (held_first < 0)
+          held_first = i;
+        else if (held_last < 0)
+          held_last = i;
+      end
+    if (held_last < 0)
+      fail("no two loads outstanding at the core reset");
+    else begin
+      responses[held_first].held = 1;
+      responses[held_last].held = 1;
+      note($sformatf("loads of tags %h and %h outstanding through the reset", responses[held_first].tag,
+                     responses[held_last].tag));
+    end
+
+    // the reset ends on a ctl_clk edge, and a register read starts in the first cycle after it
+    @(posedge ctl_clk);
+    core_rst_n <= 0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    core_rst_n <= 1;
+    axil_read(REG_ID, data, response, answered, 1);
+    if (!answered || data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after core reset returned %h", data));
+    rise = core_rise_cycle;
+
+    // stale responses in the first and the last cycle of the drain window
+    foreach (responses[i])
+      if (responses[i].held) begin
+        responses[i].held = 0;
+        responses[i].due = i == held_first ? rise : rise + DRAIN_CYCLES - 2;
+      end
+    reply_ready_percent = 100;
+    reg_expect(REG_CONTROL, 0, '1, "CONTROL after core reset");
+    reg_expect(REG_MSG_COUNT, 0, '1, "MSG_COUNT after core reset");
+    reg_expect(REG_EXEC_LIMIT, EXEC_LIMIT_RESET, 32'hffff, "EXEC_LIMIT after core reset");
+    wait_ready_to_run();
+    reg_write(REG_EXEC_LIMIT, 16000);
+    enable();
+    for (int k = 0; k < 2 * total_lanes; k++)
+      send(ldst_message());
+    wait_done(20000);
+    check_counters();
+    check_memory();
+
+    // core reset in each ctl_clk cycle of a register write
+    for (int offset = 0; offset < 12; offset++)
+      core_reset_in_transfer(offset);
+    wait_ready_to_run();
+
+    // every reset at its minimum length together, in mid-traffic
+    reg_write(REG_EXEC_LIMIT, 16000);
+    enable();
+    mixed_traffic(60, shared);
+    repeat (200) @(posedge core_clk);
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      ctl_reset_pulse(CTL_RESET_CYCLES);
+      tck_reset_pulse(TCK_RESET_CYCLES);
+    join
+    send_data = {};
+    send_last = {};
+    send_gap = {};
+    wait_ready_to_run();
+    reg_write(REG_EXEC_LIMIT, 16000);
+    enable();
+    mixed_traffic(60, shared);
+    wait_done(20000);
+    check_counters();
+    check_memory();
+  endtask
+
+  task automatic ctl_reset_in_transfer(int offset, bit read);
+    bit [1:0] response;
+    bit answered;
+    bit [31:0] previous;
+    bit [31:0] value = 32'h500 + 32'(offset);
+    bit [31:0] data;
+    reg_read(REG_EXEC_LIMIT, previous);
+    fork
+      if (read)
+        axil_read(REG_ID, data, response, answered);
+      else
+        axil_write(REG_EXEC_LIMIT, value, 4'hf, response, answered);
+      begin
+        @(posedge ctl_clk);
+        repeat (offset) @(posedge ctl_clk);
+        ctl_rst_n <= 0;
+        repeat (CTL_RESET_CYCLES) @(posedge ctl_clk);
+        ctl_rst_n <= 1;
+        axil_read(REG_EXEC_LIMIT, data, response, answered, 1);
+        if (!answered || response != 0)
+          fail("register read in the first cycle after ctl_rst_n failed");
+      end
+    join
+    if (read)
+      return;
+    reg_read(REG_EXEC_LIMIT, data);
+    if (data != value && data != previous)
+      fail($sformatf("EXEC_LIMIT reads %h after ctl reset %0d cycles into a write of %h", data, offset, value));
+    model.exec_limit = int'(data[15:0]);
+  endtask
+
+  task automatic test_reset_other();
+    bit [33:0] shared = lock_address(2'd2, 8'd12, 24'hc00);
+    bit [31:0] data;
+    bit [1:0] response;
+    bit answered;
+    watchdog_cycles = 120000;
+    power_up(0);
+    reg_write(REG_EXEC_LIMIT, 16000);
+    load_handlers('{H_LDST, H_ATOMIC, H_DELAY});
+    enable();
+
+    // ctl reset alone: message traffic goes on
+    mixed_traffic(100, shared);
+    repeat (200) @(posedge core_clk);
+    @(posedge ctl_clk);
+    ctl_rst_n <= 0;
+    repeat (CTL_RESET_CYCLES) @(posedge ctl_clk);
+    ctl_rst_n <= 1;
+    axil_read(REG_ID, data, response, answered, 1);
+    if (!answered || data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after ctl_rst_n returned %h", data));
+    wait_done(20000);
+    reg_expect(REG_CONTROL, 32'h3, '1, "CONTROL after ctl reset");
+    check_counters();
+
+    // ctl reset in each cycle of a register write and of a read
+    for (int offset = 0; offset < 12; offset++)
+      ctl_reset_in_transfer(offset, 0);
+    for (int offset = 0; offset < 12; offset += 3)
+      ctl_reset_in_transfer(offset, 1);
+    reg_write(REG_EXEC_LIMIT, 16000);
+
+    // tck reset alone in mid-traffic and in mid-scan
+    mixed_traffic(100, shared);
+    network_write(1, 0);
+    key_write = lock_key;
+    fork
+      begin
+        build_scan(1, 0);
+        ijtag_scan(1);
+        if (!scan_aborted)
+          fail("tck_rst_n did not reach the scan in progress");
+      end
+      begin
+        repeat (60) @(posedge tck);
+        tck_reset_pulse(TCK_RESET_CYCLES);
+      end
+    join
+    check_path("in the first scan after tck_rst_n");
+    network_write(1, 0);
+    check_path("with the SIB open");
+    wait_done(20000);
+    check_counters();
+    check_memory();
+  endtask
+  // both ways of one entry per bank can be held at once
+  task automatic check_ways_free(int round);
+    bit [33:0] x[4];
+    bit [33:0] y[4];
+    longint start = cycle;
+    for (int b = 0; b < 4; b++) begin
+      x[b] = lock_address(2'(b), 8'(9 + round), 24'(32'hd00 + 16 * round + b));
+      y[b] = lock_address(2'(b), 8'(9 + round), 24'(32'hd08 + 16 * round + b));
+      send(atomic_message(x[b], 60));
+      send(atomic_message(y[b], 60));
+    end
+    wait_done(6000);
+    for (int b = 0; b < 4; b++)
+      if (first_event(EVENT_TAKEN, 0, counter_of(y[b]), start) > first_event(EVENT_TAKEN, 1, counter_of(x[b]), start) ||
+          first_event(EVENT_TAKEN, 0, counter_of(x[b]), start) > first_event(EVENT_TAKEN, 1, counter_of(y[b]), start))
+        fail($sformatf("bank %0d: two addresses in one entry were not held together after BIST", b));
+  endtask
+
+  // one BIST run started in mid-traffic; returns when it is over
+  task automatic bist_in_traffic(bit [10:0] engines, bit continuous, int run_cycles, bit [33:0] shared,
+                                 bit fetch_traffic);
+    longint scan_cycles = longint'(real'(expected_path() + 4) * 20.0 / period_ns);
+    longint update_cycle;
+    longint clear_cycle;
+    longint last_active;
+    int taken_before;
+    bit [31:0] status;
+
+    // traffic timed to be running at the update
+    fork
+      bist_set(engines, continuous ? engines : 11'd0);
+      begin
+        repeat (scan_cycles - 300) @(posedge core_clk);
+        if (fetch_traffic)
+          for (int k = 0; k < 8; k++)
+            send(make_message(H_HOPPER, '0, operand(), 64'd150, operand()));
+        mixed_traffic(120, shared);
+      end
+    join
+    update_cycle = cycle;
+    taken_before = accepted_total;
+    repeat (run_cycles) @(posedge core_clk);
+
+    // capture the result and clear the run bits in one scan
+    bist_set('0, '0);
+    for (int e = 0; e < 11; e++)
+      if (engines[e] && !continuous && (!bist_read[e][3] || bist_read[e][4] || bist_read[e][2]))
+        fail($sformatf("BIST %s: busy %0b done %0b fail %0b address %h", engine_name[e], bist_read[e][2],
+                       bist_read[e][3], bist_read[e][4], bist_read[e][15:8]));
+    last_active = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_BIST_ACTIVE])
+        break;
+      last_active = cycle;
+      if (cycle - update_cycle > 40000) begin
+        fail("STATUS.bist_active never fell");
+        break;
+      end
+    end
+    clear_cycle = cycle;
+    for (int i = taken_before; i < accepted_total; i++)
+      if (accept_cycles[i] > update_cycle + 8 && accept_cycles[i] < last_active - 30)
+        fail($sformatf("message taken in cycle %0d during BIST", accept_cycles[i]));
+    note($sformatf("BIST %h: update in cycle %0d, over by cycle %0d", engines, update_cycle, clear_cycle));
+  endtask
+
+  task automatic test_bist();
+    bit [33:0] shared = lock_address(2'd3, 8'd21, 24'he00);
+    bit [31:0] status;
+    longint seen;
+    longint stop_cycle;
+    int first;
+    watchdog_cycles = 200000;
+    power_up(0);
+    reg_write(REG_EXEC_LIMIT, 16000);
+    load_handlers('{H_ATOMIC, H_LDST, H_HOPPER, H_DELAY});
+    enable();
+    log_memory = 1;
+    network_write(1, 0);
+
+    // queue engine, then the reply queue and lock banks, each in mid-traffic
+    bist_in_traffic(11'h001, 0, 1500, shared, 0);
+    wait_done(20000);
+    check_ways_free(0);
+    bist_in_traffic(11'h03e, 0, 3500, shared, 0);
+    wait_done(20000);
+    check_ways_free(1);
+
+    // code engines behind the locking SIB, with lanes fetching rows
+    key_write = lock_key;
+    network_write(1, 1);
+    if (!lsib_open)
+      fail("locking SIB did not open with the key");
+    bist_in_traffic(11'h7c0, 0, 3500, shared, 1);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_RELOAD_NEEDED])
+      fail($sformatf("STATUS %h after BIST on the code memories, reload_needed expected", status));
+    first = accepted_total;
+    repeat (300) @(posedge core_clk);
+    if (accepted_total != first)
+      fail("message taken after BIST on the code memories before tables_valid was written");
+    for (int i = 0; i < 512; i++)
+      model.microcode[i] = '0;
+    for (int i = 0; i < 256; i++)
+      model.handler_table[i] = '0;
+    load_handlers('{H_ATOMIC, H_LDST, H_HOPPER, H_DELAY});
+    enable();
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_RELOAD_NEEDED])
+      fail("STATUS.reload_needed still set after tables_valid was written");
+    wait_done(30000);
+    check_ways_free(2);
+
+    // tck reset stops a continuous run
+    network_write(1, 0);
+    bist_set(11'h001, 11'h001);
+    mixed_traffic(40, shared);
+    repeat (1500) @(posedge core_clk);
+    reg_expect(REG_STATUS, 32'h1 << STATUS_BIST_ACTIVE, 32'h1 << STATUS_BIST_ACTIVE, "STATUS in a continuous run");
+    tck_reset_pulse(TCK_RESET_CYCLES);
+    stop_cycle = cycle;
+    wait_status(STATUS_BIST_ACTIVE, 0, 6000, seen);
+    note($sformatf("continuous run over %0d cycles after tck_rst_n", seen - stop_cycle));
+    wait_done(20000);
+    check_ways_free(3);
+    check_counters();
+    check_memory();
+  endtask
+
+  task automatic lsib_try_key(string when);
+    if (!sib_open)
+      network_write(1, 0);
+    key_write = lock_key;
+    network_write(1, 1);
+    check_path(when);
+  endtask
+
+  task automatic test_lsib();
+    watchdog_cycles = 200000;
+    power_up(0);
+
+    // path lengths with the SIB and the locking SIB shut and open
+    check_path("after reset");
+    network_write(1, 0);
+    check_path("with the SIB open");
+    key_write = lock_key;
+    network_write(1, 1);
+    check_path("with the right key");
+    network_write(0, 1);
+    check_path("with the SIB shut and the locking SIB open");
+    network_write(0, 0);
+    check_path("with both shut");
+
+    // a wrong key springs the trap
+    network_write(1, 0);
+    key_write = lock_key ^ 64'h1;
+    network_write(1, 1);
+    check_path("after a wrong key");
+    lsib_try_key("with the right key after the trap sprang");
+
+    // the trap survives tck_rst_n, ctl_rst_n and a test_mode and scan_en pulse
+    tck_reset_pulse(TCK_RESET_CYCLES);
+    check_path("after tck_rst_n");
+    lsib_try_key("with the right key after tck_rst_n");
+    ctl_reset_pulse(CTL_RESET_CYCLES);
+    lsib_try_key("with the right key after ctl_rst_n");
+    @(posedge core_clk);
+    test_mode <= 1;
+    repeat (24) @(posedge core_clk);
+    scan_en <= 1;
+    repeat (8) @(posedge core_clk);
+    scan_en <= 0;
+    repeat (8) @(posedge core_clk);
+    test_mode <= 0;
+    repeat (40) @(posedge core_clk);
+    lsib_try_key("with the right key after a test_mode pulse");
+
+    // only core_rst_n clears it
+    core_reset_pulse(CORE_RESET_CYCLES);
+    lsib_try_key("with the right key after core_rst_n");
+
+    // the trap bit springs it too
+    trap_write = 1;
+    network_write(1, 0);
+    trap_write = 0;
+    check_path("after the trap bit was written");
+    lsib_try_key("with the right key after the trap bit");
+    core_reset_pulse(CORE_RESET_CYCLES);
+    lsib_try_key("with the right key after a second core_rst_n");
+    wait_ready_to_run();
+  endtask
+
+  task automatic test_scan_guard();
+    bit [33:0] shared = lock_address(2'd0, 8'd45, 24'hf00);
+    int first;
+    watchdog_cycles = 100000;
+    power_up(0);
+    reg_write(REG_EXEC_LIMIT, 16000);
+    load_handlers('{H_DELAY, H_LDST, H_ATOMIC});
+    enable();
+
+    // handlers running when test_mode changes are lost
+    first = accepted_total;
+    for (int k = 0; k < total_lanes + 16; k++)
+      send(delay_message(150));
+    while (accepted_total < first + total_lanes + 16)
+      @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+    if (replies_seen != 0)
+      note("replies seen before the test_mode change");
+    test_mode <= 1;
+    repeat (8) @(posedge core_clk);
+    pending = {};
+    model.clear_counters();
+    model.exec_limit = EXEC_LIMIT_RESET;
+    release_counters();
+    repeat (32) @(posedge core_clk);
+    test_mode <= 0;
+    repeat (40) @(posedge core_clk);
+    reg_expect(REG_CONTROL, 0, '1, "CONTROL after a test_mode change");
+    reg_expect(REG_MSG_COUNT, 0, '1, "MSG_COUNT after a test_mode change");
+    reg_expect(REG_ISSUE_COUNT, 0, '1, "ISSUE_COUNT after a test_mode change");
+    reg_expect(REG_EXEC_LIMIT, EXEC_LIMIT_RESET, 32'hffff, "EXEC_LIMIT after a test_mode change");
+    repeat (600) @(posedge core_clk);
+    model.memory = nic.copy();
+
+    // tables kept their contents
+    wait_status(STATUS_INIT_BUSY, 0, 2000, last_reply_cycle);
+    reg_write(REG_EXEC_LIMIT, 16000);
+    enable();
+    mixed_traffic(80, shared);
+    wait_done(20000);
+    check_counters();
+    check_memory();
+  endtask
+
+  initial begin
+    build_library();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "throughput";
+    case (test_name)
+      "throughput": test_throughput();
+      "virus": test_virus();
+      "locks": test_locks();
+      "memory": test_memory();
+      "tables": test_tables();
+      "reset_core": test_reset_core();
+      "reset_other": test_reset_other();
+      "bist": test_bist();
+      "lsib": test_lsib();
+      "scan_guard": test_scan_guard();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    repeat (10) @(posedge core_clk);
+    if (failures == 0)
+      $display("BENCH PASS %s", test_name);
+    else
+      $display("BENCH FAIL %s: %0d failures", test_name, failures);
+    $finish;
+  end
+
+endmodule
