@@ -59,10 +59,13 @@ module ctl_axil (
   logic        write_data_held_next;
   logic        read_address_held_next;
 
-  // no transfer is taken while the core is in reset
-  assign axil_awready = awready_register && !core_in_reset;
-  assign axil_wready = wready_register && !core_in_reset;
-  assign axil_arready = arready_register && !core_in_reset;
+  // The ready registers fall only at the first edge of a reset, so the reset
+  // pins gate them as well: no transfer is taken while either side is in reset.
+  // core_in_reset may end at the core_clk edge in mid-cycle, so the registers
+  // hold the readies low until the next ctl_clk edge.
+  assign axil_awready = awready_register && ctl_rst_n && !core_in_reset;
+  assign axil_wready = wready_register && ctl_rst_n && !core_in_reset;
+  assign axil_arready = arready_register && ctl_rst_n && !core_in_reset;
 
   assign write_address_taken = axil_awvalid && axil_awready;
   assign write_data_taken = axil_wvalid && axil_wready;
@@ -89,9 +92,9 @@ module ctl_axil (
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
       read_address_held <= read_address_held_next;
-      awready_register <= !write_address_held_next;
-      wready_register <= !write_data_held_next;
-      arready_register <= !read_address_held_next;
+      awready_register <= !write_address_held_next && !core_in_reset;
+      wready_register <= !write_data_held_next && !core_in_reset;
+      arready_register <= !read_address_held_next && !core_in_reset;
     end
   end
 

@@ -92,6 +92,7 @@ module dispatch_top #(
   logic        scan_en_internal;
 
   // dispatch
+  logic               dispatch_tready;
   logic               clear_busy;
   logic               queue_empty;
   logic               lock_none_held;
@@ -213,6 +214,26 @@ module dispatch_top #(
   logic        reply_bist_fail;
   logic [7:0]  reply_bist_fail_address;
 
+  // The readies of msg_in and AXI4-Lite fall in the first cycle of a core
+  // reset, while the internal reset takes two more cycles to arrive. A beat
+  // taken inside in those cycles is cleared by that reset.
+  logic core_in_reset;
+  logic core_reset_seen;
+
+  assign msg_in_tready = dispatch_tready && core_rst_n;
+
+  // The internal reset is retimed to ctl_clk, so that the AXI4-Lite readies
+  // rise only at a ctl_clk edge.
+  always_ff @(posedge ctl_clk) begin
+    if (!ctl_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end else begin
+      core_reset_seen <= !core_reset_n;
+    end
+  end
+
+  assign core_in_reset = !core_rst_n || core_reset_seen;
+
   assign bist_busy = {reply_bist_busy, fetch_bist_busy, dispatch_bist_busy};
   assign bist_done = {reply_bist_done, fetch_bist_done, dispatch_bist_done};
   assign bist_fail = {reply_bist_fail, fetch_bist_fail, dispatch_bist_fail};
@@ -272,7 +293,7 @@ module dispatch_top #(
   ctl_axil u_ctl_axil (
     .ctl_clk        (ctl_clk),
     .ctl_rst_n      (ctl_rst_n),
-    .core_in_reset  (!core_reset_n),
+    .core_in_reset  (core_in_reset),
     .axil_awaddr    (axil_awaddr),
     .axil_awvalid   (axil_awvalid),
     .axil_awready   (axil_awready),
@@ -347,7 +368,7 @@ module dispatch_top #(
     .rst_n             (core_reset_n),
     .msg_in_tdata      (msg_in_tdata),
     .msg_in_tvalid     (msg_in_tvalid),
-    .msg_in_tready     (msg_in_tready),
+    .msg_in_tready     (dispatch_tready),
     .msg_in_tlast      (msg_in_tlast),
     .accept_enable     (accept_enable),
     .clear_request     (clear_request),

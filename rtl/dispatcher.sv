@@ -45,12 +45,14 @@ module dispatcher
 
   output logic [3:0]            bank_read_valid,
   output logic [7:0]            bank_read_index,
-  output logic [23:0]           bank_read_tag,
-  input  logic [3:0][63:0]      bank_entry,
+  output logic [7:0]            bank_compare_index,
+  output logic [23:0]           bank_compare_tag,
+  input  logic [3:0][13:0]      bank_owners,
   input  logic [3:0][1:0]       bank_match,
   output logic [3:0]            bank_update_load,
   output logic                  bank_update_grant,
-  output logic [63:0]           bank_update_entry,
+  output logic                  bank_update_way,
+  output logic [31:0]           bank_update_way_data,
 
   output logic                  queue_read_valid,
   output logic [5:0]            queue_slot,
@@ -165,7 +167,7 @@ module dispatcher
   logic                  s3_lock;
   logic                  s3_entry_ok;
   logic [LANE_COUNT-1:0] s3_hold [2];
-  logic [63:0]           entry;
+  logic [13:0]           owners;
   logic [1:0]            match;
   logic [63:0]           hold_by_owner [2];
   logic [1:0]            held;
@@ -173,7 +175,6 @@ module dispatcher
   logic                  grant;
   logic                  issue;
   logic                  grant_way;
-  logic [31:0]           granted_way;
 
   // cycle 4
   logic                  s4_issue;
@@ -184,6 +185,8 @@ module dispatcher
   logic [5:0]            s4_slot;
   logic [1:0]            s4_bank;
   logic [7:0]            s4_index;
+  logic                  s4_way;
+  logic [LANE_COUNT-1:0] s4_onehot;
   logic [2:0]            s4_tile;
   logic [2:0]            s4_lane;
   logic [8:0]            s4_start;
@@ -263,8 +266,7 @@ module dispatcher
     end
   end
 
-  // lane choice: lowest free lane of the first tile with one, from the tile
-  // after the last reservation
+  // lowest free lane of the first free tile after the last reservation
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
       logic [LANES-1:0] free;
@@ -326,7 +328,7 @@ module dispatcher
     end
   end
 
-  // lock read for a locking handler; the search runs in the scoreboard
+  // lock read for a locking handler
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_read_valid[b] = s2_valid && handler_rd[HT_LOCK_BIT] && (s2_key.bank == 2'(b));
@@ -334,10 +336,10 @@ module dispatcher
   end
 
   assign bank_read_index = s2_key.index;
-  assign bank_read_tag = s2_key.tag;
   assign search_key = s2_key;
 
-  // held state for the compare, as the registers will stand in cycle 3
+  // held state for the compare, as the registers will stand in cycle 3. the
+  // previous grant is written at the end of its cycle 4, so it is forwarded here.
   assign held_after_release = held_valid & ~(release_valid ? release_lane : '0);
 
   always_ff @(posedge clk) begin
@@ -362,15 +364,17 @@ module dispatcher
       s3_entry_ok <= handler_rd[HT_VALID_BIT] && (handler_rd[HT_LENGTH_LSB +: 10] != 10'd0);
       for (int i = 0; i < LANE_COUNT; i++) begin
         logic names_entry;
+        logic granted_entry;
         names_entry = held_after_release[i] && (held_bank[i] == s2_key.bank) && (held_index[i] == s2_key.index);
-        s3_hold[0][i] <= names_entry && !held_way[i];
-        s3_hold[1][i] <= names_entry && held_way[i];
+        granted_entry = s4_grant && s4_onehot[i] && (s4_bank == s2_key.bank) && (s4_index == s2_key.index);
+        s3_hold[0][i] <= (names_entry && !held_way[i]) || (granted_entry && !s4_way);
+        s3_hold[1][i] <= (names_entry && held_way[i]) || (granted_entry && s4_way);
       end
     end
   end
 
   // compare and forward, cycle 3
-  assign entry = bank_entry[s3_key.bank];
+  assign owners = bank_owners[s3_key.bank];
   assign match = bank_match[s3_key.bank];
 
   always_comb begin
@@ -384,16 +388,18 @@ module dispatcher
     end
   end
 
-  assign held[0] = entry[31] && hold_by_owner[0][entry[30:25]];
-  assign held[1] = entry[63] && hold_by_owner[1][entry[62:57]];
+  assign held[0] = owners[6] && hold_by_owner[0][owners[5:0]];
+  assign held[1] = owners[13] && hold_by_owner[1][owners[12:7]];
   assign address_held = (match[0] && held[0]) || (match[1] && held[1]);
   assign grant = s3_lock && s3_entry_ok && !search_blocked && !address_held && !(held[0] && held[1]);
   assign issue = s3_entry_ok && (!s3_lock || grant);
   assign grant_way = held[0];
 
-  assign granted_way = {1'b1, s3_tile, s3_lane, 1'b0, s3_key.tag};
-  assign bank_update_entry = grant_way ? {granted_way, entry[31:0]} : {entry[63:32], granted_way};
+  assign bank_compare_index = s3_key.index;
+  assign bank_compare_tag = s3_key.tag;
   assign bank_update_grant = grant;
+  assign bank_update_way = grant_way;
+  assign bank_update_way_data = {1'b1, s3_tile, s3_lane, 1'b0, s3_key.tag};
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -420,10 +426,8 @@ module dispatcher
           busy[i] <= 1'b0;
         end
 
-        // the grant sets the owner's register at once, so that the next
-        // compare two cycles later sees it
-        if (s3_valid && s3_onehot[i]) begin
-          held_valid[i] <= grant;
+        if (s4_grant && s4_onehot[i]) begin
+          held_valid[i] <= 1'b1;
         end else if (release_valid && release_lane[i]) begin
           held_valid[i] <= 1'b0;
         end
@@ -440,10 +444,10 @@ module dispatcher
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANE_COUNT; i++) begin
-      if (s3_valid && s3_onehot[i]) begin
-        held_bank[i] <= s3_key.bank;
-        held_index[i] <= s3_key.index;
-        held_way[i] <= grant_way;
+      if (s4_grant && s4_onehot[i]) begin
+        held_bank[i] <= s4_bank;
+        held_index[i] <= s4_index;
+        held_way[i] <= s4_way;
       end
     end
   end
@@ -481,6 +485,8 @@ module dispatcher
       s4_slot <= s3_slot;
       s4_bank <= s3_key.bank;
       s4_index <= s3_key.index;
+      s4_way <= grant_way;
+      s4_onehot <= s3_onehot;
       s4_tile <= s3_tile;
       s4_lane <= s3_lane;
       s4_start <= s3_start;
@@ -538,8 +544,9 @@ module dispatcher
     end
   end
 
-  // releases, one a cycle; a waiter that left without its lock wakes its
-  // entry the same way, because messages blocked behind it get no release
+  // releases, one a cycle. a waiter that leaves without its lock (its handler
+  // entry was rewritten) wakes its entry too, because messages blocked behind
+  // it would get no release.
   assign release_choice = lowest_lane(pending);
   assign release_any = |pending;
 
@@ -610,7 +617,7 @@ module dispatcher
       lanes_idle <= 1'b1;
     end else begin
       pipeline_idle <= !(start || s2_valid || s3_valid || s4_issue || s4_drop || s4_wait || s5_issue);
-      lock_none_held <= !(|held_valid);
+      lock_none_held <= !(|held_valid) && !s4_grant;
       lanes_idle <= !(|busy) && !(|pending);
     end
   end

@@ -71,6 +71,7 @@ module fetch_unit #(
   logic [255:0] rsp_data_q;
 
   logic         engine_owns;
+  logic         code_stale;
   logic         load_blocked;
   logic         load_owns_slot;
   logic         load_read;
@@ -101,8 +102,21 @@ module fetch_unit #(
   assign lane_read = grant_found && !first_valid && !load_owns_slot;
   assign sram_read = first_valid || load_read || lane_read;
 
+  // After a BIST run the copy is all zero, but fetch_hold rises only a few
+  // cycles after the engine lets go. Lane requests wait over that gap, so
+  // that no lane runs a row of zeros.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      code_stale <= 1'b0;
+    end else if (engine_owns) begin
+      code_stale <= 1'b1;
+    end else if (fetch_hold) begin
+      code_stale <= 1'b0;
+    end
+  end
+
   // lane requests, round robin from the entry after the last grant
-  assign lane_request = pending_valid & {ENTRIES{!fetch_hold && !engine_owns && !code_read_block}};
+  assign lane_request = pending_valid & {ENTRIES{!fetch_hold && !engine_owns && !code_stale && !code_read_block}};
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin

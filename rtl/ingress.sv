@@ -71,7 +71,7 @@ module ingress
     end
   end
 
-  // queue slots promised: written slots plus beats held here
+  // slots in use or promised to held beats
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       reserved <= '0;
@@ -82,8 +82,8 @@ module ingress
     end
   end
 
-  // tready is computed as if every offered cycle took a beat, so that the pins
-  // feed no arithmetic; an unused offer costs one cycle of tready
+  // tready assumes a beat in every cycle it is offered, so that the pins feed
+  // no arithmetic. an offer that is not used costs one cycle of tready.
   assign skid_valid_worst = skid_valid ? !main_leaving : (msg_in_tready && !main_load);
 
   always_comb begin

@@ -7,13 +7,16 @@ module lock_bank (
 
   input  logic        read_valid,
   input  logic [7:0]  read_index,
-  input  logic [23:0] read_tag,
-  output logic [63:0] entry,
+
+  input  logic [7:0]  compare_index,
+  input  logic [23:0] compare_tag,
+  output logic [13:0] owners,
   output logic [1:0]  tag_match,
 
   input  logic        update_load,
   input  logic        update_grant,
-  input  logic [63:0] update_entry,
+  input  logic        update_way,
+  input  logic [31:0] update_way_data,
 
   input  logic        bist_run,
   input  logic        bist_continuous,
@@ -23,10 +26,11 @@ module lock_bank (
   output logic [7:0]  bist_fail_address
 );
 
-  logic [7:0]  index_q;
-  logic [23:0] tag_q;
   logic        update_valid;
   logic [7:0]  update_index;
+  logic [63:0] update_old;
+  logic        update_side;
+  logic [31:0] update_new;
   logic [63:0] update_data;
   logic        write_pending;
   logic        write_now;
@@ -34,16 +38,9 @@ module lock_bank (
   logic        forward;
   logic [1:0]  update_match;
   logic [1:0]  read_match;
+  logic [63:0] entry;
 
-  // compare operands for the next cycle
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      index_q <= read_index;
-      tag_q <= read_tag;
-    end
-  end
-
-  // in-flight update: the last grant to this bank, whole entry
+  // in-flight update, the last grant to this bank
   always_ff @(posedge clk) begin
     if (!rst_n || clear_valid) begin
       update_valid <= 1'b0;
@@ -56,14 +53,20 @@ module lock_bank (
     end
   end
 
+  // the granted way is merged after the register, to keep the way choice off
+  // the wide entry multiplexer in the compare cycle
   always_ff @(posedge clk) begin
     if (update_load) begin
-      update_index <= index_q;
-      update_data <= update_entry;
+      update_index <= compare_index;
+      update_old <= entry;
+      update_side <= update_way;
+      update_new <= update_way_data;
     end
   end
 
-  // reads first; a grant write that meets a read goes in the next cycle
+  assign update_data = update_side ? {update_new, update_old[31:0]} : {update_old[63:32], update_new};
+
+  // a grant write that meets a read goes one cycle later
   assign write_now = write_pending && !read_valid;
 
   sram_256x64 u_sram (
@@ -84,12 +87,13 @@ module lock_bank (
   );
 
   // compare and forward
-  assign forward = update_valid && (update_index == index_q);
-  assign update_match[0] = update_data[23:0] == tag_q;
-  assign update_match[1] = update_data[55:32] == tag_q;
-  assign read_match[0] = read_data[23:0] == tag_q;
-  assign read_match[1] = read_data[55:32] == tag_q;
+  assign forward = update_valid && (update_index == compare_index);
+  assign update_match[0] = update_data[23:0] == compare_tag;
+  assign update_match[1] = update_data[55:32] == compare_tag;
+  assign read_match[0] = read_data[23:0] == compare_tag;
+  assign read_match[1] = read_data[55:32] == compare_tag;
   assign entry = forward ? update_data : read_data;
   assign tag_match = forward ? update_match : read_match;
+  assign owners = {entry[63:57], entry[31:25]};
 
 endmodule

@@ -99,12 +99,14 @@ module msg_dispatch
   logic [7:0]      clear_index;
   logic [3:0]      bank_read_valid;
   logic [7:0]      bank_read_index;
-  logic [23:0]     bank_read_tag;
-  logic [3:0][63:0] bank_entry;
+  logic [7:0]      bank_compare_index;
+  logic [23:0]     bank_compare_tag;
+  logic [3:0][13:0] bank_owners;
   logic [3:0][1:0] bank_match;
   logic [3:0]      bank_update_load;
   logic            bank_update_grant;
-  logic [63:0]     bank_update_entry;
+  logic            bank_update_way;
+  logic [31:0]     bank_update_way_data;
 
   logic       pipeline_idle;
   logic       dispatch_drop;
@@ -218,12 +220,14 @@ module msg_dispatch
     .table_rdata(table_rdata),
     .bank_read_valid(bank_read_valid),
     .bank_read_index(bank_read_index),
-    .bank_read_tag(bank_read_tag),
-    .bank_entry(bank_entry),
+    .bank_compare_index(bank_compare_index),
+    .bank_compare_tag(bank_compare_tag),
+    .bank_owners(bank_owners),
     .bank_match(bank_match),
     .bank_update_load(bank_update_load),
     .bank_update_grant(bank_update_grant),
-    .bank_update_entry(bank_update_entry),
+    .bank_update_way(bank_update_way),
+    .bank_update_way_data(bank_update_way_data),
     .queue_read_valid(queue_read_valid),
     .queue_slot(queue_slot),
     .queue_free_valid(queue_free_valid),
@@ -273,12 +277,14 @@ module msg_dispatch
       .clear_index(clear_index),
       .read_valid(bank_read_valid[b]),
       .read_index(bank_read_index),
-      .read_tag(bank_read_tag),
-      .entry(bank_entry[b]),
+      .compare_index(bank_compare_index),
+      .compare_tag(bank_compare_tag),
+      .owners(bank_owners[b]),
       .tag_match(bank_match[b]),
       .update_load(bank_update_load[b]),
       .update_grant(bank_update_grant),
-      .update_entry(bank_update_entry),
+      .update_way(bank_update_way),
+      .update_way_data(bank_update_way_data),
       .bist_run(bist_run[2 + b]),
       .bist_continuous(bist_continuous[2 + b]),
       .bist_busy(bist_busy[2 + b]),
@@ -288,7 +294,7 @@ module msg_dispatch
     );
   end
 
-  // both drop sources can fire in one cycle; the counter pulse takes one a cycle
+  // both drop sources can fire in one cycle, so the extra pulse is owed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_drop <= 1'b0;

@@ -40,7 +40,7 @@ module msg_queue (
     return result;
   endfunction
 
-  // reads have priority; a write that meets a read waits in the ingress
+  // reads go first and a write that meets one waits in the ingress
   assign write_ready = !read_valid;
   assign write = write_valid && write_ready;
 

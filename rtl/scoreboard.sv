@@ -77,19 +77,21 @@ module scoreboard
 
       start = start_valid && entries[i].valid && !entries[i].in_flight && (entries[i].slot == pick_slot);
 
-      // a release reaches waiters and the message in its compare cycle, never
-      // one in cycles 1 and 2, which still sees the held-lock registers
+      // a release flags waiters and the message in its compare cycle. a message
+      // in cycle 1 or 2 is not flagged, because its compare sees the release.
       hit = wake_valid && entries[i].valid && entries[i].dispatched
           && (!entries[i].in_flight || compare_valid)
           && (entries[i].key.bank == wake_bank) && (entries[i].key.index == wake_index);
 
+      removal[i] = entries[i].settling && outcome_remove;
+
       updated[i] = entries[i];
+      updated[i].valid = entries[i].valid && !removal[i];
       updated[i].dispatched = entries[i].dispatched || start;
       updated[i].in_flight = start || (entries[i].in_flight && !compare_valid);
       updated[i].settling = entries[i].in_flight && compare_valid;
       updated[i].flag = !start && (entries[i].flag || hit);
 
-      removal[i] = entries[i].settling && outcome_remove;
       in_flight[i] = entries[i].in_flight;
       valid[i] = entries[i].valid;
     end

@@ -10,10 +10,12 @@ known-bad layout can be shown to fail.
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 import tempfile
 import tomllib
+from fnmatch import fnmatchcase
 
 DUMP = r"""
 source $::env(FLOW_SETUP)
@@ -43,6 +45,9 @@ foreach name {routing_layers_signal routing_layers_clock place_density spine_hei
   if {[info exists $name]} {
     lappend settings "[quote $name]: [quote [set $name]]"
   }
+}
+if {[info exists scan_chains]} {
+  lappend settings "\"tile_code_patterns\": [quote [lindex $scan_chains 0 3]]"
 }
 puts $out "\"settings\": \{[join $settings {, }]\},"
 set rows {}
@@ -284,7 +289,6 @@ def check_top(data, args, report):
     count = int(settings["scan_chain_count"])
     found = chains(data, count, report)
     patterns = settings["scan_code_patterns"].split()
-    from fnmatch import fnmatchcase
     misplaced = [name for chain, (flops, _) in enumerate(found) if chain % 2
                  for name in flops if any(fnmatchcase(name, p) for p in patterns)]
     report.check("code flops on masked chains", not misplaced, f"{len(misplaced)} on an unmasked chain")
@@ -331,7 +335,9 @@ def check_tile(data, args, report):
                  f"signal {settings['routing_layers_signal']}, clock {settings['routing_layers_clock']}, limit {limit}")
     found = chains(data, 2, report)
     masked = found[0][0]
-    unmasked = [name for name in found[1][0] if "buffer" in name]
+    patterns = settings["tile_code_patterns"].split()
+    stem = lambda name: re.sub(r"(\[[0-9]+\])?\$.*$", "", name)
+    unmasked = [name for name in found[1][0] if any(fnmatchcase(stem(name), p) for p in patterns)]
     report.check("code flops on chain 0", not unmasked, f"{len(masked)} flops on chain 0, {len(unmasked)} code flops on chain 1")
     last = next((p for p in data["ports"] if p["name"] == "scan_out[0]"), None)
     gate = [i for i in data["insts"] if last and last["net"] in i["pins"].values() and i["master"].startswith("NOR2")]

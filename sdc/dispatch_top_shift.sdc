@@ -81,8 +81,8 @@ set_output_delay {*}$ctl_outside -max [expr {0.50 * $ctl_period}] $axil_outputs
 set_output_delay {*}$ctl_outside -min 0 $axil_outputs
 
 # core reset and scan, on core_clk
-set_input_delay {*}$core_outside -max [expr {0.50 * $period}] [get_ports {core_rst_n scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n scan_in*}]
+set_input_delay {*}$core_outside -max [expr {0.50 * $period}] [get_ports {core_rst_n scan_in* scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n scan_in* scan_en test_mode}]
 set_output_delay {*}$core_outside -max [expr {0.50 * $period}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
@@ -93,7 +93,7 @@ set_output_delay {*}$tck_outside -max [expr {0.40 * $tck_period}] [get_ports ijt
 set_output_delay {*}$tck_outside -min 0 [get_ports ijtag_so]
 
 # lock key
-# lock_key is tied or fused at chip level and never changes while the block runs. It is read
-# only at an update of the locking segment, so it is bounded by one tck period with no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports lock_key*] $tck_period
-set_false_path -hold -from [get_ports lock_key*]
+# lock_key is tied or fused at chip level and never changes while the block runs. Only the
+# locking segment reads it, at an update on tck, so it is timed as a tck input.
+set_input_delay {*}$tck_outside -max [expr {0.40 * $tck_period}] [get_ports lock_key*]
+set_input_delay {*}$tck_outside -min 0 [get_ports lock_key*]

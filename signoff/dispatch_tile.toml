@@ -22,3 +22,17 @@ sdc = ["sdc/dispatch_tile_mbist.sdc"]
 [power]
 from_ns = "virus_window_start_ns"
 to_ns = "virus_window_end_ns"
+
+# tile pins are registered inside, so half the period is left to the top
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, code_mask = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and chains stitched by the flow after synthesis"

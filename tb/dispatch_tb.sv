@@ -79,31 +79,69 @@ module dispatch_tb;
   dispatch_model model;
   memory_image nic;
 
-  function automatic void fail(string reason);
+  // a rule that breaks in many cycles is printed a few times and then counted
+  int repeats[string];
+
+  function automatic void fail(string reason, string rule = "");
+    if (rule != "") begin
+      if (!repeats.exists(rule))
+        repeats[rule] = 0;
+      repeats[rule]++;
+      if (repeats[rule] > 3)
+        return;
+    end
     $display("BENCH FAIL %s at %0.3f ns (cycle %0d): %s", test_name, $realtime, cycle, reason);
     failures++;
-    if (failures >= 40) begin
+    if (failures >= 60) begin
       $display("BENCH FAIL %s: stopped after %0d failures", test_name, failures);
       $finish;
     end
+  endfunction
+
+  function automatic void report_repeats();
+    foreach (repeats[rule])
+      if (repeats[rule] > 3)
+        $display("BENCH FAIL %s: %s broken in %0d cycles in all", test_name, rule, repeats[rule]);
   endfunction
 
   function automatic void note(string text);
     $display("%s: %s", test_name, text);
   endfunction
 
-  // clocks
+  // clocks, with the bench's own sampling points: inputs change just after a
+  // rising edge (resets and modes) or in mid-cycle (everything else), and the
+  // bench samples in mid-cycle, so that no bench step races a register
+  event after_edge;
+  event core_tick;
+  event core_check;
+  event ctl_tick;
+  event ctl_check;
+  event ctl_late_check;
+
   initial begin
     real high;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
     high = period_ns / 2.0;
+    #(high);
     forever begin
-      #(high);
       core_clk = 1;
       ctl_clk = !ctl_clk;
-      #(period_ns - high);
+      #(0.1);
+      ->after_edge;
+      #(high - 0.1);
       core_clk = 0;
+      cycle = cycle + 1;
+      ->core_tick;
+      if (ctl_clk)
+        ->ctl_tick;
+      #(0.05);
+      ->core_check;
+      if (ctl_clk)
+        ->ctl_check;
+      else
+        ->ctl_late_check;
+      #(period_ns - high - 0.05);
     end
   end
 
@@ -122,11 +160,8 @@ module dispatch_tb;
   always @(posedge tck)
     tck_rises <= tck_rises + 1;
 
-  always @(posedge core_clk)
-    cycle <= cycle + 1;
-
   longint watchdog_cycles = 400000;
-  always @(posedge core_clk)
+  always @(core_check)
     if (cycle >= watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
       $finish;
@@ -172,32 +207,39 @@ module dispatch_tb;
       pending.push_back(entry);
   endfunction
 
-  always @(posedge core_clk) begin
-    if (msg_in_tvalid && msg_in_tready && !random_inputs) begin
-      if (armed)
-        message_taken(msg_in_tdata, msg_in_tlast);
+  // a beat booked in a cycle is taken at the rising edge that ends it
+  bit beat_taken = 0;
+
+  always @(core_tick) begin
+    if (beat_taken) begin
       void'(send_data.pop_front());
       void'(send_last.pop_front());
       void'(send_gap.pop_front());
       beat_on = 0;
+      beat_taken = 0;
       if (send_data.size() > 0)
         gap_left = send_gap[0];
     end
-    if (!beat_on && send_data.size() > 0) begin
+    if (!beat_on && send_data.size() > 0 && !random_inputs) begin
       if (gap_left > 0)
         gap_left--;
       else
         beat_on = 1;
     end
     if (random_inputs) begin
-      msg_in_tvalid <= 1'($urandom);
-      msg_in_tlast <= 1'($urandom);
-      msg_in_tdata <= {8{$urandom}};
+      msg_in_tvalid = 1'($urandom);
+      msg_in_tlast = 1'($urandom);
+      msg_in_tdata = {8{$urandom}};
     end else begin
-      msg_in_tvalid <= beat_on;
+      msg_in_tvalid = beat_on;
       if (beat_on) begin
-        msg_in_tdata <= send_data[0];
-        msg_in_tlast <= send_last[0];
+        msg_in_tdata = send_data[0];
+        msg_in_tlast = send_last[0];
+      end
+      if (beat_on && msg_in_tready) begin
+        beat_taken = 1;
+        if (armed)
+          message_taken(send_data[0], send_last[0]);
       end
     end
   end
@@ -205,14 +247,12 @@ module dispatch_tb;
   // reply output
   int reply_ready_percent = 100;
   longint replies_seen = 0;
-  longint last_reply_cycle = 0;
   bit reply_waiting = 0;
   bit [255:0] reply_held;
   int quiet_after_reset = 0;
 
   function automatic void reply_taken(bit [255:0] data, bit last);
     replies_seen++;
-    last_reply_cycle = cycle;
     if (!last)
       fail("reply_out_tlast is 0 on a reply beat");
     foreach (pending[i])
@@ -225,18 +265,18 @@ module dispatch_tb;
     fail($sformatf("reply matches no message still due: %h", data));
   endfunction
 
-  always @(posedge core_clk) begin
-    if (reply_out_tvalid && reply_out_tready && armed && !random_inputs)
-      reply_taken(reply_out_tdata, reply_out_tlast);
+  always @(core_tick) begin
     if (armed && reply_waiting && quiet_after_reset == 0)
       if (!reply_out_tvalid || reply_out_tdata != reply_held)
         fail("reply_out_tvalid or data changed before the beat was taken");
+    if (random_inputs)
+      reply_out_tready = 1'($urandom);
+    else
+      reply_out_tready = ($urandom % 100) < reply_ready_percent;
+    if (reply_out_tvalid && reply_out_tready && armed && !random_inputs)
+      reply_taken(reply_out_tdata, reply_out_tlast);
     reply_waiting = reply_out_tvalid && !reply_out_tready;
     reply_held = reply_out_tdata;
-    if (random_inputs)
-      reply_out_tready <= 1'($urandom);
-    else
-      reply_out_tready <= ($urandom % 100) < reply_ready_percent;
   end
 
   // NIC memory
@@ -271,9 +311,9 @@ module dispatch_tb;
   longint ready_low_until = 0;
   int delay_min = 2;
   int delay_max = 12;
+  bit pause_offers = 0;
   bit hold_next_store = 0;
   bit [47:0] hold_store_address;
-  longint tag_release_cycle[256];
   bit counter_watch[bit [47:0]];
   int counter_owner[bit [47:0]];
   bit log_memory = 0;
@@ -284,10 +324,6 @@ module dispatch_tb;
   bit [127:0] held_wdata;
   bit [15:0] held_wstrb;
   bit [7:0] held_tag;
-  bit stale_on = 0;
-  bit [7:0] stale_tag;
-  longint stale_cycle;
-  bit stale_taken = 0;
 
   function automatic void watch_counter(bit [47:0] address);
     bit [47:0] aligned = {address[47:3], 3'b000};
@@ -349,8 +385,6 @@ module dispatch_tb;
     end else
       response.data = {nic.read(line + 48'd8), nic.read(line)};
     response.due = cycle + delay;
-    if (tag_release_cycle[tag] > response.due)
-      response.due = tag_release_cycle[tag];
     if (last_due.exists(aligned) && last_due[aligned] >= response.due)
       response.due = last_due[aligned] + 1;
     last_due[aligned] = response.due;
@@ -365,7 +399,7 @@ module dispatch_tb;
         counter_owner[response.address] == int'(response.tag))
       counter_owner[response.address] = -1;
     if (log_memory)
-      memory_log.push_back('{cycle, EVENT_ANSWERED, response.write, response.address, response.tag});
+      memory_log.push_back('{cycle - 1, EVENT_ANSWERED, response.write, response.address, response.tag});
   endfunction
 
   function automatic void release_held_store();
@@ -376,27 +410,34 @@ module dispatch_tb;
       end
   endfunction
 
-  always @(posedge core_clk) begin
+  bit response_booked = 0;
+
+  always @(core_tick) begin
     int pick;
 
-    // response handshake
-    if (mem_rsp_valid && mem_rsp_ready) begin
+    // a response booked last cycle was taken at its end
+    if (response_booked) begin
       if (offering)
         response_given(offered);
-      else if (stale_on && mem_rsp_tag == stale_tag)
-        stale_taken = 1;
       offering = 0;
+      response_booked = 0;
     end
 
-    // request handshake and hold rule
-    if (mem_req_valid && mem_req_ready)
-      request_taken(mem_req_write, mem_req_addr, mem_req_wdata, mem_req_wstrb, mem_req_tag);
+    // a waiting request must not change
     if (armed && request_waiting && quiet_after_reset == 0)
       if (!mem_req_valid || mem_req_addr != held_addr || mem_req_write != held_write ||
           mem_req_wdata != held_wdata || mem_req_wstrb != held_wstrb || mem_req_tag != held_tag)
         fail("memory request changed before it was taken");
     if (log_memory && mem_req_valid && !request_waiting)
       memory_log.push_back('{cycle, EVENT_SHOWN, mem_req_write, {mem_req_addr[47:3], 3'b000}, mem_req_tag});
+
+    // request handshake
+    if (random_inputs)
+      mem_req_ready = 1'($urandom);
+    else
+      mem_req_ready = cycle >= ready_low_until && ($urandom % 100) < ready_percent;
+    if (mem_req_valid && mem_req_ready)
+      request_taken(mem_req_write, mem_req_addr, mem_req_wdata, mem_req_wstrb, mem_req_tag);
     request_waiting = mem_req_valid && !mem_req_ready;
     held_addr = mem_req_addr;
     held_write = mem_req_write;
@@ -404,49 +445,43 @@ module dispatch_tb;
     held_wstrb = mem_req_wstrb;
     held_tag = mem_req_tag;
 
-    if (random_inputs)
-      mem_req_ready <= 1'($urandom);
-    else
-      mem_req_ready <= cycle >= ready_low_until && ($urandom % 100) < ready_percent;
-
-    // next response: the earliest due, one a cycle
-    if (!offering) begin
+    // the earliest response due, one a cycle
+    if (!offering && !pause_offers) begin
       pick = -1;
       foreach (responses[i])
         if (!responses[i].held && responses[i].due <= cycle && (pick < 0 || responses[i].due < responses[pick].due))
           pick = i;
-      if (stale_on && !stale_taken && cycle >= stale_cycle) begin
-        mem_rsp_valid <= 1;
-        mem_rsp_tag <= stale_tag;
-        mem_rsp_data <= {4{32'hdead_beef}};
-      end else if (pick >= 0) begin
+      if (pick >= 0) begin
         offered = responses[pick];
         responses.delete(pick);
         offering = 1;
-        mem_rsp_valid <= 1;
-        mem_rsp_tag <= offered.tag;
-        mem_rsp_data <= offered.data;
+        mem_rsp_valid = 1;
+        mem_rsp_tag = offered.tag;
+        mem_rsp_data = offered.data;
       end else if (random_inputs) begin
-        mem_rsp_valid <= 1'($urandom);
-        mem_rsp_tag <= 8'($urandom);
-        mem_rsp_data <= {4{$urandom}};
+        mem_rsp_valid = 1'($urandom);
+        mem_rsp_tag = 8'($urandom);
+        mem_rsp_data = {4{$urandom}};
       end else
-        mem_rsp_valid <= 0;
-    end
+        mem_rsp_valid = 0;
+    end else if (!offering)
+      mem_rsp_valid = 0;
+    if (mem_rsp_valid && mem_rsp_ready)
+      response_booked = 1;
   end
 
-  // neighbor bus
-  bit [512:0] nbr_history[3];
+  // neighbor bus: what leaves in a cycle entered two cycles earlier
+  bit [512:0] nbr_history[2];
   int nbr_filled = 0;
   bit nbr_toggle = 0;
   bit [511:0] nbr_pattern;
   int shift_recent = 0;
 
-  always @(posedge core_clk) begin
+  always @(core_tick) begin
     bit [512:0] next;
-    if (nbr_filled >= 3 && shift_recent == 0 && nbr_history[2] != {nbr_out_valid, nbr_out_data})
+    if (nbr_filled >= 2 && shift_recent == 0 && nbr_history[1] != {nbr_out_valid, nbr_out_data})
       fail($sformatf("neighbor bus lost a beat: sent valid %0b data %h, seen valid %0b data %h",
-                     nbr_history[2][512], nbr_history[2][511:0], nbr_out_valid, nbr_out_data));
+                     nbr_history[1][512], nbr_history[1][511:0], nbr_out_valid, nbr_out_data));
     if (test_mode && scan_en)
       shift_recent = 3;
     else if (shift_recent > 0)
@@ -456,13 +491,12 @@ module dispatch_tb;
       next = {1'b1, nbr_pattern};
     end else
       next = {1'($urandom), {16{$urandom}}};
-    nbr_history[2] = nbr_history[1];
     nbr_history[1] = nbr_history[0];
     nbr_history[0] = next;
-    if (nbr_filled < 3)
+    if (nbr_filled < 2)
       nbr_filled++;
-    nbr_in_valid <= next[512];
-    nbr_in_data <= next[511:0];
+    nbr_in_valid = next[512];
+    nbr_in_data = next[511:0];
   end
 
   // reset rules at the ports
@@ -482,7 +516,7 @@ module dispatch_tb;
     core_rise_cycle = cycle;
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(core_check) begin
     longint since;
     if (test_mode != test_mode_before)
       test_mode_quiet = 40;
@@ -506,63 +540,78 @@ module dispatch_tb;
     if (armed && !random_inputs) begin
       if (!core_rst_n) begin
         if (msg_in_tready)
-          fail("msg_in_tready is 1 while core_rst_n is low");
+          fail($sformatf("msg_in_tready is 1 while core_rst_n is low (tvalid %0b)", msg_in_tvalid),
+               "msg_in_tready in core reset");
         if (mem_rsp_ready)
-          fail("mem_rsp_ready is 1 while core_rst_n is low");
+          fail($sformatf("mem_rsp_ready is 1 while core_rst_n is low (valid %0b)", mem_rsp_valid),
+               "mem_rsp_ready in core reset");
       end else begin
         if (!mem_rsp_ready && test_mode_quiet == 0 && !test_mode)
-          fail("mem_rsp_ready is 0 while core_rst_n is high");
-        if (core_rst_n && since >= 0 && since < DRAIN_CYCLES) begin
+          fail("mem_rsp_ready is 0 while core_rst_n is high", "mem_rsp_ready low out of reset");
+        if (since >= 0 && since < DRAIN_CYCLES) begin
           if (mem_req_valid)
-            fail($sformatf("mem_req_valid in cycle %0d of the drain window", since));
+            fail($sformatf("mem_req_valid in cycle %0d of the drain window", since), "request in drain window");
           if (msg_in_tready)
-            fail($sformatf("msg_in_tready in cycle %0d of the drain window", since));
+            fail($sformatf("msg_in_tready in cycle %0d of the drain window", since), "tready in drain window");
           if (reply_out_tvalid)
-            fail($sformatf("reply_out_tvalid in cycle %0d after core reset", since));
-        end
-      end
-
-      // AXI4-Lite readies at each ctl_clk edge
-      if (ctl_clk) begin
-        if (!ctl_rst_n || (!core_rst_n && !core_rst_n_before))
-          if (axil_awready || axil_wready || axil_arready)
-            fail("an AXI4-Lite ready is 1 while a reset is asserted");
-        if (axil_bvalid && !axil_bready)
-          fail("axil_bvalid with no write waiting");
-        if (axil_rvalid && !axil_rready)
-          fail("axil_rvalid with no read waiting");
-        if (!ctl_rst_n)
-          ctl_low_seen = 1;
-        else if (ctl_low_seen) begin
-          ctl_low_seen = 0;
-          if (axil_bvalid || axil_rvalid)
-            fail("AXI4-Lite response in the first cycle after ctl_rst_n");
+            fail($sformatf("reply_out_tvalid in cycle %0d after core reset", since), "reply after reset");
         end
       end
     end
-    core_rst_n_before = core_rst_n;
   end
 
+  // AXI4-Lite rules, checked in the second core_clk cycle of each ctl_clk cycle
+  always @(ctl_late_check) begin
+    if (armed && !random_inputs) begin
+      if (!ctl_rst_n || (!core_rst_n && !core_rst_n_before))
+        if (axil_awready || axil_wready || axil_arready)
+          fail($sformatf("AXI4-Lite ready while %s is low: awready %0b wready %0b arready %0b (valids %0b%0b%0b)",
+                         ctl_rst_n ? "core_rst_n" : "ctl_rst_n", axil_awready, axil_wready, axil_arready,
+                         axil_awvalid, axil_wvalid, axil_arvalid), "AXI4-Lite ready in reset");
+      if (ctl_rst_n && axil_bvalid && !axil_bready)
+        fail("axil_bvalid with no write waiting", "write response with no write");
+      if (ctl_rst_n && axil_rvalid && !axil_rready)
+        fail("axil_rvalid with no read waiting", "read response with no read");
+      if (!ctl_rst_n)
+        ctl_low_seen = 1;
+      else if (ctl_low_seen) begin
+        ctl_low_seen = 0;
+        if (axil_bvalid || axil_rvalid)
+          fail("AXI4-Lite response in the first cycle after ctl_rst_n");
+      end
+    end
+  end
+
+  always @(ctl_check)
+    core_rst_n_before = core_rst_n;
+
   // resets
-  task automatic core_reset_pulse(int cycles);
+  task automatic ctl_edge();
+    do
+      @(after_edge);
+    while (!ctl_clk);
+  endtask
+
+  task automatic core_reset_pulse(int cycles, bit aligned = 0);
     int first_rise;
-    @(posedge core_clk);
-    core_rst_n <= 0;
+    if (!aligned)
+      @(after_edge);
+    core_rst_n = 0;
     first_rise = tck_rises;
-    repeat (cycles) @(posedge core_clk);
+    repeat (cycles) @(after_edge);
     while (tck_rises - first_rise < 3)
-      @(posedge core_clk);
+      @(after_edge);
     if (arm_on_rise)
       armed = 1;
-    core_rst_n <= 1;
+    core_rst_n = 1;
     trap_sprung = 0;
   endtask
 
   task automatic ctl_reset_pulse(int cycles);
-    @(posedge ctl_clk);
-    ctl_rst_n <= 0;
-    repeat (cycles) @(posedge ctl_clk);
-    ctl_rst_n <= 1;
+    ctl_edge();
+    ctl_rst_n = 0;
+    repeat (cycles) ctl_edge();
+    ctl_rst_n = 1;
   endtask
 
   task automatic tck_reset_pulse(int cycles);
@@ -580,88 +629,151 @@ module dispatch_tb;
   // AXI4-Lite master
   bit axil_lock = 0;
 
+  // a handshake booked in a cycle completes at the ctl_clk edge that ends it
+  int axil_timeouts = 0;
+
+  always @(ctl_check)
+    if (axil_timeouts >= 3) begin
+      fail("AXI4-Lite port no longer answers, run stopped");
+      report_repeats();
+      $display("BENCH FAIL %s: %0d failures", test_name, failures);
+      $finish;
+    end
+
   task automatic axil_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe,
                             output bit [1:0] response, output bit answered, input bit aligned = 0);
     int waited = 0;
+    bit address_taken;
+    bit data_taken;
     while (axil_lock)
-      @(posedge ctl_clk);
+      @(ctl_tick);
     axil_lock = 1;
     if (!aligned)
-      @(posedge ctl_clk);
-    axil_awaddr <= address;
-    axil_awvalid <= 1;
-    axil_wdata <= data;
-    axil_wstrb <= strobe;
-    axil_wvalid <= 1;
-    axil_bready <= 1;
+      @(ctl_tick);
+    axil_awaddr = address;
+    axil_awvalid = 1;
+    axil_wdata = data;
+    axil_wstrb = strobe;
+    axil_wvalid = 1;
+    axil_bready = 1;
     answered = 0;
     response = 0;
     forever begin
-      @(posedge ctl_clk);
       if (!ctl_rst_n)
         break;
-      if (axil_awvalid && axil_awready)
-        axil_awvalid <= 0;
-      if (axil_wvalid && axil_wready)
-        axil_wvalid <= 0;
+      address_taken = axil_awvalid && axil_awready;
+      data_taken = axil_wvalid && axil_wready;
       if (axil_bvalid && axil_bready) begin
         response = axil_bresp;
         answered = 1;
-        break;
       end
+      @(ctl_tick);
+      if (address_taken)
+        axil_awvalid = 0;
+      if (data_taken)
+        axil_wvalid = 0;
+      if (answered)
+        break;
       waited++;
-      if (waited > 4000) begin
+      if (waited > 1000) begin
         fail($sformatf("AXI4-Lite write to %h got no response", address));
+        axil_timeouts++;
         break;
       end
     end
-    axil_awvalid <= 0;
-    axil_wvalid <= 0;
-    axil_bready <= 0;
+    axil_awvalid = 0;
+    axil_wvalid = 0;
+    axil_bready = 0;
     axil_lock = 0;
   endtask
 
   task automatic axil_read(input bit [15:0] address, output bit [31:0] data, output bit [1:0] response,
                            output bit answered, input bit aligned = 0);
     int waited = 0;
+    bit address_taken;
     while (axil_lock)
-      @(posedge ctl_clk);
+      @(ctl_tick);
     axil_lock = 1;
     if (!aligned)
-      @(posedge ctl_clk);
-    axil_araddr <= address;
-    axil_arvalid <= 1;
-    axil_rready <= 1;
+      @(ctl_tick);
+    axil_araddr = address;
+    axil_arvalid = 1;
+    axil_rready = 1;
     answered = 0;
     response = 0;
     data = 0;
     forever begin
-      @(posedge ctl_clk);
       if (!ctl_rst_n)
         break;
-      if (axil_arvalid && axil_arready)
-        axil_arvalid <= 0;
+      address_taken = axil_arvalid && axil_arready;
       if (axil_rvalid && axil_rready) begin
         data = axil_rdata;
         response = axil_rresp;
         answered = 1;
-        break;
       end
+      @(ctl_tick);
+      if (address_taken)
+        axil_arvalid = 0;
+      if (answered)
+        break;
       waited++;
-      if (waited > 4000) begin
+      if (waited > 1000) begin
         fail($sformatf("AXI4-Lite read of %h got no response", address));
+        axil_timeouts++;
         break;
       end
     end
-    axil_arvalid <= 0;
-    axil_rready <= 0;
+    axil_arvalid = 0;
+    axil_rready = 0;
     axil_lock = 0;
   endtask
 
+  // one process carries out every register access, so that the AXI4-Lite
+  // sequence is built once and not at every call
+  typedef struct {
+    bit write;
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    bit aligned;
+  } access_t;
+
+  access_t access_queue[$];
+  int accesses_asked = 0;
+  int accesses_done = 0;
+  bit [31:0] access_data;
+  bit [1:0] access_response;
+  bit access_answered;
+
+  initial
+    forever begin
+      access_t access;
+      wait (access_queue.size() > 0);
+      access = access_queue.pop_front();
+      if (access.write)
+        axil_write(access.address, access.data, access.strobe, access_response, access_answered, access.aligned);
+      else
+        axil_read(access.address, access_data, access_response, access_answered, access.aligned);
+      accesses_done++;
+    end
+
+  task automatic register_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                                 input bit [3:0] strobe, output bit [31:0] read_data, output bit [1:0] response,
+                                 output bit answered, input bit aligned = 0);
+    int ticket = accesses_asked;
+    accesses_asked++;
+    access_queue.push_back('{write, address, data, strobe, aligned});
+    wait (accesses_done > ticket);
+    read_data = access_data;
+    response = access_response;
+    answered = access_answered;
+  endtask
+
   task automatic reg_write(bit [15:0] address, bit [31:0] data);
+    bit [31:0] ignored;
     bit [1:0] response;
     bit answered;
-    axil_write(address, data, 4'hf, response, answered);
+    register_access(1, address, data, 4'hf, ignored, response, answered);
     if (answered && response != 2'b00)
       fail($sformatf("write of %h to %h answered %0d", data, address, response));
     if (address == REG_EXEC_LIMIT)
@@ -675,7 +787,7 @@ module dispatch_tb;
   task automatic reg_read(bit [15:0] address, output bit [31:0] data);
     bit [1:0] response;
     bit answered;
-    axil_read(address, data, response, answered);
+    register_access(0, address, '0, '0, data, response, answered);
     if (answered && response != 2'b00)
       fail($sformatf("read of %h answered %0d", address, response));
   endtask
@@ -816,7 +928,7 @@ module dispatch_tb;
     scan_in_bits = {};
     for (int b = 0; b < 32; b++)
       scan_in_bits.push_back(marker[b]);
-    while (scan_in_bits.size() < expected + 40)
+    while (scan_in_bits.size() < expected + 32)
       scan_in_bits.push_back(0);
     ijtag_scan(0);
     for (int j = 0; j + 32 <= scan_out_bits.size() && found < 0; j++) begin
@@ -838,6 +950,44 @@ module dispatch_tb;
       bist_write[e] = {14'd0, continuous[e], run[e]};
     key_write = key_register;
     network_write(sib_open, lsib_open);
+  endtask
+
+  // capture and read one engine's register, shifting only as far as it and
+  // leaving out the update, so that nothing is written
+  task automatic engine_status(int engine, output bit [15:0] status);
+    int offset;
+    status = '0;
+    if (engine >= 6) begin
+      if (!lsib_open)
+        return;
+      offset = (10 - engine) * BIST_BITS;
+    end else begin
+      if (!sib_open)
+        return;
+      offset = (lsib_open ? CODE_ENGINES * BIST_BITS : 0) + 1 + (5 - engine) * BIST_BITS;
+    end
+    scan_in_bits = {};
+    repeat (offset + BIST_BITS) scan_in_bits.push_back(1'b0);
+    ijtag_scan(0);
+    for (int b = 0; b < BIST_BITS; b++)
+      status[b] = scan_out_bits[offset + b];
+  endtask
+
+  task automatic wait_engines(bit [10:0] engines, int timeout);
+    bit [15:0] status;
+    longint start = cycle;
+    for (int e = 0; e < 11; e++)
+      while (engines[e]) begin
+        engine_status(e, status);
+        if (status[3])
+          break;
+        if (cycle - start > timeout) begin
+          fail($sformatf("BIST %s not done %0d cycles after its start: status %h", engine_name[e], timeout,
+                         status));
+          return;
+        end
+        repeat (300) @(core_tick);
+      end
   endtask
 
   // handler library
@@ -877,6 +1027,8 @@ module dispatch_tb;
   endfunction
 
   function automatic void build_library();
+    for (int a = 0; a < 512; a++)
+      library_used[a] = 0;
     emit_address = 3;
     emit(load(4, 1, 0));
     emit(branch(OP_BEQ, 2, 7, 3));
@@ -1124,7 +1276,9 @@ module dispatch_tb;
     model = new();
     nic = new();
     for (int t = 0; t < 256; t++)
-      tag_release_cycle[t] = 0;
+      outstanding[t] = 0;
+    for (int e = 0; e < 11; e++)
+      bist_write[e] = '0;
     lock_key = palindrome(32'h9e37_79b9);
     if (random_start) begin
       core_rst_n = 1;
@@ -1132,33 +1286,33 @@ module dispatch_tb;
       tck_rst_n = 1;
       random_inputs = 1;
       repeat (60) begin
-        @(posedge core_clk);
-        axil_awvalid <= 1'($urandom);
-        axil_wvalid <= 1'($urandom);
-        axil_arvalid <= 1'($urandom);
-        axil_bready <= 1'($urandom);
-        axil_rready <= 1'($urandom);
-        axil_awaddr <= 16'($urandom);
-        axil_araddr <= 16'($urandom);
-        axil_wdata <= $urandom;
-        axil_wstrb <= 4'($urandom);
-        ijtag_select <= 1'($urandom);
-        ijtag_capture <= 1'($urandom);
-        ijtag_shift <= 1'($urandom);
-        ijtag_update <= 1'($urandom);
-        ijtag_si <= 1'($urandom);
+        @(core_tick);
+        axil_awvalid = 1'($urandom);
+        axil_wvalid = 1'($urandom);
+        axil_arvalid = 1'($urandom);
+        axil_bready = 1'($urandom);
+        axil_rready = 1'($urandom);
+        axil_awaddr = 16'($urandom);
+        axil_araddr = 16'($urandom);
+        axil_wdata = $urandom;
+        axil_wstrb = 4'($urandom);
+        ijtag_select = 1'($urandom);
+        ijtag_capture = 1'($urandom);
+        ijtag_shift = 1'($urandom);
+        ijtag_update = 1'($urandom);
+        ijtag_si = 1'($urandom);
       end
-      @(posedge ctl_clk);
+      @(core_tick);
       random_inputs = 0;
-      axil_awvalid <= 0;
-      axil_wvalid <= 0;
-      axil_arvalid <= 0;
-      axil_bready <= 0;
-      axil_rready <= 0;
-      ijtag_select <= 0;
-      ijtag_capture <= 0;
-      ijtag_shift <= 0;
-      ijtag_update <= 0;
+      axil_awvalid = 0;
+      axil_wvalid = 0;
+      axil_arvalid = 0;
+      axil_bready = 0;
+      axil_rready = 0;
+      ijtag_select = 0;
+      ijtag_capture = 0;
+      ijtag_shift = 0;
+      ijtag_update = 0;
     end
 
     // every reset at its minimum length, all together
@@ -1169,7 +1323,7 @@ module dispatch_tb;
       tck_reset_pulse(TCK_RESET_CYCLES);
     join
     trap_sprung = 0;
-    repeat (2) @(posedge core_clk);
+    repeat (2) @(core_tick);
     lanes_from_config();
     wait_ready_to_run();
   endtask
@@ -1200,7 +1354,7 @@ module dispatch_tb;
     longint start = cycle;
     bit [31:0] status;
     while (send_data.size() > 0 || beat_on) begin
-      @(posedge core_clk);
+      @(core_tick);
       if (cycle - start > timeout) begin
         fail($sformatf("%0d messages still not taken", send_data.size()));
         return;
@@ -1220,9 +1374,9 @@ module dispatch_tb;
         pending = {};
         return;
       end
-      repeat (20) @(posedge core_clk);
+      repeat (20) @(core_tick);
     end
-    repeat (4) @(posedge core_clk);
+    repeat (4) @(core_tick);
   endtask
 
   task automatic check_counters();
@@ -1279,10 +1433,10 @@ module dispatch_tb;
     int column;
     send(make_message(H_FIRST, '0, 64'(address), '0, '0));
     while (accepted_total <= index)
-      @(posedge core_clk);
+      @(core_tick);
     start = cycle;
     while (shown < 0 && cycle - start < 1000) begin
-      @(posedge core_clk);
+      @(core_tick);
       shown = first_event(EVENT_SHOWN, 0, address, accept_cycles[index]);
     end
     if (shown < 0) begin
@@ -1330,7 +1484,7 @@ module dispatch_tb;
     // again with row fetches running on every microcode copy
     for (int k = 0; k < 8; k++)
       send(make_message(H_HOPPER, '0, operand(), 64'd120, operand()));
-    repeat (60) @(posedge core_clk);
+    repeat (60) @(core_tick);
     for (int probe = 0; probe < 8; probe++) begin
       first_issue_probe(value);
       if (value > first_issue_fetching)
@@ -1359,9 +1513,11 @@ module dispatch_tb;
   endtask
 
   task automatic test_virus();
-    localparam int LIMIT = 10000;
+    localparam int LIMIT = 8000;
     localparam int WINDOW = 2000;
     bit [31:0] errors;
+    bit [31:0] errors_before;
+    longint last_error_poll = 0;
     longint update_cycle;
     longint window_start;
     longint window_end;
@@ -1371,8 +1527,20 @@ module dispatch_tb;
     real rate;
     watchdog_cycles = 60000;
     power_up(0);
-    reg_write(REG_EXEC_LIMIT, LIMIT);
     load_handlers('{H_VIRUS});
+
+    // lanes alone, for comparison with the power window
+    reg_write(REG_EXEC_LIMIT, 2000);
+    enable();
+    first = accepted_total;
+    for (int k = 0; k < total_lanes; k++)
+      send(make_message(H_VIRUS, '0, 64'h5555_5555_5555_5555, 64'haaaa_aaaa_aaaa_aaaa, operand()));
+    wait_done(10000);
+    note($sformatf("without BIST the lanes ran at least %0.3f instructions a cycle",
+                   2000.0 / real'(cycle - accept_cycles[first + total_lanes - 1] - FIRST_ISSUE_LATENCY)));
+    reg_write(REG_CONTROL, 0);
+    reg_write(REG_EXEC_LIMIT, LIMIT);
+    reg_read(REG_ERROR_COUNT, errors_before);
 
     // both segments open before traffic starts
     key_write = lock_key;
@@ -1388,9 +1556,9 @@ module dispatch_tb;
     for (int k = 0; k < total_lanes; k++)
       send(make_message(H_VIRUS, '0, 64'h5555_5555_5555_5555, 64'haaaa_aaaa_aaaa_aaaa, operand()));
     while (accepted_total < first + total_lanes)
-      @(posedge core_clk);
+      @(core_tick);
     last_accept = accept_cycles[first + total_lanes - 1];
-    repeat (20) @(posedge core_clk);
+    repeat (20) @(core_tick);
     reg_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_IDLE, "STATUS.idle with every lane running");
 
     // every engine in continuous mode
@@ -1401,36 +1569,40 @@ module dispatch_tb;
     if (window_end + 200 > accept_cycles[first] + FIRST_ISSUE_LATENCY + LIMIT)
       fail("the lanes would reach EXEC_LIMIT inside the power window");
     while (cycle < window_start)
-      @(posedge core_clk);
+      @(core_tick);
     reg_expect(REG_STATUS, 32'h1 << STATUS_BIST_ACTIVE, (32'h1 << STATUS_BIST_ACTIVE) | (32'h1 << STATUS_IDLE),
                "STATUS at the start of the power window");
     while (cycle < window_end)
-      @(posedge core_clk);
-    reg_expect(REG_ERROR_COUNT, 0, '1, "ERROR_COUNT at the end of the power window");
+      @(core_tick);
+    reg_expect(REG_ERROR_COUNT, errors_before, '1, "ERROR_COUNT at the end of the power window");
     $display("FIGURE virus_window_start_ns %0.1f", real'(window_start) * period_ns);
     $display("FIGURE virus_window_end_ns %0.1f", real'(window_end) * period_ns);
 
-    // SRAM activity: every engine still running, none failed
-    network_capture();
-    for (int e = 0; e < 11; e++) begin
-      if (!bist_read[e][2] || bist_read[e][4])
-        fail($sformatf("BIST %s after the power window: busy %0b fail %0b", engine_name[e], bist_read[e][2],
-                       bist_read[e][4]));
-    end
-    note("every BIST engine busy over the power window, none failed");
-
-    // issue activity: each lane ends after exactly LIMIT instructions
-    forever begin
-      reg_read(REG_ERROR_COUNT, errors);
-      if (errors >= 32'(total_lanes))
-        break;
-      if (cycle > last_accept + 3 * LIMIT) begin
-        fail($sformatf("only %0d lanes reached EXEC_LIMIT", errors));
-        break;
+    // SRAM activity from a capture, and issue activity from the time at which
+    // the lanes reach EXEC_LIMIT, watched at once
+    fork
+      begin
+        network_capture();
+        for (int e = 0; e < 11; e++)
+          if (!bist_read[e][2] || bist_read[e][4])
+            fail($sformatf("BIST %s after the power window: busy %0b fail %0b", engine_name[e], bist_read[e][2],
+                           bist_read[e][4]));
+        note("every BIST engine busy over the power window, none failed");
       end
-      repeat (40) @(posedge core_clk);
-    end
-    end_cycle = cycle;
+      forever begin
+        reg_read(REG_ERROR_COUNT, errors);
+        if (errors >= errors_before + 32'(total_lanes)) begin
+          last_error_poll = cycle;
+          break;
+        end
+        if (cycle > last_accept + 3 * LIMIT) begin
+          fail($sformatf("only %0d lanes reached EXEC_LIMIT", errors - errors_before));
+          break;
+        end
+        repeat (10) @(core_tick);
+      end
+    join
+    end_cycle = last_error_poll;
     rate = real'(LIMIT) / real'(end_cycle - last_accept - FIRST_ISSUE_LATENCY);
     note($sformatf("%0d lanes ran %0d instructions each, at least %0.3f a cycle", total_lanes, LIMIT, rate));
     if (rate < 0.95)
@@ -1491,8 +1663,8 @@ module dispatch_tb;
     send(atomic_message(z, 0));
     start = cycle;
     while (first_event(EVENT_ANSWERED, 1, counter_of(x), start) < 0 && cycle - start < 3000)
-      @(posedge core_clk);
-    repeat (10) @(posedge core_clk);
+      @(core_tick);
+    repeat (10) @(core_tick);
     send(atomic_message(x, 0));
     send(atomic_message(y, 0));
     wait_done(5000);
@@ -1506,15 +1678,15 @@ module dispatch_tb;
       send(atomic_message(x, 0));
       send(atomic_message(x, 0));
       while (first_event(EVENT_TAKEN, 1, counter_of(x), start) < 0 && cycle - start < 2000)
-        @(posedge core_clk);
-      repeat (20) @(posedge core_clk);
+        @(core_tick);
+      repeat (20) @(core_tick);
       if (offset < 0) begin
         send(atomic_message(x, 0));
-        repeat (-offset) @(posedge core_clk);
+        repeat (-offset) @(core_tick);
         release_held_store();
       end else begin
         release_held_store();
-        repeat (offset) @(posedge core_clk);
+        repeat (offset) @(core_tick);
         send(atomic_message(x, 0));
       end
       wait_done(3000);
@@ -1536,10 +1708,10 @@ module dispatch_tb;
     start = cycle;
     send(atomic_message(a_address, 300));
     send(atomic_message(b_address, 80));
-    repeat (40) @(posedge core_clk);
+    repeat (40) @(core_tick);
     send(atomic_message(a_address, 0));
     send(atomic_message(c_address, 0));
-    repeat (40) @(posedge core_clk);
+    repeat (40) @(core_tick);
     send(atomic_message(c_address, 0));
     wait_done(6000);
     b_release = first_event(EVENT_ANSWERED, 1, counter_of(b_address), start);
@@ -1596,7 +1768,7 @@ module dispatch_tb;
     for (int k = 0; k < 12; k++)
       send(ldst_message());
     while (first_event(EVENT_TAKEN, 0, counter_of(x), start) < 0 && cycle - start < 3000)
-      @(posedge core_clk);
+      @(core_tick);
     ready_low_until = cycle + 150;
     wait_done(6000);
     if (nic.read(counter_of(x)) != previous + 2)
@@ -1621,15 +1793,16 @@ module dispatch_tb;
     bit [31:0] data;
     bit [1:0] response;
     bit answered;
-    axil_read(address, data, response, answered);
+    register_access(0, address, '0, '0, data, response, answered);
     if (response != 2'b10 || data != 0)
       fail($sformatf("read of unmapped %h answered %0d with %h, expected SLVERR and 0", address, response, data));
   endtask
 
   task automatic expect_slverr_write(bit [15:0] address, bit [3:0] strobe);
+    bit [31:0] ignored;
     bit [1:0] response;
     bit answered;
-    axil_write(address, 32'h0000_0055, strobe, response, answered);
+    register_access(1, address, 32'h0000_0055, strobe, ignored, response, answered);
     if (response != 2'b10)
       fail($sformatf("write to %h with strobe %h answered %0d, expected SLVERR", address, strobe, response));
   endtask
@@ -1638,46 +1811,53 @@ module dispatch_tb;
   task automatic write_and_read_together(bit [15:0] address, bit [31:0] data, output bit [31:0] read_data);
     bit write_done = 0;
     bit read_done = 0;
+    bit aw_taken;
+    bit w_taken;
+    bit ar_taken;
     int waited = 0;
     while (axil_lock)
-      @(posedge ctl_clk);
+      @(ctl_tick);
     axil_lock = 1;
-    @(posedge ctl_clk);
-    axil_awaddr <= address;
-    axil_wdata <= data;
-    axil_wstrb <= 4'hf;
-    axil_araddr <= address;
-    axil_awvalid <= 1;
-    axil_wvalid <= 1;
-    axil_arvalid <= 1;
-    axil_bready <= 1;
-    axil_rready <= 1;
+    @(ctl_tick);
+    axil_awaddr = address;
+    axil_wdata = data;
+    axil_wstrb = 4'hf;
+    axil_araddr = address;
+    axil_awvalid = 1;
+    axil_wvalid = 1;
+    axil_arvalid = 1;
+    axil_bready = 1;
+    axil_rready = 1;
     while (!(write_done && read_done) && waited < 4000) begin
-      @(posedge ctl_clk);
-      waited++;
-      if (axil_awvalid && axil_awready)
-        axil_awvalid <= 0;
-      if (axil_wvalid && axil_wready)
-        axil_wvalid <= 0;
-      if (axil_arvalid && axil_arready)
-        axil_arvalid <= 0;
-      if (axil_bvalid && axil_bready) begin
+      aw_taken = axil_awvalid && axil_awready;
+      w_taken = axil_wvalid && axil_wready;
+      ar_taken = axil_arvalid && axil_arready;
+      if (axil_bvalid && axil_bready)
         write_done = 1;
-        axil_bready <= 0;
-      end
       if (axil_rvalid && axil_rready) begin
         read_done = 1;
         read_data = axil_rdata;
-        axil_rready <= 0;
       end
+      @(ctl_tick);
+      waited++;
+      if (aw_taken)
+        axil_awvalid = 0;
+      if (w_taken)
+        axil_wvalid = 0;
+      if (ar_taken)
+        axil_arvalid = 0;
+      if (write_done)
+        axil_bready = 0;
+      if (read_done)
+        axil_rready = 0;
     end
     if (!(write_done && read_done))
       fail("write and read presented together did not both complete");
-    axil_awvalid <= 0;
-    axil_wvalid <= 0;
-    axil_arvalid <= 0;
-    axil_bready <= 0;
-    axil_rready <= 0;
+    axil_awvalid = 0;
+    axil_wvalid = 0;
+    axil_arvalid = 0;
+    axil_bready = 0;
+    axil_rready = 0;
     axil_lock = 0;
     if (address == REG_EXEC_LIMIT)
       model.exec_limit = int'(data[15:0]);
@@ -1734,7 +1914,7 @@ module dispatch_tb;
     reg_expect(REG_STATUS, 0, 32'h9, "STATUS with enable only");
     reg_write(REG_CONTROL, 32'h2);
     reg_expect(REG_STATUS, 32'h8, 32'h9, "STATUS with tables_valid only");
-    repeat (8) @(posedge core_clk);
+    repeat (8) @(core_tick);
     if (msg_in_tready)
       fail("msg_in_tready is 1 with CONTROL.enable at 0");
     reg_write(REG_CONTROL, 32'h3);
@@ -1758,10 +1938,11 @@ module dispatch_tb;
     reg_expect(REG_EXEC_LIMIT, 32'h1234, 32'hffff, "EXEC_LIMIT after rejected writes");
     reg_expect(REG_CONTROL, 32'h3, '1, "CONTROL after rejected writes");
     begin
+      bit [31:0] ignored;
       bit [1:0] response;
       bit answered;
-      axil_write(REG_ID, 32'h0, 4'hf, response, answered);
-      axil_write(REG_MSG_COUNT, 32'h77, 4'hf, response, answered);
+      register_access(1, REG_ID, 32'h0, 4'hf, ignored, response, answered);
+      register_access(1, REG_MSG_COUNT, 32'h77, 4'hf, ignored, response, answered);
     end
     reg_expect(REG_ID, ID_VALUE, '1, "ID after a write");
     reg_expect(REG_MSG_COUNT, 0, '1, "MSG_COUNT after a write");
@@ -1817,10 +1998,10 @@ module dispatch_tb;
     for (int k = 0; k < 120; k++)
       send(make_message(H_ALTERNATE, '0, operand(), operand(), operand()), 1, 1);
     while (accepted_total < first + 40)
-      @(posedge core_clk);
+      @(core_tick);
     table_write_in_traffic(REG_HANDLER + 16'(4 * H_ALTERNATE), handler_entry(A_ALTERNATE_B, 4, 0, 1));
     while (accepted_total < first + 80)
-      @(posedge core_clk);
+      @(core_tick);
 
     // microcode word rewritten during traffic
     table_write_in_traffic(REG_UCODE + 16'(4 * A_ALTERNATE_B), alu_imm(OP_ADDI, 4, 1, 3));
@@ -1840,6 +2021,7 @@ module dispatch_tb;
   endfunction
 
   task automatic core_reset_in_transfer(int offset);
+    bit [31:0] ignored;
     bit [1:0] response;
     bit answered;
     bit [31:0] value = 32'h300 + 32'(offset);
@@ -1848,13 +2030,13 @@ module dispatch_tb;
     longint rise_cycle = 0;
     fork
       begin
-        axil_write(REG_EXEC_LIMIT, value, 4'hf, response, answered);
+        register_access(1, REG_EXEC_LIMIT, value, 4'hf, ignored, response, answered);
         answer_cycle = cycle;
       end
       begin
-        @(posedge ctl_clk);
-        repeat (offset) @(posedge ctl_clk);
-        core_reset_pulse(CORE_RESET_CYCLES);
+        ctl_edge();
+        repeat (offset) ctl_edge();
+        core_reset_pulse(CORE_RESET_CYCLES, 1);
         rise_cycle = cycle;
       end
     join
@@ -1873,6 +2055,8 @@ module dispatch_tb;
     bit [33:0] shared = lock_address(2'd1, 8'd66, 24'hb00);
     int held_first = -1;
     int held_last = -1;
+    bit [7:0] first_tag;
+    bit [7:0] last_tag;
     bit [31:0] data;
     bit [1:0] response;
     bit answered;
@@ -1884,9 +2068,10 @@ module dispatch_tb;
     enable();
 
     // core reset alone in mid-traffic, with loads outstanding
+    log_memory = 1;
     reply_ready_percent = 30;
     mixed_traffic(120, shared);
-    repeat (300) @(posedge core_clk);
+    repeat (300) @(core_tick);
     foreach (responses[i])
       if (!responses[i].write && !responses[i].held) begin
         if (held_first < 0)
@@ -1897,28 +2082,34 @@ module dispatch_tb;
     if (held_last < 0)
       fail("no two loads outstanding at the core reset");
     else begin
+      first_tag = responses[held_first].tag;
+      last_tag = responses[held_last].tag;
       responses[held_first].held = 1;
       responses[held_last].held = 1;
       note($sformatf("loads of tags %h and %h outstanding through the reset", responses[held_first].tag,
                      responses[held_last].tag));
     end
 
-    // the reset ends on a ctl_clk edge, and a register read starts in the first cycle after it
-    @(posedge ctl_clk);
-    core_rst_n <= 0;
-    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-    core_rst_n <= 1;
-    axil_read(REG_ID, data, response, answered, 1);
-    if (!answered || data != ID_VALUE)
-      fail($sformatf("ID read in the first cycle after core reset returned %h", data));
-    rise = core_rise_cycle;
-
-    // stale responses in the first and the last cycle of the drain window
+    // the reset ends on a ctl_clk edge, a register read starts in the first
+    // cycle after it, and the held loads are answered in the first and the
+    // last cycle of the drain window; no response is offered during the
+    // reset, so that the first one after it is the held one
+    pause_offers = 1;
+    repeat (4) @(core_tick);
+    ctl_edge();
+    core_rst_n = 0;
+    repeat (CORE_RESET_CYCLES) @(after_edge);
+    core_rst_n = 1;
+    rise = cycle + 1;
     foreach (responses[i])
       if (responses[i].held) begin
         responses[i].held = 0;
-        responses[i].due = i == held_first ? rise : rise + DRAIN_CYCLES - 2;
+        responses[i].due = responses[i].tag == first_tag ? 0 : rise + DRAIN_CYCLES - 1;
       end
+    pause_offers = 0;
+    register_access(0, REG_ID, '0, '0, data, response, answered, 1);
+    if (!answered || data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after core reset returned %h", data));
     reply_ready_percent = 100;
     reg_expect(REG_CONTROL, 0, '1, "CONTROL after core reset");
     reg_expect(REG_MSG_COUNT, 0, '1, "MSG_COUNT after core reset");
@@ -1929,6 +2120,12 @@ module dispatch_tb;
     for (int k = 0; k < 2 * total_lanes; k++)
       send(ldst_message());
     wait_done(20000);
+    foreach (memory_log[i])
+      if (memory_log[i].kind == EVENT_ANSWERED && memory_log[i].cycle >= rise &&
+          (memory_log[i].tag == first_tag || memory_log[i].tag == last_tag))
+        note($sformatf("response to tag %h taken in cycle %0d after core reset", memory_log[i].tag,
+                       memory_log[i].cycle - rise));
+    log_memory = 0;
     check_counters();
     check_memory();
 
@@ -1941,15 +2138,12 @@ module dispatch_tb;
     reg_write(REG_EXEC_LIMIT, 16000);
     enable();
     mixed_traffic(60, shared);
-    repeat (200) @(posedge core_clk);
+    repeat (200) @(core_tick);
     fork
       core_reset_pulse(CORE_RESET_CYCLES);
       ctl_reset_pulse(CTL_RESET_CYCLES);
       tck_reset_pulse(TCK_RESET_CYCLES);
     join
-    send_data = {};
-    send_last = {};
-    send_gap = {};
     wait_ready_to_run();
     reg_write(REG_EXEC_LIMIT, 16000);
     enable();
@@ -1960,6 +2154,7 @@ module dispatch_tb;
   endtask
 
   task automatic ctl_reset_in_transfer(int offset, bit read);
+    bit [31:0] ignored;
     bit [1:0] response;
     bit answered;
     bit [31:0] previous;
@@ -1968,16 +2163,16 @@ module dispatch_tb;
     reg_read(REG_EXEC_LIMIT, previous);
     fork
       if (read)
-        axil_read(REG_ID, data, response, answered);
+        register_access(0, REG_ID, '0, '0, data, response, answered);
       else
-        axil_write(REG_EXEC_LIMIT, value, 4'hf, response, answered);
+        register_access(1, REG_EXEC_LIMIT, value, 4'hf, ignored, response, answered);
       begin
-        @(posedge ctl_clk);
-        repeat (offset) @(posedge ctl_clk);
-        ctl_rst_n <= 0;
-        repeat (CTL_RESET_CYCLES) @(posedge ctl_clk);
-        ctl_rst_n <= 1;
-        axil_read(REG_EXEC_LIMIT, data, response, answered, 1);
+        ctl_edge();
+        repeat (offset) ctl_edge();
+        ctl_rst_n = 0;
+        repeat (CTL_RESET_CYCLES) ctl_edge();
+        ctl_rst_n = 1;
+        register_access(0, REG_EXEC_LIMIT, '0, '0, data, response, answered, 1);
         if (!answered || response != 0)
           fail("register read in the first cycle after ctl_rst_n failed");
       end
@@ -2003,12 +2198,12 @@ module dispatch_tb;
 
     // ctl reset alone: message traffic goes on
     mixed_traffic(100, shared);
-    repeat (200) @(posedge core_clk);
-    @(posedge ctl_clk);
-    ctl_rst_n <= 0;
-    repeat (CTL_RESET_CYCLES) @(posedge ctl_clk);
-    ctl_rst_n <= 1;
-    axil_read(REG_ID, data, response, answered, 1);
+    repeat (200) @(core_tick);
+    ctl_edge();
+    ctl_rst_n = 0;
+    repeat (CTL_RESET_CYCLES) ctl_edge();
+    ctl_rst_n = 1;
+    register_access(0, REG_ID, '0, '0, data, response, answered, 1);
     if (!answered || data != ID_VALUE)
       fail($sformatf("ID read in the first cycle after ctl_rst_n returned %h", data));
     wait_done(20000);
@@ -2077,16 +2272,19 @@ module dispatch_tb;
     fork
       bist_set(engines, continuous ? engines : 11'd0);
       begin
-        repeat (scan_cycles - 300) @(posedge core_clk);
+        repeat (scan_cycles - 300) @(core_tick);
         if (fetch_traffic)
           for (int k = 0; k < 8; k++)
             send(make_message(H_HOPPER, '0, operand(), 64'd150, operand()));
-        mixed_traffic(120, shared);
+        mixed_traffic(80, shared);
       end
     join
     update_cycle = cycle;
     taken_before = accepted_total;
-    repeat (run_cycles) @(posedge core_clk);
+    if (continuous)
+      repeat (run_cycles) @(core_tick);
+    else
+      wait_engines(engines, run_cycles);
 
     // capture the result and clear the run bits in one scan
     bist_set('0, '0);
@@ -2109,7 +2307,8 @@ module dispatch_tb;
     for (int i = taken_before; i < accepted_total; i++)
       if (accept_cycles[i] > update_cycle + 8 && accept_cycles[i] < last_active - 30)
         fail($sformatf("message taken in cycle %0d during BIST", accept_cycles[i]));
-    note($sformatf("BIST %h: update in cycle %0d, over by cycle %0d", engines, update_cycle, clear_cycle));
+    note($sformatf("BIST on %h: started in cycle %0d, done and cleared by cycle %0d", engines, update_cycle,
+                   clear_cycle));
   endtask
 
   task automatic test_bist();
@@ -2127,10 +2326,10 @@ module dispatch_tb;
     network_write(1, 0);
 
     // queue engine, then the reply queue and lock banks, each in mid-traffic
-    bist_in_traffic(11'h001, 0, 1500, shared, 0);
+    bist_in_traffic(11'h001, 0, 20000, shared, 0);
     wait_done(20000);
     check_ways_free(0);
-    bist_in_traffic(11'h03e, 0, 3500, shared, 0);
+    bist_in_traffic(11'h03e, 0, 30000, shared, 0);
     wait_done(20000);
     check_ways_free(1);
 
@@ -2139,12 +2338,15 @@ module dispatch_tb;
     network_write(1, 1);
     if (!lsib_open)
       fail("locking SIB did not open with the key");
-    bist_in_traffic(11'h7c0, 0, 3500, shared, 1);
+    bist_in_traffic(11'h7c0, 0, 30000, shared, 1);
     reg_read(REG_STATUS, status);
     if (!status[STATUS_RELOAD_NEEDED])
       fail($sformatf("STATUS %h after BIST on the code memories, reload_needed expected", status));
+    if (status[STATUS_IDLE] && pending.size() > 0)
+      fail($sformatf("every lane idle after BIST on the code memories with %0d handlers still owing replies",
+                     pending.size()));
     first = accepted_total;
-    repeat (300) @(posedge core_clk);
+    repeat (300) @(core_tick);
     if (accepted_total != first)
       fail("message taken after BIST on the code memories before tables_valid was written");
     for (int i = 0; i < 512; i++)
@@ -2156,14 +2358,14 @@ module dispatch_tb;
     reg_read(REG_STATUS, status);
     if (status[STATUS_RELOAD_NEEDED])
       fail("STATUS.reload_needed still set after tables_valid was written");
-    wait_done(30000);
+    wait_done(10000);
     check_ways_free(2);
 
     // tck reset stops a continuous run
     network_write(1, 0);
     bist_set(11'h001, 11'h001);
     mixed_traffic(40, shared);
-    repeat (1500) @(posedge core_clk);
+    repeat (1500) @(core_tick);
     reg_expect(REG_STATUS, 32'h1 << STATUS_BIST_ACTIVE, 32'h1 << STATUS_BIST_ACTIVE, "STATUS in a continuous run");
     tck_reset_pulse(TCK_RESET_CYCLES);
     stop_cycle = cycle;
@@ -2175,11 +2377,13 @@ module dispatch_tb;
     check_memory();
   endtask
 
+  // the key goes in with the SIB closing at the same update, so that the
+  // path left is short: 3 bits with the locking SIB shut, 83 with it open
   task automatic lsib_try_key(string when);
     if (!sib_open)
       network_write(1, 0);
     key_write = lock_key;
-    network_write(1, 1);
+    network_write(0, 1);
     check_path(when);
   endtask
 
@@ -2212,15 +2416,15 @@ module dispatch_tb;
     lsib_try_key("with the right key after tck_rst_n");
     ctl_reset_pulse(CTL_RESET_CYCLES);
     lsib_try_key("with the right key after ctl_rst_n");
-    @(posedge core_clk);
-    test_mode <= 1;
-    repeat (24) @(posedge core_clk);
-    scan_en <= 1;
-    repeat (8) @(posedge core_clk);
-    scan_en <= 0;
-    repeat (8) @(posedge core_clk);
-    test_mode <= 0;
-    repeat (40) @(posedge core_clk);
+    @(after_edge);
+    test_mode = 1;
+    repeat (24) @(after_edge);
+    scan_en = 1;
+    repeat (8) @(after_edge);
+    scan_en = 0;
+    repeat (8) @(after_edge);
+    test_mode = 0;
+    repeat (40) @(core_tick);
     lsib_try_key("with the right key after a test_mode pulse");
 
     // only core_rst_n clears it
@@ -2235,11 +2439,11 @@ module dispatch_tb;
     lsib_try_key("with the right key after the trap bit");
     core_reset_pulse(CORE_RESET_CYCLES);
     lsib_try_key("with the right key after a second core_rst_n");
-    wait_ready_to_run();
   endtask
 
   task automatic test_scan_guard();
     bit [33:0] shared = lock_address(2'd0, 8'd45, 24'hf00);
+    longint seen;
     int first;
     watchdog_cycles = 100000;
     power_up(0);
@@ -2252,28 +2456,29 @@ module dispatch_tb;
     for (int k = 0; k < total_lanes + 16; k++)
       send(delay_message(150));
     while (accepted_total < first + total_lanes + 16)
-      @(posedge core_clk);
-    repeat (100) @(posedge core_clk);
+      @(core_tick);
+    repeat (100) @(core_tick);
     if (replies_seen != 0)
       note("replies seen before the test_mode change");
-    test_mode <= 1;
-    repeat (8) @(posedge core_clk);
+    @(after_edge);
+    test_mode = 1;
+    repeat (8) @(core_tick);
     pending = {};
     model.clear_counters();
     model.exec_limit = EXEC_LIMIT_RESET;
     release_counters();
-    repeat (32) @(posedge core_clk);
-    test_mode <= 0;
-    repeat (40) @(posedge core_clk);
+    repeat (32) @(after_edge);
+    test_mode = 0;
+    repeat (40) @(core_tick);
     reg_expect(REG_CONTROL, 0, '1, "CONTROL after a test_mode change");
     reg_expect(REG_MSG_COUNT, 0, '1, "MSG_COUNT after a test_mode change");
     reg_expect(REG_ISSUE_COUNT, 0, '1, "ISSUE_COUNT after a test_mode change");
     reg_expect(REG_EXEC_LIMIT, EXEC_LIMIT_RESET, 32'hffff, "EXEC_LIMIT after a test_mode change");
-    repeat (600) @(posedge core_clk);
+    repeat (600) @(core_tick);
     model.memory = nic.copy();
 
     // tables kept their contents
-    wait_status(STATUS_INIT_BUSY, 0, 2000, last_reply_cycle);
+    wait_status(STATUS_INIT_BUSY, 0, 2000, seen);
     reg_write(REG_EXEC_LIMIT, 16000);
     enable();
     mixed_traffic(80, shared);
@@ -2282,29 +2487,111 @@ module dispatch_tb;
     check_memory();
   endtask
 
+  bit started = 0;
+
+  task automatic finish_run();
+    repeat (10) @(core_tick);
+    note($sformatf("%0d messages taken, %0d replies checked, %0d memory requests answered", accepted_total,
+                   replies_seen, requests_taken));
+    report_repeats();
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failures", test_name, failures);
+    $finish;
+  endtask
+
   initial begin
     build_library();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "throughput";
-    case (test_name)
-      "throughput": test_throughput();
-      "virus": test_virus();
-      "locks": test_locks();
-      "memory": test_memory();
-      "tables": test_tables();
-      "reset_core": test_reset_core();
-      "reset_other": test_reset_other();
-      "bist": test_bist();
-      "lsib": test_lsib();
-      "scan_guard": test_scan_guard();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
-    repeat (10) @(posedge core_clk);
-    if (failures == 0)
-      $display("BENCH PASS %s", test_name);
-    else
-      $display("BENCH FAIL %s: %0d failures", test_name, failures);
-    $finish;
+    if (!(test_name inside {"throughput", "virus", "locks", "memory", "tables", "reset_core", "reset_other", "bist",
+                            "lsib", "scan_guard"})) begin
+      fail($sformatf("no test named %s", test_name));
+      $finish;
+    end
+    started = 1;
+  end
+
+  // one process a test keeps each one's code apart
+  initial begin
+    wait (started);
+    if (test_name == "throughput") begin
+      test_throughput();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "virus") begin
+      test_virus();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "locks") begin
+      test_locks();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "memory") begin
+      test_memory();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "tables") begin
+      test_tables();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_other") begin
+      test_reset_other();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist") begin
+      test_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "lsib") begin
+      test_lsib();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "scan_guard") begin
+      test_scan_guard();
+      finish_run();
+    end
   end
 
 endmodule

@@ -18,7 +18,6 @@ report_power > $report_dir/power.rpt
 
 # static drop, fed at every shape of the top supply layer
 foreach net {VDD VSS} {
-  tee -file $report_dir/ir.$net.rpt {
-    analyze_power_grid -net $net -corner typical -source_type FULL -voltage_file $report_dir/ir.$net.csv
-  }
+  tee -file $report_dir/ir.$net.rpt [list analyze_power_grid -net $net -corner typical \
+    -source_type FULL -voltage_file $report_dir/ir.$net.csv]
 }

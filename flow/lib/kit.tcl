@@ -4,7 +4,7 @@ set kit_site asap7sc7p5t
 set kit_row_height 0.270
 
 # threshold flavours
-# The first flavour gives the flip-flops, clock gates, taps and ties.
+# The first flavour gives the flip-flops.
 set kit_flavours {L R SL}
 array set kit_flavour_lib {L LVT R RVT SL SLVT}
 
@@ -37,7 +37,7 @@ set kit_synth_dont_use [concat $kit_dont_use {SDF*_ASAP7* ICG*_ASAP7* DFFL*_ASAP
 set kit_tap_cell TAPCELL_ASAP7_75t_R
 set kit_tie_high {TIEHIx1_ASAP7_75t_R H}
 set kit_tie_low {TIELOx1_ASAP7_75t_R L}
-set kit_buffer BUFx2_ASAP7_75t_R
+set kit_port_buffer BUFx2_ASAP7_75t_R
 set kit_tracks $kit_home/openRoad/make_tracks.tcl
 set kit_layer_rc $kit_home/setRC.tcl
 

@@ -1,6 +1,9 @@
 source [file dirname [info script]]/stage.tcl
 open_stage $out_dir/gplace.odb
 
+# every port meets a buffer
+buffer_ports -inputs -outputs -buffer_cell $kit_port_buffer
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -18,3 +21,4 @@ check_stage place
 
 report_stage place
 write_db $out_dir/place.odb
+save_image -width 1600 $report_dir/place.png

@@ -19,22 +19,30 @@ proc vt_mix {} {
   return $mix
 }
 
+# cells, taps and macros over the core
+proc utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {100 * $area / ([$core dx] * double([$core dy]))}]
+}
+
 proc report_floorplan {name} {
   global report_dir
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set core [$block getCoreArea]
-  set area 0.0
   set taps 0
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-    if {[$master getType] eq "CORE_WELLTAP"} {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
       incr taps
     }
   }
-  set core_area [expr {double([$core dx]) * [$core dy]}]
   set stream [open $report_dir/$name.rpt w]
   puts $stream [format "die_um %.3f %.3f" [expr {[$die dx] / double($units)}] [expr {[$die dy] / double($units)}]]
   puts $stream [format "core_um %.3f %.3f %.3f %.3f" {*}[lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($units)}}]]
@@ -42,7 +50,7 @@ proc report_floorplan {name} {
   puts $stream "cells [llength [placed_cells]]"
   puts $stream "taps $taps"
   puts $stream "ports [llength [$block getBTerms]]"
-  puts $stream [format "utilization_pct %.1f" [expr {100 * $area / $core_area}]]
+  puts $stream [format "utilization_pct %.1f" [utilization]]
   close $stream
 }
 
@@ -57,6 +65,7 @@ proc report_stage {name} {
   puts $stream [format "hold_wns_fast_ps %.1f" [sta::worst_slack -min -corner fast]]
   puts $stream [format "hold_wns_slow_ps %.1f" [sta::worst_slack -min -corner slow]]
   puts $stream [format "hold_tns_fast_ps %.1f" [sta::total_negative_slack -min -corner fast]]
+  puts $stream [format "utilization_pct %.1f" [utilization]]
   puts $stream "cells $total"
   dict for {flavour count} $mix {
     puts $stream [format "cells_%s %d %.1f%%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]

@@ -23,7 +23,7 @@ foreach file $::env(SYNTH_FILES) {
 }
 lappend sources $flow_lib/clock_gate.v
 
-set slang_args [list --top $top --keep-hierarchy -D SYNTHESIS]
+set slang_args [list --top $top --keep-hierarchy]
 foreach param $::env(SYNTH_PARAMS) {
   lappend slang_args -G $param
 }
@@ -62,7 +62,8 @@ opt -purge
 setundef -zero
 
 # mapping for delay
-# The stock full-adder map is left out because its ripple carries set the clock on 64-bit sums.
+# The stock full-adder map is left out, because a ripple of full adders is
+# too slow for 64-bit sums.
 set constraint_file $out_dir/abc.constr
 set stream [open $constraint_file w]
 puts $stream "set_driving_cell BUFx2_ASAP7_75t_$flop_flavour"

@@ -5,23 +5,25 @@ set macro_lefs {}
 array set macro_libs {slow {} fast {} typical {}}
 
 # synthesis
-# Mapping sees LVT and RVT only. SLVT is left to timing repair, which keeps
-# it under a quarter of the cells.
+# Mapping sees LVT and RVT only. SLVT is left to timing repair, and the
+# stage reports count it against the limit of a quarter of the cells.
 set synth_abc_script abc_speed.script
 set synth_flavours {L R}
 
 # constraints
 set sdc_files [list [file normalize $block_dir/../../sdc/dispatch_tile_func.sdc]]
-# The flow times scan paths too: scan_en and test_mode are left free, so
-# that hold on the shift paths is repaired with the functional paths.
-set flow_free_ports {scan_en test_mode}
+# The flow leaves the mode ports free. Hold on the shift paths is then
+# repaired with the functional paths, and the fanout of scan_en and
+# code_mask is buffered, which the resizer skips on a constant net.
+set flow_free_ports {scan_en test_mode code_mask}
 
 # floorplan
 set die_width 100.0
 set core_margin_x 0.216
 set core_margin_y 0.54
 set core_utilization 0.58
-set placement_growth 1.05
+# cell area from the floorplan to the placed tile, measured
+set placement_growth 1.10
 set pin_margin 0.5
 set pin_min_tracks 2
 set clock_port clk
@@ -36,8 +38,8 @@ set pin_groups {
 }
 
 # power grid
-array set strap_m5 {width 0.12 spacing 0.072 pitch 10.0}
-array set strap_m6 {width 0.288 spacing 0.096 pitch 10.0}
+array set strap_m5 {width 0.12 spacing 0.072 pitch 5.0}
+array set strap_m6 {width 0.288 spacing 0.096 pitch 5.0}
 
 # scan
 set scan_enable_port scan_en

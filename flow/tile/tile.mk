@@ -2,16 +2,18 @@ TILE_DIR := $(BUILD)/tile
 TILE_DESIGN := designs/dispatch_tile.json
 TILE_RTL := $(shell jq -r '.files[]' $(TILE_DESIGN))
 TILE_SDC := $(wildcard sdc/dispatch_tile_*.sdc)
-TILE_ENV := FLOW_SETUP=flow/tile/setup.tcl BUILD_DIR=$(TILE_DIR) THREADS=$(THREADS)
+TILE_ENV := FLOW_SETUP=flow/tile/setup.tcl BUILD_DIR=$(TILE_DIR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 TILE_OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
-FLOW_LIB := $(wildcard flow/lib/*.tcl flow/lib/*.v)
+FLOW_SYNTH := flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/clock_gate.v
+FLOW_STAGE := flow/lib/stage.tcl flow/lib/kit.tcl flow/lib/scan.tcl flow/lib/report.tcl
 
-.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-ci FORCE
+.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-ir tile-ci FORCE
 
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/floorplan.odb
 tile-gplace: $(TILE_DIR)/gplace.odb
 tile-place: $(TILE_DIR)/place.odb
+tile-ir: $(TILE_DIR)/reports/ir.VDD.rpt
 tile-ci: tile-gplace
 
 # Each stage depends on a key file that is rewritten only when the content
@@ -28,31 +30,35 @@ define run_stage
 endef
 
 $(TILE_DIR)/synth.key: FORCE
-	$(call content_key,$(TILE_DESIGN) $(TILE_RTL) $(FLOW_LIB) flow/tile/setup.tcl,LANES=$(LANES))
+	$(call content_key,$(TILE_DESIGN) $(TILE_RTL) $(FLOW_SYNTH) flow/tile/setup.tcl,LANES=$(LANES))
 
 $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.key
 	$(call run_stage,synth,$(TILE_ENV) DESIGN_TOP=dispatch_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_PARAMS="LANES=$(LANES)" yosys -c flow/lib/synth.tcl)
 	@grep -m1 -A1 "cells$$" $(TILE_DIR)/reports/synth_stat.txt | head -1
 
 $(TILE_DIR)/floorplan.key: $(TILE_DIR)/synth.v FORCE
-	$(call content_key,$< $(FLOW_LIB) flow/tile/setup.tcl flow/tile/floorplan.tcl)
+	$(call content_key,$< $(FLOW_STAGE) flow/tile/setup.tcl flow/tile/floorplan.tcl)
 
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.key
 	$(call run_stage,floorplan,$(TILE_ENV) $(TILE_OPENROAD) flow/tile/floorplan.tcl)
 	@cat $(TILE_DIR)/reports/floorplan.rpt
 
 $(TILE_DIR)/gplace.key: $(TILE_DIR)/floorplan.odb FORCE
-	$(call content_key,$< $(FLOW_LIB) $(TILE_SDC) flow/tile/setup.tcl flow/tile/clock.tcl)
+	$(call content_key,$< $(FLOW_STAGE) flow/lib/global_place.tcl $(TILE_SDC) flow/tile/setup.tcl flow/tile/clock.tcl)
 
 $(TILE_DIR)/gplace.odb: $(TILE_DIR)/gplace.key
 	$(call run_stage,gplace,$(TILE_ENV) $(TILE_OPENROAD) flow/lib/global_place.tcl)
 	@cat $(TILE_DIR)/reports/gplace.rpt
 
 $(TILE_DIR)/place.key: $(TILE_DIR)/gplace.odb FORCE
-	$(call content_key,$< $(FLOW_LIB) $(TILE_SDC) flow/tile/setup.tcl flow/tile/clock.tcl)
+	$(call content_key,$< $(FLOW_STAGE) flow/lib/place.tcl $(TILE_SDC) flow/tile/setup.tcl flow/tile/clock.tcl)
 
 $(TILE_DIR)/place.odb: $(TILE_DIR)/place.key
 	$(call run_stage,place,$(TILE_ENV) $(TILE_OPENROAD) flow/lib/place.tcl)
 	@cat $(TILE_DIR)/reports/place.rpt
+
+$(TILE_DIR)/reports/ir.VDD.rpt: $(TILE_DIR)/place.odb flow/lib/ir.tcl
+	$(call run_stage,ir,$(TILE_ENV) $(TILE_OPENROAD) flow/lib/ir.tcl)
+	@grep -h "Total\|Worstcase\|Average" $(TILE_DIR)/reports/power.rpt $(TILE_DIR)/reports/ir.*.rpt
 
 FORCE:

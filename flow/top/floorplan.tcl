@@ -51,8 +51,9 @@ set die_width [expr {4 * $tile_width}]
 set spine_bottom $tile_height
 set spine_top [expr {$tile_height + $spine_height}]
 set die_height [expr {2 * $tile_height + $spine_height}]
+# Rows stop short of the west and east edges, so that no cell reaches past the die beside a pin.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site $kit_site
+  -core_area [list $core_margin_x 0 [expr {$die_width - $core_margin_x}] $die_height] -site $kit_site
 source $kit_tracks
 
 # tiles
@@ -118,6 +119,53 @@ foreach inst [$block getInsts] {
 # Rows stop one site short of each SRAM and two rows short of each tile edge, to keep pin access clear.
 cut_rows -halo_width_x [lindex $sram_channel_halo 0] -halo_width_y [lindex $sram_channel_halo 1]
 tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell
+
+# fences
+# Units with a fixed place in the data flow keep their flops inside a region: the ingress at
+# the message pins, the neighbor stages a fifth of the width from each end, the memory port
+# under its pins, the egress at the reply pins and the control and test logic at the middle
+# of the south edge. Regions are inclusive, so the units' logic and other cells may share them.
+# The chain stages, fetch units and dispatcher are left to follow their tile pins and SRAMs.
+set south_band [list $spine_bottom [expr {$spine_middle - 23.4}]]
+set north_band [list [expr {$spine_middle + 23.4}] $spine_top]
+set row_band [list [expr {$spine_middle - 23.4}] [expr {$spine_middle + 23.4}]]
+set fences [list \
+  ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band 0 19 {*}$row_band] \
+  neighbor_west {u_nbr_stage_1.*} [list 65 95 {*}$south_band] \
+  neighbor_east {u_nbr_stage_2.*} [list 305 335 {*}$south_band] \
+  memory_port {u_mem_port.*} [list 340 $die_width {*}$north_band] \
+  egress {u_egress.*} [list 377 $die_width {*}$row_band 340 $die_width {*}$south_band] \
+  control {u_ctl_axil.* u_core_regs.* u_test_ctrl.* u_ijtag_network.*} [list 130 270 {*}$south_band] \
+]
+set dbu [$block getDbUnitsPerMicron]
+foreach {name patterns boxes} $fences {
+  set region [odb::dbRegion_create $block $name]
+  foreach {x0 x1 y0 y1} $boxes {
+    set x0 [expr {max($x0, $core_margin_x)}]
+    set x1 [expr {min($x1, $die_width - $core_margin_x)}]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set instance_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $instance_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: fence $name holds no instance"
+  }
+  puts "fence $name: $members instances"
+}
 
 # power grid
 source [file dirname [info script]]/pdn.tcl

@@ -29,11 +29,35 @@ foreach inst [scan_order [scan_flops] $scan_strip_width] {
   }
 }
 set total [expr {[llength $code] + [llength $control] + [llength $other]}]
-set share [expr {int(ceil(double($total) / $scan_chain_count))}]
-set code_share [expr {int(ceil(double([llength $code]) / ($scan_chain_count / 2)))}]
-if {$code_share > $share} {
-  error "scan: [llength $code] code flops do not fit the masked chains"
+
+# The tile's own chain lengths come from its scan report. The top's flops raise every chain
+# to one level, the shorter tile chain getting more of them.
+set tile_lengths {0 0}
+set tile_report $::env(BUILD)/tile/reports/scan.rpt
+if {[file exists $tile_report]} {
+  set stream [open $tile_report]
+  foreach line [split [string trim [read $stream]] \n] {
+    regexp {scan_in\[(\d)\]} [lindex $line 0] -> index
+    lset tile_lengths $index [lindex $line end]
+  }
+  close $stream
 }
+set level 0
+while {1} {
+  set filled 0
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    incr filled [expr {max(0, $level - [lindex $tile_lengths [expr {$chain % 2}]])}]
+  }
+  if {$filled >= $total} {
+    break
+  }
+  incr level 10
+}
+set shares {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend shares [expr {max(0, $level - [lindex $tile_lengths [expr {$chain % 2}]])}]
+}
+set code_share [expr {int(ceil(double([llength $code]) / ($scan_chain_count / 2)))}]
 
 # a tie or driver left with nothing to drive goes with its net
 proc drop_stub {net} {
@@ -67,11 +91,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   if {$chain == 9} {
     set members [concat $control $members]
   }
-  set room [expr {$share - [llength $members]}]
+  set room [expr {$chain == $scan_chain_count - 1 ? [llength $other] : max(0, [lindex $shares $chain] - [llength $members])}]
   set members [concat $members [lrange $other 0 [expr {$room - 1}]]]
   set other [lrange $other $room end]
 
-  set previous [port_net "scan_in\\\[$chain\\\]"]
+  set previous [port_net "scan_in\[$chain\]"]
   set clock ""
   foreach inst $members {
     set flop_clock [[$inst findITerm CLK] getNet]
@@ -97,7 +121,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   drop_stub $stub
   $tile_in connect $previous
   set tile_out [chain_net [$tile_inst findITerm "scan_out\[$tile_chain\]"] u_tile_${tile}_scan_out_$tile_chain]
-  set port [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set port [port_bterm "scan_out\[$chain\]"]
   set stub [$port getNet]
   $port disconnect
   drop_stub $stub
@@ -115,7 +139,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 close $stream
 puts "scan chains: $lengths top flops"
 
+global_connect
 estimate_parasitics -placement
 report_stage gplace
-check_stage gplace
+check_stage gplace 0
 write_db $out_dir/gplace.odb

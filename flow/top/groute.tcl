@@ -74,10 +74,14 @@ close $stream
 # The congestion report lists each overflowing gcell with its layer. None may fall on M4 or M6
 # over an SRAM's width.
 set overflow 0
-set stream [open $report_dir/congestion.rpt r]
-set text [read $stream]
-close $stream
-foreach {match layer x0 y0 x1 y1} [regexp -all -inline {(M[0-9])[^\n]*?\(\s*([-0.9.]+),\s*([-0-9.]+)\)\s*-?\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $text] {
+set text ""
+if {[file exists $report_dir/congestion.rpt]} {
+  set stream [open $report_dir/congestion.rpt r]
+  set text [read $stream]
+  close $stream
+}
+set pattern {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)}
+foreach {match x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
   if {$layer ni {M4 M6}} {
     continue
   }
@@ -88,6 +92,11 @@ foreach {match layer x0 y0 x1 y1} [regexp -all -inline {(M[0-9])[^\n]*?\(\s*([-0
     }
   }
 }
-puts "spine: $overflow overflowing M4 or M6 gcells at SRAM columns"
+set stream [open $report_dir/spine_tracks.rpt a]
+puts $stream "overflowing M4 or M6 gcells over SRAMs: $overflow"
+close $stream
 report_stage groute
 write_db $out_dir/groute.odb
+if {$overflow} {
+  error "spine: $overflow overflowing M4 or M6 gcells over SRAMs"
+}

@@ -42,7 +42,8 @@ set sdc_files [list [file normalize $block_dir/../../sdc/dispatch_top_func.sdc]]
 set flow_free_ports {scan_en test_mode}
 
 # floorplan
-set spine_height 115.02
+set spine_height 124.20
+set core_margin_x 0.54
 set sram_channel_halo {1.08 0.54}
 set bump_pitch 50.0
 set bump_size 16.0
@@ -68,5 +69,5 @@ set scan_lockup_cell DLLx1_ASAP7_75t_R
 # placement
 set routing_layers_signal M2-M7
 set routing_layers_clock M4-M7
-set place_density 0.55
+set place_density 0.62
 set hold_margin 15

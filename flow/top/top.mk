@@ -4,18 +4,17 @@ TOP_TILE_RTL := $(filter-out rtl/amdu_pkg.sv rtl/clock_gate.sv rtl/skid_buffer.s
 TOP_RTL ?= $(filter-out $(TOP_TILE_RTL),$(shell jq -r '.files[]' $(TOP_DESIGN)))
 TOP_SDC := $(wildcard sdc/dispatch_top_*.sdc)
 TOP_FLOW := flow/top/setup.tcl flow/top/clock.tcl $(wildcard flow/lib/*.tcl flow/lib/*.v)
-TOP_ENV := FLOW_SETUP=flow/top/setup.tcl BUILD=$(BUILD) BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS)
+TOP_ENV := QT_QPA_PLATFORM=offscreen FLOW_SETUP=flow/top/setup.tcl BUILD=$(BUILD) BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS)
 TOP_OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 TOP_PROVISIONAL := $(TOP_DIR)/provisional/dispatch_tile_provisional.lef
 
-.PHONY: top-views top-synth top-floorplan top-gplace top-place top-route-check top-picture top-ci top-early FORCE
+.PHONY: top-views top-synth top-floorplan top-gplace top-place top-ci top-early FORCE
 
 top-views: $(TOP_PROVISIONAL)
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-gplace: $(TOP_DIR)/gplace.odb
-top-place: $(TOP_DIR)/groute.odb $(TOP_DIR)/reports/place.png
-top-picture: $(TOP_DIR)/reports/place.png
+top-place: $(TOP_DIR)/groute.odb
 
 # Stage keys change only when the text of a stage's inputs does.
 define top_key
@@ -67,9 +66,6 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.key
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/place.odb flow/top/groute.tcl
 	$(call top_stage,groute,$(TOP_ENV) $(TOP_OPENROAD) flow/top/groute.tcl)
 	@cat $(TOP_DIR)/reports/spine_tracks.rpt
-
-$(TOP_DIR)/reports/place.png: $(TOP_DIR)/place.odb flow/top/picture.tcl
-	$(call top_stage,picture,$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/top/picture.tcl)
 
 # The floorplan check runs on the placed top, and once more with known faults, which it must find.
 top-ci: $(TOP_DIR)/gplace.odb

@@ -1,0 +1,450 @@
+Top floorplan
+=============
+
+``dispatch_top`` is a rectangle of two rows of four tiles with a spine
+between them. The tiles abut one another and the spine, so that every tile
+sits on the same 100 um period of the bump array, and every tile's pins face
+the spine. The spine holds the eleven SRAMs in one row along its centre line
+and the top's own logic in the bands above and below that row. The scripts
+are ``flow/top/floorplan.tcl`` and ``flow/top/pdn.tcl``, with the sizes in
+``flow/top/setup.tcl``. Objects are found by query (tiles as ``u_tile_N``,
+SRAMs by master and wrapper path), and no macro is placed by the automatic
+macro placer.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size or place
+     - rule
+   * - tile
+     - 100.00 x 110.16 um
+     - from the tile floorplan; width a multiple of 100 um
+   * - north tiles 0, 2, 4, 6
+     - R0, lower edge at y = 234.36 um
+     - pins on their south edge face the spine
+   * - south tiles 1, 3, 5, 7
+     - MX, lower edge at y = 0
+     - mirrored, so their pins face the spine too
+   * - tile 2k and 2k+1
+     - x = 100k um
+     - one column; microcode copy k feeds it
+   * - spine
+     - y = 110.16 to 234.36 um (124.20 um, 460 rows)
+     - see *Spine height*
+   * - die
+     - 400.00 x 344.52 um
+     - 2 x tile height + spine; channels between tiles 0 um
+   * - core rows
+     - x = 0.54 to 399.44 um, in the spine only
+     - rows stop 1.08 um from an SRAM and 0.54 um from a tile edge
+
+The die height follows the tile. A tile of height T gives a die of
+2T + 124.20 um, and the scripts read T from the tile's LEF view.
+
+Spine height
+------------
+
+The top can route west to east only in the spine, because a tile blocks M1
+to M6 and M7 runs north to south. Every bus that runs along the spine
+therefore crosses each column boundary on M4 or M6. Over an SRAM, M1 to M4
+are blocked across its 46.8 um height, and M6 also carries supply straps.
+With about 52% of the raw tracks usable by long buses, a spine of height H
+offers
+
+.. math::
+
+   0.52 \left( \frac{H}{0.064} + \frac{H - 46.8}{0.048} \right)
+
+tracks at an SRAM column. The buses, with the widths of the RTL, cross the
+column boundaries as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - x = 100 um
+     - x = 200 um
+     - x = 300 um
+   * - neighbor bus, stage 1 to stage 2 (data and valid)
+     - 513
+     - 513
+     - 513
+     - 513
+   * - issue bus (8 valid, lane, start, length, payload)
+     - 286
+     - 286
+     - 286
+     - 286
+   * - memory request chain link (valid, ready, write, tag, address 47:3, data)
+     - 118
+     - 118
+     - 118
+     - 118
+   * - memory response broadcast (valid, tile, lane, data)
+     - 135
+     - 135
+     - 135
+     - 135
+   * - reply chain link (valid, ready, data)
+     - 258
+     - 258
+     - 258
+     - 258
+   * - first-row fetch (valid per copy, odd, lane, row)
+     - 14
+     - 11
+     - 12
+     - 11
+   * - microcode load (request, write, address, data, done, read data)
+     - 79
+     - 76
+     - 77
+     - 44
+   * - ``EXEC_LIMIT``
+     - 16
+     - 16
+     - 16
+     - 16
+   * - ``done`` and ``done_error`` of the tiles on the far side
+     - 64
+     - 16
+     - 32
+     - 16
+   * - BIST run, status and fail address (13 an SRAM)
+     - 143
+     - 26
+     - 65
+     - 26
+   * - message header to the scoreboard and dispatcher
+     - about 50
+     - 50
+     -
+     -
+   * - resets and test controls
+     - 4
+     - 4
+     - 4
+     - 4
+   * - total
+     -
+     - 1,509
+     - 1,516
+     - 1,427
+
+The issue register takes the payload from the queue SRAM at the west end.
+If it is placed east of x = 100 um, the payload crosses that boundary twice
+(256 bits more), which gives 1,765 tracks there. Solving the expression for
+the largest total, 1,516 tracks, gives H = 106.7 um, and for 1,765 tracks
+H = 119.8 um. The spine is 124.20 um, which offers 1,847 tracks at an SRAM
+column.
+
+Note that the same expression gives 104.3 um for the 1,470 tracks that were
+first estimated, not 112 um (112 um offers 1,616 tracks).
+
+The spine also holds the top's cells. Synthesis gives about 15,100 um2 of
+cells and global placement 18,600 um2, against 31,900 um2 of rows in a spine
+of 124.20 um (58%). At 115 um the rows would be 28,200 um2, and global
+placement needed a density of 0.66 there. The first global route holds the
+height to the track count at each SRAM column (review finding R11), and
+``reports/spine_tracks.rpt`` lists the tracks and the nets that cross
+x = 100, 200 and 300 um and the centre of every SRAM.
+
+SRAM row
+--------
+
+The row lies on the spine's centre line (y = 172.26 um). The west half faces
+its pins west (R0) and the east half east (MY), so each pin edge has a
+channel of its own and no channel is shared by two pin edges. Each pin
+channel is 7 to 8 um wide, room for about five hold buffers an input, and no
+gap between SRAMs is wider than 10 um. Microcode copy k lies in tile
+column k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - macro
+     - x (um)
+     - y (um)
+     - orientation
+     - pin channel
+   * - message queue
+     - fakeram7_64x256
+     - 20.00 to 53.25
+     - 148.80 to 195.60
+     - R0
+     - 0 to 20 um, at the message pins
+   * - microcode copy 0
+     - fakeram7_64x256
+     - 61.25 to 94.50
+     - 148.80 to 195.60
+     - R0
+     - 8 um, west
+   * - microcode copy 1
+     - fakeram7_64x256
+     - 102.50 to 135.75
+     - 148.80 to 195.60
+     - R0
+     - 8 um, west
+   * - handler table
+     - fakeram7_256x32
+     - 142.75 to 151.11
+     - 151.20 to 193.20
+     - R0
+     - 7 um, west
+   * - lock bank 0
+     - fakeram_256x64
+     - 159.11 to 175.83
+     - 151.20 to 193.20
+     - R0
+     - 8 um, west
+   * - lock bank 1
+     - fakeram_256x64
+     - 183.83 to 200.55
+     - 151.20 to 193.20
+     - R0
+     - 8 um, west
+   * - lock bank 2
+     - fakeram_256x64
+     - 210.55 to 227.27
+     - 151.20 to 193.20
+     - MY
+     - 8 um, east
+   * - lock bank 3
+     - fakeram_256x64
+     - 235.27 to 251.99
+     - 151.20 to 193.20
+     - MY
+     - 8 um, east
+   * - microcode copy 2
+     - fakeram7_64x256
+     - 259.99 to 293.24
+     - 148.80 to 195.60
+     - MY
+     - 8 um, east
+   * - microcode copy 3
+     - fakeram7_64x256
+     - 301.24 to 334.49
+     - 148.80 to 195.60
+     - MY
+     - 8 um, east
+   * - reply queue
+     - fakeram7_64x256
+     - 342.49 to 375.74
+     - 148.80 to 195.60
+     - MY
+     - 375.74 to 400 um, at the reply pins
+
+The 10 um gap between lock banks 1 and 2 has no pins on either side.
+
+Top logic and fences
+--------------------
+
+The bands above and below the SRAM row are each about 38 um high. Units that
+have a fixed place in the data flow keep their flip-flops inside an
+inclusive region, which their logic and other cells may share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units
+     - x (um)
+     - band
+   * - ingress
+     - ``u_msg_dispatch.u_ingress``
+     - 0 to 60, and 0 to 19 beside the queue
+     - north
+   * - neighbor_west
+     - ``u_nbr_stage_1`` (stage 1)
+     - 65 to 95
+     - south
+   * - neighbor_east
+     - ``u_nbr_stage_2`` (stage 2)
+     - 305 to 335
+     - south
+   * - memory_port
+     - ``u_mem_port``
+     - 340 to 400
+     - north
+   * - egress
+     - ``u_egress``
+     - 377 to 400 beside the reply queue, and 340 to 400
+     - south
+   * - control
+     - ``u_ctl_axil``, ``u_core_regs``, ``u_test_ctrl``, ``u_ijtag_network``
+     - 130 to 270
+     - south
+
+The neighbor stages sit about a fifth of the width from each end, so that
+the 55% input and 45% output budgets each leave one short wire. The chain
+stages, the fetch units and the dispatcher have no region. Each is drawn to
+its column by the tile pins and the SRAM that it serves.
+
+Pins
+----
+
+A signal pin either lies on the spine's own edge or crosses a tile row on
+M7, because a tile blocks M1 to M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - place
+     - layers
+   * - west
+     - ``msg_in_*`` (259)
+     - y = 148.86 to 233.36 um
+     - M4, M6
+   * - west
+     - ``nbr_in_*`` (513)
+     - y = 111.16 to 148.86 um
+     - M4, M6
+   * - east
+     - ``reply_out_*`` (259)
+     - y = 148.86 to 233.36 um
+     - M4, M6
+   * - east
+     - ``nbr_out_*`` (513)
+     - y = 111.16 to 148.86 um
+     - M4, M6
+   * - north
+     - ``mem_req_*``, ``mem_rsp_*`` (341)
+     - x = 300 to 398 um, over tile 6
+     - M7
+   * - south
+     - ``axil_*``, ``ctl_clk``, ``ctl_rst_n`` (116)
+     - x = 120 to 198 um
+     - M7
+   * - south
+     - ``core_clk``, ``core_rst_n``
+     - x = 199 to 201 um
+     - M7
+   * - south
+     - ``test_mode``, ``scan_*``, ``ijtag_*``, ``tck``, ``tck_rst_n``,
+       ``lock_key`` (109)
+     - x = 202 to 290 um
+     - M7
+
+North and south pins sit on M7 tracks that miss the supply straps. The
+memory port lies over tile 6 because the request chain ends in column 3.
+``core_clk`` enters at the middle of the south edge and crosses tile 5 on M7
+to the clock root at the spine's centre.
+
+Routing layers are M2 to M7 for signals and M4 to M7 for clocks, and M8 and
+M9 carry supply only.
+
+Power grid
+----------
+
+The grid is fed only from the package's bumps on M9. The top adds its own
+straps over everything and joins the tiles' M6 strap pins from M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of a net (um)
+     - where
+     - joins
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (rails)
+     - spine rows
+     - M5
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - spine, across the SRAMs
+     - the SRAMs' M4 supply bars, M6
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - spine
+     - M7
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - whole die
+     - the tiles' M6 straps, M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 8.0
+     - whole die
+     - M9
+   * - M9
+     - vertical
+     - 1.6
+     - 8.0
+     - whole die
+     - bumps
+
+M6 in the spine has twice the kit's pitch, to leave its horizontal tracks to
+the buses. V6 and V8 arrays use a cut pitch of 0.078 and 0.114 um, which the
+rule deck needs.
+
+Bumps
+~~~~~
+
+The bumps form an array of 8 columns by 7 rows at a 50 um pitch, from
+(25.00, 22.26) um. The array is centred on the die, so the north and south
+tiles see the same bump rows from their spine edges, and each tile column
+sees the same two bump columns. VDD and VSS alternate in both directions
+(VDD where column + row is even), 28 bumps each. A bump is a 16 um pad. Its
+pin is the part of each M9 strap of its own net that it covers, two straps
+in most places. The flow writes the feed points for the sign-off's
+``[power]`` table to ``reports/power_sources.toml``, three points on each
+covered strap (at the pad's centre and 6 um above and below), because a
+single point a bump overstates the drop on the thin M9.
+
+IR budget
+~~~~~~~~~
+
+Static drop must stay under 3% per rail at 1.25 times the power-virus power.
+Drop scales with current, so the limit at the simulated power is 2.4%. It is
+shared between the levels: 0.5% in the tile, from its M6 strap pins to its
+cells, and 1.9% in the top, from the bumps to the tiles' pins and the top's
+cells. At the typical corner (0.70 V) these are 3.5 mV and 13.3 mV. The
+tile's figure is its own sign-off limit, and the top's is
+``ir_drop_pct = 1.9``. Figures that use the SRAM power (4 mW a 64x256, 2.5 mW
+a 256x64 or 256x32, every cycle) are estimates.
+
+Scan chains
+-----------
+
+The top has 16 chains. Chain 2t+c runs from ``scan_in[2t+c]`` through a
+share of the top's flip-flops into chain c of tile t, and leaves at
+``scan_out[2t+c]`` from that tile's chain end. Code-holding flip-flops of the
+top (fetch registers, handler entry registers, the table read register) sit
+only on even chains, which end in a tile's chain 0, so that their output
+passes the tile's ``code_mask`` gate. The top's share of each chain is set
+so that all chains, tile part included, have one length, from the tile's
+reported chain lengths. The ``ctl_clk`` flip-flops open chain 9 and hand over
+to ``core_clk`` through a lockup latch. ``tck`` flip-flops are not scanned.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py --level top`` holds a placed top to this
+floorplan: die and tile positions, channels of at most 10 um, the SRAM row
+order and orientations with at least 5 um at every pin edge, no cell inside a
+macro's halo, spine utilization of at most 70%, every port on its edge and
+layer, supply pins on M9 only, routing layers against the sign-off limit,
+and every chain traced from its input to its output with code flip-flops on
+even chains and lengths within 10%. ``make top-ci`` also runs it on the
+same database with the faults of ``tests/cases/floorplan_fault.tcl`` and
+requires that each fault is reported.

@@ -1,0 +1,526 @@
+Implementation flow
+===================
+
+Each level is built from its RTL to a placed database by Tcl scripts on
+Yosys and OpenROAD, using the ASAP7 platform files of OpenROAD-flow-scripts
+where they lie under ``$FLOW_HOME/platforms/asap7``. A level keeps its own
+settings and floorplan in ``flow/LEVEL/`` (``setup.tcl``, ``floorplan.tcl``,
+``clock.tcl`` and, once needed, ``eco.tcl``). What the levels share is in
+``flow/lib/``. ``make`` drives the stages, and every stage writes its
+database and reports to ``build/LEVEL/``.
+
+This document describes the tile (``dispatch_tile``). The top uses the same
+library with its own floorplan.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - target
+     - script
+     - reads
+     - writes
+   * - synthesis
+     - ``tile-synth``
+     - ``flow/lib/synth.tcl``
+     - RTL listed in ``designs/dispatch_tile.json``
+     - ``synth.v``, ``reports/synth_stat.txt``
+   * - floorplan
+     - ``tile-floorplan``
+     - ``flow/tile/floorplan.tcl``
+     - ``synth.v``
+     - ``floorplan.odb``, ``reports/floorplan.rpt``
+   * - global placement
+     - ``tile-gplace``
+     - ``flow/lib/global_place.tcl``
+     - ``floorplan.odb``
+     - ``gplace.odb``, ``reports/gplace*.rpt``, ``reports/scan.rpt``
+   * - placement
+     - ``tile-place``
+     - ``flow/lib/place.tcl``
+     - ``gplace.odb``
+     - ``place.odb``, ``reports/place*.rpt``, ``reports/place.png``
+   * - power and drop estimate
+     - ``tile-ir``
+     - ``flow/lib/ir.tcl``
+     - ``place.odb``
+     - ``reports/power.rpt``, ``reports/ir.VDD.rpt``, ``reports/ir.VSS.rpt``
+
+``tile-ci`` runs synthesis, floorplan and global placement, and is the
+target that CI runs for the tile. It fails on any of the checks listed under
+*Checks*.
+
+A stage starts from the database that the previous stage saved, so a stage
+can be repeated alone. Each stage depends on a key file
+(``build/tile/STAGE.key``) that holds the checksums of its inputs: the
+previous database, the scripts and settings it uses, and for synthesis the
+RTL and ``LANES``. The key is rewritten only when that content changes, so
+a file that is touched but not changed rebuilds nothing. ``LANES`` and
+``THREADS`` come from the top-level ``Makefile``. Every OpenROAD stage runs
+with exactly ``THREADS`` threads, so that a run repeats.
+
+Synthesis
+---------
+
+Synthesis reads the RTL with ``read_slang`` and maps it to the slow (SS)
+libraries. The hierarchy is kept through the generic passes and the
+mapping, so that every module is mapped on its own, and the tile is
+flattened before the netlist is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - libraries
+     - SS, LVT and RVT for mapping, LVT for flip-flops
+     - SLVT is left to timing repair, and the stage reports count it
+       against the limit of a quarter of the cells
+   * - adders
+     - Kogge-Stone carry lookahead of the platform's common map; no
+       full-adder map
+     - a ripple of full adders is too slow for 64-bit sums at this period
+   * - mapping script
+     - ``abc_speed.script`` with the period (1111 ps) as delay target
+     - the area script gave more cells and more area on this design
+   * - flip-flop names
+     - ``splitnets`` and ``rename -wire`` ahead of ``dfflibmap``
+     - registers keep their RTL names (``g_lane[0].u_lane.buffer[5]$_DFFE_PP_``),
+       which scan chain selection and equivalence rely on
+   * - clock gates
+     - ``clock_gate`` is read from ``flow/lib/clock_gate.v``, a cell version
+       holding ``ICGx2_ASAP7_75t_R``
+     - no other clock gate and no latch is inferred
+   * - cells not used
+     - the platform's ``*x1p*`` and ``*xp*`` cells, ``DFFHQx4``; at
+       synthesis also ``SDF*``, ``ICG*``, negative-edge flip-flops and
+       latches
+     - ``DFFHQx4`` has no scan twin; scan flip-flops come from the scan
+       swap only
+
+Plain flip-flops map to ``DFFHQNx*``, whose only output is inverted, and
+the netlist carries about one inverter for each flip-flop (4,634 inverters
+for 5,491 flip-flops at ``LANES`` = 4).
+
+Scan
+----
+
+At the floorplan every ``DFFHQNxN`` is replaced in the database by
+``SDFHxN`` of the same threshold flavour, with ``SE`` on ``scan_en``. The
+clock gates keep the test enable that the RTL gives them (``scan_en``).
+After global placement the flip-flops are stitched into two chains by
+location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - contents
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - code-holding registers: ``fetch_rsp_data_q``, ``issue_start_q``,
+       ``issue_length_q`` and, in every lane, ``buffer``, ``start``,
+       ``length``, ``execute_operation``, ``execute_b_stored`` and
+       ``execute_target_stored``
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - every other flip-flop
+
+Within a chain the flip-flops are ordered in vertical strips 8 um wide,
+taken from west to east, up one strip and down the next.
+
+``SDFH`` has only the inverted output ``QN``, and in shift mode ``QN`` is
+the inverse of ``SI`` at the last edge, so every flip-flop inverts the
+chain. A value shifted into ``scan_in`` appears at ``QN`` of the flip-flop
+at position ``k`` (the first is position 1) inverted ``k`` times, and the
+register value, the inverse of ``QN``, inverted ``k + 1`` times. A chain of
+``N`` flip-flops returns its input at ``scan_out`` inverted ``N`` times.
+Chain 0 leaves the tile through a NOR with ``code_mask``, so
+``scan_out[0]`` is 0 while ``code_mask`` is 1 and otherwise carries
+``N + 1`` inversions. The chain lengths are written to ``reports/scan.rpt``.
+
+Floorplan
+---------
+
+The tile is logic only, 100 um wide so that all eight copies see one bump
+pattern, with all pins on the south edge, which faces the spine.
+
+Outline
+~~~~~~~
+
+The core height ``H`` follows from the cell area ``A`` after the scan swap
+and the removal of synthesis buffers, the growth ``g`` of cell area during
+placement (repair and resizing), the utilization ``u`` of 58% and the core
+width ``W``:
+
+``H = A g / (u W)``
+
+``H`` is rounded up to a whole number of row pairs (0.54 um), so that both
+edges of the core carry a VSS rail and the north and mirrored south copies
+see the same rails. The core is inset 0.216 um from the east and west
+edges (four sites) and 0.54 um from the north and south edges. The die is
+therefore ``H + 1.08`` um high and on the 1 nm manufacturing grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value at ``LANES`` = 4
+   * - ``A``
+     - 5,988 um2
+   * - ``g``
+     - 1.10, measured from the floorplan to the placed tile
+   * - ``W``
+     - 99.522 um (1843 sites)
+   * - ``H``
+     - 114.48 um (424 rows)
+   * - die
+     - 100 x 115.56 um
+
+Pins
+~~~~
+
+The tile has 1,096 signal pins at ``LANES`` = 4. All are on the south edge,
+on every second M3 track (0.072 um) and every second M5 track (0.096 um),
+which gives 2,405 slots over the 99 um between 0.5 um from each corner.
+Pins are spread evenly over the slots in the order below, each bus in bit
+order, so the mean pitch is 0.090 um and the top meets every bus in one
+piece. The clock pin ``clk`` is on the M5 track nearest the middle of the
+edge (x = 50.028 um), where the trunk tap of the top reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from west
+     - ports
+     - count
+   * - 1
+     - ``scan_in``
+     - 2
+   * - 2
+     - ``mem_req_*``, ``mem_rsp_*``
+     - 250
+   * - 3
+     - ``issue_*``, ``done``, ``done_error``
+     - 279 + 2 ``LANES``
+   * - 4
+     - ``exec_limit``, ``rst_n``, ``test_mode``, ``scan_en``, ``code_mask``, ``clk``
+     - 21
+   * - 5
+     - ``fetch_*``
+     - 276
+   * - 6
+     - ``reply_*``
+     - 258
+   * - 7
+     - ``scan_out``
+     - 2
+
+Issue and fetch sit near the middle, because the issue bus comes from the
+dispatcher at the centre of the spine and the microcode copy that feeds a
+tile pair sits under the middle of its column. The memory and reply chains
+both run west to east along the spine. The memory pins are on the west
+side and the reply pins on the east side, so each chain stage of a column
+meets one group of the tile pair. The scan ports are at the ends, where
+the chains start and end.
+
+Taps
+~~~~
+
+Taps and endcaps (``TAPCELL_ASAP7_75t_R``) are placed by the platform's
+``tapcell.tcl``, 25 um apart, within the 30 um rule.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 rails on every row boundary, M5 straps running north to
+south and M6 straps running east to west. The M6 straps are the supply
+pins of the tile, and the top reaches them from its M7 straps. Each strap
+pair (VDD then VSS) is centred in its period. The M5 period divides the
+100 um width, so abutted tiles continue the pattern with the same spacing
+across their edges, and the M6 period divides the core height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pair spacing
+     - period
+     - share of tracks
+   * - M1
+     - 0.018 um
+     -
+     - rows (0.27 um)
+     -
+   * - M5
+     - 0.12 um
+     - 0.072 um
+     - 5 um
+     - about 8%
+   * - M6
+     - 0.288 um
+     - 0.096 um
+     - 4.98 um (23 periods)
+     - about 15%
+
+The tile may drop 0.5% of the supply from its M6 pins (3.5 mV at the
+typical corner), its share of the 2.4% budget. The drop is dominated by the
+M1 rails between M5 straps and by the M5 straps between M6 straps, and
+both fall with the square of the strap period. The grid was chosen from a
+static analysis of the placed tile (``tile-ir``) with each strap period in
+turn, all M6 shapes taken as sources, at the typical corner and a toggle
+rate of 0.3 on every net (25 mW). These figures are estimates. The clock
+tree is not built yet, so each lane clock gate drives its whole lane and
+shows a local drop of about 10 mV, which the tree will spread. They are
+left out below, as are the first rows, whose port buffers switch 10 fF
+loads at the same rate and reach 3.9 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 period, width
+     - M6 period
+     - worst drop inside the core, VDD and VSS
+   * - 10 um, 0.12 um
+     - 10 um
+     - 8.6 mV, 8.0 mV
+   * - 5 um, 0.12 um
+     - 10 um
+     - 3.1 mV, 3.2 mV
+   * - 5 um, 0.12 um
+     - 5 um
+     - 2.6 mV, 2.5 mV
+   * - 5 um, 0.216 um
+     - 5 um
+     - 2.4 mV, 2.1 mV
+   * - 4 um, 0.12 um
+     - 4 um
+     - 2.1 mV, 1.9 mV
+
+Periods of 5 um on both layers keep the core at about three quarters of the
+budget and leave 92% of the M5 tracks and 85% of the M6 tracks to the
+lanes. A wider M5 strap or a 4 um period gains little drop for several
+percent of the tracks. The virus of the sign-off run keeps the lanes busy
+while the ports are mostly idle, so the port rows are not expected to set
+the figure, but this must be confirmed by the sign-off drop.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.65. After the
+chains are stitched, the placement stage puts a buffer
+(``BUFx2_ASAP7_75t_R``) on every port but the clock, as sign-off requires
+of a hardened block, and then runs ``repair_design``, detailed placement,
+``repair_timing`` for setup at the slow corner and for hold at the fast
+corner with a margin of 15 ps, and detailed placement again.
+
+Timing uses two corners, ``slow`` (SS, 0.63 V, 100 C) and ``fast`` (FF,
+0.77 V, 25 C), each with the LVT, RVT and SLVT libraries. Wires are
+estimated from placement with the platform's layer resistance and
+capacitance. Clock wires are estimated on M5, the layer the tree will use,
+because the platform's default of 51 ohm/um for clock wires is nearly
+three times that of M5. Signal routing is on M2 to M6 and the clock on M4
+to M6. Clocks are ideal until the tree is built.
+
+The flow reads the functional constraints with ``::clock_tree_built`` at 0.
+It then removes the case analysis on ``scan_en``, ``test_mode`` and
+``code_mask`` and cuts setup paths from these ports, for two reasons. Hold
+on the shift paths (``QN`` to ``SI``) is repaired together with the
+functional paths. And the resizer leaves a constant net alone, so
+``code_mask``, which reaches 675 masking gates, would otherwise stay
+unbuffered; its slew made the timer add about 300 ps to every masked path.
+The sign-off modes set these ports by case analysis as usual.
+
+Constraints
+-----------
+
+Times are in ps and capacitances in fF. Every mode has its own file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - file
+     - ``core_clk`` period
+     - case analysis
+   * - func
+     - ``sdc/dispatch_tile_func.sdc``
+     - 1111
+     - ``test_mode`` 0, ``scan_en`` 0, ``code_mask`` 0
+   * - shift
+     - ``sdc/dispatch_tile_shift.sdc``
+     - 10000
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - mbist
+     - ``sdc/dispatch_tile_mbist.sdc``
+     - 1111
+     - ``test_mode`` 0, ``scan_en`` 0
+
+The clock ``core_clk`` is defined on the port ``clk`` with an uncertainty
+of 33 ps for setup and 10 ps for hold, and every mode derates cells and
+nets by 5% early and late.
+
+Every input and output is registered next to its pin, in both directions,
+so the tile needs little of the period at its ports. Each port is given
+half the period outside the tile (555.5 ps in func and mbist), counted from
+the mean clock arrival at the tile's registers, with a minimum of 0. The
+other half leaves the tile room for a boundary register anywhere in its
+110 um height, and leaves the top its wire along the spine from its own
+register. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output
+drives 10 fF.
+
+Checks
+------
+
+Global placement fails, and with it ``tile-ci``, when any of these holds:
+
+- an object query of the constraints matches nothing (the queries raise an
+  error while the SDC is read);
+- ``check_setup`` reports an unconstrained endpoint, an unclocked register,
+  a missing port delay, a loop or a clock problem;
+- an instance is unplaced or lies outside the die, or a macro is off the
+  manufacturing grid or overlaps another;
+- a supply pin of an instance has no net, or ``check_power_grid`` finds a
+  supply net unconnected (after global placement the grid alone is traced,
+  because no cell sits on a row yet).
+
+The placement stage runs the same checks with every cell traced to the
+grid, and ``check_placement``.
+
+Flow library
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``kit.tcl``
+     - ASAP7 paths, Liberty by corner and flavour, cells not used, scan
+       cell pairs
+   * - ``synth.tcl``
+     - the synthesis stage, driven by ``FLOW_SETUP``, ``DESIGN_TOP``,
+       ``SYNTH_FILES``, ``SYNTH_PARAMS`` and ``BUILD_DIR``
+   * - ``clock_gate.v``
+     - cell version of ``clock_gate`` for synthesis
+   * - ``stage.tcl``
+     - common start of the OpenROAD stages, sourced by every stage script
+   * - ``scan.tcl``
+     - scan swap and stitching
+   * - ``report.tcl``
+     - stage reports and checks
+   * - ``global_place.tcl``, ``place.tcl``, ``ir.tcl``
+     - the stages of the same names
+
+.. list-table::
+   :header-rows: 1
+
+   * - procedure
+     - arguments
+     - action
+   * - ``read_kit_lefs``
+     -
+     - reads the technology, cell and ``macro_lefs`` LEFs
+   * - ``read_corners``
+     - corners
+     - defines the corners and reads the cell and ``macro_libs`` Liberty
+       of each
+   * - ``read_constraints``
+     - files
+     - reads SDC files, with every object query failing on no match
+   * - ``open_stage``
+     - database
+     - reads the database, the slow and fast corners, layer RC, the
+       level's ``clock.tcl``, routing layers and constraints, and frees
+       ``flow_free_ports``
+   * - ``scan_swap``
+     - enable port
+     - replaces every plain flip-flop by its scan twin, ``SE`` on the port;
+       returns the count
+   * - ``scan_flops``
+     -
+     - every instance with an ``SI`` pin
+   * - ``scan_order``
+     - flip-flops, strip width
+     - orders flip-flops in strips from west to east, alternately upward
+       and downward
+   * - ``scan_connect``
+     - input port, output port, flip-flops, mask port (optional)
+     - wires one chain in the given order and removes the tie that held
+       the output port
+   * - ``scan_stitch``
+     - chains, strip width
+     - sorts flip-flops into chains by register name patterns and wires
+       each; returns the lengths
+   * - ``placed_cells``, ``vt_mix``
+     -
+     - cells other than taps, fill and macros, and their count by flavour
+   * - ``report_floorplan``, ``report_stage``
+     - name
+     - write ``reports/NAME.rpt`` and, for a stage, its worst paths
+   * - ``check_stage``
+     - name, legal (default 1)
+     - runs the checks above and fails on any
+
+A level's ``setup.tcl`` sets the variables that the library reads:
+``design_name``, ``clock_period``, ``block_dir``, ``macro_lefs``,
+``macro_libs``, ``synth_abc_script``, ``synth_flavours``, ``sdc_files``,
+``flow_free_ports``, ``scan_enable_port``, ``scan_chains``,
+``scan_strip_width``, ``routing_layers_signal``, ``routing_layers_clock``,
+``place_density``, ``hold_margin`` and ``ir_activity``.
+
+Results
+-------
+
+Figures of the placed tile at ``LANES`` = 4, with ideal clocks, scan flip-flops,
+clock gates, 5% derates and the uncertainty in. Wires are estimated from
+placement, so slack will move with the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis (with buffers)
+     - 50,830
+   * - cells after synthesis buffers are removed
+     - 45,591
+   * - placed cells (no taps)
+     - 51,557, of which 1,092 port buffers and 1,776 hold buffers
+   * - flip-flops
+     - 5,491 (chain 0: 1,763, chain 1: 3,728)
+   * - outline
+     - 100 x 115.56 um
+   * - utilization (cells and taps over the core)
+     - 57.9%
+   * - setup WNS and TNS, slow corner
+     - +7.5 ps, 0 ps
+   * - hold WNS, fast corner
+     - +13.9 ps
+   * - threshold flavours
+     - LVT 36.3%, RVT 63.7%, SLVT 0%
+   * - power at a toggle rate of 0.3, typical corner (estimate)
+     - 25.2 mW
+   * - static drop inside the core, VDD and VSS (estimate)
+     - 2.6 mV, 2.4 mV
+
+Cells after synthesis at other lane counts are 38,465 (``LANES`` = 3) and
+62,177 (``LANES`` = 5).
+
+The paths nearest to failing are of two kinds. In the issue cycle the lane
+select, decoded in each lane from ``issue_lane_q``, steers the word select
+of the arriving row, the operand select from ``issue_payload_q`` and the
+immediate select into ``execute_b_stored`` and ``mem_request_wdata`` (20
+cells, 5 of them buffers for the fanout of ``issue``). The branch compare
+in execute (``execute_operation`` and the 64-bit operands) decides
+``branch_taken`` and so ``decode_transfer``, which gates the increment of
+``count`` and the update of ``pc`` in the same cycle (25 cells).
