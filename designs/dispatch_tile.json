@@ -3,7 +3,6 @@
   "files": [
     "rtl/amdu_pkg.sv",
     "rtl/clock_gate.sv",
-    "rtl/skid_buffer.sv",
     "rtl/lane_alu.sv",
     "rtl/lane.sv",
     "rtl/tile_fetch_arb.sv",
@@ -12,21 +11,84 @@
     "rtl/dispatch_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dispatch_tb",
-    "files": ["@TOP_FILES@"],
+    "files": [
+      "rtl/sync_ff.sv",
+      "rtl/skid_buffer.sv",
+      "rtl/bist_engine.sv",
+      "rtl/sram_64x256.sv",
+      "rtl/sram_256x32.sv",
+      "rtl/sram_256x64.sv",
+      "rtl/ingress.sv",
+      "rtl/msg_queue.sv",
+      "rtl/scoreboard.sv",
+      "rtl/lock_bank.sv",
+      "rtl/dispatcher.sv",
+      "rtl/msg_dispatch.sv",
+      "rtl/fetch_unit.sv",
+      "rtl/mem_chain_stage.sv",
+      "rtl/mem_port.sv",
+      "rtl/mem_rsp_stage.sv",
+      "rtl/reply_chain_stage.sv",
+      "rtl/egress.sv",
+      "rtl/nbr_stage.sv",
+      "rtl/ctl_axil.sv",
+      "rtl/core_regs.sv",
+      "rtl/test_ctrl.sv",
+      "rtl/ijtag_bist_reg.sv",
+      "rtl/ijtag_network.sv",
+      "rtl/dispatch_top.sv",
+      "model/fakeram7_64x256.sv",
+      "model/fakeram7_256x32.sv",
+      "model/fakeram_256x64.sv",
+      "model/amdu_model.sv",
+      "tb/dispatch_tb.sv"
+    ],
     "inc": [],
     "instance": "dut.u_tile_0",
     "seconds": 40,
-    "plusargs": ["+test=virus"]
+    "plusargs": [
+      "+test=throughput",
+      "+test=virus",
+      "+test=locks",
+      "+test=memory",
+      "+test=tables",
+      "+test=reset_core",
+      "+test=reset_other",
+      "+test=bist",
+      "+test=lsib",
+      "+test=scan_guard"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/amdu_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/setup.tcl", "sdc": ["sdc/dispatch_tile_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/setup.tcl",
+    "sdc": [
+      "sdc/dispatch_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -117,7 +117,7 @@ def dump(database, setup, fault):
     run = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", script.name], env=env, capture_output=True, text=True)
     os.unlink(script.name)
     if run.returncode != 0 or not os.path.exists(output):
-        sys.exit(f"check_floorplan: openroad could not read {database}\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+        sys.exit(f"check_floorplan: openroad failed on {database}\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
     with open(output) as stream:
         data = json.load(stream)
     os.unlink(output)
@@ -147,21 +147,45 @@ def cells(data):
 
 
 def chains(data, count, report):
-    """Follows each chain from its scan_in port through SI, lockup and tile pins to scan_out."""
+    """Follows each chain from its scan_in port through SI, lockup and tile pins to scan_out.
+
+    Buffers and inverters that placement put on the chain are passed through."""
     readers = {}
     for inst in data["insts"]:
         for pin, net in inst["pins"].items():
             if net and (pin in ("SI", "D", "A") or pin.startswith("scan_in[")):
                 readers.setdefault(net, []).append((inst, pin))
     ports = {p["name"]: p for p in data["ports"]}
+
+    def hop(net, end):
+        found, frontier, seen = [], [net], set()
+        while frontier:
+            net = frontier.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if net == end:
+                found.append((None, "port"))
+            for inst, pin in readers.get(net, []):
+                master = inst["master"]
+                if pin == "SI" or pin.startswith("scan_in[") or pin == "D" and master.startswith("DLL") \
+                        or pin == "A" and master.startswith("NOR2") and inst["name"].endswith("_mask"):
+                    found.append((inst, pin))
+                elif pin == "A" and re.match(r"(BUF|INV|HB)", master) and "Y" in inst["pins"]:
+                    frontier.append(inst["pins"]["Y"])
+        return found
+
     lengths, seen = [], set()
     for chain in range(count):
         net = ports[f"scan_in[{chain}]"]["net"]
-        flops, tiles = [], []
-        for _ in range(200000):
-            steps = [(inst, pin) for inst, pin in readers.get(net, [])
-                     if pin == "SI" or pin.startswith("scan_in[") or pin == "D" and inst["master"].startswith("DLL")
-                     or pin == "A" and inst["master"].startswith("NOR2") and inst["name"].endswith("_mask")]
+        end = ports[f"scan_out[{chain}]"]["net"]
+        flops, tiles, reached = [], [], False
+        while net is not None:
+            steps = hop(net, end)
+            if steps == [(None, "port")]:
+                reached = True
+                break
+            steps = [step for step in steps if step[0] is not None]
             if len(steps) != 1:
                 break
             inst, pin = steps[0]
@@ -175,7 +199,6 @@ def chains(data, count, report):
                 net = inst["pins"].get("Y")
             else:
                 net = inst["pins"].get("Q")
-        reached = net is not None and ports[f"scan_out[{chain}]"]["net"] == net
         report.check(f"chain {chain}", reached and len(tiles) <= 1,
                      f"{len(flops)} flops{' and ' + tiles[0] if tiles else ''}, "
                      f"{'reaches' if reached else 'does not reach'} scan_out[{chain}]")

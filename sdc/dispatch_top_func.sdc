@@ -86,6 +86,8 @@ set_input_delay {*}$core_outside -max [expr {0.50 * $period}] [get_ports {core_r
 set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n scan_in* scan_en test_mode}]
 set_output_delay {*}$core_outside -max [expr {0.50 * $period}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# The scan outputs are sampled only while shifting, and the shift mode times them at 10 ns.
+set_false_path -setup -to [get_ports scan_out*]
 
 # IEEE 1687 client, on tck
 set_input_delay {*}$tck_outside -max [expr {0.40 * $tck_period}] [get_ports {ijtag_select ijtag_capture ijtag_shift ijtag_update ijtag_si tck_rst_n}]

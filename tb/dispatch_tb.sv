@@ -313,6 +313,7 @@ module dispatch_tb;
   int delay_max = 12;
   bit pause_offers = 0;
   bit hold_next_store = 0;
+  int hold_loads = 0;
   bit [47:0] hold_store_address;
   bit counter_watch[bit [47:0]];
   int counter_owner[bit [47:0]];
@@ -382,8 +383,13 @@ module dispatch_tb;
         response.held = 1;
         hold_next_store = 0;
       end
-    end else
+    end else begin
       response.data = {nic.read(line + 48'd8), nic.read(line)};
+      if (hold_loads > 0) begin
+        response.held = 1;
+        hold_loads--;
+      end
+    end
     response.due = cycle + delay;
     if (last_due.exists(aligned) && last_due[aligned] >= response.due)
       response.due = last_due[aligned] + 1;
@@ -1008,6 +1014,7 @@ module dispatch_tb;
   localparam int H_DELAY = 15;
   localparam int H_ALTERNATE = 16;
   localparam int H_LIMIT_LOCK = 17;
+  localparam int H_LOAD_DELAY = 18;
 
   localparam int A_ALTERNATE_B = 264;
 
@@ -1198,6 +1205,16 @@ module dispatch_tb;
     emit(reply(4));
     emit(finish(0));
     define(H_ALTERNATE, 260, 0);
+
+    emit_address = 280;
+    emit(load(4, 1, 0));
+    emit(branch(OP_BEQ, 2, 7, 3));
+    emit(alu_imm(OP_ADDI, 2, 2, -1));
+    emit(jump(-2));
+    emit(alu(OP_OR, 5, 0, 0));
+    emit(reply(4));
+    emit(finish(0));
+    define(H_LOAD_DELAY, 280, 0);
 
     emit_address = A_ALTERNATE_B;
     emit(alu_imm(OP_ADDI, 4, 1, 2));
@@ -2053,42 +2070,47 @@ module dispatch_tb;
 
   task automatic test_reset_core();
     bit [33:0] shared = lock_address(2'd1, 8'd66, 24'hb00);
-    int held_first = -1;
-    int held_last = -1;
+    bit [7:0] held_tags[$];
     bit [7:0] first_tag;
     bit [7:0] last_tag;
+    bit lane_loaded[bit [7:0]];
     bit [31:0] data;
     bit [1:0] response;
     bit answered;
+    longint start;
     longint rise;
+    longint first_answer;
+    longint last_answer;
     watchdog_cycles = 120000;
     power_up(1);
     reg_write(REG_EXEC_LIMIT, 16000);
-    load_handlers('{H_LDST, H_ATOMIC, H_DELAY});
+    load_handlers('{H_LDST, H_ATOMIC, H_DELAY, H_LOAD_DELAY});
     enable();
 
-    // core reset alone in mid-traffic, with loads outstanding
+    // core reset alone in mid-traffic; the first two loads taken are given no
+    // response, so that two lanes are certain to wait on memory at the reset
     log_memory = 1;
     reply_ready_percent = 30;
+    hold_loads = 2;
+    send(ldst_message());
+    send(ldst_message());
     mixed_traffic(120, shared);
+    start = cycle;
+    while (hold_loads > 0 && cycle - start < 2000)
+      @(core_tick);
+    if (hold_loads > 0)
+      fail("the loads to hold through the core reset never reached mem_req");
     repeat (300) @(core_tick);
     foreach (responses[i])
-      if (!responses[i].write && !responses[i].held) begin
-        if (held_first < 0)
-          held_first = i;
-        else if (held_last < 0)
-          held_last = i;
-      end
-    if (held_last < 0)
-      fail("no two loads outstanding at the core reset");
-    else begin
-      first_tag = responses[held_first].tag;
-      last_tag = responses[held_last].tag;
-      responses[held_first].held = 1;
-      responses[held_last].held = 1;
-      note($sformatf("loads of tags %h and %h outstanding through the reset", responses[held_first].tag,
-                     responses[held_last].tag));
+      if (responses[i].held)
+        held_tags.push_back(responses[i].tag);
+    if (held_tags.size() != 2) begin
+      fail($sformatf("%0d loads held at the core reset, expected two", held_tags.size()));
+      held_tags = '{8'hff, 8'hff};
     end
+    first_tag = held_tags[0];
+    last_tag = held_tags[1];
+    note($sformatf("loads of tags %h and %h outstanding through the reset", first_tag, last_tag));
 
     // the reset ends on a ctl_clk edge, a register read starts in the first
     // cycle after it, and the held loads are answered in the first and the
@@ -2115,16 +2137,34 @@ module dispatch_tb;
     reg_expect(REG_MSG_COUNT, 0, '1, "MSG_COUNT after core reset");
     reg_expect(REG_EXEC_LIMIT, EXEC_LIMIT_RESET, 32'hffff, "EXEC_LIMIT after core reset");
     wait_ready_to_run();
+
+    // one load on every lane: the handlers outlast the issue of all of them,
+    // so each lane takes exactly one, and its reply carries the loaded word
     reg_write(REG_EXEC_LIMIT, 16000);
     enable();
-    for (int k = 0; k < 2 * total_lanes; k++)
-      send(ldst_message());
+    for (int k = 0; k < total_lanes; k++)
+      send(make_message(H_LOAD_DELAY, '0, 64'(private_base()), 64'd100, operand()));
     wait_done(20000);
+    first_answer = -1;
+    last_answer = -1;
     foreach (memory_log[i])
-      if (memory_log[i].kind == EVENT_ANSWERED && memory_log[i].cycle >= rise &&
-          (memory_log[i].tag == first_tag || memory_log[i].tag == last_tag))
-        note($sformatf("response to tag %h taken in cycle %0d after core reset", memory_log[i].tag,
-                       memory_log[i].cycle - rise));
+      if (memory_log[i].cycle >= rise) begin
+        if (memory_log[i].kind == EVENT_ANSWERED && memory_log[i].tag == first_tag && first_answer < 0)
+          first_answer = memory_log[i].cycle;
+        if (memory_log[i].kind == EVENT_ANSWERED && memory_log[i].tag == last_tag && last_answer < 0)
+          last_answer = memory_log[i].cycle;
+        if (memory_log[i].kind == EVENT_TAKEN && !memory_log[i].write && memory_log[i].cycle >= rise + DRAIN_CYCLES)
+          lane_loaded[memory_log[i].tag] = 1;
+      end
+    note($sformatf("stale responses to tags %h and %h taken in cycles %0d and %0d after core reset", first_tag,
+                   last_tag, first_answer - rise, last_answer - rise));
+    if (first_answer != rise || last_answer != rise + DRAIN_CYCLES - 1)
+      fail($sformatf("stale responses taken in cycles %0d and %0d of the drain window, expected 0 and %0d",
+                     first_answer - rise, last_answer - rise, DRAIN_CYCLES - 1));
+    for (int t = 0; t < 8; t++)
+      for (int l = 0; l < lanes; l++)
+        if (!lane_loaded.exists(8'(8 * t + l)))
+          fail($sformatf("lane %0d of tile %0d sent no load after the core reset", l, t));
     log_memory = 0;
     check_counters();
     check_memory();

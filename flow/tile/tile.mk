@@ -62,3 +62,46 @@ $(TILE_DIR)/reports/ir.VDD.rpt: $(TILE_DIR)/place.odb flow/lib/ir.tcl
 	@grep -h "Total\|Worstcase\|Average" $(TILE_DIR)/reports/power.rpt $(TILE_DIR)/reports/ir.*.rpt
 
 FORCE:
+
+# clock tree, routing, fill and hand-off views
+FLOW_CLOSE := $(FLOW_STAGE) flow/lib/tree.tcl $(TILE_SDC) flow/tile/setup.tcl flow/tile/clock.tcl
+TILE_VIEWS := $(TILE_DIR)/views/dispatch_tile.lef $(foreach corner,slow fast typical,$(TILE_DIR)/views/dispatch_tile_$(corner).lib)
+
+.PHONY: tile-cts tile-route tile-final tile-views
+
+tile-cts: $(TILE_DIR)/cts.odb
+tile-route: $(TILE_DIR)/route.odb
+tile-final: $(TILE_DIR)/final.odb
+tile-views: $(TILE_VIEWS)
+
+$(TILE_DIR)/cts.key: $(TILE_DIR)/place.odb FORCE
+	$(call content_key,$< $(FLOW_CLOSE) flow/lib/cts.tcl)
+
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.key
+	$(call run_stage,cts,$(TILE_ENV) $(TILE_OPENROAD) flow/lib/cts.tcl)
+	@cat $(TILE_DIR)/reports/cts.rpt $(TILE_DIR)/reports/cts.clock.rpt
+
+$(TILE_DIR)/route.key: $(TILE_DIR)/cts.odb FORCE
+	$(call content_key,$< $(FLOW_CLOSE) flow/lib/route.tcl)
+
+$(TILE_DIR)/route.odb: $(TILE_DIR)/route.key
+	$(call run_stage,route,$(TILE_ENV) $(TILE_OPENROAD) flow/lib/route.tcl)
+	@cat $(TILE_DIR)/reports/groute.rpt
+	@grep -h "Total wire length\|Total number of vias\|violations" $(TILE_DIR)/route.log | tail -3
+
+# final.odb stands for the GDS, DEF, netlist and SPEF written with it.
+$(TILE_DIR)/final.key: $(TILE_DIR)/route.odb FORCE
+	$(call content_key,$< $(FLOW_CLOSE) flow/lib/final.tcl)
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/final.key
+	$(call run_stage,final,$(TILE_ENV) $(TILE_OPENROAD) flow/lib/final.tcl)
+	@cat $(TILE_DIR)/reports/final.rpt $(TILE_DIR)/reports/final.clock.rpt
+
+$(TILE_DIR)/views.key: $(TILE_DIR)/final.odb FORCE
+	$(call content_key,$< $(FLOW_CLOSE) flow/lib/views.tcl)
+
+$(TILE_DIR)/views/dispatch_tile.lef: $(TILE_DIR)/views.key
+	$(call run_stage,views_abstract,$(TILE_ENV) VIEW=abstract $(TILE_OPENROAD) flow/lib/views.tcl)
+
+$(TILE_DIR)/views/dispatch_tile_%.lib: $(TILE_DIR)/views.key
+	$(call run_stage,views_$*,$(TILE_ENV) VIEW=$* $(TILE_OPENROAD) flow/lib/views.tcl)

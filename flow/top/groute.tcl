@@ -97,6 +97,10 @@ puts $stream "overflowing M4 or M6 gcells over SRAMs: $overflow"
 close $stream
 report_stage groute
 write_db $out_dir/groute.odb
+
+# picture of the placed top, cells shown without the supply grid
+save_image -width 2800 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  $report_dir/place.png
 if {$overflow} {
   error "spine: $overflow overflowing M4 or M6 gcells over SRAMs"
 }

@@ -48,6 +48,9 @@ set sram_channel_halo {1.08 0.54}
 set bump_pitch 50.0
 set bump_size 16.0
 
+# drop estimate
+set ir_activity 0.3
+
 # scan
 # Each top chain runs through a share of the top's flops and then one tile chain. Chain 2t holds
 # code and ends in tile t's masked chain 0, so its output reads 0 while code_mask is 1.

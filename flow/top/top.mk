@@ -67,10 +67,11 @@ $(TOP_DIR)/groute.odb: $(TOP_DIR)/place.odb flow/top/groute.tcl
 	$(call top_stage,groute,$(TOP_ENV) $(TOP_OPENROAD) flow/top/groute.tcl)
 	@cat $(TOP_DIR)/reports/spine_tracks.rpt
 
-# The floorplan check runs on the placed top, and once more with known faults, which it must find.
-top-ci: $(TOP_DIR)/gplace.odb
-	python3 scripts/check_floorplan.py --level top --database $(TOP_DIR)/gplace.odb
-	@python3 scripts/check_floorplan.py --level top --database $(TOP_DIR)/gplace.odb \
+# The floorplan check needs legal placement, so it runs on the placed top, and once more with
+# known faults, which it must find.
+top-ci: $(TOP_DIR)/place.odb
+	python3 scripts/check_floorplan.py --level top --database $(TOP_DIR)/place.odb
+	@python3 scripts/check_floorplan.py --level top --database $(TOP_DIR)/place.odb \
 	  --fault tests/cases/floorplan_fault.tcl > $(TOP_DIR)/reports/floorplan_fault.txt; \
 	  status=$$?; cat $(TOP_DIR)/reports/floorplan_fault.txt; \
 	  test $$status -ne 0 && for item in "queue pin edge" "pins msg_in_" "keep-outs" "chain 3:"; do \

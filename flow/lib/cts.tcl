@@ -1,0 +1,30 @@
+source [file dirname [info script]]/stage.tcl
+source $flow_lib/tree.tcl
+open_stage $out_dir/place.odb
+
+# tree
+# The lane clock gates are found by the builder, which gives each gated
+# branch its own tree and balances it against the ungated registers.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+estimate_parasitics -placement
+detailed_placement
+
+# repair against the built tree
+read_tree_constraints
+estimate_parasitics -placement
+report_stage cts_tree
+report_tree cts_tree core_clk
+
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+check_stage cts
+
+report_stage cts
+report_tree cts core_clk
+write_db $out_dir/cts.odb

@@ -1,0 +1,64 @@
+source [file dirname [info script]]/stage.tcl
+source $flow_lib/tree.tcl
+open_stage $out_dir/route.odb
+
+# fill every row
+filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose -disallow_one_site_gaps
+
+# database, DEF and netlist
+# They are written before extraction, which drops the router's patches.
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+set physical {}
+foreach pattern {TAPCELL_* DECAP* FILLER*} {
+  foreach master [get_lib_cells -quiet */$pattern] {
+    lappend physical [get_name $master]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $out_dir/final.v
+
+# GDS
+# The layer map is the platform's own, in its technology file. The LEFs are
+# given by absolute path, because KLayout resolves relative ones from the
+# folder of the DEF and drops every via it can't find with only a warning.
+set stream [open $kit_home/KLayout/asap7.lyt r]
+set technology [read $stream]
+close $stream
+set lefs ""
+foreach lef [concat [list $kit_tech_lef] $kit_cell_lefs] {
+  append lefs "<lef-files>[file normalize $lef]</lef-files>"
+}
+regsub {<lef-files>.*?</lef-files>} $technology $lefs technology
+set stream [open $out_dir/final.lyt w]
+puts -nonewline $stream $technology
+close $stream
+
+set cell_gds {}
+foreach flavour $kit_flavours {
+  lappend cell_gds $kit_home/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+exec klayout -zz -rd design_name=$design_name -rd in_def=$out_dir/final.def \
+  -rd in_files=$cell_gds -rd seal_file= -rd layer_map= \
+  -rd out_file=$out_dir/final.gds -rd tech_file=$out_dir/final.lyt \
+  -r $::env(FLOW_HOME)/util/def2stream.py >& $out_dir/gds.log
+
+# parasitics
+# The SDC is read again between two reads of the SPEF, so that port budgets
+# count from the extracted arrival and the loads it sets are timed.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_home/rcx_patterns.rules
+write_spef $out_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
+}
+read_tree_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
+}
+
+report_stage final
+report_tree final core_clk
+report_check_types -max_slew -max_capacitance -max_fanout > $report_dir/final.drv_all.rpt
+save_image -width 1600 $report_dir/final.png
