@@ -5,7 +5,7 @@ BUILD := build
 LANES ?= 4
 THREADS ?= 4
 
-.PHONY: all ci model bench signoff clean
+.PHONY: all ci model bench clean pictures
 
 all: tile-place top-place
 
@@ -23,3 +23,18 @@ bench:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# layout pictures for runs/, scaled from the flow's reports
+RUN_PICTURES := runs/tile_place.png runs/top_place.png
+
+pictures: $(RUN_PICTURES)
+
+runs/tile_place.png: $(BUILD)/tile/reports/place.png scripts/scale_picture.py
+	klayout -zz -rd src=$< -rd dst=$@ -rd width=500 -r scripts/scale_picture.py
+
+runs/top_place.png: $(BUILD)/top/reports/place.png scripts/scale_picture.py
+	klayout -zz -rd src=$< -rd dst=$@ -rd width=700 -r scripts/scale_picture.py
+
+# the place stages write these pictures
+$(BUILD)/tile/reports/place.png: $(BUILD)/tile/place.odb ;
+$(BUILD)/top/reports/place.png: $(BUILD)/top/place.odb ;

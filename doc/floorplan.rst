@@ -377,25 +377,27 @@ straps over everything and joins the tiles' M6 strap pins from M7.
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 5.4
      - whole die
      - the tiles' M6 straps, M8
    * - M8
      - horizontal
-     - 1.6
-     - 8.0
+     - 2.0
+     - 6.0
      - whole die
      - M9
    * - M9
      - vertical
-     - 1.6
-     - 8.0
+     - 2.0
+     - 6.0
      - whole die
      - bumps
 
 M6 in the spine has twice the kit's pitch, to leave its horizontal tracks to
-the buses. V6 and V8 arrays use a cut pitch of 0.078 and 0.114 um, which the
-rule deck needs.
+the buses. M8 and M9 are at their largest width (2.0 um), because the bumps
+are the only feed. M7 takes a quarter of its tracks over the tiles, which
+leaves room for the memory port and the south pins. V6 and V8 arrays use a
+cut pitch of 0.078 and 0.114 um, which the rule deck needs.
 
 Bumps
 ~~~~~
@@ -405,8 +407,8 @@ The bumps form an array of 8 columns by 7 rows at a 50 um pitch, from
 tiles see the same bump rows from their spine edges, and each tile column
 sees the same two bump columns. VDD and VSS alternate in both directions
 (VDD where column + row is even), 28 bumps each. A bump is a 16 um pad. Its
-pin is the part of each M9 strap of its own net that it covers, two straps
-in most places. The flow writes the feed points for the sign-off's
+pin is the part of each M9 strap of its own net that lies wholly under it,
+two straps or three. The flow writes the feed points for the sign-off's
 ``[power]`` table to ``reports/power_sources.toml``, three points on each
 covered strap (at the pad's centre and 6 um above and below), because a
 single point a bump overstates the drop on the thin M9.
@@ -420,8 +422,36 @@ shared between the levels: 0.5% in the tile, from its M6 strap pins to its
 cells, and 1.9% in the top, from the bumps to the tiles' pins and the top's
 cells. At the typical corner (0.70 V) these are 3.5 mV and 13.3 mV. The
 tile's figure is its own sign-off limit, and the top's is
-``ir_drop_pct = 1.9``. Figures that use the SRAM power (4 mW a 64x256, 2.5 mW
-a 256x64 or 256x32, every cycle) are estimates.
+``ir_drop_pct = 1.9``.
+
+``flow/top/ir.tcl`` estimates the top's drop on the placed database, fed only
+at the bump pads. It takes the top's cells at an activity of 0.3, each tile at
+the total of the tile's own power report, and each SRAM at the
+specification's power (4 mW a 64x256, 2.5 mW a 256x64 or 256x32, every
+cycle). All three rest on estimates, and the figures below are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - power
+     - VDD drop
+     - VSS drop
+   * - M7 at 10.8 um, M8 and M9 1.6 um at 8.0 um
+     - 318 mW
+     - 2.78%
+     - 2.78%
+   * - M7 at 5.4 um, M8 and M9 2.0 um at 8.0 um
+     - 318 mW
+     - 1.90%
+     -
+   * - M7 at 5.4 um, M8 and M9 2.0 um at 6.0 um (the grid above)
+     - 318 mW
+     - 1.69%
+     - 1.75%
+
+The worst point is at the tiles' supply pins, between bump rows. The
+power-virus figure from the sign-off will replace the 0.3 activity.
 
 Scan chains
 -----------

@@ -207,10 +207,14 @@ Units
    * - memory arbiter
      - ``mem_chain_stage``, ``mem_port``
      - one stage a column, round-robin by tile, tag insertion; port
-       registers, drain window; responses back by tag
+       registers, drain window; responses back by tag. Each beat carries a
+       flag that is set when its tile number is above that of the beat
+       before it, and an upstream beat with the flag keeps the turn, so
+       every tile behind a stage gets one beat a round.
    * - egress
      - ``reply_chain_stage``, ``egress``
-     - one stage a column; 64-entry reply SRAM as a FIFO; output register
+     - one stage a column; 64-entry reply SRAM as a FIFO; output register.
+       The stages take turns by tile in the same way as the memory arbiter.
    * - control registers
      - ``ctl_axil``, ``core_regs``
      - AXI4-Lite slave on ``ctl_clk``; registers, counters and table access

@@ -40,7 +40,8 @@ The bench has one agent for each port group of the block.
      - applies a store and reads a load when the request is taken, and
        answers every request once within 256 cycles (requests to one
        address in order, others in any order), with ``mem_req_ready`` at a
-       chosen percentage or held low; a test can hold single responses
+       chosen percentage or held low; a test can hold the response to a
+       chosen store or to the next loads taken
    * - neighbor source
      - ``nbr_in_``, ``nbr_out_``
      - random beats, or every bit toggling each cycle in the power run
@@ -194,10 +195,15 @@ Runs
    * - ``test=reset_core``
      - Random inputs from a random start, then all three resets at their
        minimum lengths together. A core reset of 72 cycles in mid-traffic
-       with replies back-pressured and two loads outstanding, whose
-       responses are given in the first and the last cycle of the drain
-       window; a register read in the first cycle after the reset; then a
-       load on every lane. A core reset in each of 12 ``ctl_clk`` cycles of a
+       with replies back-pressured. The first two loads taken in that
+       traffic get no response until the reset, so two lanes are always
+       waiting on memory when it comes. Their responses are given in the
+       first and in the last cycle of the drain window, and both must be
+       taken there. A register read starts in the first cycle after the
+       reset. Then 32 handlers that load and then hold their lane for about
+       300 cycles are sent, so every lane takes exactly one. Each lane must
+       send its load after the drain window, and each reply must carry the
+       lane's own data. A core reset in each of 12 ``ctl_clk`` cycles of a
        register write. All three resets together in mid-traffic.
      - R6, R10
      - none

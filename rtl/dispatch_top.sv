@@ -172,6 +172,7 @@ module dispatch_top #(
   // memory chain, index c is the input of column c
   logic         mem_chain_valid [5];
   logic         mem_chain_ready [5];
+  logic         mem_chain_higher [5];
   logic         mem_chain_write [5];
   logic [5:0]   mem_chain_tag [5];
   logic [47:3]  mem_chain_addr [5];
@@ -188,6 +189,7 @@ module dispatch_top #(
   // reply chain
   logic         reply_chain_valid [5];
   logic         reply_chain_ready [5];
+  logic         reply_chain_higher [5];
   logic [255:0] reply_chain_data [5];
   logic [3:0]   reply_stage_empty;
   logic         reply_empty;
@@ -839,6 +841,7 @@ module dispatch_top #(
 
   // memory requests merge from column 0 eastward to the port
   assign mem_chain_valid[0] = 1'b0;
+  assign mem_chain_higher[0] = 1'b0;
   assign mem_chain_write[0] = 1'b0;
   assign mem_chain_tag[0] = '0;
   assign mem_chain_addr[0] = '0;
@@ -851,6 +854,7 @@ module dispatch_top #(
     .rst_n       (core_reset_n),
     .up_valid    (mem_chain_valid[0]),
     .up_ready    (mem_chain_ready[0]),
+    .up_higher   (mem_chain_higher[0]),
     .up_write    (mem_chain_write[0]),
     .up_tag      (mem_chain_tag[0]),
     .up_addr     (mem_chain_addr[0]),
@@ -869,6 +873,7 @@ module dispatch_top #(
     .south_wdata (tile_mem_req_wdata[1]),
     .down_valid  (mem_chain_valid[1]),
     .down_ready  (mem_chain_ready[1]),
+    .down_higher (mem_chain_higher[1]),
     .down_write  (mem_chain_write[1]),
     .down_tag    (mem_chain_tag[1]),
     .down_addr   (mem_chain_addr[1]),
@@ -882,6 +887,7 @@ module dispatch_top #(
     .rst_n       (core_reset_n),
     .up_valid    (mem_chain_valid[1]),
     .up_ready    (mem_chain_ready[1]),
+    .up_higher   (mem_chain_higher[1]),
     .up_write    (mem_chain_write[1]),
     .up_tag      (mem_chain_tag[1]),
     .up_addr     (mem_chain_addr[1]),
@@ -900,6 +906,7 @@ module dispatch_top #(
     .south_wdata (tile_mem_req_wdata[3]),
     .down_valid  (mem_chain_valid[2]),
     .down_ready  (mem_chain_ready[2]),
+    .down_higher (mem_chain_higher[2]),
     .down_write  (mem_chain_write[2]),
     .down_tag    (mem_chain_tag[2]),
     .down_addr   (mem_chain_addr[2]),
@@ -913,6 +920,7 @@ module dispatch_top #(
     .rst_n       (core_reset_n),
     .up_valid    (mem_chain_valid[2]),
     .up_ready    (mem_chain_ready[2]),
+    .up_higher   (mem_chain_higher[2]),
     .up_write    (mem_chain_write[2]),
     .up_tag      (mem_chain_tag[2]),
     .up_addr     (mem_chain_addr[2]),
@@ -931,6 +939,7 @@ module dispatch_top #(
     .south_wdata (tile_mem_req_wdata[5]),
     .down_valid  (mem_chain_valid[3]),
     .down_ready  (mem_chain_ready[3]),
+    .down_higher (mem_chain_higher[3]),
     .down_write  (mem_chain_write[3]),
     .down_tag    (mem_chain_tag[3]),
     .down_addr   (mem_chain_addr[3]),
@@ -944,6 +953,7 @@ module dispatch_top #(
     .rst_n       (core_reset_n),
     .up_valid    (mem_chain_valid[3]),
     .up_ready    (mem_chain_ready[3]),
+    .up_higher   (mem_chain_higher[3]),
     .up_write    (mem_chain_write[3]),
     .up_tag      (mem_chain_tag[3]),
     .up_addr     (mem_chain_addr[3]),
@@ -962,6 +972,7 @@ module dispatch_top #(
     .south_wdata (tile_mem_req_wdata[7]),
     .down_valid  (mem_chain_valid[4]),
     .down_ready  (mem_chain_ready[4]),
+    .down_higher (mem_chain_higher[4]),
     .down_write  (mem_chain_write[4]),
     .down_tag    (mem_chain_tag[4]),
     .down_addr   (mem_chain_addr[4]),
@@ -969,10 +980,12 @@ module dispatch_top #(
   );
 
   /* verilator lint_off UNUSEDSIGNAL */
-  // the input of column 0 is tied off
+  // the input of column 0 is tied off, and the port needs no tile flag
   logic unused_mem_chain_ready;
+  logic unused_mem_chain_higher;
   /* verilator lint_on UNUSEDSIGNAL */
   assign unused_mem_chain_ready = mem_chain_ready[0];
+  assign unused_mem_chain_higher = mem_chain_higher[4];
 
   mem_port #(
     .LANES (LANES)
@@ -1068,6 +1081,7 @@ module dispatch_top #(
 
   // replies merge from column 0 eastward to the reply queue
   assign reply_chain_valid[0] = 1'b0;
+  assign reply_chain_higher[0] = 1'b0;
   assign reply_chain_data[0] = '0;
 
   reply_chain_stage u_reply_stage_0 (
@@ -1075,6 +1089,7 @@ module dispatch_top #(
     .rst_n       (core_reset_n),
     .up_valid    (reply_chain_valid[0]),
     .up_ready    (reply_chain_ready[0]),
+    .up_higher   (reply_chain_higher[0]),
     .up_data     (reply_chain_data[0]),
     .north_valid (tile_reply_valid[0]),
     .north_ready (tile_reply_ready[0]),
@@ -1084,6 +1099,7 @@ module dispatch_top #(
     .south_data  (tile_reply_data[1]),
     .down_valid  (reply_chain_valid[1]),
     .down_ready  (reply_chain_ready[1]),
+    .down_higher (reply_chain_higher[1]),
     .down_data   (reply_chain_data[1]),
     .empty       (reply_stage_empty[0])
   );
@@ -1093,6 +1109,7 @@ module dispatch_top #(
     .rst_n       (core_reset_n),
     .up_valid    (reply_chain_valid[1]),
     .up_ready    (reply_chain_ready[1]),
+    .up_higher   (reply_chain_higher[1]),
     .up_data     (reply_chain_data[1]),
     .north_valid (tile_reply_valid[2]),
     .north_ready (tile_reply_ready[2]),
@@ -1102,6 +1119,7 @@ module dispatch_top #(
     .south_data  (tile_reply_data[3]),
     .down_valid  (reply_chain_valid[2]),
     .down_ready  (reply_chain_ready[2]),
+    .down_higher (reply_chain_higher[2]),
     .down_data   (reply_chain_data[2]),
     .empty       (reply_stage_empty[1])
   );
@@ -1111,6 +1129,7 @@ module dispatch_top #(
     .rst_n       (core_reset_n),
     .up_valid    (reply_chain_valid[2]),
     .up_ready    (reply_chain_ready[2]),
+    .up_higher   (reply_chain_higher[2]),
     .up_data     (reply_chain_data[2]),
     .north_valid (tile_reply_valid[4]),
     .north_ready (tile_reply_ready[4]),
@@ -1120,6 +1139,7 @@ module dispatch_top #(
     .south_data  (tile_reply_data[5]),
     .down_valid  (reply_chain_valid[3]),
     .down_ready  (reply_chain_ready[3]),
+    .down_higher (reply_chain_higher[3]),
     .down_data   (reply_chain_data[3]),
     .empty       (reply_stage_empty[2])
   );
@@ -1129,6 +1149,7 @@ module dispatch_top #(
     .rst_n       (core_reset_n),
     .up_valid    (reply_chain_valid[3]),
     .up_ready    (reply_chain_ready[3]),
+    .up_higher   (reply_chain_higher[3]),
     .up_data     (reply_chain_data[3]),
     .north_valid (tile_reply_valid[6]),
     .north_ready (tile_reply_ready[6]),
@@ -1138,14 +1159,17 @@ module dispatch_top #(
     .south_data  (tile_reply_data[7]),
     .down_valid  (reply_chain_valid[4]),
     .down_ready  (reply_chain_ready[4]),
+    .down_higher (reply_chain_higher[4]),
     .down_data   (reply_chain_data[4]),
     .empty       (reply_stage_empty[3])
   );
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_reply_chain_ready;
+  logic unused_reply_chain_higher;
   /* verilator lint_on UNUSEDSIGNAL */
   assign unused_reply_chain_ready = reply_chain_ready[0];
+  assign unused_reply_chain_higher = reply_chain_higher[4];
 
   egress u_egress (
     .clk               (core_clk),

@@ -6,6 +6,7 @@ module mem_chain_stage #(
 
   input  logic        up_valid,
   output logic        up_ready,
+  input  logic        up_higher,
   input  logic        up_write,
   input  logic [5:0]  up_tag,
   input  logic [47:3] up_addr,
@@ -27,6 +28,7 @@ module mem_chain_stage #(
 
   output logic        down_valid,
   input  logic        down_ready,
+  output logic        down_higher,
   output logic        down_write,
   output logic [5:0]  down_tag,
   output logic [47:3] down_addr,
@@ -58,11 +60,16 @@ module mem_chain_stage #(
   logic [1:0]            tile_pop;
 
   logic [1:0]       last_grant;
+  logic             up_keeps_turn;
+  logic             up_first;
+  logic             north_first;
+  logic             south_first;
   logic [2:0]       request;
   logic [2:0]       grant;
   logic [1:0]       grant_index;
   logic             stage_ready;
   logic             stage_valid;
+  logic             stage_higher;
   logic [WIDTH-1:0] stage_data;
   logic [WIDTH-1:0] down_data;
 
@@ -114,21 +121,23 @@ module mem_chain_stage #(
   assign north_ready = ready_q[0];
   assign south_ready = ready_q[1];
 
-  // round robin over upstream, north and south
+  // round robin by tile
+  // each beat carries a flag set when its tile number is above that of the
+  // beat before it on the chain, and an upstream beat with the flag keeps the
+  // turn, so the tiles behind the stage are served in number order, one beat
+  // each a round, with no compare of tile numbers on the grant path
   assign request = {tile_request, up_valid} & {3{stage_ready}};
+  assign up_keeps_turn = (last_grant == 2'd0) && up_higher;
 
-  always_comb begin
-    grant = '0;
-    grant_index = '0;
-    for (int offset = 3; offset >= 1; offset--) begin
-      if (request[(32'(last_grant) + offset) % 3]) begin
-        grant_index = 2'((32'(last_grant) + offset) % 3);
-      end
-    end
-    if (request != '0) begin
-      grant[grant_index] = 1'b1;
-    end
-  end
+  // input that leads the rotation
+  assign up_first = !last_grant[0] && (last_grant[1] || up_higher);
+  assign north_first = (last_grant == 2'd0) && !up_higher;
+  assign south_first = last_grant[0];
+
+  assign grant[0] = request[0] && (up_first || (north_first && !request[1] && !request[2]) || (south_first && !request[2]));
+  assign grant[1] = request[1] && (north_first || (south_first && !request[2] && !request[0]) || (up_first && !request[0]));
+  assign grant[2] = request[2] && (south_first || (up_first && !request[0] && !request[1]) || (north_first && !request[1]));
+  assign grant_index = {grant[2], grant[1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,23 +152,32 @@ module mem_chain_stage #(
 
   always_comb begin
     case (grant_index)
-      2'd1: stage_data = tile_beat[0];
-      2'd2: stage_data = tile_beat[1];
-      default: stage_data = {up_write, up_tag, up_addr, up_wdata};
+      2'd1: begin
+        stage_higher = last_grant == 2'd0;
+        stage_data = tile_beat[0];
+      end
+      2'd2: begin
+        stage_higher = last_grant != 2'd2;
+        stage_data = tile_beat[1];
+      end
+      default: begin
+        stage_higher = up_keeps_turn;
+        stage_data = {up_write, up_tag, up_addr, up_wdata};
+      end
     endcase
   end
 
   skid_buffer #(
-    .WIDTH (WIDTH)
+    .WIDTH (1 + WIDTH)
   ) u_stage (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (stage_valid),
     .in_ready  (stage_ready),
-    .in_data   (stage_data),
+    .in_data   ({stage_higher, stage_data}),
     .out_valid (down_valid),
     .out_ready (down_ready),
-    .out_data  (down_data)
+    .out_data  ({down_higher, down_data})
   );
 
   assign {down_write, down_tag, down_addr, down_wdata} = down_data;

@@ -1644,6 +1644,9 @@ module dispatch_tb;
     longint b_release;
     longint w2_load;
     longint a_store;
+    bit [33:0] entry_x[8];
+    bit [33:0] entry_y[8];
+    bit [33:0] held[4];
     watchdog_cycles = 150000;
     power_up(0);
     reg_write(REG_EXEC_LIMIT, 16000);
@@ -1740,6 +1743,57 @@ module dispatch_tb;
       fail($sformatf("W2 was granted %0d cycles after B's release", w2_load - b_release));
     if (w2_load > a_store)
       fail("W2 waited for A's release beside the way that B freed");
+
+    // both ways of an entry held in every bank, with tags of mostly zeros and
+    // mostly ones, and a second message to each address while it is held
+    for (int b = 0; b < 4; b++)
+      for (int ones = 0; ones < 2; ones++) begin
+        bit [23:0] fill = ones ? 24'hff_ffff : 24'h00_0000;
+        entry_x[2 * b + ones] = lock_address(2'(b), 8'(110 + 2 * b + ones), fill ^ 24'h00_0001);
+        entry_y[2 * b + ones] = lock_address(2'(b), 8'(110 + 2 * b + ones), fill ^ 24'h00_0002);
+        send(atomic_message(entry_x[2 * b + ones], 150));
+        send(atomic_message(entry_y[2 * b + ones], 150));
+      end
+    repeat (60) @(core_tick);
+    for (int k = 0; k < 8; k++) begin
+      send(atomic_message(entry_y[k], 0));
+      send(atomic_message(entry_x[k], 0));
+    end
+    wait_done(6000);
+
+    // back-to-back compares in one bank: a message to a held address right
+    // behind a grant to another address of the bank must still wait
+    for (int b = 0; b < 4; b++) begin
+      held[b] = lock_address(2'(b), 8'd60, 24'(32'h7100 + b));
+      send(atomic_message(held[b], 300));
+    end
+    repeat (40) @(core_tick);
+    for (int gap = 0; gap < 4; gap++)
+      for (int b = 0; b < 4; b++) begin
+        send(atomic_message(lock_address(2'(b), 8'(60 + gap), 24'(32'h7200 + 4 * gap + b)), 0));
+        send(atomic_message(held[b], 0), 1, gap);
+      end
+    wait_done(8000);
+
+    // every address one bit away from a held one has a lock of its own, so
+    // none of them waits for the holder
+    x = lock_address(2'd1, 8'd150, 24'h5a_5a5a);
+    start = cycle;
+    send(atomic_message(x, 1200));
+    while (first_event(EVENT_TAKEN, 0, counter_of(x), start) < 0 && cycle - start < 2000)
+      @(core_tick);
+    for (int k = 0; k < 34; k++) begin
+      bit [33:0] probe = x ^ (34'd1 << k);
+      longint sent = cycle;
+      send(atomic_message(probe, 0));
+      while (first_event(EVENT_ANSWERED, 1, counter_of(probe), sent) < 0 && cycle - sent < 300)
+        @(core_tick);
+      if (first_event(EVENT_ANSWERED, 1, counter_of(probe), sent) < 0)
+        fail($sformatf("lock address %h, bit %0d away from the held %h, waited for it", probe, k, x));
+    end
+    if (first_event(EVENT_TAKEN, 1, counter_of(x), start) >= 0)
+      fail("the holder ended before every neighbouring address was tried");
+    wait_done(6000);
 
     check_counters();
     check_memory();
@@ -2000,6 +2054,14 @@ module dispatch_tb;
       send(make_message(H_EMPTY, '0, operand(), operand(), operand()));
       send(make_message(H_ISA, '0, operand(), operand(), 64'(private_base())), 0);
     end
+
+    // a beat without tlast dropped in the cycle of a drop for an invalid entry
+    for (int gap = 0; gap < 6; gap++) begin
+      send(make_message(H_INVALID, '0, operand(), operand(), operand()));
+      send(make_message(H_ISA, '0, operand(), operand(), 64'(private_base())), 0, gap);
+    end
+    wait_done(4000);
+    check_counters();
 
     // a lock held by a handler that ends at the limit is released
     x = lock_address(2'd1, 8'd5, 24'h900);

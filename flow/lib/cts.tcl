@@ -2,6 +2,15 @@ source [file dirname [info script]]/stage.tcl
 source $flow_lib/tree.tcl
 open_stage $out_dir/place.odb
 
+# port band
+# Port buffers, boundary registers and their hold buffers fill the rows
+# along the south edge to about 90%, where global routing overflows. The
+# placement is spread again from where it stands before the tree is built.
+# It is not timing driven, because that would rebuffer the netlist and
+# take out the port and hold buffers.
+global_placement -skip_initial_place -routability_driven -density $place_density
+detailed_placement
+
 # tree
 # The lane clock gates are found by the builder, which gives each gated
 # branch its own tree and balances it against the ungated registers.

@@ -4,9 +4,9 @@ open_stage $out_dir/floorplan.odb
 global_placement -timing_driven -density $place_density
 
 # scan chains
-# Flops are taken in west-to-east strips. Code flops fill the even chains, which end in a
-# tile's masked chain 0, and the rest share the chains so that every chain gets an equal part.
-# The ctl_clk flops open chain 9 and hand over to core_clk through a lockup latch.
+# Flops are taken in west-to-east strips. Code flops go only on the even chains, which end in a
+# tile's masked chain 0. The ctl_clk flops open chain 9 and hand over to core_clk through a
+# lockup latch.
 set block [ord::get_db_block]
 set code {}
 set control {}

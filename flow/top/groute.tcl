@@ -2,8 +2,13 @@ source [file dirname [info script]]/../lib/stage.tcl
 open_stage $out_dir/place.odb
 
 # first global route
+# The clocks have no tree yet, so their nets are left out: core_clk alone has 18,800 sinks,
+# and as one net it would stand for wiring that the tree will not have.
+foreach clock {core_clk ctl_clk tck} {
+  [[ord::get_db_block] findNet $clock] setSpecial
+}
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 15 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
 
 # spine cross-sections
 # Every west-to-east bus crosses the spine on M4 or M6, so the horizontal tracks at each column

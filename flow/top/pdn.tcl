@@ -4,17 +4,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # spine cells and supply mesh
-# M8 and M9 are wide because the bumps are the only feed. Under every bump two straps of each
-# net pass, so each pad lands on two of its own. M5 and M6 stay at the kit's width, and M6 at
-# twice its pitch, to leave the spine's horizontal tracks to the buses.
+# The bumps are the only feed, so M8 and M9 are at the layers' largest width and M7 has a
+# 5.4 um pitch. With M7 at 10.8 um and M8 and M9 at 1.6 um the estimated drop was 2.8%, against
+# the top's 1.9%. M5 and M6 stay at the kit's width, and M6 at twice its pitch, to leave the
+# spine's horizontal tracks to the buses.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 6.2 -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 6.2 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -37,8 +38,8 @@ pdngen -dont_add_pins
 
 # bumps
 # The array is centred on the die, so the north and south tiles see the same rows from their
-# spine edges. A pad is a pin on the M9 straps of its own net that it covers. VDD and VSS
-# alternate in both directions.
+# spine edges. A pad is a pin on the M9 straps of its own net that lie wholly under it. VDD and
+# VSS alternate in both directions.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

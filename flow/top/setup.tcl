@@ -54,7 +54,6 @@ set ir_activity 0.3
 # scan
 # Each top chain runs through a share of the top's flops and then one tile chain. Chain 2t holds
 # code and ends in tile t's masked chain 0, so its output reads 0 while code_mask is 1.
-set scan_enable_port scan_en
 set scan_strip_width 25.0
 set scan_chain_count 16
 set scan_code_patterns {

@@ -8,13 +8,14 @@ TOP_ENV := QT_QPA_PLATFORM=offscreen FLOW_SETUP=flow/top/setup.tcl BUILD=$(BUILD
 TOP_OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 TOP_PROVISIONAL := $(TOP_DIR)/provisional/dispatch_tile_provisional.lef
 
-.PHONY: top-views top-synth top-floorplan top-gplace top-place top-ci top-early FORCE
+.PHONY: top-views top-synth top-floorplan top-gplace top-place top-ir top-ci top-early FORCE
 
 top-views: $(TOP_PROVISIONAL)
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-gplace: $(TOP_DIR)/gplace.odb
 top-place: $(TOP_DIR)/groute.odb
+top-ir: $(TOP_DIR)/reports/ir.VDD.rpt
 
 # Stage keys change only when the text of a stage's inputs does.
 define top_key
@@ -66,6 +67,10 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.key
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/place.odb flow/top/groute.tcl
 	$(call top_stage,groute,$(TOP_ENV) $(TOP_OPENROAD) flow/top/groute.tcl)
 	@cat $(TOP_DIR)/reports/spine_tracks.rpt
+
+$(TOP_DIR)/reports/ir.VDD.rpt: $(TOP_DIR)/place.odb flow/top/ir.tcl
+	$(call top_stage,ir,$(TOP_ENV) $(TOP_OPENROAD) flow/top/ir.tcl)
+	@grep -h "Percentage" $(TOP_DIR)/reports/ir.VDD.rpt $(TOP_DIR)/reports/ir.VSS.rpt
 
 # The floorplan check needs legal placement, so it runs on the placed top, and once more with
 # known faults, which it must find.
