@@ -16,6 +16,11 @@ model and the bench. It runs once for each entry of the bench's plusargs, with
 ``+period_ns`` last. Parameters are not overridden, and the bench reads no
 file and writes none. The lanes per tile are read from ``CONFIG``.
 
+Gaps, operands, ready percentages and response delays are drawn with
+``$urandom``, which the sign-off tool and the netlist runs reseed. A case that
+needs a particular state sets it up directly at the ports, for example by
+holding memory responses, so that no check depends on the seed.
+
 Testbench
 ---------
 
@@ -167,7 +172,13 @@ Runs
        response of the holder is held, a waiter is queued, and a third
        message is sent from 2 cycles before to 14 cycles after the
        response. Every lane busy, then three messages to one address back
-       to back. The case of A, B and C in one entry.
+       to back. The case of A, B and C in one entry. In every bank, with
+       tags of mostly zeros and mostly ones, a holder in way 0 and a holder
+       in way 1 (the other way free), each met by a further message that
+       must wait. In every bank, a message sent 0 to 3 cycles behind a
+       grant, to the granted address and to the other way's holder. One
+       message to each of the 34 addresses one bit away from a held
+       address, none of which may wait for it.
      - R1, R2 and R4, and the case where A and B hold both ways, W1 waits
        for A and W2 for C, and W2 is granted within 60 cycles of B's
        release, before A's release and before M3
@@ -188,7 +199,9 @@ Runs
        back. 40 messages through a handler that uses every opcode, with
        boundary operands. The three error ends and ``END`` with its error
        bit, beats with ``tlast`` at 0, an invalid entry and an entry of
-       length 0. A lock released by a handler that ends at ``EXEC_LIMIT``.
+       length 0. A beat with ``tlast`` at 0 sent 0 to 5 cycles after a
+       message for an invalid entry, so that both are dropped in one
+       cycle. A lock released by a handler that ends at ``EXEC_LIMIT``.
        A handler entry and then a microcode word rewritten during traffic.
      - none
      - none
@@ -242,7 +255,7 @@ Runs
      - R8 (at the ports)
      - none
 
-The ten runs together take about 23 s of simulation with the bench built
+The ten runs together take about 20 s of simulation with the bench built
 at ``-O1``, as the sign-off tool builds it.
 
 Where the documents are silent
@@ -278,18 +291,22 @@ The bench takes these decisions. Each follows from the text where it can.
 Results on the RTL
 ------------------
 
-Figures from the first runs on the full design (32 lanes, eleven SRAMs,
-``+period_ns=1.111``).
+Figures from ``signoff run signoff/dispatch_top.toml --only
+design,bench,mutants`` on the full design (32 lanes, eleven SRAMs,
+``+period_ns=1.111``). Every run also passed with ``+verilator+seed+1`` to
+``+verilator+seed+5`` (``+verilator+seed+1`` to ``8`` before the lock cases
+were added), and ``test=tables`` with seeds 9 to 40 and with ``+period_ns``
+from 1.0 to 2.0.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - result
-     - first failure or figures
+     - figures
    * - ``test=throughput``
      - pass
-     - ``message_interval_cycles`` 1.922 (1.906 spread, 1.922 in bank 0),
+     - ``message_interval_cycles`` 1.929 (1.925 spread, 1.929 in bank 0),
        ``first_issue_cycles`` 8 (also 8 with row fetches)
    * - ``test=virus``
      - pass
@@ -305,27 +322,106 @@ Figures from the first runs on the full design (32 lanes, eleven SRAMs,
      - pass
      -
    * - ``test=reset_core``
-     - fail
-     - after ``core_rst_n``, ``ctl_rst_n`` and ``tck_rst_n`` at their minimum
-       lengths together in mid-traffic, the first register write is
-       answered on the read channel (``rvalid`` with no read waiting, no
-       ``bvalid``) and the port stops answering
+     - pass
+     - stale responses taken in cycles 0 and 255 of the drain window
    * - ``test=reset_other``
-     - fail
-     - ``awready``, ``wready`` and ``arready`` are 1 in the first
-       ``ctl_clk`` cycle with ``ctl_rst_n`` low
+     - pass
+     -
    * - ``test=bist``
-     - fail
-     - after BIST on the code memories every lane is idle before
-       ``tables_valid`` is written, and the eight lanes that were waiting
-       for a row end without their reply
+     - pass
+     -
    * - ``test=lsib``
-     - fail
-     - the AXI4-Lite readies in ``ctl_rst_n``, as in ``test=reset_other``
-       (every path length and trap check passes)
+     - pass
+     -
    * - ``test=scan_guard``
      - pass
      -
+
+The ten runs take 19.4 s together, the longest being ``test=lsib`` and
+``test=bist`` at about 6 s each.
+
+Before the R6 setup was made deterministic, ``test=reset_core`` failed with
+``+verilator+seed+1`` and ``+verilator+seed+3`` ("no two loads outstanding
+at the core reset"), because the loads to hold were picked from whatever the
+random traffic had outstanding at that moment. No other run depended on the
+seed.
+
+Mutants
+~~~~~~~
+
+The sign-off draw (default seed) takes about 25 minutes, about 30 s a mutant
+including the equivalence proofs of the survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - before the new lock and drop cases
+     - 21 caught
+     - 16 caught
+   * - with them
+     - 24 caught
+     - 16 caught
+
+The new cases catch a stuck bit in the way-1 tag compare of bank 0
+(``lock_bank``), a stuck bit in the bank hash (``amdu_pkg``) and a lost
+second drop in one cycle (``msg_dispatch``). The remaining survivors are
+listed below. The first six keep the check for all modules two short of its
+bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - likely reason, judged from the change and the documents
+   * - 0
+     - ``bist_engine`` of lock bank 0, reset of ``read1_address`` lost
+     - the register is probably loaded when a run starts, before it is used
+   * - 4
+     - ``scoreboard`` line 145, ``settling && outcome_remove`` stuck at 0
+       in the waiter flag
+     - an entry that is issued leaves the scoreboard, so its flag is
+       probably never read again
+   * - 10
+     - ``dispatch_tile`` line 68, reset value of the registered
+       ``mem_req_ready`` stuck at 1
+     - no lane can request in the first cycle after reset
+   * - 15
+     - ``clock_gate`` of one lane, ``test_enable`` inverted
+     - the lane clock runs always; the registers behind it are idle then
+   * - 19
+     - ``sram_64x256`` of microcode copy 3, ``!read_block`` stuck at 1
+     - the read in test mode reaches only code flip-flops whose outputs are
+       forced to 0; only the scan chains of the netlist can show it
+   * - 28
+     - ``egress``, reset value of ``prefer_read`` stuck at 0
+     - moves one reply by a cycle at most, and reply timing is free
+   * - 95
+     - ``bist_engine`` of microcode copy 0, reset value of ``memory_ce``
+       stuck at 1
+     - the BIST port is probably not selected outside a run
+   * - 96
+     - ``lane`` line 397, ``decode_stop`` stuck at 0
+     - the lane probably fetches the row before it stops, which only
+       delays the end
+   * - 102
+     - ``lock_bank`` of bank 3, ``update_load`` stuck at 1
+     - not found; back-to-back messages to one address, and to the other
+       way's holder, in every bank do not show it
+   * - 103
+     - ``bist_engine`` of microcode copy 1, ``!busy`` stuck at 1 in
+       ``start``
+     - a run bit set again while the engine is busy has no documented
+       outcome
+
+Known misses
+~~~~~~~~~~~~
+
+No run fails on the RTL. The mutant check for all modules stands at 24 of
+30 against a bar of 26.
 
 Not checked by this bench: scan shift and the scan outputs (the RTL has no
 chains), the four-state reset and the netlist runs, which are separate

@@ -35,16 +35,16 @@ verdict_ok() {
 mkdir -p build/ci
 
 step top-function verdict_ok build/ci/top_function.log \
-  signoff run signoff/dispatch_top.toml --only lock,design,bench
+  signoff run signoff/dispatch_top.toml --only lock,design,bench,mutants -j 12
 step tile-function verdict_ok build/ci/tile_function.log \
   signoff run signoff/dispatch_tile.toml --only lock,design
-step tile-place make tile-ci
+step tile-place make tile-place
 step tile-early verdict_ok build/ci/tile_early.log \
   signoff run signoff/dispatch_tile.toml --early build/tile/gplace.odb
 step top-synth make top-synth
 step top-early verdict_ok build/ci/top_early.log \
   signoff run signoff/dispatch_top.toml --early build/top/synth.v
-step floorplan python3 scripts/check_floorplan.py --level tile
+step tile-floorplan python3 scripts/check_floorplan.py --level tile --database build/tile/place.odb
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

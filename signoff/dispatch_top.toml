@@ -40,3 +40,13 @@ lib = { slow = "build/tile/views/dispatch_tile_slow.lib", fast = "build/tile/vie
 [power]
 from_ns = "virus_window_start_ns"
 to_ns = "virus_window_end_ns"
+
+# ports without a budget of their own in the specification (resets, IEEE 1687,
+# scan, test controls, and every port in shift mode) are held to 40% of their
+# clock, the tightest share that the specification gives any port
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1644,8 +1644,8 @@ module dispatch_tb;
     longint b_release;
     longint w2_load;
     longint a_store;
-    bit [33:0] entry_x[8];
-    bit [33:0] entry_y[8];
+    bit [33:0] entry_x[16];
+    bit [33:0] entry_y[16];
     bit [33:0] held[4];
     watchdog_cycles = 150000;
     power_up(0);
@@ -1744,25 +1744,28 @@ module dispatch_tb;
     if (w2_load > a_store)
       fail("W2 waited for A's release beside the way that B freed");
 
-    // both ways of an entry held in every bank, with tags of mostly zeros and
-    // mostly ones, and a second message to each address while it is held
+    // each way compared in every bank, with tags of mostly zeros and mostly
+    // ones: X holds way 0 while Y passes through way 1, and in a second entry
+    // Y holds way 1 after X has left way 0; a further message to the holder
+    // must wait in both cases
     for (int b = 0; b < 4; b++)
       for (int ones = 0; ones < 2; ones++) begin
         bit [23:0] fill = ones ? 24'hff_ffff : 24'h00_0000;
-        entry_x[2 * b + ones] = lock_address(2'(b), 8'(110 + 2 * b + ones), fill ^ 24'h00_0001);
-        entry_y[2 * b + ones] = lock_address(2'(b), 8'(110 + 2 * b + ones), fill ^ 24'h00_0002);
-        send(atomic_message(entry_x[2 * b + ones], 150));
-        send(atomic_message(entry_y[2 * b + ones], 150));
+        for (int way = 0; way < 2; way++) begin
+          int k = 4 * b + 2 * ones + way;
+          entry_x[k] = lock_address(2'(b), 8'(110 + k), fill ^ 24'h00_0001);
+          entry_y[k] = lock_address(2'(b), 8'(110 + k), fill ^ 24'h00_0002);
+          send(atomic_message(entry_x[k], way == 0 ? 150 : 0));
+          send(atomic_message(entry_y[k], way == 0 ? 0 : 150));
+        end
       end
-    repeat (60) @(core_tick);
-    for (int k = 0; k < 8; k++) begin
-      send(atomic_message(entry_y[k], 0));
-      send(atomic_message(entry_x[k], 0));
-    end
+    repeat (100) @(core_tick);
+    for (int k = 0; k < 16; k++)
+      send(atomic_message(k % 2 == 0 ? entry_x[k] : entry_y[k], 0));
     wait_done(6000);
 
-    // back-to-back compares in one bank: a message to a held address right
-    // behind a grant to another address of the bank must still wait
+    // back-to-back compares in every bank: a message right behind a grant
+    // must see it, whether to the same address or to the other way's holder
     for (int b = 0; b < 4; b++) begin
       held[b] = lock_address(2'(b), 8'd60, 24'(32'h7100 + b));
       send(atomic_message(held[b], 300));
@@ -1770,7 +1773,10 @@ module dispatch_tb;
     repeat (40) @(core_tick);
     for (int gap = 0; gap < 4; gap++)
       for (int b = 0; b < 4; b++) begin
-        send(atomic_message(lock_address(2'(b), 8'(60 + gap), 24'(32'h7200 + 4 * gap + b)), 0));
+        bit [33:0] fresh = lock_address(2'(b), 8'(64 + gap), 24'(32'h7200 + 4 * gap + b));
+        send(atomic_message(fresh, 40));
+        send(atomic_message(fresh, 0), 1, gap);
+        send(atomic_message(lock_address(2'(b), 8'd60, 24'(32'h7300 + 4 * gap + b)), 0));
         send(atomic_message(held[b], 0), 1, gap);
       end
     wait_done(8000);

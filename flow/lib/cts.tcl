@@ -2,6 +2,14 @@ source [file dirname [info script]]/stage.tcl
 source $flow_lib/tree.tcl
 open_stage $out_dir/place.odb
 
+# hold buffers of the placement
+# They were sized against ideal clocks and are repaired again against the
+# tree, so they go before the tree is built.
+set hold_buffers [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]
+if {[llength $hold_buffers]} {
+  remove_buffers {*}$hold_buffers
+}
+
 # port band
 # Port buffers, boundary registers and their hold buffers fill the rows
 # along the south edge to about 90%, where global routing overflows. The
@@ -27,7 +35,12 @@ report_stage cts_tree
 report_tree cts_tree core_clk
 
 repair_timing -setup -verbose
+# Hold is repaired with the kit's delay cells (HB*), which the platform bars
+# with the other fractional drives. With plain buffers, three went into
+# each port path and filled the rows along the south edge.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -2,22 +2,23 @@ source [file dirname [info script]]/stage.tcl
 source $flow_lib/tree.tcl
 open_stage $out_dir/route.odb
 
-# fill every row
-filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# rows were filled ahead of the router
 global_connect
-check_placement -verbose -disallow_one_site_gaps
+check_placement -verbose
 
 # database, DEF and netlist
 # They are written before extraction, which drops the router's patches.
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
 set physical {}
-foreach pattern {TAPCELL_* DECAP* FILLER*} {
-  foreach master [get_lib_cells -quiet */$pattern] {
-    lappend physical [get_name $master]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      lappend physical [$master getName]
+    }
   }
 }
-write_verilog -remove_cells [lsort -unique $physical] $out_dir/final.v
+write_verilog -remove_cells $physical $out_dir/final.v
 
 # GDS
 # The layer map is the platform's own, in its technology file. The LEFs are

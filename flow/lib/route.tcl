@@ -27,10 +27,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_timing.congestion.rpt
 estimate_parasitics -global_routing
 
-# decap
-# Decaps go in ahead of the router, which then sees their M1 shapes.
-set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
-filler_placement -prefix DECAP_ $decap_cells
+# decap and fill
+# Every row is filled ahead of the router, which then sees the M1 shapes
+# of the decaps. Decaps take the gaps first, and fillers the rest. Fill is
+# matched to the threshold implant of its neighbours, so every flavour is
+# offered.
+set fill_cells {}
+foreach flavour $kit_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement -prefix FILL_ $fill_cells
 global_connect
 check_placement -verbose
 check_stage groute

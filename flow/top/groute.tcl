@@ -76,8 +76,9 @@ foreach x $columns {
 close $stream
 
 # overflow at the SRAM columns
-# The congestion report lists each overflowing gcell with its layer. None may fall on M4 or M6
-# over an SRAM's width.
+# The congestion report gives each overflowing gcell with its direction but not its layer. Every
+# horizontal overflow in the spine over an SRAM's width counts, since M4 and M6 carry the buses
+# there.
 set overflow 0
 set text ""
 if {[file exists $report_dir/congestion.rpt]} {
@@ -85,9 +86,13 @@ if {[file exists $report_dir/congestion.rpt]} {
   set text [read $stream]
   close $stream
 }
-set pattern {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)}
-foreach {match x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
-  if {$layer ni {M4 M6}} {
+set pattern {violation type: (\w+) congestion[^\n]*\n[^\n]*\n[^\n]*\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)}
+set entries [regexp -all -inline $pattern $text]
+if {[string length $text] > 0 && [llength $entries] == 0} {
+  error "spine: the congestion report could not be read"
+}
+foreach {match direction x0 y0 x1 y1} $entries {
+  if {$direction ne "Horizontal" || $y1 <= $spine_bottom || $y0 >= $spine_top} {
     continue
   }
   foreach sram $srams {
@@ -98,7 +103,7 @@ foreach {match x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
   }
 }
 set stream [open $report_dir/spine_tracks.rpt a]
-puts $stream "overflowing M4 or M6 gcells over SRAMs: $overflow"
+puts $stream "horizontal overflow gcells in the spine over SRAMs: $overflow"
 close $stream
 report_stage groute
 write_db $out_dir/groute.odb
@@ -107,5 +112,5 @@ write_db $out_dir/groute.odb
 save_image -width 2800 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
   $report_dir/place.png
 if {$overflow} {
-  error "spine: $overflow overflowing M4 or M6 gcells over SRAMs"
+  error "spine: $overflow horizontal overflow gcells over SRAMs"
 }
