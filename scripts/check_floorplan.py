@@ -362,9 +362,20 @@ def check_tile(data, args, report):
     stem = lambda name: re.sub(r"(\[[0-9]+\])?\$.*$", "", name)
     unmasked = [name for name in found[1][0] if any(fnmatchcase(stem(name), p) for p in patterns)]
     report.check("code flops on chain 0", not unmasked, f"{len(masked)} flops on chain 0, {len(unmasked)} code flops on chain 1")
+    # port buffers sit between the mask gate and the pins, so trace through them
+    drivers = {i["pins"]["Y"]: i for i in data["insts"] if "Y" in i["pins"]}
+
+    def through_buffers(net):
+        while net in drivers and re.match(r"BUF|HB", drivers[net]["master"]):
+            net = drivers[net]["pins"]["A"]
+        return net
+
     last = next((p for p in data["ports"] if p["name"] == "scan_out[0]"), None)
-    gate = [i for i in data["insts"] if last and last["net"] in i["pins"].values() and i["master"].startswith("NOR2")]
-    report.check("chain 0 mask", bool(gate) and "code_mask" in gate[0]["pins"].values(), "scan_out[0] leaves through a NOR with code_mask")
+    gate = drivers.get(through_buffers(last["net"])) if last else None
+    mask = next((p["net"] for p in data["ports"] if p["name"] == "code_mask"), None)
+    masked_by = gate and gate["master"].startswith("NOR2") and any(
+        through_buffers(net) == mask for pin, net in gate["pins"].items() if pin != "Y")
+    report.check("chain 0 mask", bool(masked_by), "scan_out[0] leaves through a NOR with code_mask")
 
 
 def main():

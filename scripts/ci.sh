@@ -46,6 +46,19 @@ step top-early verdict_ok build/ci/top_early.log \
   signoff run signoff/dispatch_top.toml --early build/top/synth.v
 step tile-floorplan python3 scripts/check_floorplan.py --level tile --database build/tile/place.odb
 
+# the same check on a copy of the placed tile with planted faults must fail on each
+planted_faults_found() {
+  local log=build/ci/tile_floorplan_fault.log
+  python3 scripts/check_floorplan.py --level tile --database build/tile/place.odb \
+    --fault tests/cases/tile_floorplan_fault.tcl > "$log" 2>&1 && return 1
+  cat "$log"
+  local item
+  for item in "keep-outs" "pins" "chain 0 mask"; do
+    grep -q "^FAIL $item:" "$log" || { echo "planted fault not found: $item"; return 1; }
+  done
+}
+step tile-floorplan-faults planted_faults_found
+
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
