@@ -22,7 +22,7 @@ Outline
      - rule
    * - tile
      - 100.00 x 110.16 um
-     - from the tile floorplan; width a multiple of 100 um
+     - from the tile floorplan, width a multiple of 100 um
    * - north tiles 0, 2, 4, 6
      - R0, lower edge at y = 234.36 um
      - pins on their south edge face the spine
@@ -31,13 +31,13 @@ Outline
      - mirrored, so their pins face the spine too
    * - tile 2k and 2k+1
      - x = 100k um
-     - one column; microcode copy k feeds it
+     - one column, fed by microcode copy k
    * - spine
      - y = 110.16 to 234.36 um (124.20 um, 460 rows)
      - see *Spine height*
    * - die
      - 400.00 x 344.52 um
-     - 2 x tile height + spine; channels between tiles 0 um
+     - two tiles and the spine high, no channel between tiles
    * - core rows
      - x = 0.54 to 399.44 um, in the spine only
      - rows stop 1.08 um from an SRAM and 0.54 um from a tile edge
@@ -246,8 +246,13 @@ Top logic and fences
 --------------------
 
 The bands above and below the SRAM row are each about 38 um high. Units that
-have a fixed place in the data flow keep their flip-flops inside an
-inclusive region, which their logic and other cells may share.
+have a fixed place in the data flow have their flip-flops held inside a
+region during global placement, which their logic and other cells may share.
+The regions are removed before legalization, because the detailed placer
+keeps every cell that is not a member out of a region, and a unit's logic
+cells are not members (synthesis keeps the names of flip-flops only). With the
+regions kept, 1,952 cells could not be legalized, most of them port buffers
+and unit logic beside the west and east pins.
 
 .. list-table::
    :header-rows: 1
@@ -446,9 +451,9 @@ cycle). All three rest on estimates, and the figures below are estimates.
      - 1.90%
      -
    * - M7 at 5.4 um, M8 and M9 2.0 um at 6.0 um (the grid above)
-     - 318 mW
-     - 1.69%
-     - 1.75%
+     - 320 mW
+     - 1.70%
+     - 1.76%
 
 The worst point is at the tiles' supply pins, between bump rows. The
 power-virus figure from the sign-off will replace the 0.3 activity.

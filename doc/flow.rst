@@ -48,6 +48,28 @@ Stages
      - ``flow/lib/ir.tcl``
      - ``place.odb``
      - ``reports/power.rpt``, ``reports/ir.VDD.rpt``, ``reports/ir.VSS.rpt``
+   * - clock tree
+     - ``tile-cts``
+     - ``flow/lib/cts.tcl``
+     - ``place.odb``
+     - ``cts.odb``, ``reports/cts*.rpt``
+   * - routing
+     - ``tile-route``
+     - ``flow/lib/route.tcl``
+     - ``cts.odb``
+     - ``groute.odb``, ``route.odb``, ``reports/groute*.rpt``,
+       ``reports/route.drc.rpt``
+   * - fill check, GDS and extraction
+     - ``tile-final``
+     - ``flow/lib/final.tcl``
+     - ``route.odb``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
+       ``final.spef``, ``reports/final*.rpt``, ``reports/final.png``
+   * - hand-off views
+     - ``tile-views``
+     - ``flow/lib/views.tcl``
+     - ``final.odb``, ``final.spef``
+     - ``views/dispatch_tile.lef``, ``views/dispatch_tile_CORNER.lib``
 
 ``tile-ci`` runs synthesis, floorplan and global placement, and is the
 target that CI runs for the tile. It fails on any of the checks listed under
@@ -418,8 +440,11 @@ Flow library
      - scan swap and stitching
    * - ``report.tcl``
      - stage reports and checks
-   * - ``global_place.tcl``, ``place.tcl``, ``ir.tcl``
+   * - ``global_place.tcl``, ``place.tcl``, ``ir.tcl``, ``cts.tcl``,
+       ``route.tcl``, ``final.tcl``, ``views.tcl``
      - the stages of the same names
+   * - ``tree.tcl``
+     - constraints and reports once the clock tree is built
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +495,14 @@ Flow library
    * - ``check_stage``
      - name, legal (default 1)
      - runs the checks above and fails on any
+   * - ``read_tree_constraints``
+     -
+     - reads the constraints again with ``::clock_tree_built`` at 1 and
+       frees ``flow_free_ports`` as ``open_stage`` does
+   * - ``report_tree``
+     - name, clock
+     - writes ``reports/NAME.clock.rpt``: latency, skew and distance from
+       the mean arrival at each corner, and the worst clock pin slew
 
 A level's ``setup.tcl`` sets the variables that the library reads:
 ``design_name``, ``clock_period``, ``block_dir``, ``macro_lefs``,
@@ -477,6 +510,10 @@ A level's ``setup.tcl`` sets the variables that the library reads:
 ``flow_free_ports``, ``scan_enable_port``, ``scan_chains``,
 ``scan_strip_width``, ``routing_layers_signal``, ``routing_layers_clock``,
 ``place_density``, ``hold_margin`` and ``ir_activity``.
+A level's ``clock.tcl`` sets the clock wire estimate and the tree
+settings ``cts_root_buffer``, ``cts_buffers``, ``cts_cluster_size`` and
+``cts_cluster_diameter``. It is sourced inside ``open_stage``, so the
+settings are declared global there.
 
 Results
 -------

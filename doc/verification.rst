@@ -176,7 +176,12 @@ Runs
        tags of mostly zeros and mostly ones, a holder in way 0 and a holder
        in way 1 (the other way free), each met by a further message that
        must wait. In every bank, a message sent 0 to 3 cycles behind a
-       grant, to the granted address and to the other way's holder. One
+       grant, to the granted address and to the other way's holder. A
+       lock-free message and a locking message to one address, dispatched
+       two cycles apart from behind 24 to 31 waiters while every lane is
+       busy, and the locking message must not wait. In every bank, a holder H,
+       a grant on another index, a message on H's index in the next bank
+       and then a message to H's address, which must wait for H. One
        message to each of the 34 addresses one bit away from a held
        address, none of which may wait for it.
      - R1, R2 and R4, and the case where A and B hold both ways, W1 waits
@@ -202,6 +207,8 @@ Runs
        length 0. A beat with ``tlast`` at 0 sent 0 to 5 cycles after a
        message for an invalid entry, so that both are dropped in one
        cycle. A lock released by a handler that ends at ``EXEC_LIMIT``.
+       A handler that jumps past its end into a row that is not buffered,
+       once on every lane.
        A handler entry and then a microcode word rewritten during traffic.
      - none
      - none
@@ -337,8 +344,10 @@ from 1.0 to 2.0.
      - pass
      -
 
-The ten runs take 19.4 s together, the longest being ``test=lsib`` and
-``test=bist`` at about 6 s each.
+The ten runs take 19.3 s together, the longest being ``test=lsib`` at 5.3 s
+and ``test=bist`` at 4.5 s. The survivor cases add about 1.3 s to
+``test=locks``, and they also passed with ``+verilator+seed+2`` to
+``+verilator+seed+4``.
 
 Before the R6 setup was made deterministic, ``test=reset_core`` failed with
 ``+verilator+seed+1`` and ``+verilator+seed+3`` ("no two loads outstanding
@@ -349,7 +358,7 @@ seed.
 Mutants
 ~~~~~~~
 
-The sign-off draw (default seed) takes about 25 minutes, about 30 s a mutant
+The sign-off draw (default seed) takes about 17 minutes with ``-j 6``,
 including the equivalence proofs of the survivors.
 
 .. list-table::
@@ -364,64 +373,102 @@ including the equivalence proofs of the survivors.
    * - with them
      - 24 caught
      - 16 caught
+   * - with the survivor cases
+     - 25 caught
+     - 18 caught
 
-The new cases catch a stuck bit in the way-1 tag compare of bank 0
+The lock cases caught a stuck bit in the way-1 tag compare of bank 0
 (``lock_bank``), a stuck bit in the bank hash (``amdu_pkg``) and a lost
-second drop in one cycle (``msg_dispatch``). The remaining survivors are
-listed below. The first six keep the check for all modules two short of its
-bar.
+second drop in one cycle (``msg_dispatch``). The survivor cases were then
+written from the ten survivors of that draw, each traced at the ports and
+checked against the mutant with ``+signoff_mutant=N``:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - likely reason, judged from the change and the documents
-   * - 0
-     - ``bist_engine`` of lock bank 0, reset of ``read1_address`` lost
-     - the register is probably loaded when a run starts, before it is used
+     - result
    * - 4
      - ``scoreboard`` line 145, ``settling && outcome_remove`` stuck at 0
        in the waiter flag
-     - an entry that is issued leaves the scoreboard, so its flag is
-       probably never read again
+     - caught by ``test=locks``. A lock-free message that is being issued
+       is counted as a waiter by the same-address search of a locking
+       message two cycles behind it, which then waits for a release that
+       never comes. The flag is one bit per scoreboard entry, so the pair
+       is placed behind 24 to 31 waiters.
+   * - 96
+     - ``lane`` line 397, ``decode_stop`` stuck at 0
+     - caught by ``test=tables``. A lane whose next instruction is out of
+       range in a row that is not buffered neither fetches the row nor
+       ends, so the case is run once on every lane.
+   * - 102
+     - ``lock_bank`` of bank 3, ``update_load`` stuck at 1
+     - caught by ``test=locks``. The in-flight index then follows every
+       compare, so a compare in another bank on the index of a held entry
+       of bank 3 makes the next compare in bank 3 forward the last grant's
+       entry in place of the held one.
+
+The remaining survivors change nothing that the documents state at the
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason
+   * - 0
+     - ``bist_engine`` of lock bank 0, reset of ``read1_address`` lost
+     - the register is loaded from the registered macro address in every
+       cycle and is read only two cycles after a read, so the lost reset
+       never reaches an output. The mutant is equivalent, but the proof
+       did not finish on the full design.
    * - 10
      - ``dispatch_tile`` line 68, reset value of the registered
        ``mem_req_ready`` stuck at 1
-     - no lane can request in the first cycle after reset
+     - the register is reloaded in the first cycle after reset, while
+       every lane is idle, and a lane that holds a request when the reset
+       comes is cleared in the same cycle
    * - 15
      - ``clock_gate`` of one lane, ``test_enable`` inverted
-     - the lane clock runs always; the registers behind it are idle then
+     - the lane clock runs in every functional cycle, but each register
+       behind the gate has its own enable or is loaded before it is used.
+       In scan shift the gate would follow lane busy, which only the scan
+       chains of the netlist show.
    * - 19
      - ``sram_64x256`` of microcode copy 3, ``!read_block`` stuck at 1
-     - the read in test mode reaches only code flip-flops whose outputs are
-       forced to 0; only the scan chains of the netlist can show it
+     - the macro is read in test mode, but the wrapper output stays
+       forced to 0 and every functional read loads the macro output again,
+       so only the macro pins change
    * - 28
-     - ``egress``, reset value of ``prefer_read`` stuck at 0
-     - moves one reply by a cycle at most, and reply timing is free
+     - ``egress``, ``prefer_read`` never set after a write
+     - reads of the reply queue wait while the chain offers a write.
+       Replies are delayed but neither lost nor reordered, the output rate
+       under back-pressure is the same, and no reply latency is stated.
    * - 95
      - ``bist_engine`` of microcode copy 0, reset value of ``memory_ce``
        stuck at 1
-     - the BIST port is probably not selected outside a run
-   * - 96
-     - ``lane`` line 397, ``decode_stop`` stuck at 0
-     - the lane probably fetches the row before it stops, which only
-       delays the end
-   * - 102
-     - ``lock_bank`` of bank 3, ``update_load`` stuck at 1
-     - not found; back-to-back messages to one address, and to the other
-       way's holder, in every bank do not show it
+     - the engine asks for a read only while ``core_rst_n`` is low, which
+       reaches the macro only if BIST owns it then, and no compare uses
+       that read
    * - 103
      - ``bist_engine`` of microcode copy 1, ``!busy`` stuck at 1 in
        ``start``
-     - a run bit set again while the engine is busy has no documented
-       outcome
+     - a run bit cleared and set again while the engine is busy restarts
+       the march instead of running a second one after it. Both end done
+       without a fail, and the documents give neither the length of a run
+       nor the outcome of a re-issued run bit.
 
 Known misses
 ~~~~~~~~~~~~
 
-No run fails on the RTL. The mutant check for all modules stands at 24 of
-30 against a bar of 26.
+No run fails on the RTL. The mutant check for all modules stands at 25 of
+30 against a bar of 26, and the check for control logic at 18 of 20
+against 14. The five survivors of the first check change nothing that the
+documents state at the ports, so a further catch there needs a stated
+figure (for example a reply latency) or a test on the scan chains of the
+netlist.
 
 Not checked by this bench: scan shift and the scan outputs (the RTL has no
 chains), the four-state reset and the netlist runs, which are separate

@@ -1015,6 +1015,7 @@ module dispatch_tb;
   localparam int H_ALTERNATE = 16;
   localparam int H_LIMIT_LOCK = 17;
   localparam int H_LOAD_DELAY = 18;
+  localparam int H_LATE_RANGE = 19;
 
   localparam int A_ALTERNATE_B = 264;
 
@@ -1215,6 +1216,15 @@ module dispatch_tb;
     emit(reply(4));
     emit(finish(0));
     define(H_LOAD_DELAY, 280, 0);
+
+    // waits, then jumps past its end into a row that is not buffered
+    emit_address = 296;
+    emit(branch(OP_BEQ, 2, 7, 3));
+    emit(alu_imm(OP_ADDI, 2, 2, -1));
+    emit(jump(-2));
+    emit(reply(0));
+    emit(jump(7));
+    define(H_LATE_RANGE, 296, 0);
 
     emit_address = A_ALTERNATE_B;
     emit(alu_imm(OP_ADDI, 4, 1, 2));
@@ -1781,6 +1791,46 @@ module dispatch_tb;
       end
     wait_done(8000);
 
+    // a lock-free message holds nothing, so a locking message dispatched
+    // right behind it on the same address must not wait. the pair is queued
+    // behind waiters on another address while every lane is busy. the second
+    // lane is given one loop less, so that two lanes free together.
+    for (int waiters = 24; waiters < 32; waiters++) begin
+      x = lock_address(2'd2, 8'(180 + waiters), 24'(32'h7400 + waiters));
+      y = lock_address(2'd3, 8'(180 + waiters), 24'(32'h7480 + waiters));
+      start = cycle;
+      send(atomic_message(x, 400));
+      while (first_event(EVENT_TAKEN, 0, counter_of(x), start) < 0 && cycle - start < 2000)
+        @(core_tick);
+      for (int k = 0; k < waiters; k++)
+        send(atomic_message(x, 0));
+      for (int k = 1; k < total_lanes; k++)
+        send(delay_message(k == 2 ? 199 : 200));
+      send(make_message(H_DELAY, y, operand(), 64'd20, operand()));
+      send(atomic_message(y, 0));
+      wait_done(20000);
+    end
+
+    // in every bank, x holds an entry and y is then granted on another
+    // index. a message on x's index in the next bank is compared just before
+    // a message to x, which must wait for the holder.
+    for (int b = 0; b < 4; b++) begin
+      x = lock_address(2'(b), 8'd90, 24'(32'h7500 + b));
+      y = lock_address(2'(b), 8'd91, 24'(32'h7600 + b));
+      start = cycle;
+      send(atomic_message(x, 300));
+      while (first_event(EVENT_TAKEN, 0, counter_of(x), start) < 0 && cycle - start < 2000)
+        @(core_tick);
+      send(atomic_message(y, 0));
+      while (first_event(EVENT_ANSWERED, 1, counter_of(y), start) < 0 && cycle - start < 2000)
+        @(core_tick);
+      send(atomic_message(lock_address(2'((b + 1) % 4), 8'd90, 24'(32'h7700 + b)), 0));
+      send(atomic_message(x, 0));
+      if (first_event(EVENT_TAKEN, 1, counter_of(x), start) >= 0)
+        fail("the holder of x ended before the message to x was sent");
+      wait_done(6000);
+    end
+
     // every address one bit away from a held one has a lock of its own, so
     // none of them waits for the holder
     x = lock_address(2'd1, 8'd150, 24'h5a_5a5a);
@@ -2042,7 +2092,7 @@ module dispatch_tb;
     // every opcode against the model
     reg_write(REG_EXEC_LIMIT, EXEC_LIMIT_RESET);
     load_handlers('{H_ISA, H_BAD_OPCODE, H_OUT_OF_RANGE, H_LIMIT, H_FLAGGED, H_INVALID, H_EMPTY, H_LIMIT_LOCK,
-                    H_ATOMIC, H_ALTERNATE});
+                    H_ATOMIC, H_ALTERNATE, H_LATE_RANGE});
     for (int a = A_ALTERNATE_B; a < A_ALTERNATE_B + 4; a++)
       reg_write(REG_UCODE + 16'(4 * a), library_code[a]);
     for (int k = 0; k < 40; k++)
@@ -2076,6 +2126,12 @@ module dispatch_tb;
     wait_done(8000);
     reg_expect(REG_WAIT_COUNT, 1, '1, "WAIT_COUNT after one conflict");
     reg_write(REG_EXEC_LIMIT, EXEC_LIMIT_RESET);
+    check_counters();
+
+    // out of range into another row, once on every lane
+    for (int k = 0; k < total_lanes; k++)
+      send(make_message(H_LATE_RANGE, '0, operand(), 64'(150 + 2 * k), operand()));
+    wait_done(8000);
     check_counters();
 
     // handler entry rewritten during traffic

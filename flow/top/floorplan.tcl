@@ -121,11 +121,11 @@ cut_rows -halo_width_x [lindex $sram_channel_halo 0] -halo_width_y [lindex $sram
 tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell
 
 # fences
-# Units with a fixed place in the data flow keep their flops inside a region: the ingress at
-# the message pins, the neighbor stages a fifth of the width from each end, the memory port
-# under its pins, the egress at the reply pins and the control and test logic at the middle
-# of the south edge. Regions are inclusive, so the units' logic and other cells may share them.
-# The chain stages, fetch units and dispatcher are left to follow their tile pins and SRAMs.
+# Units with a fixed place in the data flow keep their flops inside a region during global
+# placement: the ingress at the message pins, the neighbor stages a fifth of the width from
+# each end, the memory port under its pins, the egress at the reply pins and the control and
+# test logic at the middle of the south edge. Other cells may share a region. The chain stages,
+# fetch units and dispatcher follow their tile pins and SRAMs.
 set south_band [list $spine_bottom [expr {$spine_middle - 23.4}]]
 set north_band [list [expr {$spine_middle + 23.4}] $spine_top]
 set row_band [list [expr {$spine_middle - 23.4}] [expr {$spine_middle + 23.4}]]

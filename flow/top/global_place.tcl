@@ -139,6 +139,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 close $stream
 puts "scan chains: $lengths top flops"
 
+# The regions steer global placement only. The detailed placer keeps every cell that is not a
+# member out of a region, and a unit's logic cells are not members, so the regions go here.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 global_connect
 estimate_parasitics -placement
 report_stage gplace

@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (SS)
+for setup and the fast corner (FF) for hold, with ideal clocks before the
+clock tree, 5% OCV derates and the specification's uncertainty. Layout
+pictures: ``tile_place.png`` and ``top_place.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - murphi-1
+     - models
+     - 21 model runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Protocol models*
+   * - bench-1
+     - top RTL
+     - ten bench runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-1.rst``
+   * - mutants-3
+     - top RTL
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants-3.rst``
+   * - tile-place-1
+     - tile
+     - placement
+     - +7.5
+     - 0
+     - +13.9
+     - not routed
+     - not run
+     - 100.00 x 115.56 um, 51,557 cells, 57.9%
+     - ``tile-place-1.rst``
+   * - tile-route-1
+     - tile
+     - global route (stopped)
+     - 
+     -
+     -
+     - GRT-0116
+     - not run
+     - as tile-place-1
+     - ``tile-route-1.rst``
+   * - top-place-2
+     - top
+     - global route
+     - -265.4
+     - -5,436.5
+     - -3.9
+     - 0 on M4 and M6 over SRAMs, a few gcells of 1 to 4 elsewhere
+     - not run
+     - 400.00 x 344.52 um, 123,610 cells
+     - ``top-place-2.rst``
