@@ -362,6 +362,112 @@ functional paths. And the resizer leaves a constant net alone, so
 unbuffered; its slew made the timer add about 300 ps to every masked path.
 The sign-off modes set these ports by case analysis as usual.
 
+Clock tree
+----------
+
+The clock stage starts from the placed tile and first takes out the hold
+buffers of the placement stage, which were sized against ideal clocks.
+It then spreads the placement once more from where it stands (routability
+driven, at the placement density). The port buffers, the boundary
+registers and their hold buffers had packed the rows along the south edge
+to about 90%, and global routing overflowed there (10,324 overflows at the
+first route, every one within 20 um of the edge). This spreading is not
+timing driven, because timing-driven placement rebuffers the netlist and
+removes the port buffers.
+
+The tree is built for ``core_clk`` from the ``clk`` pin at the middle of
+the south edge. The builder finds the four lane clock gates and treats
+them as sinks of their own, builds one tree below each gate (1,099
+registers each) and one for the 1,095 ungated registers, and balances the
+gated branches against the ungated ones by their insertion delay. The
+settings are in ``flow/tile/clock.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - buffers
+     - ``BUFx4``, ``BUFx8``, ``BUFx12f``, LVT; root ``BUFx12f``
+     - LVT like the flip-flops, so the tree follows them across corners
+   * - sink clusters
+     - at most 20 sinks within 12 um
+     - keeps the clock pin slew below 60 ps at the slow corner
+   * - clock wire estimate
+     - M5 (``set_wire_rc -clock -layer M5``)
+     - the clock is routed on M4 to M6
+   * - dummy loads
+     - off (``-dont_use_dummy_load``)
+     - the builder stops with CTS-0118, finding no physical cell for its
+       dummy inverter
+
+Once the tree exists, the constraints are read again with
+``::clock_tree_built`` at 1, so the port budgets count from the mean clock
+arrival with the tree in place. Setup and then hold are repaired at both
+corners, with the hold margin of the placement stage (15 ps). Hold repair
+may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which are
+otherwise barred with the other fractional drives. Every port pays about
+10% of the clock insertion delay in hold, because the early and late
+derates act on the register's clock but not on the outside arrival at the
+mean. With plain buffers the repair put about three into each port path
+(3,292 in the south 10 um), and with the delay cells it needs 1,339 there.
+
+Routing
+-------
+
+Global routing uses M2 to M6 for signals and M4 to M6 for the clock, with
+a capacity adjustment of 25% on every layer and the pin access points
+computed first. The constraints are read again on the global route
+parasitics. ``repair_design`` and then setup and hold repair run on those
+parasitics, each followed by detailed placement and an incremental global
+route.
+
+Before detailed routing every row is filled, decaps first and fillers in
+the remaining gaps, in all three threshold flavours because fill must
+match the implant of its neighbours. The router then sees the M1 shapes of
+the decaps.
+
+The stage writes ``groute.odb`` and is then judged. It stops, before
+detailed routing, when any global route cell overflows, when setup at the
+slow corner is below -20 ps, or when hold at the fast corner is negative.
+Setup was found 20 to 45 ps better after detailed routing than at global
+route, so a small miss is carried on. Detailed routing is on M2 to M6,
+which meets the tile's rule that no signal rises above M6.
+
+ASAP7 has no antenna rules, so ``check_antennas`` runs but has nothing to
+find.
+
+Final stage and views
+---------------------
+
+The final stage connects the supplies of every cell added since the
+floorplan and checks the placement. The database, the DEF and the netlist
+(``final.v``, without taps, decaps and fill) are written before
+extraction, which drops the router's patches. The GDS is streamed by
+KLayout with the platform's ``def2stream.py`` and its technology file,
+whose layer map is the kit's. The cells are read from the three cell GDS
+files and stay instances in the tile's top cell. The technology file is
+copied into ``build/tile`` with absolute LEF paths, because KLayout
+resolves relative ones from the folder of the DEF and leaves out, with only
+a warning, every via that it can't find.
+
+Parasitics are extracted with the platform's ``rcx_patterns.rules`` and
+written to ``final.spef``, which is read for each corner. The constraints
+are read again between two reads of the SPEF, so that the port budgets
+count from the extracted arrival and the loads they set are timed.
+
+The views are written from ``final.odb`` and ``final.spef``. The abstract
+(``views/dispatch_tile.lef``) is ``write_abstract_lef`` with every used
+layer blocked. Each Liberty view is written in an OpenROAD session with
+only its own corner loaded, because with several corners loaded the fast
+view takes the slow clock-to-output delays. The constraints are a copy of
+the functional SDC without ``set_driving_cell``, which
+``write_timing_model`` would otherwise count into every arc (about 25 ps).
+The mode ports are left free, so the shift paths have arcs too. The
+derates stay in the views, because the top does not derate timing checks
+of a macro.
+
 Constraints
 -----------
 

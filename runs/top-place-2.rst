@@ -1,7 +1,12 @@
 top-place-2: top placed and globally routed on the spine floorplan
 ==================================================================
 
-The top was placed with eight provisional tile abstracts of the placed tile's
+The top was synthesized once, from an early state of the RTL, and that
+netlist was placed again after each floorplan change, so the figures below
+do not include the later RTL changes (AXI4-Lite ready retiming, fair chain
+arbitration, dispatcher timing work). The current RTL synthesizes to 107,886
+cells, 9,175 of them buffers, in the CI run of the commit that adds this
+record. The top was placed with eight provisional tile abstracts of the placed tile's
 size and pins, and the eleven SRAMs on the spine, and then routed globally to
 check the spine's track count at every SRAM column.
 
@@ -31,7 +36,7 @@ The worst paths, read from the report:
   the width from the east edge, and the 45% output budget leaves too little
   for that wire at SS. The stage must move closer to the edge.
 
-The top's own logic is 123,610 cells against the planned 18,000 (the
+The top's own logic is 123,610 placed cells against the planned 18,000 (the
 scoreboard alone is about 20,000, and the chain stages about 23,000), which
 also fails the sign-off size bar of 1.5 times the locked 36,000 cells. IR
 figures are estimates with the SRAM power of the specification and uniform

@@ -33,7 +33,7 @@ open items stand in `signoff/pending`.
 | SLVT cells per level | at most 25% | tile 0%, top 22.9% | `tile-place-1`, `top-place-2` |
 | static IR drop, tile (estimate) | at most 0.5% | 0.37% (2.6 mV, uniform activity, before the clock tree) | `tile-place-1` |
 | static IR drop, top (estimate) | at most 1.9% | VDD 1.70%, VSS 1.76% (typical corner, uniform activity, not the power virus) | `top-place-2` |
-| cells, eight tiles and top | about 218,000 | 8 x 51,557 + 123,610 = 536,066 placed | `tile-place-1`, `top-place-2` |
+| cells, eight tiles and top | about 218,000 | 8 x 51,557 + 123,610 = 536,066 placed (the top from an early netlist; 107,886 at synthesis today) | `tile-place-1`, `top-place-2` |
 | testbench mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | `mutants-3` |
 | spine tracks at SRAM columns (R11) | no M4 or M6 overflow | 0 overflowing gcells | `top-place-2` |
 | sign-off, every level and mode | SIGNOFF PASS | not run in full | |
