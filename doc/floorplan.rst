@@ -458,6 +458,63 @@ cycle). All three rest on estimates, and the figures below are estimates.
 The worst point is at the tiles' supply pins, between bump rows. The
 power-virus figure from the sign-off will replace the 0.3 activity.
 
+First placement and global route
+--------------------------------
+
+The top was placed with the provisional tile abstract (from the floorplanned
+tile, with flip-flop arcs), and the figures below rest on it and on the
+typical-only SRAM views, so they are estimates. The global route left out the
+three clock nets, which have no tree yet, and ran 15 rip-up iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - spine 124.20 um
+     - spine 189.00 um
+   * - cells, SLVT share
+     - 123,141, 23.0%
+     - about the same
+   * - spine utilization (cells over rows)
+     - 53.8%
+     -
+   * - setup WNS, TNS at SS (ps)
+     - -267.0, -793.5
+     - -266.7, -774.7
+   * - worst core_clk setup slack at SS (ps)
+     - +17.7
+     -
+   * - hold WNS at FF, SS (ps)
+     - +14.0, +39.9
+     - +14.0, +39.5
+   * - hold buffers
+     - 739
+     -
+   * - global route overflow on M4, M6 (all gcells)
+     - 39,801, 30,108
+     - 2,144, 1,873
+   * - horizontal overflow gcells in the spine over an SRAM
+     - 5,767
+     - 1,014
+
+The three failing setup paths run from the core reset pipeline
+(``u_test_ctrl.pin_reset_stage2``) to ``axil_awready``, ``axil_wready`` and
+``axil_arready``. Those ports are gated by ``core_in_reset`` and ``ctl_rst_n``
+without a register, so a ``core_clk`` register and an input port reach a
+``ctl_clk`` output that keeps only half a ``ctl_clk`` period outside the block.
+No placement can meet them. Every ``core_clk`` path meets timing.
+
+The spine does not route at 124.20 um. The route guides cross the middle
+column boundaries and SRAMs with 3,400 to 4,700 nets on M2, M4 and M6
+(``spine_tracks.rpt``), about three times the bus count above. Most of them
+are the top's own logic (the top has 123,000 cells, against about 18,000
+planned), so the spine's height is set by that logic and not by the buses. A
+spine of 189 um removes most of the horizontal overflow but not all of it.
+The ports that cross a tile on M7 also overflow, at both heights, where the
+router puts their vertical runs on M3 and M5 over the tiles. Review finding
+R11 is therefore not met, and the floorplan needs a decision on the top's
+size before the spine height is fixed.
+
 Scan chains
 -----------
 

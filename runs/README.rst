@@ -72,10 +72,10 @@ pictures: ``tile_place.png`` and ``top_place.png``.
    * - top-place-2
      - top
      - global route
-     - -265.4
-     - -5,436.5
-     - -3.9
-     - 0 on M4 and M6 over SRAMs, a few gcells of 1 to 4 elsewhere
+     - -590.1 (placed: -267.0)
+     - -51,524.6
+     - -4.9
+     - 5,767 gcells over the SRAM columns
      - not run
      - 400.00 x 344.52 um, 123,610 cells
      - ``top-place-2.rst``

@@ -16,7 +16,7 @@ and `dispatch_top`, which holds the eleven SRAMs on a central spine.
 
 The design is **not signed off**. Both levels are placed on the designed
 floorplan. The tile's clock tree is built and its first detailed route has
-not finished; the top has been routed globally only. Both levels are about
+not finished; the top has been routed globally only, with overflow in the spine. Both levels are about
 twice their planned size (see `runs/tile-place-1.rst`). The table below gives
 each target against the latest measured figure and the run that made it;
 open items stand in `signoff/pending`.
@@ -27,7 +27,7 @@ open items stand in `signoff/pending`.
 | header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, run `mutants-3` |
 | tile setup slack at SS, placed, ideal clocks | 0 ps | +7.5 ps | `tile-place-1` |
 | tile hold slack at FF, placed, ideal clocks | 0 ps | +13.9 ps | `tile-place-1` |
-| top setup slack at SS, global route, ideal clocks | 0 ps | -265.4 ps (AXI4-Lite readies, chain stage merge, neighbor stage 2 outputs) | `top-place-2` |
+| top setup slack at SS, placed, ideal clocks | 0 ps | -267.0 ps, all of it on the three AXI4-Lite ready outputs; worst `core_clk` path +17.7 ps; -590.1 ps with global-route parasitics | `top-place-2` |
 | tile utilization | 58% | 57.9% | `tile-place-1` |
 | tile width | multiple of 100 um | 100.00 x 115.56 um | `tile-place-1` |
 | SLVT cells per level | at most 25% | tile 0%, top 22.9% | `tile-place-1`, `top-place-2` |
@@ -35,7 +35,7 @@ open items stand in `signoff/pending`.
 | static IR drop, top (estimate) | at most 1.9% | VDD 1.70%, VSS 1.76% (typical corner, uniform activity, not the power virus) | `top-place-2` |
 | cells, eight tiles and top | about 218,000 | 8 x 51,557 + 123,610 = 536,066 placed (the top from an early netlist; 107,886 at synthesis today) | `tile-place-1`, `top-place-2` |
 | testbench mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | `mutants-3` |
-| spine tracks at SRAM columns (R11) | no M4 or M6 overflow | 0 overflowing gcells | `top-place-2` |
+| spine tracks at SRAM columns (R11) | no overflow | 5,767 horizontal-overflow gcells over the SRAM columns; M4 39,801 and M6 30,108 overflows in all | `top-place-2` |
 | sign-off, every level and mode | SIGNOFF PASS | not run in full | |
 
 Figures marked as estimates rest on the SRAMs' typical-only views and on
