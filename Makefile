@@ -25,7 +25,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # layout pictures for runs/, scaled from the flow's reports
-RUN_PICTURES := runs/tile_place.png runs/top_place.png
+RUN_PICTURES := runs/tile_place.png runs/top_place.png runs/tile_final.png
 
 pictures: $(RUN_PICTURES)
 
@@ -38,3 +38,6 @@ runs/top_place.png: $(BUILD)/top/reports/place.png scripts/scale_picture.py
 # the place stages write these pictures
 $(BUILD)/tile/reports/place.png: $(BUILD)/tile/place.odb ;
 $(BUILD)/top/reports/place.png: $(BUILD)/top/place.odb ;
+
+runs/tile_final.png: $(BUILD)/tile/reports/final.png scripts/scale_picture.py
+	klayout -zz -rd src=$< -rd dst=$@ -rd width=500 -r scripts/scale_picture.py

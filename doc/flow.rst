@@ -408,9 +408,9 @@ arrival with the tree in place. Setup and then hold are repaired at both
 corners, with the hold margin of the placement stage (15 ps). Hold repair
 may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which are
 otherwise barred with the other fractional drives. Every port pays about
-10% of the clock insertion delay in hold, because the early and late
-derates act on the register's clock but not on the outside arrival at the
-mean. With plain buffers the repair put about three into each port path
+10% of the clock insertion delay in hold, because the outside arrival
+follows the early clock of the reference register and the check the late
+clock of the port register, with no common path credited. With plain buffers the repair put about three into each port path
 (3,292 in the south 10 um), and with the delay cells it needs 1,339 there.
 
 Routing
@@ -431,9 +431,9 @@ the decaps.
 The stage writes ``groute.odb`` and is then judged. It stops, before
 detailed routing, when any global route cell overflows, when setup at the
 slow corner is below -20 ps, or when hold at the fast corner is negative.
-Setup was found 20 to 45 ps better after detailed routing than at global
-route, so a small miss is carried on. Detailed routing is on M2 to M6,
-which meets the tile's rule that no signal rises above M6.
+Detailed routing is on M2 to M6, which meets the tile's rule that no
+signal rises above M6. Note that setup on the extracted layout has come
+out 44 ps worse than at global route, not better.
 
 ASAP7 has no antenna rules, so ``check_antennas`` runs but has nothing to
 find.
@@ -467,6 +467,102 @@ the functional SDC without ``set_driving_cell``, which
 The mode ports are left free, so the shift paths have arcs too. The
 derates stay in the views, because the top does not derate timing checks
 of a macro.
+
+Routed results
+--------------
+
+Figures of the routed tile at ``LANES`` = 4, from the stage reports.
+Setup is at the slow corner and hold at the fast corner, in ps. Cells
+exclude taps, decaps and fill, and utilization counts cells and taps over
+the core. The final row is on parasitics extracted from the routed layout
+and agrees with the sign-off timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - router violations
+     - cells
+     - utilization
+   * - placement
+     - +7.5
+     - 0
+     - +13.9
+     -
+     -
+     - 51,557
+     - 57.9%
+   * - clock tree, after repair
+     - -0.8
+     - -2.0
+     - +13.5
+     -
+     -
+     - 52,834
+     - 59.8%
+   * - global route, before repair
+     - -85.1
+     - -22,156
+     - +8.6
+     - 0
+     -
+     -
+     -
+   * - global route, after repair
+     - +1.1
+     - 0
+     - +15.0
+     - 0
+     -
+     - 52,900
+     - 59.8%
+   * - detailed route, extracted
+     - -42.7
+     - -1,876
+     - +12.0
+     -
+     - 0
+     - 52,900
+     - 59.8%
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock figure
+     - slow
+     - fast
+   * - mean insertion delay at the registers
+     - 218 ps
+     - 128 ps
+   * - skew over all registers
+     - 61 ps
+     - 45 ps
+   * - farthest register from the mean
+     - 42 ps
+     - 26 ps
+   * - worst clock pin slew
+     - 55 ps
+     -
+   * - clock buffers
+     - 399
+     -
+
+The routed tile has 375,208 um of signal wire (M2 89,053, M3 145,677,
+M4 72,453, M5 62,504 and M6 5,521 um) and 647,756 vias. Detailed routing
+took 77 minutes on four threads and reached no violation in its eighth
+pass. The clock stage takes about 3 minutes, global routing with its
+repairs 8 minutes, the final stage 3 and the views 3.
+
+The worst setup paths start at the ungated issue registers of the tile
+interface (``issue_lane_q``) and end in a lane (``mem_request_wdata``,
+``execute_b_stored``). The lane registers behind their clock gates are
+clocked about 35 ps before the ungated registers, so these paths lose
+that much to skew. The loss grew from global route to the extracted
+layout, and the repair on global route parasitics did not hold.
 
 Constraints
 -----------

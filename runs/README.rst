@@ -79,3 +79,13 @@ pictures: ``tile_place.png`` and ``top_place.png``.
      - not run
      - 400.00 x 344.52 um, 123,610 cells
      - ``top-place-2.rst``
+   * - tile-route-2
+     - tile
+     - GDS and views; sign-off run
+     - -42.7
+     - -1,876
+     - +12.0
+     - 0 at global route
+     - 0 router, 70 deck markers (V1.S.3)
+     - 52,900 cells, 59.8%
+     - ``tile-route-2.rst``

@@ -15,8 +15,9 @@ and `dispatch_top`, which holds the eleven SRAMs on a central spine.
 ![placed top](runs/top_place.png)
 
 The design is **not signed off**. Both levels are placed on the designed
-floorplan. The tile's clock tree is built and its first detailed route has
-not finished; the top has been routed globally only, with overflow in the spine. Both levels are about
+floorplan. The tile is routed to GDS with its views written, and its first
+sign-off run fails on setup (-42.7 ps), slew and one DRC rule (see
+`runs/tile-route-2.rst`); the top has been routed globally only, with overflow in the spine. Both levels are about
 twice their planned size (see `runs/tile-place-1.rst`). The table below gives
 each target against the latest measured figure and the run that made it;
 open items stand in `signoff/pending`.
