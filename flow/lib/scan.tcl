@@ -26,6 +26,34 @@ proc scan_swap {enable_port} {
   return $swapped
 }
 
+# Clock gates that synthesis inferred come with the test enable tied low.
+# They take the scan enable, so that every register behind them shifts.
+proc scan_gates {enable {skip_clocks {}}} {
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set tie [$test_enable getNet]
+    if {$tie eq "NULL" || [lsearch -exact $skip_clocks [[[$inst findITerm CLK] getNet] getName]] >= 0} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      $test_enable disconnect
+      $test_enable connect $enable
+      incr joined
+    }
+  }
+  return $joined
+}
+
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -55,7 +55,14 @@ set dont_use_args {}
 foreach cell $kit_synth_dont_use {
   lappend dont_use_args -dont_use $cell
 }
+# clock gates for enabled registers
+# A register with an enable costs a multiplexer a bit, because the kit has no
+# enable flip-flop, so registers that share an enable go behind one gate. The
+# gate's test enable is tied low here and joined to scan_en when scan goes in.
+# Registers whose synchronous reset overrides the enable keep the multiplexer.
 set flop_flavour [lindex $kit_flavours 0]
+clockgate -pos ICGx1_ASAP7_75t_$flop_flavour ENA:CLK:GCLK -tie_lo SE -min_net_size $synth_gate_min_flops
+
 set flop_lib [lsearch -inline -glob $kit_libs(slow) "*SEQ_$kit_flavour_lib($flop_flavour)_*"]
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt -purge
@@ -76,7 +83,6 @@ abc -script $::env(FLOW_HOME)/scripts/$synth_abc_script {*}$map_args {*}$dont_us
 flatten
 opt_clean -purge
 hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
-splitnets -ports
 opt_clean -purge
 check -assert -mapped
 

@@ -8,6 +8,7 @@ link_design $design_name
 # scan flops
 set swapped [scan_swap $scan_enable_port]
 puts "scan swap: $swapped flops"
+puts "scan gates: [scan_gates [port_net $scan_enable_port]] joined to $scan_enable_port"
 
 # synthesis buffers go, repair_design buffers again on placed wires
 remove_buffers

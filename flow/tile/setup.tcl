@@ -8,6 +8,9 @@ array set macro_libs {slow {} fast {} typical {}}
 # Mapping sees LVT and RVT only. SLVT is left to timing repair, and the
 # stage reports count it against the limit of a quarter of the cells.
 set synth_abc_script abc_speed.script
+# Fewer than eight registers on one enable keep their multiplexers, since a
+# gate then saves too little to pay for its own clock branch.
+set synth_gate_min_flops 8
 set synth_flavours {L R}
 
 # constraints

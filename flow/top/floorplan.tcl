@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan swap: $swapped flops"
+puts "scan gates: [scan_gates $scan_enable tck] joined to scan_en"
 
 # synthesis buffers go, repair_design buffers again on placed wires
 remove_buffers
