@@ -206,15 +206,16 @@ Units
        read-modify-write, fetch register
    * - memory arbiter
      - ``mem_chain_stage``, ``mem_port``
-     - one stage a column, round-robin by tile, tag insertion; port
-       registers, drain window; responses back by tag. Each beat carries a
-       flag that is set when its tile number is above that of the beat
-       before it, and an upstream beat with the flag keeps the turn, so
-       every tile behind a stage gets one beat a round.
+     - one register stage a column, round-robin by tile, tag insertion;
+       port registers, drain window; responses back by tag. Each beat
+       carries a flag that is set when its tile number is above that of the
+       beat before it, and an upstream beat with the flag keeps the turn,
+       so every tile behind a stage gets one beat a round.
    * - egress
      - ``reply_chain_stage``, ``egress``
-     - one stage a column; 64-entry reply SRAM as a FIFO; output register.
-       The stages take turns by tile in the same way as the memory arbiter.
+     - one register stage a column; 64-entry reply SRAM as a FIFO; output
+       register. The stages take turns by tile in the same way as the
+       memory arbiter.
    * - control registers
      - ``ctl_axil``, ``core_regs``
      - AXI4-Lite slave on ``ctl_clk``; registers, counters and table access
@@ -316,11 +317,11 @@ and registered inside the tile next to its pins, in both directions.
      - 256
      - in
      - eight instructions, the lowest address in bits 31:0
-   * - ``mem_req_valid``, ``mem_req_ready``
+   * - ``mem_req_valid``, ``mem_req_taken``
      - 1
      - out, in
-     - memory request handshake; ``mem_req_ready`` is the top stage's
-       registered ready
+     - memory request, and the one-cycle pulse of the column's stage that
+       has captured it
    * - ``mem_req_write``
      - 1
      - out
@@ -349,10 +350,11 @@ and registered inside the tile next to its pins, in both directions.
      - 128
      - in
      - response data
-   * - ``reply_valid``, ``reply_ready``
+   * - ``reply_valid``, ``reply_taken``
      - 1
      - out, in
-     - reply handshake, registered ready
+     - reply, and the one-cycle pulse of the column's stage that has
+       captured it
    * - ``reply_data``
      - 256
      - out
@@ -379,9 +381,60 @@ and registered inside the tile next to its pins, in both directions.
      - out
      - chain outputs
 
-Handshakes across the spine use registered ready: a sender may send while
-the ready it sampled is 1, and every receiver has room for the two beats
-that can be in flight after it drops ready.
+Memory requests and replies leave the tile by valid and taken, so that the
+spine keeps no room for beats in flight. The tile's output register holds
+its beat unchanged until the tile's input register on the taken pin reads 1.
+In that cycle the output register loads the next granted beat or clears its
+valid. A lane is granted only into an output register that is empty or is
+being emptied in that cycle, so no beat is lost and none is sent twice.
+
+The stage of the tile's column captures the beat into its own register in a
+cycle in which it grants that tile, and drives taken from a flip-flop for
+exactly one cycle after the capture. It ignores the tile's valid in the two
+cycles after a capture, because the pins still show the captured beat until
+the registered taken has reached the output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - tile pins
+     - stage
+   * - t
+     - beat B valid
+     - grants the tile and captures B
+   * - t + 1
+     - B
+     - taken is 1; the tile's valid is ignored
+   * - t + 2
+     - B; the tile's taken register is 1
+     - the tile's valid is ignored
+   * - t + 3
+     - the next beat, or valid at 0
+     - may grant the tile again
+
+A tile therefore sends at most one beat every three cycles on each of the two
+ports. This is enough because each lane has at most one memory access
+outstanding, and at the required rate a tile receives a message about every
+20 cycles. No beat is taken or sent
+while the tile or the stage is in reset, and after the tile's reset both
+valids are 0.
+
+Spine chains. Each chain stage has one register (valid, tile flag and data)
+and takes a beat from the stage upstream or from one of its two tiles when
+that register is empty or is being emptied in the same cycle. Its ready to
+the stage upstream is therefore the grant to that input. It follows the
+ready from downstream without a register, since a stage can take a beat when
+its valid is 0 or its downstream ready is 1, and so passes through all four
+stages in one cycle. At
+the end of each chain the ready comes from a register. ``mem_port`` holds a
+spare entry beside its port register, so that it takes a beat every cycle
+under a registered ready. ``egress`` writes every beat that arrives under
+its ready into the reply SRAM in that cycle, and drops the ready for one
+cycle when a waiting read has the turn at the SRAM's single port. A reply
+stage counts a beat that it is capturing as not empty, because a BIST start
+on the reply SRAM must find the whole reply path empty one cycle ahead of
+the reply queue's registered ready.
 
 Lanes
 -----

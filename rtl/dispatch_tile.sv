@@ -17,7 +17,7 @@ module dispatch_tile #(
   input  logic [5:0]       fetch_rsp_row,
   input  logic [255:0]     fetch_rsp_data,
   output logic             mem_req_valid,
-  input  logic             mem_req_ready,
+  input  logic             mem_req_taken,
   output logic             mem_req_write,
   output logic [2:0]       mem_req_lane,
   output logic [47:0]      mem_req_addr,
@@ -26,7 +26,7 @@ module dispatch_tile #(
   input  logic [2:0]       mem_rsp_lane,
   input  logic [127:0]     mem_rsp_data,
   output logic             reply_valid,
-  input  logic             reply_ready,
+  input  logic             reply_taken,
   output logic [255:0]     reply_data,
   output logic [LANES-1:0] done,
   output logic [LANES-1:0] done_error,
@@ -54,11 +54,11 @@ module dispatch_tile #(
   logic [2:0]   fetch_rsp_lane_q;
   logic [5:0]   fetch_rsp_row_q;
   logic [255:0] fetch_rsp_data_q;
-  logic         mem_req_ready_q;
+  logic         mem_req_taken_q;
   logic         mem_rsp_valid_q;
   logic [2:0]   mem_rsp_lane_q;
   logic [127:0] mem_rsp_data_q;
-  logic         reply_ready_q;
+  logic         reply_taken_q;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
@@ -68,15 +68,15 @@ module dispatch_tile #(
     if (!reset_n) begin
       issue_valid_q <= 1'b0;
       fetch_rsp_valid_q <= 1'b0;
-      mem_req_ready_q <= 1'b0;
+      mem_req_taken_q <= 1'b0;
       mem_rsp_valid_q <= 1'b0;
-      reply_ready_q <= 1'b0;
+      reply_taken_q <= 1'b0;
     end else begin
       issue_valid_q <= issue_valid;
       fetch_rsp_valid_q <= fetch_rsp_valid;
-      mem_req_ready_q <= mem_req_ready;
+      mem_req_taken_q <= mem_req_taken;
       mem_rsp_valid_q <= mem_rsp_valid;
-      reply_ready_q <= reply_ready;
+      reply_taken_q <= reply_taken;
     end
   end
 
@@ -171,7 +171,7 @@ module dispatch_tile #(
   ) u_mem_arb (
     .clk           (clk),
     .rst_n         (reset_n),
-    .ready         (mem_req_ready_q),
+    .taken         (mem_req_taken_q),
     .request       (mem_request),
     .request_write (mem_request_write),
     .request_addr  (mem_request_addr),
@@ -189,7 +189,7 @@ module dispatch_tile #(
   ) u_reply_arb (
     .clk          (clk),
     .rst_n        (reset_n),
-    .ready        (reply_ready_q),
+    .taken        (reply_taken_q),
     .request      (reply_request),
     .request_high (reply_request_high),
     .request_data (reply_request_data),

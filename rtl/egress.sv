@@ -31,25 +31,34 @@ module egress (
   logic         count_reply_q;
 
   logic         engine_owns;
-  logic         want_write;
   logic         want_read;
   logic         do_write;
   logic         do_read;
   logic         out_ready;
   logic         out_valid;
   logic [255:0] sram_rd;
+  logic [6:0]   count_next;
+  logic         prefer_read_next;
+  logic         read_turn;
+  logic         chain_ready_q;
 
   assign engine_owns = bist_run || bist_busy;
 
+  // The chain ready is registered, so a beat offered under it is always
+  // written in that cycle. It promises room one cycle ahead and is dropped
+  // for a cycle when a waiting read has the turn.
+  assign chain_ready = chain_ready_q;
+  assign do_write = chain_valid && chain_ready_q;
+
   // Reads are issued only when the output register is sure to have room
   // for the row in the next cycle, since the macro output is not held.
-  assign want_write = chain_valid && (count != 7'd64) && !engine_owns;
   assign want_read = (count != 7'd0) && out_ready && !(out_valid && read_pending) && !engine_owns;
+  assign do_read = want_read && !do_write;
 
   // one port, reads and writes take turns when both wait
-  assign do_read = want_read && (prefer_read || !want_write);
-  assign do_write = want_write && !do_read;
-  assign chain_ready = do_write;
+  assign count_next = count + 7'(do_write) - 7'(do_read);
+  assign prefer_read_next = do_write || (prefer_read && !do_read);
+  assign read_turn = prefer_read_next && (count_next != 7'd0) && out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,6 +67,7 @@ module egress (
       count <= '0;
       read_pending <= 1'b0;
       prefer_read <= 1'b0;
+      chain_ready_q <= 1'b0;
     end else begin
       if (do_write) begin
         write_pointer <= write_pointer + 6'd1;
@@ -65,13 +75,10 @@ module egress (
       if (do_read) begin
         read_pointer <= read_pointer + 6'd1;
       end
-      count <= count + 7'(do_write) - 7'(do_read);
+      count <= count_next;
       read_pending <= do_read;
-      if (do_write) begin
-        prefer_read <= 1'b1;
-      end else if (do_read) begin
-        prefer_read <= 1'b0;
-      end
+      prefer_read <= prefer_read_next;
+      chain_ready_q <= (count_next != 7'd64) && !engine_owns && !read_turn;
     end
   end
 

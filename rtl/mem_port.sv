@@ -34,7 +34,13 @@ module mem_port #(
   localparam int WIDTH = 1 + 6 + 45 + 64 + 2;
 
   logic             admit;
-  logic             skid_ready;
+  logic             main_advance;
+  logic             main_valid;
+  logic [WIDTH-1:0] main_data;
+  logic             spare_valid;
+  logic             spare_next;
+  logic [WIDTH-1:0] spare_data;
+  logic             chain_ready_q;
   logic             strobe_low;
   logic             strobe_high;
   logic [WIDTH-1:0] request_data;
@@ -50,25 +56,43 @@ module mem_port #(
   logic [7:0]   rsp_tag_q;
   logic [127:0] rsp_data_q;
 
-  // request path; nothing enters during the drain window
-  assign admit = chain_valid && !mem_drain;
-  assign chain_ready = skid_ready && !mem_drain;
+  // request path
+  // The chain ready is a register, so a spare entry takes the beat that
+  // arrives in the cycle after the port register fills. Nothing enters
+  // during the drain window.
+  assign chain_ready = chain_ready_q;
+  assign admit = chain_valid && chain_ready_q;
+  assign main_advance = !main_valid || mem_req_ready;
+  assign spare_next = !main_advance && (spare_valid || admit);
   assign strobe_low = chain_write && !chain_addr[3];
   assign strobe_high = chain_write && chain_addr[3];
   assign request_data = {chain_write, chain_tag, chain_addr, chain_wdata, strobe_high, strobe_low};
 
-  skid_buffer #(
-    .WIDTH (WIDTH)
-  ) u_request (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (admit),
-    .in_ready  (skid_ready),
-    .in_data   (request_data),
-    .out_valid (mem_req_valid),
-    .out_ready (mem_req_ready),
-    .out_data  ({request_write, request_tag, request_addr, request_wdata, request_strobe_high, request_strobe_low})
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      chain_ready_q <= 1'b0;
+    end else begin
+      if (main_advance) begin
+        main_valid <= spare_valid || admit;
+      end
+      spare_valid <= spare_next;
+      chain_ready_q <= !spare_next && !mem_drain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_advance && (spare_valid || admit)) begin
+      main_data <= spare_valid ? spare_data : request_data;
+    end
+    if (admit && !main_advance) begin
+      spare_data <= request_data;
+    end
+  end
+
+  assign mem_req_valid = main_valid;
+  assign {request_write, request_tag, request_addr, request_wdata, request_strobe_high, request_strobe_low} = main_data;
 
   assign mem_req_write = request_write;
   assign mem_req_addr = {request_addr, 3'b000};

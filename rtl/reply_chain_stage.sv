@@ -8,11 +8,11 @@ module reply_chain_stage (
   input  logic [255:0] up_data,
 
   input  logic         north_valid,
-  output logic         north_ready,
+  output logic         north_taken,
   input  logic [255:0] north_data,
 
   input  logic         south_valid,
-  output logic         south_ready,
+  output logic         south_taken,
   input  logic [255:0] south_data,
 
   output logic         down_valid,
@@ -23,16 +23,9 @@ module reply_chain_stage (
   output logic         empty
 );
 
-  logic [255:0] pin_data [2];
-  logic [1:0]   pin_valid;
-
-  // One holding register a tile. Ready is raised only when no earlier
-  // ready is still in flight, so at most one beat is ever waiting here.
-  logic [255:0] hold_data [2];
-  logic [1:0]   hold_valid;
-  logic [1:0]   hold_next;
-  logic [1:0]   ready_q;
-  logic [1:0]   ready_prev;
+  logic [1:0]   taken_q;
+  logic [1:0]   taken_prev;
+  logic [1:0]   tile_request;
 
   logic [1:0]   last_grant;
   logic         up_keeps_turn;
@@ -40,49 +33,27 @@ module reply_chain_stage (
   logic         north_first;
   logic         south_first;
   logic [2:0]   request;
+  logic [2:0]   choice;
   logic [2:0]   grant;
-  logic [1:0]   grant_index;
+  logic [1:0]   choice_index;
   logic         stage_ready;
-  logic         stage_valid;
   logic         stage_higher;
   logic [255:0] stage_data;
 
-  assign pin_valid = {south_valid, north_valid};
-  assign pin_data[0] = north_data;
-  assign pin_data[1] = south_data;
+  // tile beats
+  // A tile holds its beat at the pins until its registered taken lands, two
+  // cycles after the capture, so its valid is ignored in those two cycles.
+  assign tile_request = {south_valid, north_valid} & ~taken_q & ~taken_prev;
 
-  // tile holding registers
-  assign hold_next = (hold_valid & ~grant[2:1]) | pin_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= '0;
-      ready_q <= '0;
-      ready_prev <= '0;
-    end else begin
-      hold_valid <= hold_next;
-      ready_q <= ~hold_next & ~ready_q & ~ready_prev;
-      ready_prev <= ready_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 2; t++) begin
-      if (pin_valid[t]) begin
-        hold_data[t] <= pin_data[t];
-      end
-    end
-  end
-
-  assign north_ready = ready_q[0];
-  assign south_ready = ready_q[1];
+  assign north_taken = taken_q[0];
+  assign south_taken = taken_q[1];
 
   // round robin by tile
   // each beat carries a flag set when its tile number is above that of the
   // beat before it on the chain, and an upstream beat with the flag keeps the
   // turn, so the tiles behind the stage are served in number order, one beat
   // each a round, with no compare of tile numbers on the grant path
-  assign request = {hold_valid, up_valid} & {3{stage_ready}};
+  assign request = {tile_request, up_valid};
   assign up_keeps_turn = (last_grant == 2'd0) && up_higher;
 
   // input that leads the rotation
@@ -90,31 +61,26 @@ module reply_chain_stage (
   assign north_first = (last_grant == 2'd0) && !up_higher;
   assign south_first = last_grant[0];
 
-  assign grant[0] = request[0] && (up_first || (north_first && !request[1] && !request[2]) || (south_first && !request[2]));
-  assign grant[1] = request[1] && (north_first || (south_first && !request[2] && !request[0]) || (up_first && !request[0]));
-  assign grant[2] = request[2] && (south_first || (up_first && !request[0] && !request[1]) || (north_first && !request[1]));
-  assign grant_index = {grant[2], grant[1]};
+  assign choice[0] = request[0] && (up_first || (north_first && !request[1] && !request[2]) || (south_first && !request[2]));
+  assign choice[1] = request[1] && (north_first || (south_first && !request[2] && !request[0]) || (up_first && !request[0]));
+  assign choice[2] = request[2] && (south_first || (up_first && !request[0] && !request[1]) || (north_first && !request[1]));
+  assign choice_index = {choice[2], choice[1]};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_grant <= '0;
-    end else if (request != '0) begin
-      last_grant <= grant_index;
-    end
-  end
-
+  // The ready ripples from the reply queue through every stage in one
+  // cycle, so it enters the choice only at the last gate.
+  assign stage_ready = !down_valid || down_ready;
+  assign grant = choice & {3{stage_ready}};
   assign up_ready = grant[0];
-  assign stage_valid = request != '0;
 
   always_comb begin
-    case (grant_index)
+    case (choice_index)
       2'd1: begin
         stage_higher = last_grant == 2'd0;
-        stage_data = hold_data[0];
+        stage_data = north_data;
       end
       2'd2: begin
         stage_higher = last_grant != 2'd2;
-        stage_data = hold_data[1];
+        stage_data = south_data;
       end
       default: begin
         stage_higher = up_keeps_turn;
@@ -123,19 +89,34 @@ module reply_chain_stage (
     endcase
   end
 
-  skid_buffer #(
-    .WIDTH (1 + 256)
-  ) u_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (stage_valid),
-    .in_ready  (stage_ready),
-    .in_data   ({stage_higher, stage_data}),
-    .out_valid (down_valid),
-    .out_ready (down_ready),
-    .out_data  ({down_higher, down_data})
-  );
+  // stage register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant <= '0;
+      down_valid <= 1'b0;
+      taken_q <= '0;
+      taken_prev <= '0;
+    end else begin
+      if (grant != '0) begin
+        last_grant <= choice_index;
+      end
+      if (stage_ready) begin
+        down_valid <= request != '0;
+      end
+      taken_q <= grant[2:1];
+      taken_prev <= taken_q;
+    end
+  end
 
-  assign empty = (hold_valid == '0) && !down_valid;
+  always_ff @(posedge clk) begin
+    if (grant != '0) begin
+      down_higher <= stage_higher;
+      down_data <= stage_data;
+    end
+  end
+
+  // A beat that is being captured counts, because the reply queue's ready
+  // is registered and a BIST start must find the whole path empty.
+  assign empty = !down_valid && (tile_request == '0);
 
 endmodule

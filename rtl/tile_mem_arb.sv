@@ -3,7 +3,7 @@ module tile_mem_arb #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                ready,
+  input  logic                taken,
   input  logic [LANES-1:0]    request,
   input  logic [LANES-1:0]    request_write,
   input  logic [48*LANES-1:0] request_addr,
@@ -16,16 +16,19 @@ module tile_mem_arb #(
   output logic [63:0]         mem_req_wdata
 );
 
-  // round robin
-  // a beat is sent only while the sampled ready is 1, and every valid cycle
-  // at the pins is one beat, because the receiver keeps room for the beats
-  // in flight after it drops ready
+  // The output register holds its beat until the registered taken returns,
+  // so a lane is granted only into an empty register or one that is being
+  // emptied in this cycle.
+  logic             free;
   logic [LANES-1:0] after_last;
   logic [LANES-1:0] eligible;
   logic [LANES-1:0] upper;
   logic [LANES-1:0] candidates;
 
-  assign eligible = ready ? request : '0;
+  assign free = !mem_req_valid || taken;
+
+  // round robin
+  assign eligible = free ? request : '0;
   assign upper = eligible & after_last;
   assign candidates = (upper != '0) ? upper : eligible;
   assign grant = candidates & ~(candidates - LANES'(1));
@@ -60,13 +63,18 @@ module tile_mem_arb #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_req_valid <= 1'b0;
-    end else begin
+    end else if (free) begin
       mem_req_valid <= grant != '0;
     end
-    mem_req_write <= selected_write;
-    mem_req_lane <= selected_lane;
-    mem_req_addr <= selected_addr;
-    mem_req_wdata <= selected_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant != '0) begin
+      mem_req_write <= selected_write;
+      mem_req_lane <= selected_lane;
+      mem_req_addr <= selected_addr;
+      mem_req_wdata <= selected_wdata;
+    end
   end
 
 endmodule

@@ -3,7 +3,7 @@ module tile_reply_arb #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 ready,
+  input  logic                 taken,
   input  logic [LANES-1:0]     request,
   input  logic [LANES-1:0]     request_high,
   input  logic [512*LANES-1:0] request_data,
@@ -12,13 +12,17 @@ module tile_reply_arb #(
   output logic [255:0]         reply_data
 );
 
-  // round robin, sent only while the sampled ready is 1
+  // the output register holds its beat until the registered taken returns
+  logic             free;
   logic [LANES-1:0] after_last;
   logic [LANES-1:0] eligible;
   logic [LANES-1:0] upper;
   logic [LANES-1:0] candidates;
 
-  assign eligible = ready ? request : '0;
+  assign free = !reply_valid || taken;
+
+  // round robin
+  assign eligible = free ? request : '0;
   assign upper = eligible & after_last;
   assign candidates = (upper != '0) ? upper : eligible;
   assign grant = candidates & ~(candidates - LANES'(1));
@@ -46,10 +50,15 @@ module tile_reply_arb #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reply_valid <= 1'b0;
-    end else begin
+    end else if (free) begin
       reply_valid <= grant != '0;
     end
-    reply_data <= selected_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant != '0) begin
+      reply_data <= selected_data;
+    end
   end
 
 endmodule

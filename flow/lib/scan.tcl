@@ -82,9 +82,15 @@ proc scan_order {flops strip_width} {
   return $ordered
 }
 
-# The database keeps bus bits escaped, as in scan_in\[0\].
+# A bus port's bit is named scan_in[0]. A port that synthesis split into
+# bits keeps its brackets escaped, as in scan_in\[0\].
 proc port_bterm {name} {
-  return [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    set port [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  return $port
 }
 
 proc port_net {name} {
