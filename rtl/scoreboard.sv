@@ -44,9 +44,22 @@ module scoreboard
     lock_key_t  key;
   } entry_t;
 
+  typedef struct packed {
+    logic       valid;
+    logic       dispatched;
+    logic       in_flight;
+    logic       settling;
+    logic       flag;
+  } state_t;
+
+  localparam int PAYLOAD_WIDTH = $bits(entry_t) - $bits(state_t);
+
   entry_t [N-1:0] entries;
   entry_t [N:0]   updated;
   entry_t inserted;
+
+  state_t [N-1:0]             state_q;
+  logic [N-1:0][PAYLOAD_WIDTH-1:0] payload_q;
 
   logic [N-1:0] removal;
   logic [N-1:0] gap;
@@ -123,16 +136,29 @@ module scoreboard
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
       if (!rst_n || clear) begin
-        entries[i].valid <= 1'b0;
-        entries[i].dispatched <= 1'b0;
-        entries[i].in_flight <= 1'b0;
-        entries[i].settling <= 1'b0;
-        entries[i].flag <= 1'b0;
+        state_q[i] <= '0;
       end else if (move[i]) begin
-        entries[i] <= updated[i+1];
+        state_q[i] <= updated[i+1][$bits(entry_t)-1 -: $bits(state_t)];
       end else begin
-        entries[i] <= updated[i];
+        state_q[i] <= updated[i][$bits(entry_t)-1 -: $bits(state_t)];
       end
+    end
+  end
+
+  // Odd entries keep their payload inverted. The scan flip-flop has only an
+  // inverted output, so a payload that falls one place then goes straight
+  // from one flip-flop to the next without an inverter.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (rst_n && !clear && move[i]) begin
+        payload_q[i] <= updated[i+1][PAYLOAD_WIDTH-1:0] ^ {PAYLOAD_WIDTH{i % 2 == 1}};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      entries[i] = {state_q[i], payload_q[i] ^ {PAYLOAD_WIDTH{i % 2 == 1}}};
     end
   end
 

@@ -71,12 +71,22 @@ setundef -zero
 # mapping for delay
 # The stock full-adder map is left out, because a ripple of full adders is
 # too slow for 64-bit sums.
+set abc_script $::env(FLOW_HOME)/scripts/$synth_abc_script
+if {[info exists synth_abc_unbuffered] && $synth_abc_unbuffered} {
+  set stream [open $abc_script r]
+  set text [read $stream]
+  close $stream
+  set abc_script $out_dir/abc.script
+  set stream [open $abc_script w]
+  puts -nonewline $stream [regsub -line -all {^buffer .*\n} $text {}]
+  close $stream
+}
 set constraint_file $out_dir/abc.constr
 set stream [open $constraint_file w]
 puts $stream "set_driving_cell BUFx2_ASAP7_75t_$flop_flavour"
 puts $stream "set_load 3.898"
 close $stream
-abc -script $::env(FLOW_HOME)/scripts/$synth_abc_script {*}$map_args {*}$dont_use_args \
+abc -script $abc_script {*}$map_args {*}$dont_use_args \
   -constr $constraint_file -D $clock_period
 
 # flat netlist

@@ -3,6 +3,24 @@ open_stage $out_dir/floorplan.odb
 
 global_placement -timing_driven -density $place_density
 
+# the clock port above a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan: clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
 # scan chains
 # Flops are taken in west-to-east strips. Code flops go only on the even chains, which end in a
 # tile's masked chain 0. The ctl_clk flops open chain 9 and hand over to core_clk through a
@@ -22,7 +40,7 @@ foreach inst [scan_order [scan_flops] $scan_strip_width] {
   }
   if {$matched} {
     lappend code $inst
-  } elseif {[[[$inst findITerm CLK] getNet] getName] eq "ctl_clk"} {
+  } elseif {[clock_root [$inst findITerm CLK]] eq "ctl_clk"} {
     lappend control $inst
   } else {
     lappend other $inst
@@ -97,18 +115,20 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
   set previous [port_net "scan_in\[$chain\]"]
   set clock ""
+  set clock_net NULL
   foreach inst $members {
-    set flop_clock [[$inst findITerm CLK] getNet]
+    set flop_clock [clock_root [$inst findITerm CLK]]
     if {$clock ne "" && $flop_clock ne $clock} {
       set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_cell] scan_lockup_$chain]
       [$latch findITerm D] connect $previous
-      [$latch findITerm CLK] connect $clock
+      [$latch findITerm CLK] connect $clock_net
       set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
       [$latch findITerm Q] connect $previous
       $latch setLocation {*}[$inst getLocation]
       $latch setPlacementStatus PLACED
     }
     set clock $flop_clock
+    set clock_net [[$inst findITerm CLK] getNet]
     [$inst findITerm SI] connect $previous
     set previous [chain_net [$inst findITerm QN] [$inst getName]_scan]
   }

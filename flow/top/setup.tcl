@@ -7,6 +7,9 @@ set top_build $::env(BUILD)/top
 # All three flavours are open to mapping here; the spine logic came out at
 # 23% SLVT with them, inside the quarter that the Vt rule allows.
 set synth_abc_script abc_speed.script
+# The script's buffering step is left out, because the floorplan removes every
+# synthesis buffer and repair buffers again on placed wires.
+set synth_abc_unbuffered 1
 # Fewer than eight registers on one enable keep their multiplexers, since a
 # gate then saves too little to pay for its own clock branch.
 set synth_gate_min_flops 8
