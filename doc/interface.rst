@@ -87,7 +87,7 @@ A message is one beat. A beat is transferred in a cycle in which both
 at 0 is taken and discarded, and counts in ``DROP_COUNT``.
 
 ``msg_in_tready`` is 1 only while all of the following hold: ``core_rst_n``
-is high, the start-up window after the last core reset has ended (memory
+was high at the last ``core_clk`` edge, the start-up window after the last core reset has ended (memory
 drain and lock-table clear), ``CONTROL.enable`` and ``CONTROL.tables_valid``
 are 1, no memory BIST run is requested or in progress and the post-BIST clear
 has ended, and the message queue has a free entry.
@@ -218,9 +218,12 @@ NIC memory must meet these rules, on which the block's ordering depends:
 
 Each lane has at most one request outstanding, so a tag is never reused
 before its response. A response whose tag names no waiting lane is taken and
-discarded. ``mem_rsp_ready`` is 0 while ``core_rst_n`` is low and 1
-otherwise. For 256 cycles after ``core_rst_n`` rises, ``mem_req_valid`` stays
-0 and every response is taken and discarded (the drain window), so that a
+discarded. ``mem_rsp_ready`` is the value of ``core_rst_n`` at the last
+``core_clk`` edge, so it is 0 from the first edge that samples
+``core_rst_n`` low until the first edge after it rises. A response taken at
+that first edge is discarded. For 256 cycles after ``core_rst_n`` rises,
+``mem_req_valid`` stays 0 and every response is discarded (the drain
+window), each one taken from the second of those cycles on, so that a
 response to a request made before the reset can never reach a new handler.
 
 Neighbor bus (west in, east out)
@@ -296,7 +299,11 @@ the same cycle, the write is served first. Writes take effect as whole 32-bit
 words; ``axil_wstrb`` must be ``4'hf``, and a write with any other strobe is
 answered SLVERR and changes nothing. An address that is not in the map, or
 not a multiple of four, is answered SLVERR; a read of it returns 0. All ready
-signals are 0 while ``ctl_rst_n`` or ``core_rst_n`` is low.
+signals are 0 from the first ``ctl_clk`` edge that samples ``ctl_rst_n`` low
+until the reset ends, and from the first ``ctl_clk`` edge that samples
+``core_rst_n`` low until the core reset has ended. A transfer taken at the
+first edge of a ``ctl_rst_n`` ends without a response, and one taken at the
+first edge of a core reset waits and is served after the core reset.
 
 A register access is carried out in the ``core_clk`` domain, so a
 transaction takes about ten ``ctl_clk`` cycles. A ``ctl_rst_n`` alone ends

@@ -59,13 +59,14 @@ module ctl_axil (
   logic        write_data_held_next;
   logic        read_address_held_next;
 
-  // The ready registers fall only at the first edge of a reset, so the reset
-  // pins gate them as well: no transfer is taken while either side is in reset.
-  // core_in_reset may end at the core_clk edge in mid-cycle, so the registers
-  // hold the readies low until the next ctl_clk edge.
-  assign axil_awready = awready_register && ctl_rst_n && !core_in_reset;
-  assign axil_wready = wready_register && ctl_rst_n && !core_in_reset;
-  assign axil_arready = arready_register && ctl_rst_n && !core_in_reset;
+  // The readies come straight from registers, because a path from a reset
+  // pin to these outputs has no room within the port budgets. They fall at
+  // the first edge that samples a reset low. A transfer taken at that edge
+  // under ctl_rst_n ends without a response, and one taken under core_rst_n
+  // waits and is carried out after the core reset, as any waiting access is.
+  assign axil_awready = awready_register;
+  assign axil_wready = wready_register;
+  assign axil_arready = arready_register;
 
   assign write_address_taken = axil_awvalid && axil_awready;
   assign write_data_taken = axil_wvalid && axil_wready;

@@ -216,13 +216,18 @@ module dispatch_top #(
   logic        reply_bist_fail;
   logic [7:0]  reply_bist_fail_address;
 
-  // The readies of msg_in and AXI4-Lite fall in the first cycle of a core
-  // reset, while the internal reset takes two more cycles to arrive. A beat
-  // taken inside in those cycles is cleared by that reset.
+  // The readies of msg_in and AXI4-Lite fall at the first edge that samples
+  // core_rst_n low, while the internal reset takes two more cycles to arrive.
+  // A beat taken inside in those cycles is cleared by that reset.
   logic core_in_reset;
   logic core_reset_seen;
+  logic core_pin_reset_n;
 
-  assign msg_in_tready = dispatch_tready && core_rst_n;
+  always_ff @(posedge core_clk) begin
+    core_pin_reset_n <= core_rst_n;
+  end
+
+  assign msg_in_tready = dispatch_tready && core_pin_reset_n;
 
   // The internal reset is retimed to ctl_clk, so that the AXI4-Lite readies
   // rise only at a ctl_clk edge.

@@ -100,17 +100,20 @@ module mem_port #(
   assign mem_req_wstrb = {{8{request_strobe_high}}, {8{request_strobe_low}}};
   assign mem_req_tag = {2'b00, request_tag};
 
-  // mem_rsp_ready follows the core_rst_n pin in the same cycle, because the
-  // reset pipeline is too slow for the port rule. A response taken while the
-  // input register is still in reset is dropped with the drain window.
-  assign mem_rsp_ready = pin_reset_n;
+  // mem_rsp_ready registers the core_rst_n pin, because the reset pipeline is
+  // too slow for the port rule and a path from pin to pin has no room within
+  // the port budgets. A response taken while the input register is still in
+  // reset is dropped with the drain window.
+  always_ff @(posedge clk) begin
+    mem_rsp_ready <= pin_reset_n;
+  end
 
   // response input register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_taken_q <= 1'b0;
     end else begin
-      rsp_taken_q <= mem_rsp_valid && pin_reset_n && !mem_drain;
+      rsp_taken_q <= mem_rsp_valid && mem_rsp_ready && !mem_drain;
     end
   end
 

@@ -251,8 +251,13 @@ module dispatch_tb;
   bit [255:0] reply_held;
   int quiet_after_reset = 0;
 
+  bit log_replies = 0;
+  bit [63:0] reply_log[$];
+
   function automatic void reply_taken(bit [255:0] data, bit last);
     replies_seen++;
+    if (log_replies)
+      reply_log.push_back(data[127:64]);
     if (!last)
       fail("reply_out_tlast is 0 on a reply beat");
     foreach (pending[i])
@@ -508,7 +513,6 @@ module dispatch_tb;
   // reset rules at the ports
   longint core_rise_cycle = -100000;
   bit core_low_seen = 0;
-  bit core_rst_n_before = 0;
   bit ctl_low_seen = 0;
   bit test_mode_before = 0;
   int test_mode_quiet = 0;
@@ -521,6 +525,20 @@ module dispatch_tb;
     release_counters();
     core_rise_cycle = cycle;
   endfunction
+
+  // The readies of msg_in, mem_rsp and AXI4-Lite are registered, so each
+  // rule takes a reset pin as sampled at the last edge of its clock.
+  bit core_low_at_core_edge = 1;
+  bit core_low_at_ctl_edge = 1;
+  bit ctl_low_at_ctl_edge = 1;
+
+  always @(posedge core_clk)
+    core_low_at_core_edge <= !core_rst_n;
+
+  always @(posedge ctl_clk) begin
+    core_low_at_ctl_edge <= !core_rst_n;
+    ctl_low_at_ctl_edge <= !ctl_rst_n;
+  end
 
   always @(core_check) begin
     longint since;
@@ -544,36 +562,44 @@ module dispatch_tb;
 
     since = cycle - core_rise_cycle;
     if (armed && !random_inputs) begin
-      if (!core_rst_n) begin
+      if (core_low_at_core_edge) begin
         if (msg_in_tready)
-          fail($sformatf("msg_in_tready is 1 while core_rst_n is low (tvalid %0b)", msg_in_tvalid),
+          fail($sformatf("msg_in_tready is 1 after an edge that sampled core_rst_n low (tvalid %0b)", msg_in_tvalid),
                "msg_in_tready in core reset");
         if (mem_rsp_ready)
-          fail($sformatf("mem_rsp_ready is 1 while core_rst_n is low (valid %0b)", mem_rsp_valid),
+          fail($sformatf("mem_rsp_ready is 1 after an edge that sampled core_rst_n low (valid %0b)", mem_rsp_valid),
                "mem_rsp_ready in core reset");
-      end else begin
-        if (!mem_rsp_ready && test_mode_quiet == 0 && !test_mode)
-          fail("mem_rsp_ready is 0 while core_rst_n is high", "mem_rsp_ready low out of reset");
-        if (since >= 0 && since < DRAIN_CYCLES) begin
-          if (mem_req_valid)
-            fail($sformatf("mem_req_valid in cycle %0d of the drain window", since), "request in drain window");
-          if (msg_in_tready)
-            fail($sformatf("msg_in_tready in cycle %0d of the drain window", since), "tready in drain window");
-          if (reply_out_tvalid)
-            fail($sformatf("reply_out_tvalid in cycle %0d after core reset", since), "reply after reset");
-        end
+      end else if (!mem_rsp_ready && test_mode_quiet == 0 && !test_mode)
+        fail("mem_rsp_ready is 0 after an edge that sampled core_rst_n high", "mem_rsp_ready low out of reset");
+      if (core_rst_n && since >= 0 && since < DRAIN_CYCLES) begin
+        if (mem_req_valid)
+          fail($sformatf("mem_req_valid in cycle %0d of the drain window", since), "request in drain window");
+        if (msg_in_tready)
+          fail($sformatf("msg_in_tready in cycle %0d of the drain window", since), "tready in drain window");
+        if (reply_out_tvalid)
+          fail($sformatf("reply_out_tvalid in cycle %0d after core reset", since), "reply after reset");
       end
     end
   end
 
-  // AXI4-Lite rules, checked in the second core_clk cycle of each ctl_clk cycle
+  // AXI4-Lite readies in reset, checked in both core_clk cycles of a ctl_clk cycle
+  function automatic void check_axil_ready_in_reset();
+    bit ctl_reset = !ctl_rst_n && ctl_low_at_ctl_edge;
+    bit core_reset = !core_rst_n && core_low_at_ctl_edge;
+    if (armed && !random_inputs && (ctl_reset || core_reset))
+      if (axil_awready || axil_wready || axil_arready)
+        fail($sformatf("AXI4-Lite ready while %s is low: awready %0b wready %0b arready %0b (valids %0b%0b%0b)",
+                       ctl_reset ? "ctl_rst_n" : "core_rst_n", axil_awready, axil_wready, axil_arready,
+                       axil_awvalid, axil_wvalid, axil_arvalid), "AXI4-Lite ready in reset");
+  endfunction
+
+  always @(ctl_check)
+    check_axil_ready_in_reset();
+
+  // other AXI4-Lite rules, checked in the second core_clk cycle of each ctl_clk cycle
   always @(ctl_late_check) begin
+    check_axil_ready_in_reset();
     if (armed && !random_inputs) begin
-      if (!ctl_rst_n || (!core_rst_n && !core_rst_n_before))
-        if (axil_awready || axil_wready || axil_arready)
-          fail($sformatf("AXI4-Lite ready while %s is low: awready %0b wready %0b arready %0b (valids %0b%0b%0b)",
-                         ctl_rst_n ? "core_rst_n" : "ctl_rst_n", axil_awready, axil_wready, axil_arready,
-                         axil_awvalid, axil_wvalid, axil_arvalid), "AXI4-Lite ready in reset");
       if (ctl_rst_n && axil_bvalid && !axil_bready)
         fail("axil_bvalid with no write waiting", "write response with no write");
       if (ctl_rst_n && axil_rvalid && !axil_rready)
@@ -587,9 +613,6 @@ module dispatch_tb;
       end
     end
   end
-
-  always @(ctl_check)
-    core_rst_n_before = core_rst_n;
 
   // resets
   task automatic ctl_edge();
@@ -1016,6 +1039,9 @@ module dispatch_tb;
   localparam int H_LIMIT_LOCK = 17;
   localparam int H_LOAD_DELAY = 18;
   localparam int H_LATE_RANGE = 19;
+  localparam int H_LOADS = 20;
+  localparam int H_REPLIES = 21;
+  localparam int H_QUIET = 22;
 
   localparam int A_ALTERNATE_B = 264;
 
@@ -1225,6 +1251,28 @@ module dispatch_tb;
     emit(reply(0));
     emit(jump(7));
     define(H_LATE_RANGE, 296, 0);
+
+    // r2 loads in a loop, then r2 replies that name the message in r5
+    emit_address = 320;
+    emit(load(4, 1, 0));
+    emit(alu_imm(OP_ADDI, 2, 2, -1));
+    emit(branch(OP_BNE, 2, 7, -2));
+    emit(alu(OP_OR, 5, 0, 0));
+    emit(reply(4));
+    emit(finish(0));
+    define(H_LOADS, 320, 0);
+
+    emit_address = 328;
+    emit(alu(OP_OR, 5, 0, 0));
+    emit(reply(4));
+    emit(alu_imm(OP_ADDI, 2, 2, -1));
+    emit(branch(OP_BNE, 2, 7, -2));
+    emit(finish(0));
+    define(H_REPLIES, 328, 0);
+
+    emit_address = 336;
+    emit(finish(0));
+    define(H_QUIET, 336, 0);
 
     emit_address = A_ALTERNATE_B;
     emit(alu_imm(OP_ADDI, 4, 1, 2));
@@ -1490,6 +1538,7 @@ module dispatch_tb;
 
   task automatic test_throughput();
     int first_issue = 0;
+    int first_issue_least = 0;
     int first_issue_fetching = 0;
     int value;
     real interval[2];
@@ -1506,6 +1555,8 @@ module dispatch_tb;
       wait_done(2000);
       if (value > first_issue)
         first_issue = value;
+      if (probe == 0 || value < first_issue_least)
+        first_issue_least = value;
     end
 
     // again with row fetches running on every microcode copy
@@ -1518,8 +1569,8 @@ module dispatch_tb;
         first_issue_fetching = value;
     end
     wait_done(5000);
-    note($sformatf("header to first instruction %0d cycles idle, %0d with row fetches", first_issue,
-                   first_issue_fetching));
+    note($sformatf("header to first instruction %0d to %0d cycles idle, %0d with row fetches", first_issue_least,
+                   first_issue, first_issue_fetching));
     if (first_issue_fetching > 9)
       fail($sformatf("header to first instruction takes %0d cycles while tiles fetch rows", first_issue_fetching));
 
@@ -1855,6 +1906,95 @@ module dispatch_tb;
     check_memory();
   endtask
 
+  // Every lane of the tiles from first_column eastward sends loads or
+  // replies in a loop, while the tiles west of it get handlers that end at
+  // once. Each chain stage takes turns by tile, so while every active tile
+  // has beats waiting, each gets an equal share of the port. The tiles are
+  // chosen through the lane choice, which starts at the tile after the last
+  // one issued to, and that tile is found from the tag of a probe.
+  task automatic turns_by_tile(bit replies, int first_column);
+    localparam int COUNT = 12;
+    bit [47:0] address = private_base();
+    int message_tile[bit [63:0]];
+    int order[$];
+    int share[8];
+    int active;
+    int last_tile;
+    int first;
+    int last;
+    string shares;
+    longint start = cycle;
+    send(make_message(H_LOADS, '0, 64'(address), 64'd1, operand()));
+    while (first_event(EVENT_TAKEN, 0, address, start) < 0 && cycle - start < 2000)
+      @(core_tick);
+    if (first_event(EVENT_TAKEN, 0, address, start) < 0) begin
+      fail("the probe's load never reached mem_req");
+      return;
+    end
+    last_tile = first_event_tag(EVENT_TAKEN, 0, address) / 8;
+    wait_done(2000);
+
+    if (replies)
+      reply_ready_percent = 25;
+    else begin
+      ready_percent = 25;
+      delay_max = 6;
+    end
+    start = cycle;
+    reply_log = {};
+    log_replies = replies;
+    active = 2 * (4 - first_column);
+    for (int k = 0; k < 8 * lanes; k++) begin
+      int tile = (last_tile + 1 + k) % 8;
+      bit [255:0] data;
+      if (tile / 2 < first_column)
+        data = make_message(H_QUIET, '0, operand(), operand(), operand());
+      else if (replies)
+        data = make_message(H_REPLIES, '0, operand(), 64'(COUNT), operand());
+      else
+        data = make_message(H_LOADS, '0, 64'(private_base()), 64'(COUNT), operand());
+      message_tile[data[63:0]] = tile;
+      send(data);
+    end
+    wait_done(20000);
+    log_replies = 0;
+    reply_ready_percent = 100;
+    ready_percent = 100;
+    delay_max = 12;
+
+    if (replies)
+      foreach (reply_log[i])
+        order.push_back(message_tile.exists(reply_log[i]) ? message_tile[reply_log[i]] : -1);
+    else
+      foreach (memory_log[i])
+        if (memory_log[i].kind == EVENT_TAKEN && memory_log[i].cycle >= start)
+          order.push_back(int'(memory_log[i].tag[5:3]));
+    if (order.size() != active * lanes * COUNT) begin
+      fail($sformatf("%0d %s seen from %0d active tiles, expected %0d", order.size(), replies ? "replies" : "loads",
+                     active, active * lanes * COUNT));
+      return;
+    end
+
+    // the middle of the run, once every lane has started and before any ends
+    first = active * lanes;
+    last = order.size() / 2;
+    for (int i = first; i < last; i++)
+      if (order[i] < 0 || order[i] / 2 < first_column) begin
+        fail($sformatf("%s from tile %0d, which was given no such handler", replies ? "reply" : "load", order[i]));
+        return;
+      end else
+        share[order[i]]++;
+    shares = "";
+    for (int t = 2 * first_column; t < 8; t++) begin
+      shares = {shares, $sformatf(" %0d", share[t])};
+      if (2 * share[t] * active < last - first)
+        fail($sformatf("%s: tile %0d got %0d of %0d beats while %0d tiles took turns", replies ? "replies" :
+                       "memory requests", t, share[t], last - first, active));
+    end
+    note($sformatf("%s from tiles %0d to 7, beats %0d to %0d: shares%s", replies ? "replies" : "memory requests",
+                   2 * first_column, first, last - 1, shares));
+  endtask
+
   task automatic test_memory();
     bit [33:0] shared[4];
     bit [33:0] x;
@@ -1863,7 +2003,7 @@ module dispatch_tb;
     watchdog_cycles = 150000;
     power_up(0);
     reg_write(REG_EXEC_LIMIT, 16000);
-    load_handlers('{H_LDST, H_ATOMIC, H_ISA});
+    load_handlers('{H_LDST, H_ATOMIC, H_ISA, H_LOADS, H_REPLIES, H_QUIET});
     enable();
     log_memory = 1;
 
@@ -1910,6 +2050,12 @@ module dispatch_tb;
     wait_done(20000);
     delay_min = 2;
     delay_max = 12;
+
+    // turns by tile on both chains, with the tiles west of one column idle
+    for (int column = 0; column < 4; column++) begin
+      turns_by_tile(0, column);
+      turns_by_tile(1, column);
+    end
 
     if (responses.size() != 0 || offering)
       fail($sformatf("%0d memory responses never taken", responses.size()));
@@ -2192,6 +2338,117 @@ module dispatch_tb;
     model.exec_limit = int'(data[15:0]);
   endtask
 
+  // A write and a read are taken together at the first ctl_clk edge of a core
+  // reset, which falls in the second core_clk cycle of a ctl_clk cycle in
+  // phase 0 and in the first one in phase 1. Both wait for the end of the
+  // reset, and the read, served after the write, returns the written value.
+  task automatic access_pair_at_core_reset(int phase);
+    bit [31:0] value = 32'h0a50 + 32'(phase);
+    bit [31:0] read_data = '0;
+    bit [1:0] write_response = 2'b11;
+    bit [1:0] read_response = 2'b11;
+    bit aw_taken = 0;
+    bit w_taken = 0;
+    bit ar_taken = 0;
+    bit write_done = 0;
+    bit read_done = 0;
+    bit ready_before = 0;
+    bit reset_at_edge = 0;
+    longint taken_cycle = 0;
+    longint fall_cycle = 0;
+    longint rise_cycle = 0;
+    longint write_cycle = 0;
+    longint read_cycle = 0;
+    int waited = 0;
+    while (axil_lock)
+      @(ctl_tick);
+    axil_lock = 1;
+    fork
+      begin
+        if (phase == 0) begin
+          @(ctl_tick);
+          @(after_edge);
+        end else
+          ctl_edge();
+        fall_cycle = cycle;
+        core_reset_pulse(CORE_RESET_CYCLES, 1);
+        rise_cycle = cycle;
+      end
+      begin
+        if (phase == 1)
+          ctl_edge();
+        @(ctl_tick);
+        axil_awaddr = REG_EXEC_LIMIT;
+        axil_wdata = value;
+        axil_wstrb = 4'hf;
+        axil_araddr = REG_EXEC_LIMIT;
+        axil_awvalid = 1;
+        axil_wvalid = 1;
+        axil_arvalid = 1;
+        axil_bready = 1;
+        axil_rready = 1;
+        ready_before = axil_awready && axil_wready && axil_arready;
+        taken_cycle = cycle + 1;
+        while (!(write_done && read_done) && waited < 1000) begin
+          if (axil_awvalid && axil_awready)
+            aw_taken = 1;
+          if (axil_wvalid && axil_wready)
+            w_taken = 1;
+          if (axil_arvalid && axil_arready)
+            ar_taken = 1;
+          if (axil_bvalid && axil_bready) begin
+            write_done = 1;
+            write_response = axil_bresp;
+            write_cycle = cycle;
+          end
+          if (axil_rvalid && axil_rready) begin
+            read_done = 1;
+            read_response = axil_rresp;
+            read_data = axil_rdata;
+            read_cycle = cycle;
+          end
+          @(ctl_tick);
+          if (waited == 0)
+            reset_at_edge = core_low_at_ctl_edge;
+          waited++;
+          if (aw_taken)
+            axil_awvalid = 0;
+          if (w_taken)
+            axil_wvalid = 0;
+          if (ar_taken)
+            axil_arvalid = 0;
+          if (write_done)
+            axil_bready = 0;
+          if (read_done)
+            axil_rready = 0;
+        end
+      end
+    join
+    axil_awvalid = 0;
+    axil_wvalid = 0;
+    axil_arvalid = 0;
+    axil_bready = 0;
+    axil_rready = 0;
+    axil_lock = 0;
+
+    if (!ready_before || !reset_at_edge)
+      fail($sformatf("phase %0d: the accesses were not taken at the first ctl_clk edge of the core reset", phase));
+    if (!(write_done && read_done))
+      fail($sformatf("phase %0d: write answered %0b and read answered %0b after a core reset", phase, write_done,
+                     read_done));
+    if (write_done && (write_cycle <= rise_cycle || write_response != 2'b00))
+      fail($sformatf("phase %0d: write answered %0d in cycle %0d, core reset from cycle %0d to %0d", phase,
+                     write_response, write_cycle, fall_cycle, rise_cycle));
+    if (read_done && (read_cycle <= rise_cycle || read_response != 2'b00 || read_data[15:0] != value[15:0]))
+      fail($sformatf("phase %0d: read answered %0d with %h in cycle %0d, expected %h after cycle %0d", phase,
+                     read_response, read_data, read_cycle, value, rise_cycle));
+    if (write_done && read_done && read_cycle < write_cycle)
+      fail($sformatf("phase %0d: the read was answered before the write", phase));
+    model.exec_limit = int'(value[15:0]);
+    note($sformatf("phase %0d: taken at the end of cycle %0d, core reset in cycles %0d to %0d, answered in %0d and %0d",
+                   phase, taken_cycle, fall_cycle, rise_cycle, write_cycle, read_cycle));
+  endtask
+
   task automatic test_reset_core();
     bit [33:0] shared = lock_address(2'd1, 8'd66, 24'hb00);
     bit [7:0] held_tags[$];
@@ -2237,9 +2494,10 @@ module dispatch_tb;
     note($sformatf("loads of tags %h and %h outstanding through the reset", first_tag, last_tag));
 
     // the reset ends on a ctl_clk edge, a register read starts in the first
-    // cycle after it, and the held loads are answered in the first and the
-    // last cycle of the drain window; no response is offered during the
-    // reset, so that the first one after it is the held one
+    // cycle after it, and the held loads are answered in the first cycle with
+    // mem_rsp_ready at 1 and in the last cycle of the drain window. No
+    // response is offered during the reset, so that the first one after it is
+    // the held one.
     pause_offers = 1;
     repeat (4) @(core_tick);
     ctl_edge();
@@ -2282,8 +2540,8 @@ module dispatch_tb;
       end
     note($sformatf("stale responses to tags %h and %h taken in cycles %0d and %0d after core reset", first_tag,
                    last_tag, first_answer - rise, last_answer - rise));
-    if (first_answer != rise || last_answer != rise + DRAIN_CYCLES - 1)
-      fail($sformatf("stale responses taken in cycles %0d and %0d of the drain window, expected 0 and %0d",
+    if (first_answer != rise + 1 || last_answer != rise + DRAIN_CYCLES - 1)
+      fail($sformatf("stale responses taken in cycles %0d and %0d of the drain window, expected 1 and %0d",
                      first_answer - rise, last_answer - rise, DRAIN_CYCLES - 1));
     for (int t = 0; t < 8; t++)
       for (int l = 0; l < lanes; l++)
@@ -2296,6 +2554,11 @@ module dispatch_tb;
     // core reset in each ctl_clk cycle of a register write
     for (int offset = 0; offset < 12; offset++)
       core_reset_in_transfer(offset);
+
+    // a write and a read taken at the first ctl_clk edge of a core reset
+    for (int phase = 0; phase < 2; phase++)
+      access_pair_at_core_reset(phase);
+    reg_expect(REG_EXEC_LIMIT, 32'h0a51, 32'hffff, "EXEC_LIMIT after the accesses taken at a core reset");
     wait_ready_to_run();
 
     // every reset at its minimum length together, in mid-traffic
@@ -2315,6 +2578,59 @@ module dispatch_tb;
     wait_done(20000);
     check_counters();
     check_memory();
+  endtask
+
+  // A write and a read are taken together at the first ctl_clk edge of a
+  // ctl_rst_n. Neither is answered, and the write may or may not take effect.
+  task automatic access_pair_at_ctl_reset();
+    bit [31:0] value = 32'h0b50;
+    bit [31:0] previous;
+    bit [31:0] data;
+    bit ready_before = 0;
+    bit reset_at_edge = 0;
+    bit responded = 0;
+    reg_read(REG_EXEC_LIMIT, previous);
+    while (axil_lock)
+      @(ctl_tick);
+    axil_lock = 1;
+    fork
+      ctl_reset_pulse(CTL_RESET_CYCLES);
+      begin
+        ctl_edge();
+        @(ctl_tick);
+        axil_awaddr = REG_EXEC_LIMIT;
+        axil_wdata = value;
+        axil_wstrb = 4'hf;
+        axil_araddr = REG_EXEC_LIMIT;
+        axil_awvalid = 1;
+        axil_wvalid = 1;
+        axil_arvalid = 1;
+        axil_bready = 1;
+        axil_rready = 1;
+        ready_before = axil_awready && axil_wready && axil_arready;
+        @(ctl_tick);
+        reset_at_edge = ctl_low_at_ctl_edge;
+        axil_awvalid = 0;
+        axil_wvalid = 0;
+        axil_arvalid = 0;
+        repeat (CTL_RESET_CYCLES + 40) begin
+          if (axil_bvalid || axil_rvalid)
+            responded = 1;
+          @(ctl_tick);
+        end
+      end
+    join
+    axil_bready = 0;
+    axil_rready = 0;
+    axil_lock = 0;
+    if (!ready_before || !reset_at_edge)
+      fail("the accesses were not taken at the first ctl_clk edge of ctl_rst_n");
+    if (responded)
+      fail("an access taken at the first ctl_clk edge of ctl_rst_n was answered");
+    reg_read(REG_EXEC_LIMIT, data);
+    if (data != value && data != previous)
+      fail($sformatf("EXEC_LIMIT reads %h after a write taken at the first edge of ctl_rst_n", data));
+    model.exec_limit = int'(data[15:0]);
   endtask
 
   task automatic ctl_reset_in_transfer(int offset, bit read);
@@ -2379,6 +2695,7 @@ module dispatch_tb;
       ctl_reset_in_transfer(offset, 0);
     for (int offset = 0; offset < 12; offset += 3)
       ctl_reset_in_transfer(offset, 1);
+    access_pair_at_ctl_reset();
     reg_write(REG_EXEC_LIMIT, 16000);
 
     // tck reset alone in mid-traffic and in mid-scan
