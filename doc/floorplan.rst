@@ -21,10 +21,10 @@ Outline
      - size or place
      - rule
    * - tile
-     - 100.00 x 110.16 um
+     - 100.00 x 103.68 um
      - from the tile floorplan, width a multiple of 100 um
    * - north tiles 0, 2, 4, 6
-     - R0, lower edge at y = 234.36 um
+     - R0, lower edge at y = 264.06 um
      - pins on their south edge face the spine
    * - south tiles 1, 3, 5, 7
      - MX, lower edge at y = 0
@@ -33,17 +33,17 @@ Outline
      - x = 100k um
      - one column, fed by microcode copy k
    * - spine
-     - y = 110.16 to 234.36 um (124.20 um, 460 rows)
+     - y = 103.68 to 264.06 um (160.38 um, 594 rows)
      - see *Spine height*
    * - die
-     - 400.00 x 344.52 um
+     - 400.00 x 367.74 um
      - two tiles and the spine high, no channel between tiles
    * - core rows
      - x = 0.54 to 399.44 um, in the spine only
      - rows stop 1.08 um from an SRAM and 0.54 um from a tile edge
 
 The die height follows the tile. A tile of height T gives a die of
-2T + 124.20 um, and the scripts read T from the tile's LEF view.
+2T + 160.38 um, and the scripts read T from the tile's LEF view.
 
 Spine height
 ------------
@@ -140,8 +140,15 @@ The issue register takes the payload from the queue SRAM at the west end.
 If it is placed east of x = 100 um, the payload crosses that boundary twice
 (256 bits more), which gives 1,765 tracks there. Solving the expression for
 the largest total, 1,516 tracks, gives H = 106.7 um, and for 1,765 tracks
-H = 119.8 um. The spine is 124.20 um, which offers 1,847 tracks at an SRAM
-column.
+H = 119.8 um.
+
+The first global routes showed that the buses are not all that crosses a
+column. The top's own logic adds local nets across every column boundary
+(3,473 nets crossed x = 119 um at placement, against 1,765 bus bits), and
+the logic gathers in the bands next to the SRAMs that it serves. At
+124.20 um the route overflowed on 5,767 gcells over the SRAM columns with
+the first netlist, and the spine was raised to 160.38 um, which offers
+2,532 tracks at an SRAM column by the expression (run ``top-place-3``).
 
 Note that the same expression gives 104.3 um for the 1,470 tracks that were
 first estimated, not 112 um (112 um offers 1,616 tracks).
@@ -157,7 +164,7 @@ x = 100, 200 and 300 um and the centre of every SRAM.
 SRAM row
 --------
 
-The row lies on the spine's centre line (y = 172.26 um). The west half faces
+The row lies on the spine's centre line (y = 183.87 um). The west half faces
 its pins west (R0) and the east half east (MY), so each pin edge has a
 channel of its own and no channel is shared by two pin edges. Each pin
 channel is 7 to 8 um wide, room for about five hold buffers an input, and no
@@ -176,67 +183,67 @@ column k.
    * - message queue
      - fakeram7_64x256
      - 20.00 to 53.25
-     - 148.80 to 195.60
+     - 160.42 to 207.22
      - R0
      - 0 to 20 um, at the message pins
    * - microcode copy 0
      - fakeram7_64x256
      - 61.25 to 94.50
-     - 148.80 to 195.60
+     - 160.42 to 207.22
      - R0
      - 8 um, west
    * - microcode copy 1
      - fakeram7_64x256
      - 102.50 to 135.75
-     - 148.80 to 195.60
+     - 160.42 to 207.22
      - R0
      - 8 um, west
    * - handler table
      - fakeram7_256x32
      - 142.75 to 151.11
-     - 151.20 to 193.20
+     - 162.82 to 204.82
      - R0
      - 7 um, west
    * - lock bank 0
      - fakeram_256x64
      - 159.11 to 175.83
-     - 151.20 to 193.20
+     - 162.82 to 204.82
      - R0
      - 8 um, west
    * - lock bank 1
      - fakeram_256x64
      - 183.83 to 200.55
-     - 151.20 to 193.20
+     - 162.82 to 204.82
      - R0
      - 8 um, west
    * - lock bank 2
      - fakeram_256x64
      - 210.55 to 227.27
-     - 151.20 to 193.20
+     - 162.82 to 204.82
      - MY
      - 8 um, east
    * - lock bank 3
      - fakeram_256x64
      - 235.27 to 251.99
-     - 151.20 to 193.20
+     - 162.82 to 204.82
      - MY
      - 8 um, east
    * - microcode copy 2
      - fakeram7_64x256
      - 259.99 to 293.24
-     - 148.80 to 195.60
+     - 160.42 to 207.22
      - MY
      - 8 um, east
    * - microcode copy 3
      - fakeram7_64x256
      - 301.24 to 334.49
-     - 148.80 to 195.60
+     - 160.42 to 207.22
      - MY
      - 8 um, east
    * - reply queue
      - fakeram7_64x256
      - 342.49 to 375.74
-     - 148.80 to 195.60
+     - 160.42 to 207.22
      - MY
      - 375.74 to 400 um, at the reply pins
 
@@ -245,7 +252,7 @@ The 10 um gap between lock banks 1 and 2 has no pins on either side.
 Top logic and fences
 --------------------
 
-The bands above and below the SRAM row are each about 38 um high. Units that
+The bands above and below the SRAM row are each about 57 um high. Units that
 have a fixed place in the data flow have their flip-flops held inside a
 region during global placement, which their logic and other cells may share.
 The regions are removed before legalization, because the detailed placer
@@ -268,26 +275,34 @@ and unit logic beside the west and east pins.
    * - neighbor_west
      - ``u_nbr_stage_1`` (stage 1)
      - 65 to 95
-     - south
+     - both
    * - neighbor_east
      - ``u_nbr_stage_2`` (stage 2)
      - 305 to 335
-     - south
+     - both
    * - memory_port
      - ``u_mem_port``
-     - 340 to 400
+     - 300 to 400, under the memory pins
      - north
    * - egress
      - ``u_egress``
      - 377 to 400 beside the reply queue, and 340 to 400
      - south
    * - control
-     - ``u_ctl_axil``, ``u_core_regs``, ``u_test_ctrl``, ``u_ijtag_network``
-     - 130 to 270
+     - ``u_ctl_axil``, ``u_core_regs``
+     - 150 to 220, under the AXI4-Lite pins
+     - south
+   * - test
+     - ``u_test_ctrl``, ``u_ijtag_network``
+     - 220 to 290, under the test pins
      - south
 
 The neighbor stages sit about a fifth of the width from each end, so that
-the 55% input and 45% output budgets each leave one short wire. The chain
+the 55% input and 45% output budgets each leave one short wire. They take
+both bands, so that the 513-bit bus between them spreads over the whole
+height of the spine. With stage 1 in the south band alone, that band
+overflowed at x = 110 to 140 um, where the bus met the control logic and
+the pin channel of microcode copy 1. The chain
 stages, the fetch units and the dispatcher have no region. Each is drawn to
 its column by the tile pins and the SRAM that it serves.
 
@@ -306,19 +321,19 @@ M7, because a tile blocks M1 to M6.
      - layers
    * - west
      - ``msg_in_*`` (259)
-     - y = 148.86 to 233.36 um
+     - y = 160.47 to 263.06 um
      - M4, M6
    * - west
      - ``nbr_in_*`` (513)
-     - y = 111.16 to 148.86 um
+     - y = 104.68 to 160.47 um
      - M4, M6
    * - east
      - ``reply_out_*`` (259)
-     - y = 148.86 to 233.36 um
+     - y = 160.47 to 263.06 um
      - M4, M6
    * - east
      - ``nbr_out_*`` (513)
-     - y = 111.16 to 148.86 um
+     - y = 104.68 to 160.47 um
      - M4, M6
    * - north
      - ``mem_req_*``, ``mem_rsp_*`` (341)
@@ -326,7 +341,7 @@ M7, because a tile blocks M1 to M6.
      - M7
    * - south
      - ``axil_*``, ``ctl_clk``, ``ctl_rst_n`` (116)
-     - x = 120 to 198 um
+     - x = 150 to 198 um
      - M7
    * - south
      - ``core_clk``, ``core_rst_n``
@@ -338,13 +353,21 @@ M7, because a tile blocks M1 to M6.
      - x = 202 to 290 um
      - M7
 
-North and south pins sit on M7 tracks that miss the supply straps. The
+North and south pins sit on M7 tracks at least 0.6 um from the supply
+straps, because global routing counts no free M7 track in a routing cell
+that a strap crosses. The
 memory port lies over tile 6 because the request chain ends in column 3.
 ``core_clk`` enters at the middle of the south edge and crosses tile 5 on M7
 to the clock root at the spine's centre.
 
 Routing layers are M2 to M7 for signals and M4 to M7 for clocks, and M8 and
-M9 carry supply only.
+M9 carry supply only. The global router is given M8 as well, with no
+capacity, because this version of it closes the top routing layer over
+every tile when the layer below is obstructed there. With M7 as its top
+layer, a single port net from the north edge was routed down the tile on
+M2 and M3, and M7 over the tiles showed no capacity; with M8 added, M7 over
+the tiles opened (2,071,871 resources against 1,364,523) and the net went
+straight down on M7. The detailed router is held to M7.
 
 Power grid
 ----------
@@ -407,11 +430,11 @@ cut pitch of 0.078 and 0.114 um, which the rule deck needs.
 Bumps
 ~~~~~
 
-The bumps form an array of 8 columns by 7 rows at a 50 um pitch, from
-(25.00, 22.26) um. The array is centred on the die, so the north and south
+The bumps form an array of 8 columns by 8 rows at a 50 um pitch, from
+(25.00, 8.87) um. The array is centred on the die, so the north and south
 tiles see the same bump rows from their spine edges, and each tile column
 sees the same two bump columns. VDD and VSS alternate in both directions
-(VDD where column + row is even), 28 bumps each. A bump is a 16 um pad. Its
+(VDD where column + row is even), 32 bumps each. A bump is a 16 um pad. Its
 pin is the part of each M9 strap of its own net that lies wholly under it,
 two straps or three. The flow writes the feed points for the sign-off's
 ``[power]`` table to ``reports/power_sources.toml``, three points on each

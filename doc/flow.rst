@@ -107,16 +107,24 @@ flattened before the netlist is written.
        full-adder map
      - a ripple of full adders is too slow for 64-bit sums at this period
    * - mapping script
-     - ``abc_speed.script`` with the period (1111 ps) as delay target
-     - the area script gave more cells and more area on this design
+     - ``abc_speed.script`` with the period (1111 ps) as delay target; at
+       the top without the script's closing ``buffer`` step
+     - the area script gave more cells and more area on this design; the
+       floorplan removes every synthesis buffer, so the top's netlist is
+       counted without them
    * - flip-flop names
      - ``splitnets`` and ``rename -wire`` ahead of ``dfflibmap``
      - registers keep their RTL names (``g_lane[0].u_lane.buffer[5]$_DFFE_PP_``),
        which scan chain selection and equivalence rely on
    * - clock gates
      - ``clock_gate`` is read from ``flow/lib/clock_gate.v``, a cell version
-       holding ``ICGx2_ASAP7_75t_R``
-     - no other clock gate and no latch is inferred
+       holding ``ICGx2_ASAP7_75t_R``; Yosys ``clockgate`` puts every enable
+       shared by eight or more registers behind an ``ICGx1`` of the
+       flip-flops' flavour, with ``SE`` tied low
+     - the kit has no enable flip-flop, so an enabled register costs a
+       multiplexer a bit; a register whose synchronous reset overrides its
+       enable keeps the multiplexer, so that the reset needs no clock
+       enable
    * - cells not used
      - the platform's ``*x1p*`` and ``*xp*`` cells, ``DFFHQx4``; at
        synthesis also ``SDF*``, ``ICG*``, negative-edge flip-flops and
@@ -125,15 +133,19 @@ flattened before the netlist is written.
        swap only
 
 Plain flip-flops map to ``DFFHQNx*``, whose only output is inverted, and
-the netlist carries about one inverter for each flip-flop (4,634 inverters
-for 5,491 flip-flops at ``LANES`` = 4).
+the netlist carries about one inverter for each flip-flop whose output
+feeds another flip-flop or a port. Clock gating took the tile from 50,830
+to 45,818 cells and the top's own logic from 119,334 to 78,883 (run
+``top-size-3``).
 
 Scan
 ----
 
 At the floorplan every ``DFFHQNxN`` is replaced in the database by
 ``SDFHxN`` of the same threshold flavour, with ``SE`` on ``scan_en``. The
-clock gates keep the test enable that the RTL gives them (``scan_en``).
+clock gates of the RTL keep their test enable (``scan_en``), and the gates
+that synthesis inferred, whose ``SE`` is tied low, have it joined to
+``scan_en``, so that every register behind them shifts.
 After global placement the flip-flops are stitched into two chains by
 location.
 

@@ -40,7 +40,7 @@ proc net_of {term} {
 set out [open $::env(CHECK_OUTPUT) w]
 puts $out "\{\"die\": [box [$block getDieArea]], \"core\": [box [$block getCoreArea]],"
 set settings {}
-foreach name {routing_layers_signal routing_layers_clock place_density spine_height core_utilization
+foreach name {routing_layers_signal routing_top_layer routing_layers_clock place_density spine_height core_utilization
               sram_channel_halo scan_chain_count scan_code_patterns scan_chains} {
   if {[info exists $name]} {
     lappend settings "[quote $name]: [quote [set $name]]"
@@ -304,9 +304,11 @@ def check_top(data, args, report):
     # routing layers
     limits = tomllib.load(open("signoff/dispatch_top.limits.toml", "rb"))
     limit = limits.get("routing", {}).get("top_layer")
-    report.check("routing layers", top_layer(settings["routing_layers_signal"]) == limit
+    # A top layer named apart from the global router's range is the one that signal wires end on.
+    signal_top = settings.get("routing_top_layer", top_layer(settings["routing_layers_signal"]))
+    report.check("routing layers", signal_top == limit
                  and top_layer(settings["routing_layers_clock"]) == limit,
-                 f"signal {settings['routing_layers_signal']}, clock {settings['routing_layers_clock']}, limit {limit}")
+                 f"signal {settings['routing_layers_signal']} ending on {signal_top}, clock {settings['routing_layers_clock']}, limit {limit}")
 
     # chains
     count = int(settings["scan_chain_count"])
@@ -353,9 +355,11 @@ def check_tile(data, args, report):
     report.check("supply pins", layers == {"M6"}, f"on {','.join(sorted(layers)) or 'nothing'}")
     limits = tomllib.load(open("signoff/dispatch_tile.limits.toml", "rb"))
     limit = limits.get("routing", {}).get("top_layer")
-    report.check("routing layers", top_layer(settings["routing_layers_signal"]) == limit
+    # A top layer named apart from the global router's range is the one that signal wires end on.
+    signal_top = settings.get("routing_top_layer", top_layer(settings["routing_layers_signal"]))
+    report.check("routing layers", signal_top == limit
                  and top_layer(settings["routing_layers_clock"]) == limit,
-                 f"signal {settings['routing_layers_signal']}, clock {settings['routing_layers_clock']}, limit {limit}")
+                 f"signal {settings['routing_layers_signal']} ending on {signal_top}, clock {settings['routing_layers_clock']}, limit {limit}")
     found = chains(data, 2, report)
     masked = found[0][0]
     patterns = settings["tile_code_patterns"].split()

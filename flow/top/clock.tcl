@@ -2,9 +2,14 @@
 # platform's average of 51 ohm/um.
 set_wire_rc -clock -layer M6
 
-# trunk
-# core_clk rises on M7 across tile 5 from the middle of the south edge to a root at the centre
-# of the spine, and runs along the spine to one tap a tile column. The tree is built under the
-# taps once the tiles' insertion delay is known from their Liberty views.
-set clock_root_um {200.0 117.45}
-set clock_taps_um {50.0 150.0 250.0 350.0}
+# tree
+# The file is sourced inside open_stage, so the settings are declared global.
+global cts_root_buffer cts_buffers cts_cluster_size cts_cluster_diameter cts_delay_buffer cts_gate_tolerance
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 12
+
+# gated branches, as in the tile
+set cts_delay_buffer BUFx2_ASAP7_75t_L
+set cts_gate_tolerance 10.0

@@ -124,19 +124,23 @@ tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell
 # fences
 # Units with a fixed place in the data flow keep their flops inside a region during global
 # placement: the ingress at the message pins, the neighbor stages a fifth of the width from
-# each end, the memory port under its pins, the egress at the reply pins and the control and
-# test logic at the middle of the south edge. Other cells may share a region. The chain stages,
-# fetch units and dispatcher follow their tile pins and SRAMs.
+# each end, the memory port under its pins, the egress at the reply pins, and the control
+# registers and the test logic at the middle of the south edge, under their pins and clear of
+# the microcode copies' pin edges to the west. Other cells may share a region. The chain stages,
+# fetch units and dispatcher follow their tile pins and SRAMs. The neighbor stages take both
+# bands, so that the 513-bit bus between them spreads over the spine's whole height instead of
+# crowding one band.
 set south_band [list $spine_bottom [expr {$spine_middle - 23.4}]]
 set north_band [list [expr {$spine_middle + 23.4}] $spine_top]
 set row_band [list [expr {$spine_middle - 23.4}] [expr {$spine_middle + 23.4}]]
 set fences [list \
   ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band 0 19 {*}$row_band] \
-  neighbor_west {u_nbr_stage_1.*} [list 65 95 {*}$south_band] \
-  neighbor_east {u_nbr_stage_2.*} [list 305 335 {*}$south_band] \
-  memory_port {u_mem_port.*} [list 340 $die_width {*}$north_band] \
+  neighbor_west {u_nbr_stage_1.*} [list 65 95 {*}$south_band 65 95 {*}$north_band] \
+  neighbor_east {u_nbr_stage_2.*} [list 305 335 {*}$south_band 305 335 {*}$north_band] \
+  memory_port {u_mem_port.*} [list 300 $die_width {*}$north_band] \
   egress {u_egress.*} [list 377 $die_width {*}$row_band 340 $die_width {*}$south_band] \
-  control {u_ctl_axil.* u_core_regs.* u_test_ctrl.* u_ijtag_network.*} [list 130 270 {*}$south_band] \
+  control {u_ctl_axil.* u_core_regs.*} [list 150 220 {*}$south_band] \
+  test {u_test_ctrl.* u_ijtag_network.*} [list 220 290 {*}$south_band] \
 ]
 set dbu [$block getDbUnitsPerMicron]
 foreach {name patterns boxes} $fences {
@@ -184,6 +188,7 @@ proc port_names {pattern} {
 # The pin placer finds no slot in front of a tile, so north and south pins are set one by one
 # on M7 tracks that miss the supply straps.
 proc place_edge_pins {names edge from to} {
+  global pin_strap_clearance
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set straps {}
@@ -196,11 +201,13 @@ proc place_edge_pins {names edge from to} {
       }
     }
   }
+  # A pin keeps a routing cell's width from the straps, because global routing counts no free
+  # M7 track in a cell that a strap crosses.
   set tracks {}
   for {set x [expr {0.016 + ceil(($from - 0.016) / 0.064) * 0.064}]} {$x <= $to} {set x [expr {$x + 0.064}]} {
     set free 1
     foreach {low high} $straps {
-      if {$x > $low && $x < $high} {
+      if {$x > $low - $pin_strap_clearance && $x < $high + $pin_strap_clearance} {
         set free 0
         break
       }
@@ -235,7 +242,7 @@ set south_east {}
 foreach pattern {test_mode scan_en scan_in* scan_out* ijtag_* tck tck_rst_n lock_key*} {
   set south_east [concat $south_east [port_names $pattern]]
 }
-place_edge_pins $south_west south 120 198
+place_edge_pins $south_west south 150 198
 place_edge_pins [list core_clk core_rst_n] south 199 201
 place_edge_pins $south_east south 202 290
 

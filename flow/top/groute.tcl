@@ -7,7 +7,9 @@ open_stage $out_dir/place.odb
 foreach clock {core_clk ctl_clk tck} {
   [[ord::get_db_block] findNet $clock] setSpecial
 }
-set_global_routing_layer_adjustment M2-M7 0.25
+foreach {layer adjustment} $groute_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 15 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
 
 # spine cross-sections

@@ -51,9 +51,10 @@ set sdc_files [list [file normalize $block_dir/../../sdc/dispatch_top_func.sdc]]
 set flow_free_ports {scan_en test_mode}
 
 # floorplan
-set spine_height 124.20
+set spine_height 160.38
 set core_margin_x 0.54
 set sram_channel_halo {1.08 0.54}
+set pin_strap_clearance 0.6
 set bump_pitch 50.0
 set bump_size 16.0
 
@@ -78,7 +79,22 @@ set scan_code_patterns {
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 
 # placement
-set routing_layers_signal M2-M7
+# Signal routing ends on M7. Global routing is given M8 as well, with no capacity, because
+# this version of the global router closes the top routing layer over every tile when the
+# layer below it is obstructed there: with M7 as the top layer, a single port net from the
+# north edge went down the tile on M2 and M3 instead of M7.
+set routing_layers_signal M2-M8
+set routing_top_layer M7
 set routing_layers_clock M4-M7
 set place_density 0.62
 set hold_margin 15
+
+# routing
+# Every signal layer gives up a quarter of its tracks, as in the spine's first
+# global route that sized the spine.
+set groute_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25 M8 1.0}
+# Margins in percent of the Liberty limits, as in the tile.
+set groute_slew_margin 10
+set groute_cap_margin 10
+set eco_slew_margin 5
+set eco_cap_margin 5

@@ -85,3 +85,23 @@ top-ci: $(TOP_DIR)/place.odb
 
 top-early: $(TOP_DIR)/gplace.odb
 	signoff run signoff/dispatch_top.toml --early $(TOP_DIR)/gplace.odb
+
+# clock tree and routing
+.PHONY: top-cts top-route
+
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/route.odb
+
+$(TOP_DIR)/cts.key: $(TOP_DIR)/place.odb FORCE
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/cts.tcl flow/lib/tree.tcl)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key
+	$(call top_stage,cts,$(TOP_ENV) $(TOP_OPENROAD) flow/top/cts.tcl)
+	@cat $(TOP_DIR)/reports/cts.rpt $(TOP_DIR)/reports/cts.clock.rpt
+
+$(TOP_DIR)/route.key: $(TOP_DIR)/cts.odb FORCE
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/route.tcl)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.key
+	$(call top_stage,route,$(TOP_ENV) $(TOP_OPENROAD) flow/top/route.tcl)
+	@cat $(TOP_DIR)/reports/groute.rpt
