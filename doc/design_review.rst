@@ -103,16 +103,24 @@ of those runs are in the run table under ``runs/`` and in the README.
        memories are not read, code-holding flip-flops sit on their own chains
        with outputs and scan-out forced to 0, and that gate and
        ``lock_key`` are unscanned ``tck`` logic.
-     - Netlist simulation of every chain with the tables loaded (not yet
-       run: scan is stitched in the next flow step)
+     - ``make check-r8-tile`` (passes on the tile netlist); ``make
+       check-r8-rtl`` and ``make check-r8`` on the top. The RTL run found
+       table words in the table write registers of the fetch units and the
+       dispatcher, which now sit on the masked chains, and in the AXI4-Lite
+       data registers, which no ``test_mode`` change resets (open). The
+       placed top's netlist first had the test controller on the chains,
+       which now stays unscanned; the run on the new netlist is still to
+       come.
    * - R9
      - A 32-bit key falls in about 80 minutes, and traps cost nothing when
        they are written with 0 and ``tck_rst_n`` clears them.
      - high
      - A 64-bit key; the trap also springs on a locking-SIB update under a
        wrong key; only ``core_rst_n`` clears the trap.
-     - Bench ``test=lsib``; the netlist simulation of the same case is not
-       yet run
+     - Bench ``test=lsib``; ``make check-r9-rtl`` passes; on the placed
+       top's netlist every IEEE 1687 step passed and the chain steps failed
+       on the scanned test controller, which now stays unscanned; the run on
+       the new netlist is still to come
    * - R10
      - A reset is a multiplexer on D and needs a clock edge, but the lane
        clock gate gives none while the lane is idle. A gated register

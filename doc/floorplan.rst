@@ -544,12 +544,18 @@ Scan chains
 The top has 16 chains. Chain 2t+c runs from ``scan_in[2t+c]`` through a
 share of the top's flip-flops into chain c of tile t, and leaves at
 ``scan_out[2t+c]`` from that tile's chain end. Code-holding flip-flops of the
-top (fetch registers, handler entry registers, the table read register) sit
-only on even chains, which end in a tile's chain 0, so that their output
-passes the tile's ``code_mask`` gate. The top's share of each chain is set
+top (fetch registers, handler entry registers, the table read register,
+and the registers that keep the last table word written or read: the table
+write registers of the dispatcher and the fetch units, and the data
+registers of the AXI4-Lite slave) sit only on even chains, which end in a
+tile's chain 0, so that their output passes the tile's ``code_mask`` gate.
+Where a chain changes clock it passes a lockup latch. The top's share of each chain is set
 so that all chains, tile part included, have one length, from the tile's
 reported chain lengths. The ``ctl_clk`` flip-flops open chain 9 and hand over
-to ``core_clk`` through a lockup latch. ``tck`` flip-flops are not scanned.
+to ``core_clk`` through a lockup latch. ``tck`` flip-flops and the test
+controller's own flip-flops are not scanned, because they make ``scan_en``
+and ``code_mask``: with them on the chains, a netlist shift corrupted about
+half of the shifted bits and could open the code chains.
 
 Floorplan check
 ---------------

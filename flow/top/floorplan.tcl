@@ -12,7 +12,10 @@ proc um {value} {
 
 # scan flops
 # Every core_clk and ctl_clk flop is swapped for its scan twin, whose enable is the gated
-# scan_en from test_ctrl that the tiles see too. tck flops stay plain.
+# scan_en from test_ctrl that the tiles see too. tck flops stay plain, and so do the test
+# controller's own flops: they hold the reset and mode state that makes scan_en and
+# code_mask, which a shift through them would change and could open.
+source [file dirname [info script]]/scan.tcl
 set scan_enable [[[$block findInst u_tile_0] findITerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -20,7 +23,7 @@ foreach inst [$block getInsts] {
   if {![regexp $kit_scan_plain $plain]} {
     continue
   }
-  if {[[[$inst findITerm CLK] getNet] getName] eq "tck"} {
+  if {[clock_root [$inst findITerm CLK]] eq "tck" || [string match u_test_ctrl.* [$inst getName]]} {
     continue
   }
   set twin [odb::dbInst_create $block [[ord::get_db] findMaster [regsub $kit_scan_plain $plain $kit_scan_twin]] [$inst getName]_scan]

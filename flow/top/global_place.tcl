@@ -1,25 +1,8 @@
 source [file dirname [info script]]/../lib/stage.tcl
 open_stage $out_dir/floorplan.odb
+source [file dirname [info script]]/scan.tcl
 
 global_placement -timing_driven -density $place_density
-
-# the clock port above a clock pin, through clock gates and buffers
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "scan: clock net [$net getName] has no driver"
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    set net [$input getNet]
-  }
-  return [[lindex [$net getBTerms] 0] getName]
-}
 
 # scan chains
 # Flops are taken in west-to-east strips. Code flops go only on the even chains, which end in a
@@ -116,13 +99,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set previous [port_net "scan_in\[$chain\]"]
   set clock ""
   set clock_net NULL
+  set lockups 0
   foreach inst $members {
     set flop_clock [clock_root [$inst findITerm CLK]]
     if {$clock ne "" && $flop_clock ne $clock} {
-      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_cell] scan_lockup_$chain]
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_cell] scan_lockup_${chain}_$lockups]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect $clock_net
-      set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
+      set previous [odb::dbNet_create $block scan_lockup_${chain}_${lockups}_q]
+      incr lockups
       [$latch findITerm Q] connect $previous
       $latch setLocation {*}[$inst getLocation]
       $latch setPlacementStatus PLACED

@@ -63,7 +63,9 @@ set ir_activity 0.3
 
 # scan
 # Each top chain runs through a share of the top's flops and then one tile chain. Chain 2t holds
-# code and ends in tile t's masked chain 0, so its output reads 0 while code_mask is 1.
+# code and ends in tile t's masked chain 0, so its output reads 0 while code_mask is 1. The
+# registers that keep the last table word written or read count as code too, because no reset
+# clears them when test_mode changes.
 set scan_strip_width 25.0
 set scan_chain_count 16
 set scan_code_patterns {
@@ -75,6 +77,11 @@ set scan_code_patterns {
   u_msg_dispatch.u_dispatcher.issue_start*
   u_msg_dispatch.u_dispatcher.issue_length*
   u_msg_dispatch.u_dispatcher.first_fetch_row*
+  u_msg_dispatch.u_dispatcher.table_wdata_q*
+  u_fetch_?.load_wdata_q*
+  u_ctl_axil.write_data*
+  u_ctl_axil.op_wdata*
+  u_ctl_axil.axil_rdata*
 }
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 
