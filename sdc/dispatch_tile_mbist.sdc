@@ -16,6 +16,8 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports test_mode]
 # Flops take their functional input, and the lane clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
+# Code flip-flops pass their contents, because code_mask is low outside scan.
+set_case_analysis 0 [get_ports code_mask]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -16,6 +16,10 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 # Every flop takes its scan input, and the lane clock gates are open.
 set_case_analysis 1 [get_ports scan_en]
+# Shift is timed with the locking SIB shut. code_mask is static through a
+# scan load, and with the key it is 0, which only adds the path from chain 0
+# into scan_out[0], timed at the functional period.
+set_case_analysis 1 [get_ports code_mask]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -36,3 +36,15 @@ hold = { scan_en = 0, code_mask = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched by the flow after synthesis"
+
+# The lane number on the spine is three bits wide, so that every accepted
+# LANES value (3 to 5) fits. At four lanes its top bit is always 0.
+[[allow]]
+what = "constant_output"
+names = ["fetch_req_lane[2]", "mem_req_lane[2]"]
+reason = "lane numbers are three bits wide for up to five lanes, and at LANES = 4 bit 2 is never set"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile keeps the full scan control set of the top's ports; its clock gates take scan_en as test enable and its code masking takes code_mask, which the top derives from test_mode, so no tile cell reads test_mode itself"

@@ -20,13 +20,20 @@ global_placement -skip_initial_place -routability_driven -density $place_density
 detailed_placement
 
 # tree
-# The lane clock gates are found by the builder, which gives each gated
-# branch its own tree and balances it against the ungated registers.
+# The clock gates are found by the builder, which gives each gated branch
+# its own tree.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 estimate_parasitics -placement
 detailed_placement
+read_tree_constraints
+estimate_parasitics -placement
+report_tree cts_built core_clk
+
+# gated branches brought up to the ungated registers
+set delayed [balance_clock_gates core_clk $cts_delay_buffer $cts_gate_tolerance 3]
+puts "clock gates delayed: $delayed buffers"
 
 # repair against the built tree
 read_tree_constraints

@@ -1,8 +1,8 @@
 source [file dirname [info script]]/stage.tcl
 source $flow_lib/tree.tcl
-open_stage $out_dir/route.odb
+open_stage $out_dir/eco.odb
 
-# rows were filled ahead of the router
+# rows were filled ahead of the router and after the repair
 global_connect
 check_placement -verbose
 

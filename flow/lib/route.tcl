@@ -4,7 +4,13 @@ open_stage $out_dir/cts.odb
 read_tree_constraints
 
 # global route
-set_global_routing_layer_adjustment $routing_layers_signal 0.25
+# The first routed tile crowded M2 (9,405 end-of-line keepout and 1,877
+# short markers on M2 after the first detailed pass, 56% of M2 used at
+# global route) while M4 to M6 stayed below 40%. Global route gives up more
+# of M2 and M3, so that the detailed router keeps M2 for pin access.
+foreach {layer adjustment} $groute_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/groute.congestion.rpt \
   -allow_congestion -verbose
@@ -14,7 +20,9 @@ estimate_parasitics -global_routing
 report_stage groute_initial
 
 # repair on global route parasitics
-repair_design
+# Routed wires come out longer than their global routes on a few nets, so
+# slew and capacitance are repaired here with a margin.
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_design.congestion.rpt
@@ -74,3 +82,10 @@ detailed_route \
 check_antennas -report_file $report_dir/route.antenna.rpt
 
 write_db $out_dir/route.odb
+
+# parasitics for the repair after routing
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_home/rcx_patterns.rules
+write_spef $out_dir/route.spef

@@ -4,6 +4,12 @@ source $::env(FLOW_SETUP)
 source $flow_lib/scan.tcl
 source $flow_lib/report.tcl
 
+# Synthesis keeps bus ports whole, so the database names their bits without
+# escapes (scan_in[0]). This takes the place of the escaped lookup in scan.tcl.
+proc port_bterm {name} {
+  return [[ord::get_db_block] findBTerm $name]
+}
+
 set out_dir $::env(BUILD_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir

@@ -106,5 +106,28 @@ add_pdn_connect -grid tile -layers {M1 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 
+# M2 over the rail vias
+# The M1 to M5 stacks end their M2 only 5 nm past the last V1 cut, which the
+# deck counts as no end cap, so a signal or flip-flop V1 on the nearest M2
+# track breaks the 30 nm corner rule (V1.S.3) that the router doesn't know.
+# The M2 is lengthened along the rail, flush across it, so every rail cut
+# has its end cap and the 27 nm rule applies, which the track grid meets.
+set m2 [$tech findLayer M2]
+set end_cap [expr {round(0.018 * $units)}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set rail_vias {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [[[$sbox getBlockVia] getBottomLayer] getName] eq "M1"} {
+        lappend rail_vias [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+    foreach box $rail_vias {
+      lassign $box x1 y1 x2 y2
+      odb::dbSBox_create $swire $m2 [expr {$x1 - $end_cap}] $y1 [expr {$x2 + $end_cap}] $y2 STRIPE
+    }
+  }
+}
+
 write_db $out_dir/floorplan.odb
 report_floorplan floorplan

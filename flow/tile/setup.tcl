@@ -41,7 +41,11 @@ set pin_groups {
 }
 
 # power grid
-array set strap_m5 {width 0.12 spacing 0.072 pitch 5.0}
+# At 5 um the M5 pairs left 1.0% of static drop at clusters of clock
+# buffers (activity 0.3 after the tree), against 0.5% for the tile, almost
+# all of it along the M1 rails. Half the pitch feeds every rail twice as
+# often and costs 12% of the M5 tracks.
+array set strap_m5 {width 0.12 spacing 0.072 pitch 2.5}
 array set strap_m6 {width 0.288 spacing 0.096 pitch 5.0}
 
 # scan
@@ -58,6 +62,15 @@ set routing_layers_signal M2-M6
 set routing_layers_clock M4-M6
 set place_density 0.65
 set hold_margin 15
+
+# routing
+set groute_layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+# Margins in percent of the Liberty limits. The routed tile had pins 5%
+# over the slew limit where global route had seen them within it.
+set groute_slew_margin 10
+set groute_cap_margin 10
+set eco_slew_margin 5
+set eco_cap_margin 5
 
 # power estimate for the grid
 set ir_activity 0.3

@@ -67,10 +67,11 @@ FORCE:
 FLOW_CLOSE := $(FLOW_STAGE) flow/lib/tree.tcl $(TILE_SDC) flow/tile/setup.tcl flow/tile/clock.tcl
 TILE_VIEWS := $(TILE_DIR)/views/dispatch_tile.lef $(foreach corner,slow fast typical,$(TILE_DIR)/views/dispatch_tile_$(corner).lib)
 
-.PHONY: tile-cts tile-route tile-final tile-views
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views
 
 tile-cts: $(TILE_DIR)/cts.odb
 tile-route: $(TILE_DIR)/route.odb
+tile-eco: $(TILE_DIR)/eco.odb
 tile-final: $(TILE_DIR)/final.odb
 tile-views: $(TILE_VIEWS)
 
@@ -89,8 +90,17 @@ $(TILE_DIR)/route.odb: $(TILE_DIR)/route.key
 	@cat $(TILE_DIR)/reports/groute.rpt
 	@grep -h "Total wire length\|Total number of vias\|violations" $(TILE_DIR)/route.log | tail -3
 
+# route.odb stands for the SPEF extracted from it, which the repair reads.
+$(TILE_DIR)/eco.key: $(TILE_DIR)/route.odb FORCE
+	$(call content_key,$< $(FLOW_CLOSE) flow/tile/eco.tcl)
+
+$(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.key
+	$(call run_stage,eco,$(TILE_ENV) $(TILE_OPENROAD) flow/tile/eco.tcl)
+	@cat $(TILE_DIR)/reports/eco_routed.rpt $(TILE_DIR)/reports/eco_repaired.rpt | grep -h "_ps\|cells "
+	@grep -h "new or resized\|violations" $(TILE_DIR)/eco.log | tail -2
+
 # final.odb stands for the GDS, DEF, netlist and SPEF written with it.
-$(TILE_DIR)/final.key: $(TILE_DIR)/route.odb FORCE
+$(TILE_DIR)/final.key: $(TILE_DIR)/eco.odb FORCE
 	$(call content_key,$< $(FLOW_CLOSE) flow/lib/final.tcl)
 
 $(TILE_DIR)/final.odb: $(TILE_DIR)/final.key
