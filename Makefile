@@ -5,7 +5,7 @@ BUILD := build
 LANES ?= 4
 THREADS ?= 4
 
-.PHONY: all ci model bench clean pictures
+.PHONY: all ci signoff model bench clean pictures
 
 all: tile-place top-place
 
@@ -16,6 +16,10 @@ include flow/checks_scan.mk
 
 ci:
 	bash scripts/ci.sh
+
+# every level to GDS with the sign-off command and the project's own checks (hours)
+signoff:
+	bash scripts/signoff.sh
 
 model:
 	sh model/murphi/run.sh

@@ -1,0 +1,52 @@
+#!/bin/bash
+# Every level from its RTL to GDS, the sign-off command on each, and the
+# project's own checks. Each step runs even if an earlier one failed.
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL"
+  fi
+}
+
+# layouts
+step tile-views make tile-views
+step top-place make top-place
+step top-route make top-route
+
+# the sign-off command
+step tile-signoff signoff run signoff/dispatch_tile.toml
+step top-signoff signoff run signoff/dispatch_top.toml
+
+# the project's own checks, each with its planted fault
+step four-state make check-four-state
+step four-state-faults make check-four-state-fault
+step vt-tile make check-vt-tile
+step vt-top make check-vt-top
+step vt-fault make check-vt-fault
+step scan-tile make check-scan-tile
+step scan-top make check-scan-top
+step r8 make check-r8
+step r9 make check-r9
+step floorplan-tile python3 scripts/check_floorplan.py --level tile --database build/tile/place.odb
+step floorplan-top make top-ci
+
+echo "signoff: ${passed} passed, ${failed} failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi

@@ -14,30 +14,28 @@ and `dispatch_top`, which holds the eleven SRAMs on a central spine.
 
 ![placed top](runs/top_place.png)
 
-The design is **not signed off**. Both levels are placed on the designed
-floorplan. The tile is routed to GDS with its views written, and its first
-sign-off run fails on setup (-42.7 ps), slew and one DRC rule (see
-`runs/tile-route-2.rst`); the top has been routed globally only, with overflow in the spine. Both levels are about
-twice their planned size (see `runs/tile-place-1.rst`). The table below gives
-each target against the latest measured figure and the run that made it;
-open items stand in `signoff/pending`.
+The design is **not signed off**. The tile is routed to GDS; the top is
+placed on its floorplan and globally routed, with overflow left at the west
+end of the spine and over the memory port's tile, and has no clock tree or
+detailed route yet. Open items stand in `signoff/pending`, and the table
+below gives each target against the latest measured figure and the run that
+made it.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.929 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput`, run `mutants-3` |
-| header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, run `mutants-3` |
-| tile setup slack at SS, placed, ideal clocks | 0 ps | +7.5 ps | `tile-place-1` |
-| tile hold slack at FF, placed, ideal clocks | 0 ps | +13.9 ps | `tile-place-1` |
-| top setup slack at SS, placed, ideal clocks | 0 ps | -267.0 ps, all of it on the three AXI4-Lite ready outputs; worst `core_clk` path +17.7 ps; -590.1 ps with global-route parasitics | `top-place-2` |
-| tile utilization | 58% | 57.9% | `tile-place-1` |
-| tile width | multiple of 100 um | 100.00 x 115.56 um | `tile-place-1` |
-| SLVT cells per level | at most 25% | tile 0%, top 22.9% | `tile-place-1`, `top-place-2` |
-| static IR drop, tile (estimate) | at most 0.5% | 0.37% (2.6 mV, uniform activity, before the clock tree) | `tile-place-1` |
-| static IR drop, top (estimate) | at most 1.9% | VDD 1.70%, VSS 1.76% (typical corner, uniform activity, not the power virus) | `top-place-2` |
-| cells, eight tiles and top | about 218,000 | 8 x 51,557 + 123,610 = 536,066 placed (the top from an early netlist; 107,886 at synthesis today) | `tile-place-1`, `top-place-2` |
-| testbench mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | `mutants-3` |
-| spine tracks at SRAM columns (R11) | no overflow | 5,767 horizontal-overflow gcells over the SRAM columns; M4 39,801 and M6 30,108 overflows in all | `top-place-2` |
-| sign-off, every level and mode | SIGNOFF PASS | not run in full | |
+| message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.957 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput`, commit `bb56876` |
+| header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, commit `bb56876` |
+| testbench mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutants on commit `bb56876` |
+| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 51,996 (flow's count; the command's own check not yet run) | `top-size-3` |
+| tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
+| top setup slack at SS, placed, ideal clocks | -56 ps | +78.7 ps; -99.2 ps with global-route parasitics | `top-place-3` |
+| top hold slack at FF, placed | 0 ps | +13.8 ps | `top-place-3` |
+| spine tracks at SRAM columns (R11) | no overflow | 215 horizontal-overflow gcells over the SRAMs, 4,728 overflow in all | `top-place-3` |
+| top outline | rectangle, about 400 x 240 um | 400.00 x 367.74 um, spine 160.38 um, bumps 8 x 8 at 50 um from (25.00, 8.87) um | `top-place-3` |
+| tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-route-3` |
+| SLVT cells per level | at most 25% | top 6.5% placed | `top-place-3` |
+| static IR drop, top (estimate) | at most 1.9% | VDD 1.70%, VSS 1.76% (earlier floorplan, typical corner, uniform activity) | `top-place-2` |
+| sign-off, every level and mode | SIGNOFF PASS | see `tile-route-3`; the top not run | |
 
 Figures marked as estimates rest on the SRAMs' typical-only views and on
 the stated SRAM power estimate.
@@ -48,7 +46,10 @@ the stated SRAM power estimate.
 | --- | --- |
 | `make ci` | the landing checks: `signoff run --only lock,design,bench` on both levels, the tile through global placement, `signoff run --early` on both levels, and the floorplan and scan check |
 | `make model` | the two Murphi models of the lock protocol (needs `rumur`) |
-| `make tile-place`, `make top-place` | each level to a placed database under `build/` |
+| `make tile-place`, `make top-place` | each level to a placed database under `build/` (the top's stage ends with its global route and the spine check) |
+| `make tile-views`, `make top-route` | the tile to GDS with its LEF and Liberty views; the top through its clock tree and routing |
+| `make signoff` | every level through its layout stages, `signoff run` on each, and the project's own checks: four-state reset, Vt mix, scan shift, R8 and R9 netlist runs and the floorplan checks, each shown failing on a planted fault; it fails today, since the top has no GDS |
+| `make check-four-state`, `check-vt-tile`, `check-scan-tile`, `check-r8-rtl`, `check-r9-rtl` and the others in `flow/checks_*.mk` | one of the project's own checks |
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls
 it.
