@@ -58,5 +58,13 @@ memory access outstanding. The bench passes at every step, with
 ``message_interval_cycles`` 1.957 (it was 1.929) and ``first_issue_cycles``
 8.
 
-Not yet measured: the size check of the sign-off command itself on the new
-netlist, and the mutants on the new RTL.
+The mutants on the RTL of commit ``bb56876`` caught 27 of 30 over all
+modules and 18 of 20 in control logic.
+
+The sign-off command's size check then passed on the top's netlist with the
+tile's new views (``signoff run signoff/dispatch_top.toml --only size``):
+
+.. code-block:: text
+
+   figures: synth_cells=51977
+   note: cells inside dispatch_tile are not counted

@@ -26,7 +26,7 @@ made it.
 | message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.957 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput`, commit `bb56876` |
 | header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, commit `bb56876` |
 | testbench mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutants on commit `bb56876` |
-| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 51,996 (flow's count; the command's own check not yet run) | `top-size-3` |
+| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 51,977 by the sign-off size check (51,996 by the flow's count) | `top-size-3` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
 | top setup slack at SS, placed, ideal clocks | -56 ps | +78.7 ps; -99.2 ps with global-route parasitics | `top-place-3` |
 | top hold slack at FF, placed | 0 ps | +13.8 ps | `top-place-3` |
