@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set net [[$block findBTerm {scan_out\[0\]}] getNet]
+set net [[$block findBTerm "scan_out\[0\]"] getNet]
 while {1} {
   set driver {}
   foreach iterm [$net getITerms] {
