@@ -86,8 +86,11 @@ set_input_delay {*}$core_outside -max [expr {0.50 * $period}] [get_ports {core_r
 set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n scan_in* scan_en test_mode}]
 set_output_delay {*}$core_outside -max [expr {0.50 * $period}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
-# The scan outputs are sampled only while shifting, and the shift mode times them at 10 ns.
+# The scan ports are used only while shifting, and the shift mode times them at 10 ns. A scan
+# input reaches only SI pins and the tiles' chain inputs, which a flip-flop takes only with
+# scan_en at 1, and this mode holds scan_en at 0.
 set_false_path -setup -to [get_ports scan_out*]
+set_false_path -setup -from [get_ports scan_in*]
 
 # IEEE 1687 client, on tck
 set_input_delay {*}$tck_outside -max [expr {0.40 * $tck_period}] [get_ports {ijtag_select ijtag_capture ijtag_shift ijtag_update ijtag_si tck_rst_n}]
