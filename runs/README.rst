@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something. Slack is at the slow corner (SS)
 for setup and the fast corner (FF) for hold, with ideal clocks before the
 clock tree, 5% OCV derates and the specification's uncertainty. Layout
-pictures: ``tile_place.png`` and ``top_place.png``.
+pictures: ``tile_place.png``, ``tile_final.png`` and ``top_place.png``.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +89,33 @@ pictures: ``tile_place.png`` and ``top_place.png``.
      - 0 router, 70 deck markers (V1.S.3)
      - 52,900 cells, 59.8%
      - ``tile-route-2.rst``
+   * - top-size-3
+     - top synthesis
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 51,977 cells (from 119,334)
+     - ``top-size-3.rst``
+   * - top-place-3
+     - top
+     - global route
+     - +78.7 placed; -99.2 at global route
+     - 0
+     - +13.8
+     - 4,728 in all, 215 gcells over the SRAM columns
+     - not run
+     - 400.00 x 367.74 um, spine 160.38 um
+     - ``top-place-3.rst``
+   * - tile-route-3
+     - tile
+     - GDS and views; sign-off run
+     - +5.4
+     - 0
+     - +8.7
+     - 0
+     - 0 router, 0 deck
+     - 51,607 cells, 64.6%
+     - ``tile-route-3.rst``

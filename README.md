@@ -14,7 +14,7 @@ and `dispatch_top`, which holds the eleven SRAMs on a central spine.
 
 ![placed top](runs/top_place.png)
 
-The design is **not signed off**. The tile is routed to GDS; the top is
+The design is **not signed off**. The tile is routed to GDS with its views, and its sign-off run fails on four checks; the top is
 placed on its floorplan and globally routed, with overflow left at the west
 end of the spine and over the memory port's tile, and has no clock tree or
 detailed route yet. Open items stand in `signoff/pending`, and the table
@@ -34,8 +34,10 @@ made it.
 | top outline | rectangle, about 400 x 240 um | 400.00 x 367.74 um, spine 160.38 um, bumps 8 x 8 at 50 um from (25.00, 8.87) um | `top-place-3` |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-route-3` |
 | SLVT cells per level | at most 25% | top 6.5% placed | `top-place-3` |
+| static IR drop, tile, power virus | at most 0.5% | 0.32% | `tile-route-3` |
 | static IR drop, top (estimate) | at most 1.9% | VDD 1.70%, VSS 1.76% (earlier floorplan, typical corner, uniform activity) | `top-place-2` |
-| sign-off, every level and mode | SIGNOFF PASS | see `tile-route-3`; the top not run | |
+| tile sign-off, every mode | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (setup +5.4 ps at SS, hold +8.7 ps at FF, skew 39.7 ps, DRC, LVS, IR 0.32%, power 14.08 mW); slew (35 pins, worst 0.3527 ns), gatesim `test=lsib` on the final netlist, mutants 24 of 30 and the record fail | `tile-route-3` |
+| top sign-off | SIGNOFF PASS | not run: no clock tree or routing yet | |
 
 Figures marked as estimates rest on the SRAMs' typical-only views and on
 the stated SRAM power estimate.
