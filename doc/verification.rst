@@ -477,3 +477,46 @@ chains), the four-state reset and the netlist runs, which are separate
 scripts and sign-off checks. The arbitration of the chains is checked only
 as shares at the ports, so a fault that keeps the shares but changes the
 order within a round is not seen.
+
+Project checks outside the bench
+--------------------------------
+
+These scripts cover what neither the bench nor the sign-off command checks.
+Each has a planted fault that it must report, and ``make signoff`` runs
+them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - planted fault
+     - result
+   * - ``check-four-state``
+     - Icarus run of the top's RTL (elaborated by Yosys) from unknown state:
+       after the minimum resets no handshake, scan, IEEE 1687 or status
+       output is unknown for 320 cycles, and no clock gate sees an unknown
+       enable inside the reset
+     - ``axil_bvalid`` without reset; a lane clock gate without reset in its
+       enable
+     - passes; both faults reported
+   * - ``check-vt-tile``, ``check-vt-top``
+     - SLVT at most 25% of each level's cells, physical-only cells left out
+     - a netlist at 33.3% SLVT
+     - tile 0.3% routed, top 6.5% placed
+   * - ``check-scan-tile``, ``check-scan-top``
+     - every chain traced from ``scan_in`` to ``scan_out`` in the netlist and
+       shifted with a random pattern, masked chains reading 0 while
+       ``code_mask`` is 1
+     - a stuck scan enable; a cut chain
+     - tile passes; the top's run on its final netlist is not made yet
+   * - ``check-r8-tile``, ``check-r8-rtl``, ``check-r8``
+     - design review R8: no table word at a scan output or port with the
+       locking SIB shut, and the flush passes with the key
+     - the chain 0 mask gate tied off
+     - tile passes; the RTL run finds words in the AXI4-Lite data registers
+       (listed as a miss); the top's netlist run is not made yet
+   * - ``check-r9-rtl``, ``check-r9``
+     - design review R9: trap and key across every reset and a scan shift
+     - none beyond the bench's own wrong-key cases
+     - RTL passes; the top's netlist run is not made yet
