@@ -136,9 +136,11 @@ of those runs are in the run table under ``runs/`` and in the README.
        long-bus tracks need a spine of at least 112 um, not 100.
      - high
      - Replies and memory requests merge along the spine through one stage a
-       column; the spine is about 115 um.
-     - Floorplan track count at x = 100, 200 and 300 um and the top's first
-       global route
+       column, with one register a column. The top's own logic adds local
+       nets across every column, so the spine is 160.38 um.
+     - Floorplan track count at x = 100, 200 and 300 um and the top's
+       global route: not met yet, 215 horizontal-overflow gcells over the
+       SRAM columns (run ``top-place-3``)
    * - R12
      - A row read reaches execution four cycles later, so lanes that branch
        across rows issue at most half the cycles, and traffic cannot read
