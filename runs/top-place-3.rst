@@ -89,3 +89,14 @@ hold -66.9 ps after repair, with the SRAM clock pins hung on register
 leaves but arriving 190 ps after the registers (lock bank 0: 569.3 ps
 against 377.5 ps); the SRAMs' clock connection needs balancing before the
 top is routed.
+
+The scan shift check ran on run e's placed netlist with the tile's routed
+netlist (``make check-scan-top TOP_NETLIST=build/netcheck/top_place.v``),
+after the test controller was left off the chains:
+
+.. code-block:: text
+
+   scan flip-flops: 56554, on chains: 56554
+   shift with the mask off: 3896 cycles, every chain as expected
+   shift with the mask on: 3896 cycles, every chain as expected
+   SCAN SHIFT PASS
