@@ -90,9 +90,12 @@ leaves but arriving 190 ps after the registers (lock bank 0: 569.3 ps
 against 377.5 ps); the SRAMs' clock connection needs balancing before the
 top is routed.
 
-The scan shift check ran on run e's placed netlist with the tile's routed
-netlist (``make check-scan-top TOP_NETLIST=build/netcheck/top_place.v``),
-after the test controller was left off the chains:
+A last placement (run f) followed the tile's routed views and left the test
+controller off the chains. Its setup reads -769.9 ps at SS, all on
+``code_mask`` into the tiles, whose view gives that pin a 1,274 ps setup
+arc; every other ``core_clk`` path meets (+27.1 ps). The scan shift check
+ran on run f's netlist with the tile's routed netlist (``make
+check-scan-top TOP_NETLIST=build/netcheck/top_place.v``):
 
 .. code-block:: text
 
