@@ -26,7 +26,7 @@ step() {
 # layouts
 step tile-views make tile-views
 step top-place make top-place
-step top-route make top-route
+step top-final make top-final
 
 # the sign-off command
 step tile-signoff signoff run signoff/dispatch_tile.toml

@@ -28,7 +28,7 @@ set stream [open $kit_home/KLayout/asap7.lyt r]
 set technology [read $stream]
 close $stream
 set lefs ""
-foreach lef [concat [list $kit_tech_lef] $kit_cell_lefs] {
+foreach lef [concat [list $kit_tech_lef] $kit_cell_lefs $macro_lefs] {
   append lefs "<lef-files>[file normalize $lef]</lef-files>"
 }
 regsub {<lef-files>.*?</lef-files>} $technology $lefs technology
@@ -40,6 +40,12 @@ set cell_gds {}
 foreach flavour $kit_flavours {
   lappend cell_gds $kit_home/gds/asap7sc7p5t_28_${flavour}_220121a.gds
 }
+# A hardened block's own GDS is merged in. The kit's SRAMs have none, so
+# their cells stay empty and signoff reads them as black boxes.
+if {[info exists macro_gds]} {
+  set cell_gds [concat $cell_gds $macro_gds]
+}
+set ::env(GDS_ALLOW_EMPTY) {^fakeram}
 exec klayout -zz -rd design_name=$design_name -rd in_def=$out_dir/final.def \
   -rd in_files=$cell_gds -rd seal_file= -rd layer_map= \
   -rd out_file=$out_dir/final.gds -rd tech_file=$out_dir/final.lyt \

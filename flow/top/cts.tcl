@@ -81,13 +81,58 @@ foreach entry $sram_clocks {
   if {$best eq "NULL"} {
     error "cts: no register leaf of $root found for [$inst getName]"
   }
-  [$inst findITerm clk] connect $best
-  puts [format "cts: %s on %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($units)}]]
+  # An SRAM hung on a leaf net slowed it, and three shared one leaf in a
+  # trial tree, 150 to 190 ps behind the registers. Each SRAM gets a buffer
+  # of the leaf's own size from the net above that leaf.
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set pin [$inst findITerm clk]
+  $pin connect $parent
+  set box [$pin getBBox]
+  insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell [[$leaf_buffer getMaster] getName] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
+    -buffer_name clkbuf_sram -net_name clknet_sram
+  puts [format "cts: %s on its own buffer from above %s, %.1f um away" [$inst getName] [$best getName] \
+    [expr {$best_distance / double($units)}]]
 }
 detailed_placement
 read_tree_constraints
 estimate_parasitics -placement
 report_tree cts_built core_clk
+
+# ctl_clk against core_clk
+# ctl_clk is timed with core_clk, and its small tree arrived 190 ps ahead of
+# core_clk's in a trial tree, which cost thousands of hold buffers. Delay
+# buffers go in at its root until the two means agree within one buffer.
+proc register_mean {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {1e12 * [dict get $means slow]}]
+}
+set port_box [[$block findBTerm ctl_clk] getBBox]
+set port_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}] \
+  [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $units + 2.0}]]
+set step 0.0
+for {set round 0} {$round < 40} {incr round} {
+  set gap [expr {[register_mean core_clk] - [register_mean ctl_clk]}]
+  puts [format "ctl_clk: %.1f ps ahead of core_clk" $gap]
+  if {$gap < max($step / 2.0, 5.0)} {
+    break
+  }
+  set loads {}
+  foreach iterm [[$block findNet ctl_clk] getITerms] {
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  insert_buffer -load_pins $loads -buffer_cell $cts_delay_buffer -location $port_location \
+    -buffer_name clkdelay_ctl -net_name clkdelay_ctl
+  estimate_parasitics -placement
+  if {$round == 0} {
+    set step [expr {$gap - ([register_mean core_clk] - [register_mean ctl_clk])}]
+    puts [format "ctl_clk: %.1f ps a buffer" $step]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_tree cts_ctl ctl_clk
 
 # gated branches brought up to the ungated registers
 set delayed [balance_clock_gates core_clk $cts_delay_buffer $cts_gate_tolerance 3]

@@ -140,7 +140,7 @@ set fences [list \
   ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band 0 19 {*}$row_band] \
   neighbor_west {u_nbr_stage_1.*} [list 65 95 {*}$south_band 65 95 {*}$north_band] \
   neighbor_east {u_nbr_stage_2.*} [list 305 335 {*}$south_band 305 335 {*}$north_band] \
-  memory_port {u_mem_port.*} [list 300 $die_width {*}$north_band] \
+  memory_port {u_mem_port.*} [list 250 $die_width {*}$north_band] \
   egress {u_egress.*} [list 377 $die_width {*}$row_band 340 $die_width {*}$south_band] \
   control {u_ctl_axil.* u_core_regs.*} [list 150 220 {*}$south_band] \
   test {u_test_ctrl.* u_ijtag_network.*} [list 220 290 {*}$south_band] \
@@ -232,8 +232,9 @@ proc place_edge_pins {names edge from to} {
   }
 }
 
-# memory port over tile 6, next to the memory port registers at the east end of the chain
-place_edge_pins [concat [port_names mem_req_*] [port_names mem_rsp_*]] north 300 398
+# memory port over tiles 4 and 6, next to the memory port registers at the east end of the chain
+# Over one tile the pins took more M7 tracks than global routing counts between the straps.
+place_edge_pins [concat [port_names mem_req_*] [port_names mem_rsp_*]] north 200 398
 
 # control, test, clocks and resets across the middle of the south edge
 # core_clk enters at the middle, under the trunk's root.
@@ -245,9 +246,9 @@ set south_east {}
 foreach pattern {test_mode scan_en scan_in* scan_out* ijtag_* tck tck_rst_n lock_key*} {
   set south_east [concat $south_east [port_names $pattern]]
 }
-place_edge_pins $south_west south 150 198
+place_edge_pins $south_west south 100 198
 place_edge_pins [list core_clk core_rst_n] south 199 201
-place_edge_pins $south_east south 202 290
+place_edge_pins $south_east south 202 300
 
 # message and neighbor buses on the west and east ends of the spine
 set sram_bottom [expr {$spine_middle - 23.4}]

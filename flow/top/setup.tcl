@@ -41,6 +41,7 @@ foreach master $sram_masters {
   lappend sram_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$master.lib
 }
 lappend macro_lefs $tile_lef
+set macro_gds [list $::env(BUILD)/tile/final.gds]
 foreach corner {slow fast typical} {
   set macro_libs($corner) [concat $sram_libs [list $tile_lib($corner)]]
 }
@@ -51,7 +52,7 @@ set sdc_files [list [file normalize $block_dir/../../sdc/dispatch_top_func.sdc]]
 set flow_free_ports {scan_en test_mode}
 
 # floorplan
-set spine_height 160.38
+set spine_height 175.50
 set core_margin_x 0.54
 set sram_channel_halo {1.08 0.54}
 set pin_strap_clearance 0.6

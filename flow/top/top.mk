@@ -3,7 +3,9 @@ TOP_DESIGN := designs/dispatch_top.json
 TOP_TILE_RTL := $(filter-out rtl/amdu_pkg.sv rtl/clock_gate.sv rtl/skid_buffer.sv,$(shell jq -r '.files[]' designs/dispatch_tile.json))
 TOP_RTL ?= $(filter-out $(TOP_TILE_RTL),$(shell jq -r '.files[]' $(TOP_DESIGN)))
 TOP_SDC := $(wildcard sdc/dispatch_top_*.sdc)
-TOP_FLOW := flow/top/setup.tcl flow/top/clock.tcl $(wildcard flow/lib/*.tcl flow/lib/*.v)
+# Each stage is keyed on the flow files that it sources.
+TOP_FLOW := flow/top/setup.tcl flow/top/clock.tcl flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/report.tcl
+TOP_SYNTH_FLOW := flow/top/setup.tcl flow/lib/kit.tcl flow/lib/synth.tcl flow/lib/clock_gate.v flow/top/synth.tcl
 TOP_ENV := QT_QPA_PLATFORM=offscreen FLOW_SETUP=flow/top/setup.tcl BUILD=$(BUILD) BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS)
 TOP_OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 TOP_PROVISIONAL := $(TOP_DIR)/provisional/dispatch_tile_provisional.lef
@@ -36,29 +38,32 @@ $(TOP_PROVISIONAL): $(TILE_DIR)/floorplan.odb flow/top/provisional_tile.py $(TIL
 	TMPDIR=/tmp yosys -q -p "read_slang -G LANES=$(LANES) --top dispatch_tile $(TILE_RTL); write_json $(@D)/dispatch_tile_ports.json"
 	python3 flow/top/provisional_tile.py $(@D)/dispatch_tile_ports.json $(@D)/floorplan_abstract.lef $(@D)
 
+# Synthesis sees the tile as a black box, so only the ports of its view count, not its timing.
+TILE_PORT_DIGEST = $(shell cat $(wildcard $(TILE_DIR)/views/dispatch_tile_slow.lib) /dev/null | grep -E '^ *(pin|bus|direction)\b' | sha256sum | cut -c1-16)
+
 $(TOP_DIR)/synth.key: FORCE
-	$(call top_key,$(TOP_RTL) $(TOP_FLOW) flow/top/synth.tcl $(wildcard $(TILE_DIR)/views/*.lib),LANES=$(LANES))
+	$(call top_key,$(TOP_RTL) $(TOP_SYNTH_FLOW),LANES=$(LANES) tile_ports=$(TILE_PORT_DIGEST))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.key | $(TOP_PROVISIONAL)
 	$(call top_stage,synth,$(TOP_ENV) DESIGN_TOP=dispatch_top SYNTH_FILES="$(TOP_RTL)" SYNTH_PARAMS="LANES=$(LANES)" yosys -c flow/top/synth.tcl)
 	@grep -m1 -A1 "cells$$" $(TOP_DIR)/reports/synth_stat.txt | head -1
 
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.v FORCE
-	$(call top_key,$< $(TOP_FLOW) flow/top/floorplan.tcl flow/top/pdn.tcl $(wildcard $(TILE_DIR)/views/*.lef))
+	$(call top_key,$< $(TOP_FLOW) flow/top/floorplan.tcl flow/top/scan.tcl flow/top/pdn.tcl $(wildcard $(TILE_DIR)/views/*.lef))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.key
 	$(call top_stage,floorplan,$(TOP_ENV) $(TOP_OPENROAD) flow/top/floorplan.tcl)
 	@cat $(TOP_DIR)/reports/floorplan.rpt
 
 $(TOP_DIR)/gplace.key: $(TOP_DIR)/floorplan.odb FORCE
-	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/global_place.tcl)
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/global_place.tcl flow/top/scan.tcl)
 
 $(TOP_DIR)/gplace.odb: $(TOP_DIR)/gplace.key
 	$(call top_stage,gplace,$(TOP_ENV) $(TOP_OPENROAD) flow/top/global_place.tcl)
 	@cat $(TOP_DIR)/reports/gplace.rpt
 
 $(TOP_DIR)/place.key: $(TOP_DIR)/gplace.odb FORCE
-	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC))
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/lib/place.tcl)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.key
 	$(call top_stage,place,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/place.tcl)
@@ -92,16 +97,40 @@ top-early: $(TOP_DIR)/gplace.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
 
+# From the clock tree on, the stages repair against the tile's timing views.
+TILE_VIEW_FILES = $(wildcard $(TILE_DIR)/views/*.lib $(TILE_DIR)/views/*.lef)
+
 $(TOP_DIR)/cts.key: $(TOP_DIR)/place.odb FORCE
-	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/cts.tcl flow/lib/tree.tcl)
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/cts.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key
 	$(call top_stage,cts,$(TOP_ENV) $(TOP_OPENROAD) flow/top/cts.tcl)
 	@cat $(TOP_DIR)/reports/cts.rpt $(TOP_DIR)/reports/cts.clock.rpt
 
 $(TOP_DIR)/route.key: $(TOP_DIR)/cts.odb FORCE
-	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/route.tcl)
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/route.tcl flow/lib/route.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.key
 	$(call top_stage,route,$(TOP_ENV) $(TOP_OPENROAD) flow/top/route.tcl)
 	@cat $(TOP_DIR)/reports/groute.rpt
+
+# repair on the extracted routes, then GDS with the tile's layout merged in
+.PHONY: top-eco top-final
+
+top-eco: $(TOP_DIR)/eco.odb
+top-final: $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/eco.key: $(TOP_DIR)/route.odb FORCE
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/eco.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.key
+	$(call top_stage,eco,$(TOP_ENV) $(TOP_OPENROAD) flow/top/eco.tcl)
+	@cat $(TOP_DIR)/reports/eco_routed.rpt $(TOP_DIR)/reports/eco_repaired.rpt | grep -h "_ps\|cells "
+	@grep -h "new or resized\|violations" $(TOP_DIR)/eco.log | tail -2
+
+$(TOP_DIR)/final.key: $(TOP_DIR)/eco.odb FORCE
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/lib/final.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES) $(TILE_DIR)/final.gds)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.key
+	$(call top_stage,final,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/final.tcl)
+	@cat $(TOP_DIR)/reports/final.rpt $(TOP_DIR)/reports/final.clock.rpt

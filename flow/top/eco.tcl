@@ -1,0 +1,91 @@
+source [file dirname [info script]]/../lib/stage.tcl
+source $flow_lib/tree.tcl
+open_stage $out_dir/route.odb
+
+# A net that has the name of an instance is renamed, since a SPEF reader
+# takes its nodes (net:12) for pins of that instance and drops them.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
+# extracted parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/route.spef
+}
+read_tree_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/route.spef
+}
+report_stage eco_routed
+report_tree eco_routed core_clk
+
+# repair
+# Unchanged cells are locked while new and resized ones are legalized, so
+# the routing of the rest stays valid. Setup is repaired by sizing alone.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -verbose
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+report_stage eco_repaired
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $changed] new or resized cells"
+
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $nets] nets to route again"
+
+# fill, then route
+set fill_cells {}
+foreach flavour $kit_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement -prefix FILL_ $fill_cells
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+detailed_route -top_routing_layer $routing_top_layer -output_drc $report_dir/eco.drc.rpt -verbose 1
+check_placement -verbose
+check_stage eco
+
+write_db $out_dir/eco.odb
