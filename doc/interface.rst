@@ -744,3 +744,8 @@ is 1; flip-flops that hold code sit on chains whose ``scan_out`` is forced to
 0 and whose outputs are forced to 0; and every change of ``test_mode`` resets
 every scanned flip-flop before shifting or functional operation resumes
 (``scan_en`` is ignored for 16 cycles after the change).
+
+A scan shift moves chain bits through the registers that drive the ports, so
+outputs, readies and valids are undefined from the first shift until the
+forced reset after ``test_mode`` returns to 0 has ended. The testbench
+ignores them over that window and 40 cycles beyond the change.

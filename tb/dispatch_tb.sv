@@ -167,6 +167,19 @@ module dispatch_tb;
       $finish;
     end
 
+  // A scan shift in test mode moves chain bits through every scanned
+  // flip-flop, the port registers included, and only the forced reset after
+  // test_mode falls clears them. Replies, memory requests, readies and
+  // AXI4-Lite responses are therefore not checked from the first shift until
+  // 40 cycles after test_mode falls.
+  bit scan_window = 0;
+  longint scan_replies = 0;
+  longint scan_requests = 0;
+
+  function automatic bit scan_scrambled();
+    return scan_window || (test_mode && scan_en);
+  endfunction
+
   // message input
   bit [255:0] send_data[$];
   bit send_last[$];
@@ -238,7 +251,7 @@ module dispatch_tb;
       end
       if (beat_on && msg_in_tready) begin
         beat_taken = 1;
-        if (armed)
+        if (armed && !scan_scrambled())
           message_taken(send_data[0], send_last[0]);
       end
     end
@@ -278,8 +291,12 @@ module dispatch_tb;
       reply_out_tready = 1'($urandom);
     else
       reply_out_tready = ($urandom % 100) < reply_ready_percent;
-    if (reply_out_tvalid && reply_out_tready && armed && !random_inputs)
-      reply_taken(reply_out_tdata, reply_out_tlast);
+    if (reply_out_tvalid && reply_out_tready && armed && !random_inputs) begin
+      if (scan_scrambled())
+        scan_replies++;
+      else
+        reply_taken(reply_out_tdata, reply_out_tlast);
+    end
     reply_waiting = reply_out_tvalid && !reply_out_tready;
     reply_held = reply_out_tdata;
   end
@@ -439,7 +456,7 @@ module dispatch_tb;
       if (!mem_req_valid || mem_req_addr != held_addr || mem_req_write != held_write ||
           mem_req_wdata != held_wdata || mem_req_wstrb != held_wstrb || mem_req_tag != held_tag)
         fail("memory request changed before it was taken");
-    if (log_memory && mem_req_valid && !request_waiting)
+    if (log_memory && mem_req_valid && !request_waiting && !scan_scrambled())
       memory_log.push_back('{cycle, EVENT_SHOWN, mem_req_write, {mem_req_addr[47:3], 3'b000}, mem_req_tag});
 
     // request handshake
@@ -447,8 +464,12 @@ module dispatch_tb;
       mem_req_ready = 1'($urandom);
     else
       mem_req_ready = cycle >= ready_low_until && ($urandom % 100) < ready_percent;
-    if (mem_req_valid && mem_req_ready)
-      request_taken(mem_req_write, mem_req_addr, mem_req_wdata, mem_req_wstrb, mem_req_tag);
+    if (mem_req_valid && mem_req_ready) begin
+      if (scan_scrambled())
+        scan_requests++;
+      else
+        request_taken(mem_req_write, mem_req_addr, mem_req_wdata, mem_req_wstrb, mem_req_tag);
+    end
     request_waiting = mem_req_valid && !mem_req_ready;
     held_addr = mem_req_addr;
     held_write = mem_req_write;
@@ -547,6 +568,10 @@ module dispatch_tb;
     else if (test_mode_quiet > 0)
       test_mode_quiet--;
     test_mode_before = test_mode;
+    if (test_mode && scan_en)
+      scan_window = 1;
+    else if (!test_mode && test_mode_quiet == 0)
+      scan_window = 0;
 
     if (!core_rst_n) begin
       core_low_seen = 1;
@@ -557,11 +582,11 @@ module dispatch_tb;
         core_reset_ended();
     end else if (quiet_after_reset > 0 && test_mode_quiet == 0)
       quiet_after_reset--;
-    if (test_mode_quiet > 0)
+    if (test_mode_quiet > 0 || scan_window)
       quiet_after_reset = 8;
 
     since = cycle - core_rise_cycle;
-    if (armed && !random_inputs) begin
+    if (armed && !random_inputs && !scan_window) begin
       if (core_low_at_core_edge) begin
         if (msg_in_tready)
           fail($sformatf("msg_in_tready is 1 after an edge that sampled core_rst_n low (tvalid %0b)", msg_in_tvalid),
@@ -586,7 +611,7 @@ module dispatch_tb;
   function automatic void check_axil_ready_in_reset();
     bit ctl_reset = !ctl_rst_n && ctl_low_at_ctl_edge;
     bit core_reset = !core_rst_n && core_low_at_ctl_edge;
-    if (armed && !random_inputs && (ctl_reset || core_reset))
+    if (armed && !random_inputs && !scan_scrambled() && (ctl_reset || core_reset))
       if (axil_awready || axil_wready || axil_arready)
         fail($sformatf("AXI4-Lite ready while %s is low: awready %0b wready %0b arready %0b (valids %0b%0b%0b)",
                        ctl_reset ? "ctl_rst_n" : "core_rst_n", axil_awready, axil_wready, axil_arready,
@@ -600,15 +625,15 @@ module dispatch_tb;
   always @(ctl_late_check) begin
     check_axil_ready_in_reset();
     if (armed && !random_inputs) begin
-      if (ctl_rst_n && axil_bvalid && !axil_bready)
+      if (ctl_rst_n && axil_bvalid && !axil_bready && !scan_scrambled())
         fail("axil_bvalid with no write waiting", "write response with no write");
-      if (ctl_rst_n && axil_rvalid && !axil_rready)
+      if (ctl_rst_n && axil_rvalid && !axil_rready && !scan_scrambled())
         fail("axil_rvalid with no read waiting", "read response with no read");
       if (!ctl_rst_n)
         ctl_low_seen = 1;
       else if (ctl_low_seen) begin
         ctl_low_seen = 0;
-        if (axil_bvalid || axil_rvalid)
+        if ((axil_bvalid || axil_rvalid) && !scan_scrambled())
           fail("AXI4-Lite response in the first cycle after ctl_rst_n");
       end
     end
@@ -1161,6 +1186,20 @@ module dispatch_tb;
     emit(load(6, 3, 8));
     emit(load(7, 3, 16));
     emit(reply(4));
+    emit(reply(0));
+
+    // shifts by 0 and 1 carry bit 62 into the result, and r0 to r3 are
+    // written like any other register
+    emit(alu_imm(OP_ORI, 6, 1, -65536));
+    emit(alu_imm(OP_SLLI, 7, 6, 1));
+    emit(alu_imm(OP_SLLI, 6, 6, 0));
+    emit(alu_imm(OP_SLLI, 5, 2, 1));
+    emit(alu_imm(OP_SLLI, 4, 1, 0));
+    emit(reply(4));
+    emit(alu_imm(OP_XORI, 0, 0, 'h155));
+    emit(alu(OP_SUB, 1, 2, 0));
+    emit(alu_imm(OP_ADDI, 2, 1, 7));
+    emit(alu(OP_XOR, 3, 7, 0));
     emit(reply(0));
     emit(finish(0));
     define(H_ISA, 88, 0);
@@ -2974,6 +3013,9 @@ module dispatch_tb;
     repeat (10) @(core_tick);
     note($sformatf("%0d messages taken, %0d replies checked, %0d memory requests answered", accepted_total,
                    replies_seen, requests_taken));
+    if (scan_replies > 0 || scan_requests > 0)
+      note($sformatf("%0d replies and %0d memory requests taken unchecked in scan shift", scan_replies,
+                     scan_requests));
     report_repeats();
     if (failures == 0)
       $display("BENCH PASS");
