@@ -1,6 +1,8 @@
 include = "signoff/dispatch_top.limits.toml"
 design = "designs/dispatch_top.json"
 patience = 4
+# ctl_clk is core_clk divided by two outside the block, with rising edges aligned
+related_clocks = [["core_clk", "ctl_clk"]]
 
 [files]
 synth = "build/top/synth.v"
@@ -50,3 +52,55 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in, chains stitched through the tiles and lockup latches added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from ctl_clk to core_clk flip-flops"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_req_addr[0]", "mem_req_addr[1]", "mem_req_addr[2]", "mem_req_tag[6]", "mem_req_tag[7]"]
+reason = "requests are 8-byte aligned, and the tag is {2'b00, tile, lane} as the interface gives it"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, whose low response bit is 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.u_sram.u_bist.*", "u_fetch_*.u_sram.u_bist.*", "u_msg_dispatch.g_bank[*].u_bank.u_sram.u_bist.*", "u_msg_dispatch.u_handler_table.u_bist.*", "u_msg_dispatch.u_queue.u_sram.u_bist.*"]
+to = ["u_ijtag_network.u_status_sync.stage1"]
+reason = "BIST status enters tck through two-flop synchronizers, and the status words hold still once done is set"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_ijtag_network.u_core_reset_sync.stage1"]
+reason = "the core reset pin enters tck through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ijtag_network.lsib_open", "u_ijtag_network.g_bist_reg[*].u_bist_reg.continuous", "u_ijtag_network.g_bist_reg[*].u_bist_reg.run"]
+to = ["u_test_ctrl.u_lsib_sync.stage1", "u_test_ctrl.u_run_sync.stage1"]
+gated_by = ["u_test_ctrl.pin_reset_stage2", "u_test_ctrl.forced_reset"]
+reason = "IEEE 1687 controls enter core_clk through two-flop synchronizers, which the core reset clears"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan data, which a tile takes only while its scan_en is 1; the shift mode times it"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile_*.mem_req_lane", "u_tile_*.fetch_req_lane"]
+reason = "bit 2 of a tile's lane number is tied to 0 at four lanes, and the other bits are timed with core_clk"
