@@ -55,7 +55,7 @@ load_ff = 10
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in, chains stitched through the tiles and lockup latches added by the flow after synthesis"
 
