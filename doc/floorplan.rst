@@ -24,7 +24,7 @@ Outline
      - 100.00 x 103.68 um
      - from the tile floorplan, width a multiple of 100 um
    * - north tiles 0, 2, 4, 6
-     - R0, lower edge at y = 264.06 um
+     - R0, lower edge at y = 279.18 um
      - pins on their south edge face the spine
    * - south tiles 1, 3, 5, 7
      - MX, lower edge at y = 0
@@ -33,17 +33,17 @@ Outline
      - x = 100k um
      - one column, fed by microcode copy k
    * - spine
-     - y = 103.68 to 264.06 um (160.38 um, 594 rows)
+     - y = 103.68 to 279.18 um (175.50 um, 650 rows)
      - see *Spine height*
    * - die
-     - 400.00 x 367.74 um
+     - 400.00 x 382.86 um
      - two tiles and the spine high, no channel between tiles
    * - core rows
      - x = 0.54 to 399.44 um, in the spine only
      - rows stop 1.08 um from an SRAM and 0.54 um from a tile edge
 
 The die height follows the tile. A tile of height T gives a die of
-2T + 160.38 um, and the scripts read T from the tile's LEF view.
+2T + 175.50 um, and the scripts read T from the tile's LEF view.
 
 Spine height
 ------------
@@ -149,6 +149,9 @@ the logic gathers in the bands next to the SRAMs that it serves. At
 124.20 um the route overflowed on 5,767 gcells over the SRAM columns with
 the first netlist, and the spine was raised to 160.38 um, which offers
 2,532 tracks at an SRAM column by the expression (run ``top-place-3``).
+That route still left 1,400 overflow in the spine, most of it vertical at
+the west end, with the spine's rows 71% full, and the spine was raised to
+175.50 um (68% at the floorplan).
 
 Note that the same expression gives 104.3 um for the 1,470 tracks that were
 first estimated, not 112 um (112 um offers 1,616 tracks).
@@ -164,7 +167,7 @@ x = 100, 200 and 300 um and the centre of every SRAM.
 SRAM row
 --------
 
-The row lies on the spine's centre line (y = 183.87 um). The west half faces
+The row lies on the spine's centre line (y = 191.43 um). The west half faces
 its pins west (R0) and the east half east (MY), so each pin edge has a
 channel of its own and no channel is shared by two pin edges. Each pin
 channel is 7 to 8 um wide, room for about five hold buffers an input, and no
@@ -183,67 +186,67 @@ column k.
    * - message queue
      - fakeram7_64x256
      - 20.00 to 53.25
-     - 160.42 to 207.22
+     - 167.94 to 214.74
      - R0
      - 0 to 20 um, at the message pins
    * - microcode copy 0
      - fakeram7_64x256
      - 61.25 to 94.50
-     - 160.42 to 207.22
+     - 167.94 to 214.74
      - R0
      - 8 um, west
    * - microcode copy 1
      - fakeram7_64x256
      - 102.50 to 135.75
-     - 160.42 to 207.22
+     - 167.94 to 214.74
      - R0
      - 8 um, west
    * - handler table
      - fakeram7_256x32
      - 142.75 to 151.11
-     - 162.82 to 204.82
+     - 170.37 to 212.37
      - R0
      - 7 um, west
    * - lock bank 0
      - fakeram_256x64
      - 159.11 to 175.83
-     - 162.82 to 204.82
+     - 170.37 to 212.37
      - R0
      - 8 um, west
    * - lock bank 1
      - fakeram_256x64
      - 183.83 to 200.55
-     - 162.82 to 204.82
+     - 170.37 to 212.37
      - R0
      - 8 um, west
    * - lock bank 2
      - fakeram_256x64
      - 210.55 to 227.27
-     - 162.82 to 204.82
+     - 170.37 to 212.37
      - MY
      - 8 um, east
    * - lock bank 3
      - fakeram_256x64
      - 235.27 to 251.99
-     - 162.82 to 204.82
+     - 170.37 to 212.37
      - MY
      - 8 um, east
    * - microcode copy 2
      - fakeram7_64x256
      - 259.99 to 293.24
-     - 160.42 to 207.22
+     - 167.94 to 214.74
      - MY
      - 8 um, east
    * - microcode copy 3
      - fakeram7_64x256
      - 301.24 to 334.49
-     - 160.42 to 207.22
+     - 167.94 to 214.74
      - MY
      - 8 um, east
    * - reply queue
      - fakeram7_64x256
      - 342.49 to 375.74
-     - 160.42 to 207.22
+     - 167.94 to 214.74
      - MY
      - 375.74 to 400 um, at the reply pins
 
@@ -252,7 +255,7 @@ The 10 um gap between lock banks 1 and 2 has no pins on either side.
 Top logic and fences
 --------------------
 
-The bands above and below the SRAM row are each about 57 um high. Units that
+The bands above and below the SRAM row are each about 64 um high. Units that
 have a fixed place in the data flow have their flip-flops held inside a
 region during global placement, which their logic and other cells may share.
 The regions are removed before legalization, because the detailed placer
@@ -282,7 +285,7 @@ and unit logic beside the west and east pins.
      - both
    * - memory_port
      - ``u_mem_port``
-     - 300 to 400, under the memory pins
+     - 250 to 400, under the memory pins
      - north
    * - egress
      - ``u_egress``
@@ -321,27 +324,27 @@ M7, because a tile blocks M1 to M6.
      - layers
    * - west
      - ``msg_in_*`` (259)
-     - y = 160.47 to 263.06 um
+     - y = 168.03 to 278.18 um
      - M4, M6
    * - west
      - ``nbr_in_*`` (513)
-     - y = 104.68 to 160.47 um
+     - y = 104.68 to 168.03 um
      - M4, M6
    * - east
      - ``reply_out_*`` (259)
-     - y = 160.47 to 263.06 um
+     - y = 168.03 to 278.18 um
      - M4, M6
    * - east
      - ``nbr_out_*`` (513)
-     - y = 104.68 to 160.47 um
+     - y = 104.68 to 168.03 um
      - M4, M6
    * - north
      - ``mem_req_*``, ``mem_rsp_*`` (341)
-     - x = 300 to 398 um, over tile 6
+     - x = 200 to 398 um, over tiles 4 and 6
      - M7
    * - south
      - ``axil_*``, ``ctl_clk``, ``ctl_rst_n`` (116)
-     - x = 150 to 198 um
+     - x = 100 to 198 um
      - M7
    * - south
      - ``core_clk``, ``core_rst_n``
@@ -350,13 +353,16 @@ M7, because a tile blocks M1 to M6.
    * - south
      - ``test_mode``, ``scan_*``, ``ijtag_*``, ``tck``, ``tck_rst_n``,
        ``lock_key`` (109)
-     - x = 202 to 290 um
+     - x = 202 to 300 um
      - M7
 
 North and south pins sit on M7 tracks at least 0.6 um from the supply
 straps, because global routing counts no free M7 track in a routing cell
 that a strap crosses. The
-memory port lies over tile 6 because the request chain ends in column 3.
+memory port lies over tiles 4 and 6 because the request chain ends in column
+3. Over tile 6 alone, its 341 pins left global routing 930 gcells over by one
+on M7, which offers about three tracks a routing cell between the straps
+there (run ``top-place-3``).
 ``core_clk`` enters at the middle of the south edge and crosses tile 5 on M7
 to the clock root at the spine's centre.
 

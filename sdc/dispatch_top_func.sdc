@@ -28,6 +28,9 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 # A synchronizer's first stage has no hold relation with the launching clock.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+# The core reset pin reaches tck only through a reset synchronizer, and has no word to hold
+# together, so it is left out of the bound above.
+set_false_path -from [get_ports core_rst_n] -to [get_clocks tck]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -44,6 +47,17 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_case_analysis 0 [get_ports test_mode]
 # Flops take their functional input.
 set_case_analysis 0 [get_ports scan_en]
+# With test_mode held low, code_mask changes only as a forced or pin reset ends or starts, and a
+# tile register that takes it one cycle late is then held in reset, or reset on the next edge.
+# The tiles' views give the pin up to 1.3 ns through the lanes' code gating, so it has two
+# cycles. scripts/prove_code_mask.sh proves the reset relation on the RTL.
+set_multicycle_path -setup 2 -through [get_pins u_tile_*/code_mask]
+set_multicycle_path -hold 1 -through [get_pins u_tile_*/code_mask]
+# The tiles' scan_en pins are scan_en ANDed with the test controller's hold-off, so this mode's
+# case analysis holds them at 0. The flow frees scan_en for hold repair on the shift paths, and
+# the tiles' views give the pin up to 1.2 ns of setup, which only the shift mode's 10 ns period
+# has to meet, so setup through the pins is cut here for the flow as well.
+set_false_path -setup -through [get_pins u_tile_*/scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

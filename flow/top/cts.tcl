@@ -62,6 +62,7 @@ proc register_leaves {root} {
 }
 
 set units [$block getDbUnitsPerMicron]
+set sram_buffers {}
 foreach entry $sram_clocks {
   lassign $entry inst root
   lassign [$inst getLocation] x y
@@ -85,15 +86,18 @@ foreach entry $sram_clocks {
   # trial tree, 150 to 190 ps behind the registers. Each SRAM gets a buffer
   # of the leaf's own size from the net above that leaf.
   set leaf_buffer [[$best getFirstOutput] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set pin [$inst findITerm clk]
-  $pin connect $parent
-  set box [$pin getBBox]
-  insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell [[$leaf_buffer getMaster] getName] \
+  [$inst findITerm clk] connect [[$leaf_buffer findITerm A] getNet]
+  lappend sram_buffers [list $inst [[$leaf_buffer getMaster] getName]]
+  puts [format "cts: %s from above %s, %.1f um away" [$inst getName] [$best getName] \
+    [expr {$best_distance / double($units)}]]
+}
+estimate_parasitics -placement
+foreach entry $sram_buffers {
+  lassign $entry inst master
+  set box [[$inst findITerm clk] getBBox]
+  insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell $master \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
     -buffer_name clkbuf_sram -net_name clknet_sram
-  puts [format "cts: %s on its own buffer from above %s, %.1f um away" [$inst getName] [$best getName] \
-    [expr {$best_distance / double($units)}]]
 }
 detailed_placement
 read_tree_constraints
@@ -111,28 +115,86 @@ proc register_mean {clock} {
 set port_box [[$block findBTerm ctl_clk] getBBox]
 set port_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}] \
   [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $units + 2.0}]]
+# Each round inserts as many buffers as the last round's delay a buffer
+# says the gap needs, less a fifth.
 set step 0.0
-for {set round 0} {$round < 40} {incr round} {
-  set gap [expr {[register_mean core_clk] - [register_mean ctl_clk]}]
+set count 1
+set gap [expr {[register_mean core_clk] - [register_mean ctl_clk]}]
+for {set round 0} {$round < 12} {incr round} {
   puts [format "ctl_clk: %.1f ps ahead of core_clk" $gap]
   if {$gap < max($step / 2.0, 5.0)} {
     break
   }
-  set loads {}
-  foreach iterm [[$block findNet ctl_clk] getITerms] {
-    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    set loads {}
+    foreach iterm [[$block findNet ctl_clk] getITerms] {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -load_pins $loads -buffer_cell $cts_delay_buffer -location $port_location \
+      -buffer_name clkdelay_ctl -net_name clkdelay_ctl
   }
-  insert_buffer -load_pins $loads -buffer_cell $cts_delay_buffer -location $port_location \
-    -buffer_name clkdelay_ctl -net_name clkdelay_ctl
   estimate_parasitics -placement
-  if {$round == 0} {
-    set step [expr {$gap - ([register_mean core_clk] - [register_mean ctl_clk])}]
-    puts [format "ctl_clk: %.1f ps a buffer" $step]
-  }
+  set last $gap
+  set gap [expr {[register_mean core_clk] - [register_mean ctl_clk]}]
+  set step [expr {($last - $gap) / $count}]
+  puts [format "ctl_clk: %d buffers, %.1f ps a buffer" $count $step]
+  set count [expr {max(1, int(0.8 * $gap / max($step, 1.0)))}]
 }
 detailed_placement
 estimate_parasitics -placement
 report_tree cts_ctl ctl_clk
+
+# tile clock pins
+# The builder left the tiles' registers about 130 ps ahead of the top's
+# (their pins at 310 to 350 ps against a register mean of 718 ps at the slow
+# corner, with 282 to 338 ps inside the tile), which failed hold on every
+# tile output. Each tile pin gets delay buffers until the pin arrives at the
+# register mean less the middle of the tile's insertion delay.
+proc tile_insertion {lib} {
+  set stream [open $lib r]
+  set text [read $stream]
+  close $stream
+  set values {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "cts: no ${kind}_clock_tree_path in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+proc pin_arrival {name} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  return [expr {1e12 * [dict get $arrivals core_clk slow]}]
+}
+set tile_insertion [tile_insertion $tile_lib(slow)]
+for {set round 0} {$round < 4} {incr round} {
+  set target [expr {[register_mean core_clk] - $tile_insertion}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dispatch_tile"} {
+      continue
+    }
+    set pin [$inst getName]/clk
+    set gap [expr {$target - [pin_arrival $pin]}]
+    set count [expr {min(int(round($gap / 25.0)), 12)}]
+    puts [format "tile clock: %s %.1f ps early, %d buffers" $pin $gap [expr {max($count, 0)}]]
+    set box [[$inst findITerm clk] getBBox]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell $cts_delay_buffer \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
+        -buffer_name clkdelay_tile -net_name clkdelay_tile
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # gated branches brought up to the ungated registers
 set delayed [balance_clock_gates core_clk $cts_delay_buffer $cts_gate_tolerance 3]

@@ -80,13 +80,15 @@ foreach inst [$block getInsts] {
 # srams
 # One row on the spine's centre line in data-flow order. The west half faces its pins west (R0)
 # and the east half east (MY), so that each pin edge has its own channel and none is shared.
+# The west group starts 24 um in, because the message pins' channel beside the queue
+# overflowed vertically at 20 um.
 set sram_row {
-  queue   fakeram7_64x256 {u_msg_dispatch.u_queue.u_sram.u_macro}              20.00  R0
-  ucode0  fakeram7_64x256 {u_fetch_0.u_sram.u_macro}                           61.25  R0
-  ucode1  fakeram7_64x256 {u_fetch_1.u_sram.u_macro}                          102.50  R0
-  handler fakeram7_256x32 {u_msg_dispatch.u_handler_table.u_macro}            142.75  R0
-  lock0   fakeram_256x64  {u_msg_dispatch.g_bank\[0\].u_bank.u_sram.u_macro} 159.11  R0
-  lock1   fakeram_256x64  {u_msg_dispatch.g_bank\[1\].u_bank.u_sram.u_macro} 183.83  R0
+  queue   fakeram7_64x256 {u_msg_dispatch.u_queue.u_sram.u_macro}              24.00  R0
+  ucode0  fakeram7_64x256 {u_fetch_0.u_sram.u_macro}                           65.25  R0
+  ucode1  fakeram7_64x256 {u_fetch_1.u_sram.u_macro}                          106.50  R0
+  handler fakeram7_256x32 {u_msg_dispatch.u_handler_table.u_macro}            146.75  R0
+  lock0   fakeram_256x64  {u_msg_dispatch.g_bank\[0\].u_bank.u_sram.u_macro} 163.11  R0
+  lock1   fakeram_256x64  {u_msg_dispatch.g_bank\[1\].u_bank.u_sram.u_macro} 187.83  R0
   lock2   fakeram_256x64  {u_msg_dispatch.g_bank\[2\].u_bank.u_sram.u_macro} 210.55  MY
   lock3   fakeram_256x64  {u_msg_dispatch.g_bank\[3\].u_bank.u_sram.u_macro} 235.27  MY
   ucode2  fakeram7_64x256 {u_fetch_2.u_sram.u_macro}                          259.99  MY
@@ -137,7 +139,7 @@ set south_band [list $spine_bottom [expr {$spine_middle - 23.4}]]
 set north_band [list [expr {$spine_middle + 23.4}] $spine_top]
 set row_band [list [expr {$spine_middle - 23.4}] [expr {$spine_middle + 23.4}]]
 set fences [list \
-  ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band 0 19 {*}$row_band] \
+  ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band 0 23 {*}$row_band] \
   neighbor_west {u_nbr_stage_1.*} [list 65 95 {*}$south_band 65 95 {*}$north_band] \
   neighbor_east {u_nbr_stage_2.*} [list 305 335 {*}$south_band 305 335 {*}$north_band] \
   memory_port {u_mem_port.*} [list 250 $die_width {*}$north_band] \

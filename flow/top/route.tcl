@@ -1,8 +1,92 @@
-# The shared route stage, with the detailed router kept to the top's last
-# signal layer. Global routing is given M8 without capacity (see the routing
-# layers in setup.tcl), so the router would otherwise be free to use it.
-rename detailed_route detailed_route_every_layer
-proc detailed_route {args} {
-  detailed_route_every_layer -top_routing_layer $::routing_top_layer {*}$args
+source [file dirname [info script]]/../lib/stage.tcl
+source $flow_lib/tree.tcl
+open_stage $out_dir/cts.odb
+read_tree_constraints
+
+# global route
+# Every layer gives up a quarter of its tracks (setup.tcl), as in the
+# spine's first global route.
+foreach {layer adjustment} $groute_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-source [file dirname [info script]]/../lib/route.tcl
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/groute.congestion.rpt \
+  -allow_congestion -verbose
+estimate_parasitics -global_routing
+read_tree_constraints
+estimate_parasitics -global_routing
+report_stage groute_initial
+
+# repair on global route parasitics
+# Routed wires come out longer than their global routes on a few nets, so
+# slew and capacitance are repaired here with a margin.
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_design.congestion.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_timing.congestion.rpt
+estimate_parasitics -global_routing
+
+# decap and fill
+# Every row is filled ahead of the router, which then sees the M1 shapes
+# of the decaps. Decaps take the gaps first, and fillers the rest. Fill is
+# matched to the threshold implant of its neighbours, so every flavour is
+# offered.
+set fill_cells {}
+foreach flavour $kit_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement -prefix FILL_ $fill_cells
+global_connect
+check_placement -verbose
+check_stage groute
+
+report_stage groute
+report_tree groute core_clk
+write_db $out_dir/groute.odb
+
+# judged before detailed routing
+# The top is routed in any case, so that every pass reaches GDS and a full
+# sign-off run. What global routing leaves is written to the report and the
+# log, and the tile's rule (no overflow, setup above -20 ps, hold met)
+# decides whether the pass is taken as closed.
+set overflow 0
+if {[file exists $report_dir/groute_timing.congestion.rpt]} {
+  set stream [open $report_dir/groute_timing.congestion.rpt r]
+  set overflow [regexp -all {violation type} [read $stream]]
+  close $stream
+}
+set setup_worst [sta::worst_slack -max -corner slow]
+set hold_worst [sta::worst_slack -min -corner fast]
+set stream [open $report_dir/groute.rpt a]
+puts $stream "overflow_gcells $overflow"
+close $stream
+if {$overflow || $setup_worst < -20.0 || $hold_worst < 0} {
+  puts [format "route: not closed at global route, %d overflowing gcells, setup %.1f ps, hold %.1f ps" \
+    $overflow $setup_worst $hold_worst]
+}
+
+# detailed route
+# The router is held to the top's last signal layer (see the routing layers
+# in setup.tcl), and stops after 30 passes.
+detailed_route -top_routing_layer $routing_top_layer -droute_end_iter 30 \
+  -output_drc $report_dir/route.drc.rpt -output_maze $out_dir/route.maze.log \
+  -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $report_dir/route.antenna.rpt
+
+write_db $out_dir/route.odb
+
+# parasitics for the repair after routing
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_home/rcx_patterns.rules
+write_spef $out_dir/route.spef

@@ -108,7 +108,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key
 	@cat $(TOP_DIR)/reports/cts.rpt $(TOP_DIR)/reports/cts.clock.rpt
 
 $(TOP_DIR)/route.key: $(TOP_DIR)/cts.odb FORCE
-	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/route.tcl flow/lib/route.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES))
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/route.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.key
 	$(call top_stage,route,$(TOP_ENV) $(TOP_OPENROAD) flow/top/route.tcl)
