@@ -185,37 +185,37 @@ column k.
      - pin channel
    * - message queue
      - fakeram7_64x256
-     - 20.00 to 53.25
+     - 24.00 to 57.25
      - 167.94 to 214.74
      - R0
-     - 0 to 20 um, at the message pins
+     - 0 to 24 um, at the message pins
    * - microcode copy 0
      - fakeram7_64x256
-     - 61.25 to 94.50
+     - 65.25 to 98.50
      - 167.94 to 214.74
      - R0
      - 8 um, west
    * - microcode copy 1
      - fakeram7_64x256
-     - 102.50 to 135.75
+     - 106.50 to 139.75
      - 167.94 to 214.74
      - R0
      - 8 um, west
    * - handler table
      - fakeram7_256x32
-     - 142.75 to 151.11
+     - 146.75 to 155.11
      - 170.37 to 212.37
      - R0
      - 7 um, west
    * - lock bank 0
      - fakeram_256x64
-     - 159.11 to 175.83
+     - 163.11 to 179.83
      - 170.37 to 212.37
      - R0
      - 8 um, west
    * - lock bank 1
      - fakeram_256x64
-     - 183.83 to 200.55
+     - 187.83 to 204.55
      - 170.37 to 212.37
      - R0
      - 8 um, west
@@ -250,7 +250,10 @@ column k.
      - MY
      - 375.74 to 400 um, at the reply pins
 
-The 10 um gap between lock banks 1 and 2 has no pins on either side.
+The 6 um gap between lock banks 1 and 2 has no pins on either side. The
+west group starts 24 um from the edge, because at 20 um the channel of the
+message pins beside the queue overflowed vertically (467 of the 1,474
+overflows of the first global route on the 175.50 um spine).
 
 Top logic and fences
 --------------------
@@ -273,7 +276,7 @@ and unit logic beside the west and east pins.
      - band
    * - ingress
      - ``u_msg_dispatch.u_ingress``
-     - 0 to 60, and 0 to 19 beside the queue
+     - 0 to 60, and 0 to 23 beside the queue
      - north
    * - neighbor_west
      - ``u_nbr_stage_1`` (stage 1)

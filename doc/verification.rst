@@ -470,7 +470,27 @@ Known misses
 
 No run fails on the RTL. The mutant check for all modules stands at 27 of
 30 against a bar of 26, and the check for control logic at 18 of 20
-against 14.
+against 14. On the tile's own modules the draw catches 26 of 30 (bar 26)
+and 17 of 20 in control logic (bar 14), with no margin on the first. The
+four survivors there are two changes of order in the tile's round-robin
+arbiters, which the documents leave free, a lane clock gate held open,
+which changes only power, and a row taken while the lane is not waiting,
+for which no reachable case was found. H_ISA shifts an operand with bit 62
+set by 0 and 1 and writes ``r0`` to ``r3``, for a survivor in lane 0's
+write port and one in lane 3's shift input.
+
+In a netlist a scan shift moves chain bits through the port registers.
+From the first cycle with ``test_mode`` and ``scan_en`` both 1 until 40
+cycles after ``test_mode`` falls, the bench does not check replies,
+memory requests, the readies' reset and drain rules or AXI4-Lite
+responses, and does not book beats taken on ``msg_in``. It counts what it
+skipped and prints it at the end of the run. On the routed tile's netlist
+``test=lsib`` skips 6 to 8 replies there.
+
+The AXI4-Lite registers are reset only by ``ctl_rst_n``, so a change of
+``test_mode`` does not clear them, although the interface states that it
+resets every scanned flip-flop. Their data registers sit on the masked
+chains, but the rest of their state outlasts the window above.
 
 Not checked by this bench: scan shift and the scan outputs (the RTL has no
 chains), the four-state reset and the netlist runs, which are separate

@@ -119,3 +119,13 @@ pictures: ``tile_place.png``, ``tile_final.png`` and ``top_place.png``.
      - 0 router, 0 deck
      - 51,607 cells, 64.6%
      - ``tile-route-3.rst``
+   * - top-place-4
+     - top
+     - placement, trial global route and clock tree
+     - +3.7 placed; -459.1 after a trial tree
+     - 0 placed
+     - +13.9 placed; -138.6 after a trial tree
+     - 1,474 in all, 31 gcells over the SRAM columns
+     - not run
+     - 400.00 x 382.86 um, spine 175.50 um, 68,260 cells
+     - ``top-place-4.rst``
