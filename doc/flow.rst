@@ -9,8 +9,8 @@ settings and floorplan in ``flow/LEVEL/`` (``setup.tcl``, ``floorplan.tcl``,
 ``flow/lib/``. ``make`` drives the stages, and every stage writes its
 database and reports to ``build/LEVEL/``.
 
-This document describes the tile (``dispatch_tile``). The top uses the same
-library with its own floorplan.
+This document describes the tile (``dispatch_tile``) first. The top uses the
+same library with its own floorplan and stages (*Top level*).
 
 Stages
 ------
@@ -576,6 +576,49 @@ clocked about 35 ps before the ungated registers, so these paths lose
 that much to skew. The loss grew from global route to the extracted
 layout, and the repair on global route parasitics did not hold.
 
+Top level
+---------
+
+The top runs the same library through ``flow/top/``: ``top-synth``,
+``top-floorplan``, ``top-gplace``, ``top-place`` (which also writes a global
+route of the placed design for the spine's track count), ``top-cts``,
+``top-route``, ``top-eco`` and ``top-final``. A stage's key holds the
+checksums of the flow files that it sources, of the SDC from global
+placement on, and of the tile's views from the clock tree on. Synthesis sees
+the tile as a black box, so its key holds a checksum of the ports of the
+tile's view and not of its timing.
+
+The clock stage builds ``core_clk``, ``ctl_clk`` and ``tck`` with the stock
+builder. The tiles are sinks of ``core_clk``, and the builder reads their
+insertion delay from the views (``min_clock_tree_path`` and
+``max_clock_tree_path``). Before the tree is built the SRAM clock pins come
+off the net, because the builder puts macros on a tree of their own. Each
+SRAM is then hung on a buffer of its own, of the size of the nearest
+ungated register leaf's buffer, driven from the net above that leaf. Three
+steps follow, each measured at the slow corner from the mean arrival of the
+top's registers:
+
+- ``ctl_clk`` is timed with ``core_clk`` but has a tree of 166 registers, so
+  delay buffers (``BUFx2``) go in at its root until the two means agree
+  within half a buffer;
+- each tile clock pin gets delay buffers until it arrives at the register
+  mean less the middle of the tile's insertion delay (310 ps at SS), so the
+  tiles' registers line up with the top's;
+- clock gates whose registers arrive early are delayed as in the tile.
+
+Setup and hold are then repaired, hold with the kit's delay cells.
+
+The route stage (``flow/top/route.tcl``) follows the tile's, with M8 given
+to global routing at no capacity and the detailed router held to M7. It
+reports what global routing leaves, overflow, setup below -20 ps or
+negative hold, but routes in any case, so that every pass reaches GDS and a
+full sign-off run. Detailed routing stops after 30 passes. The ECO stage
+(``flow/top/eco.tcl``) repairs slew, capacitance, setup (by sizing) and hold
+on the extracted routes and routes the touched nets again. The final stage
+is the tile's, with the tile's GDS merged in. The kit's SRAMs have no
+layout, so their cells stay empty (``GDS_ALLOW_EMPTY``) and sign-off reads
+them as black boxes.
+
 Constraints
 -----------
 
@@ -613,6 +656,33 @@ other half leaves the tile room for a boundary register anywhere in its
 110 um height, and leaves the top its wire along the spine from its own
 register. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output
 drives 10 fF.
+
+The top's modes are in ``sdc/dispatch_top_func.sdc``, ``_shift.sdc`` and
+``_mbist.sdc`` (mbist reads func). Its exceptions within ``core_clk``, each
+with its reason in the file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - mode
+     - reason
+   * - setup of 2 cycles through ``u_tile_*/code_mask``
+     - func, mbist
+     - with ``test_mode`` at 0, ``code_mask`` changes only where a core
+       reset is asserted in that cycle or, as the tile sees it, in the
+       next. ``scripts/prove_code_mask.sh`` proves this on the RTL of
+       ``test_ctrl`` (``make check-code-mask``). The tiles' views give the
+       pin up to 1.3 ns through the lanes' code gating.
+   * - setup cut through ``u_tile_*/scan_en``
+     - func, mbist
+     - the pin is ``scan_en`` ANDed with the test controller's hold-off, and
+       the mode holds ``scan_en`` at 0. The flow frees ``scan_en``, and the
+       tiles' 1.15 ns setup arc on the pin has to meet only the shift
+       mode's 10 ns period.
+   * - setup cut from ``scan_in*`` and to ``scan_out*``
+     - func, mbist
+     - scan ports are used only while shifting, which the shift mode times
 
 Checks
 ------
