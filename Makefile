@@ -12,6 +12,7 @@ all: tile-place top-place
 include flow/tile/tile.mk
 include flow/top/top.mk
 include flow/checks_misc.mk
+include flow/checks_flat.mk
 include flow/checks_scan.mk
 
 ci:

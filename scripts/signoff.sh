@@ -42,6 +42,13 @@ step scan-tile make check-scan-tile
 step scan-top make check-scan-top
 step r8 make check-r8
 step r9 make check-r9
+step code-mask make check-code-mask
+step code-mask-any-state make check-code-mask-any-state
+step code-mask-fault make check-code-mask-fault
+step flat-timing make check-flat-timing
+step flat-timing-fault make check-flat-timing-fault
+step flat-ir make check-flat-ir
+step flat-ir-fault make check-flat-ir-fault
 step floorplan-tile python3 scripts/check_floorplan.py --level tile --database build/tile/place.odb
 step floorplan-top make top-ci
 

@@ -50,7 +50,8 @@ set_case_analysis 0 [get_ports scan_en]
 # With test_mode held low, code_mask changes only as a forced or pin reset ends or starts, and a
 # tile register that takes it one cycle late is then held in reset, or reset on the next edge.
 # The tiles' views give the pin up to 1.3 ns through the lanes' code gating, so it has two
-# cycles. scripts/prove_code_mask.sh proves the reset relation on the RTL.
+# cycles. scripts/prove_code_mask.sh proves the reset relation on the RTL once test_mode has
+# been low for three cycles (make check-code-mask).
 set_multicycle_path -setup 2 -through [get_pins u_tile_*/code_mask]
 set_multicycle_path -hold 1 -through [get_pins u_tile_*/code_mask]
 # The tiles' scan_en pins are scan_en ANDed with the test controller's hold-off, so this mode's
