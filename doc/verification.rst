@@ -536,9 +536,32 @@ them all.
      - design review R8: no table word at a scan output or port with the
        locking SIB shut, and the flush passes with the key
      - the chain 0 mask gate tied off
-     - tile passes; the RTL run finds words in the AXI4-Lite data registers
-       (listed as a miss); the top's netlist run is not made yet
+     - tile passes; the RTL run passes with the table write and AXI4-Lite
+       data registers on the masked chains; the top's netlist run is not
+       made yet
    * - ``check-r9-rtl``, ``check-r9``
      - design review R9: trap and key across every reset and a scan shift
      - none beyond the bench's own wrong-key cases
      - RTL passes; the top's netlist run is not made yet
+   * - ``check-code-mask``, ``check-code-mask-any-state``
+     - Yosys k-induction on ``test_ctrl``: with ``test_mode`` at 0, a change
+       of ``code_mask`` comes where the tile's registered reset is asserted
+       in that cycle or the next, the reason of the top's two-cycle paths
+       through ``code_mask``
+     - ``code_mask`` also following ``bist_active``
+     - proven once ``test_mode`` has been 0 for three cycles (induction of
+       length 3); from a free state it fails where test mode is left as the
+       locking SIB opens (listed as a miss)
+   * - ``check-flat-timing``
+     - OpenSTA on both netlists with every tile copy's parasitics, each
+       corner and mode in a session of its own; fails on negative slack
+     - one copy's SPEF with its units three times too large
+     - placed top with ideal clocks: -81.3 ps setup at SS in func and
+       mbist (325 endpoints), shift and FF pass; the routed top is not run
+       yet
+   * - ``check-flat-ir``
+     - the top's power-virus drop at each tile copy added to the tile's
+       own map, at most 2.4%, with a picture of each rail
+     - the top's map scaled by 1.5
+     - on a placed top at estimated activity 1.96% (VDD) and 1.69% (VSS);
+       the routed top's sign-off maps do not exist yet
