@@ -9,6 +9,7 @@ known-bad layout can be shown to fail.
 
 import argparse
 import json
+import math
 import os
 import re
 import subprocess
@@ -92,6 +93,7 @@ TOP_SIDES = [
     ("test_mode", "south"), ("core_clk", "south"), ("ctl_clk", "south"), ("tck", "south"),
     ("core_rst_n", "south"), ("ctl_rst_n", "south"), ("lock_key", "south"),
 ]
+PIN_GRID = 0.144
 SRAM_ROW = ["queue", "ucode0", "ucode1", "handler", "lock0", "lock1", "lock2", "lock3", "ucode2", "ucode3", "reply"]
 CHANNEL_MAX = 10.0
 PIN_EDGE_ROOM = 5.0
@@ -219,8 +221,12 @@ def check_top(data, args, report):
     spine = (tile_height, tile_height + float(settings["spine_height"]))
 
     # outline and channels
+    # Each column starts on the grid that the tile's pin layers' tracks share (M3 and M5).
+    columns = [0.0]
+    for _ in range(3):
+        columns.append(math.ceil((columns[-1] + tile_width) / PIN_GRID - 1e-6) * PIN_GRID)
     height = 2 * tile_height + float(settings["spine_height"])
-    report.check("die", abs(die[2] - 4 * tile_width) < 0.01 and abs(die[3] - height) < 0.01,
+    report.check("die", abs(die[2] - columns[-1] - tile_width) < 0.01 and abs(die[3] - height) < 0.01,
                  f"{die[2]:.2f} x {die[3]:.2f} um for tiles of {tile_width:.2f} x {tile_height:.2f}")
     for row, (y, orient) in enumerate([(spine[1], "R0"), (0.0, "MX")]):
         members = sorted((t for t in tiles if abs(t["box"][1] - y) < 0.01), key=lambda t: t["box"][0])
@@ -231,7 +237,7 @@ def check_top(data, args, report):
                      f"{len(members)} tiles, {orient}, widest channel {max(gaps, default=0):.2f} um")
     for tile in tiles:
         number = int(tile["name"].rsplit("_", 1)[1])
-        expected = (number // 2) * tile_width
+        expected = columns[number // 2]
         report.check(f"{tile['name']} column", abs(tile["box"][0] - expected) < 0.01 and tile["status"] == "FIRM",
                      f"x {tile['box'][0]:.2f}, {tile['status']}")
 

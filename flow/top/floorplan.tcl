@@ -51,7 +51,16 @@ repair_tie_fanout -separation 1 [get_lib_pins [lindex $kit_tie_high 0]/[lindex $
 set tile_master [[ord::get_db] findMaster dispatch_tile]
 set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
-set die_width [expr {4 * $tile_width}]
+# Each column starts on the grid that the tracks of the tile's pin layers share (M3 at
+# 0.036 um and M5 at 0.048 um), so every copy's pins sit on the tracks where the first
+# copy's do. At a 100 um step the router found no access point for tile pins at x = 100,
+# 200 and 300 um, so the columns are 0.08 um apart.
+set pin_grid 0.144
+set columns {0.0}
+for {set column 1} {$column < 4} {incr column} {
+  lappend columns [expr {ceil(([lindex $columns end] + $tile_width) / $pin_grid - 1e-6) * $pin_grid}]
+}
+set die_width [expr {[lindex $columns end] + $tile_width}]
 set spine_bottom $tile_height
 set spine_top [expr {$tile_height + $spine_height}]
 set die_height [expr {2 * $tile_height + $spine_height}]
@@ -69,7 +78,7 @@ foreach inst [$block getInsts] {
   if {![regexp {u_tile_(\d+)$} [$inst getName] -> tile]} {
     error "floorplan: tile instance [$inst getName] is not named u_tile_N"
   }
-  set x [expr {($tile / 2) * $tile_width}]
+  set x [lindex $columns [expr {$tile / 2}]]
   if {$tile % 2 == 0} {
     place_inst -name [$inst getName] -location [list $x $spine_top] -orientation R0 -status FIRM
   } else {
