@@ -10,7 +10,10 @@ foreach {layer adjustment} $groute_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/groute.congestion.rpt \
+# Five rounds against congestion: the spine's trial route took 27 minutes for
+# 15 rounds and still ended with 1,474 overflows, which detailed routing has
+# to settle.
+global_route -congestion_iterations 5 -congestion_report_file $report_dir/groute.congestion.rpt \
   -allow_congestion -verbose
 estimate_parasitics -global_routing
 read_tree_constraints
@@ -23,14 +26,14 @@ report_stage groute_initial
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_design.congestion.rpt
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/groute_design.congestion.rpt
 estimate_parasitics -global_routing
 
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_timing.congestion.rpt
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/groute_timing.congestion.rpt
 estimate_parasitics -global_routing
 
 # decap and fill
@@ -76,8 +79,8 @@ if {$overflow || $setup_worst < -20.0 || $hold_worst < 0} {
 
 # detailed route
 # The router is held to the top's last signal layer (see the routing layers
-# in setup.tcl), and stops after 30 passes.
-detailed_route -top_routing_layer $routing_top_layer -droute_end_iter 30 \
+# in setup.tcl), and stops after 20 passes.
+detailed_route -top_routing_layer $routing_top_layer -droute_end_iter 20 \
   -output_drc $report_dir/route.drc.rpt -output_maze $out_dir/route.maze.log \
   -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $report_dir/route.antenna.rpt
