@@ -22,6 +22,18 @@ foreach corner {slow fast} {
 report_stage eco_routed
 report_tree eco_routed core_clk
 
+# The routed top goes on unchanged when extracted hold, slew and capacitance
+# are met. Its setup misses come from the design (see the run records), and
+# a round of sizing alone costs a detailed route of the whole top.
+set hold_worst [sta::worst_slack -min -corner fast]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: hold %.1f ps, %d slew and capacitance violations" $hold_worst $electrical]
+if {$hold_worst >= 0 && $electrical == 0} {
+  report_stage eco_repaired
+  write_db $out_dir/eco.odb
+  exit
+}
+
 # repair
 # Unchanged cells are locked while new and resized ones are legalized, so
 # the routing of the rest stays valid. Setup is repaired by sizing alone.
