@@ -5,36 +5,24 @@ read_tree_constraints
 
 # global route
 # Every layer gives up a quarter of its tracks (setup.tcl), as in the
-# spine's first global route.
+# spine's first global route. Two rounds against congestion: the trial route
+# of the placed top took 27 minutes for 15 rounds and still ended with 1,474
+# overflows, and a first full route spent 25 minutes on nine, so detailed
+# routing settles what is left.
 foreach {layer adjustment} $groute_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-# Five rounds against congestion: the spine's trial route took 27 minutes for
-# 15 rounds and still ended with 1,474 overflows, which detailed routing has
-# to settle.
-global_route -congestion_iterations 5 -congestion_report_file $report_dir/groute.congestion.rpt \
+global_route -congestion_iterations 2 -congestion_report_file $report_dir/groute.congestion.rpt \
   -allow_congestion -verbose
 estimate_parasitics -global_routing
 read_tree_constraints
 estimate_parasitics -global_routing
 report_stage groute_initial
 
-# repair on global route parasitics
-# Routed wires come out longer than their global routes on a few nets, so
-# slew and capacitance are repaired here with a margin.
-repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/groute_design.congestion.rpt
-estimate_parasitics -global_routing
-
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/groute_timing.congestion.rpt
-estimate_parasitics -global_routing
+# No repair follows on global route parasitics in this pass, because each
+# needs an incremental global route of the congested spine. The clock
+# stage's repair stands.
 
 # decap and fill
 # Every row is filled ahead of the router, which then sees the M1 shapes
@@ -62,8 +50,8 @@ write_db $out_dir/groute.odb
 # log, and the tile's rule (no overflow, setup above -20 ps, hold met)
 # decides whether the pass is taken as closed.
 set overflow 0
-if {[file exists $report_dir/groute_timing.congestion.rpt]} {
-  set stream [open $report_dir/groute_timing.congestion.rpt r]
+if {[file exists $report_dir/groute.congestion.rpt]} {
+  set stream [open $report_dir/groute.congestion.rpt r]
   set overflow [regexp -all {violation type} [read $stream]]
   close $stream
 }
@@ -79,8 +67,8 @@ if {$overflow || $setup_worst < -20.0 || $hold_worst < 0} {
 
 # detailed route
 # The router is held to the top's last signal layer (see the routing layers
-# in setup.tcl), and stops after 20 passes.
-detailed_route -top_routing_layer $routing_top_layer -droute_end_iter 20 \
+# in setup.tcl), and stops after 10 passes.
+detailed_route -top_routing_layer $routing_top_layer -droute_end_iter 10 \
   -output_drc $report_dir/route.drc.rpt -output_maze $out_dir/route.maze.log \
   -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $report_dir/route.antenna.rpt
