@@ -9,6 +9,18 @@ read_tree_constraints
 # of the placed top took 27 minutes for 15 rounds and still ended with 1,474
 # overflows, and a first full route spent 25 minutes on nine, so detailed
 # routing settles what is left.
+# The global router drops a clock net's non-default rule whenever it meets
+# congestion and then starts its rounds again, one net at a time; on the
+# spine it had done so for 16 tree nets after 13 minutes. The rules come off
+# every net here, so the tree routes at the default width and spacing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route: non-default rule taken off $ndr_nets nets"
 foreach {layer adjustment} $groute_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
