@@ -98,7 +98,8 @@ foreach flavour $kit_flavours {
 filler_placement -prefix FILL_ $fill_cells
 global_connect
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/eco.congestion.rpt
-detailed_route -top_routing_layer $routing_top_layer -droute_end_iter 30 -output_drc $report_dir/eco.drc.rpt -verbose 1
+set_routing_layers -signal M2-$routing_top_layer -clock $routing_layers_clock
+detailed_route -droute_end_iter 30 -output_drc $report_dir/eco.drc.rpt -verbose 1
 check_placement -verbose
 check_stage eco
 

@@ -80,7 +80,8 @@ if {$overflow || $setup_worst < -20.0 || $hold_worst < 0} {
 # detailed route
 # The router is held to the top's last signal layer (see the routing layers
 # in setup.tcl), and stops after 10 passes.
-detailed_route -top_routing_layer $routing_top_layer -droute_end_iter 10 \
+set_routing_layers -signal M2-$routing_top_layer -clock $routing_layers_clock
+detailed_route -droute_end_iter 10 \
   -output_drc $report_dir/route.drc.rpt -output_maze $out_dir/route.maze.log \
   -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $report_dir/route.antenna.rpt
