@@ -70,6 +70,87 @@ dict for {leaf entries} $leaves {
 }
 puts "eco: $delayed clock leaves delayed, mean [format %.1f $mean] ps"
 
+# nets over the slew limit
+# repair_design judges a slew repair by an Elmore estimate on its own
+# Steiner tree with the average wire RC. On a BUFx10 net of 74 loads over
+# 45 x 22 um that put the worst load at 205 ps where the extracted wire gave
+# 383 ps, so the net was counted as repaired and left as it was. Every net
+# with a load within 10% of the limit on the extracted wires is therefore
+# repaired here first. A net with more loads than one buffer should drive
+# is split by location, and the driver of any other such net gets at least
+# twice its drive. The margin is twice that of the resizer because the
+# reroute below moved an untouched net of 76 loads from 297 to 319 ps.
+set slew_limit [expr {0.9e12 * [rsz::default_max_slew]}]
+set slow_nets {}
+foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+  if {[get_property $pin slew_max] > $slew_limit} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[lsearch -exact $slow_nets $net] < 0} {
+      lappend slow_nets $net
+    }
+  }
+}
+
+# The loads are halved at the median along the longer side of their box
+# until a group has at most 24 loads and a half perimeter of at most 25 um.
+set split_buffer BUFx6f_ASAP7_75t_L
+set split_loads 24
+set split_span [expr {25.0 * $units}]
+proc split_by_location {sinks} {
+  global split_loads split_span
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $split_loads && $width + $height <= $split_span} {
+    return [list $sinks]
+  }
+  set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [split_by_location [lrange $sinks 0 $half-1]] [split_by_location [lrange $sinks $half end]]]
+}
+
+set split 0
+set resized 0
+set stream [open $report_dir/eco.slew.rpt w]
+foreach net $slow_nets {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      lappend sinks [list $sink_x $sink_y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {[llength $sinks] > $split_loads} {
+    set groups [split_by_location $sinks]
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]) / $units}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $units}]
+      insert_buffer -load_pins [lmap sink $group {lindex $sink 2}] -buffer_cell $split_buffer \
+        -buffer_name split -net_name split_net -location [list $x $y]
+    }
+    puts $stream "[$net getName]: [llength $sinks] loads split into [llength $groups] groups"
+    incr split
+  } elseif {$driver ne "NULL" && [regexp {^(.+)x(\d+)f?_ASAP7_75t_(\w+)$} [[[$driver getInst] getMaster] getName] master base drive flavour]} {
+    set sizes {}
+    foreach lib_cell [get_lib_cells ${base}x*_ASAP7_75t_$flavour] {
+      set cell [get_name $lib_cell]
+      if {[regexp "^${base}x(\\d+)f?_ASAP7_75t_$flavour\$" $cell -> size] && $size >= 2 * $drive && ![get_property $lib_cell dont_use]} {
+        lappend sizes [list $size $cell]
+      }
+    }
+    if {[llength $sizes]} {
+      set cell [lindex [lsort -integer -index 0 $sizes] 0 1]
+      replace_cell [[$driver getInst] getName] $cell
+      puts $stream "[$net getName]: [llength $sinks] loads, [[$driver getInst] getName] from $master to $cell"
+      incr resized
+    }
+  }
+}
+close $stream
+puts "eco: $split nets split by location, $resized drivers resized"
+
 # Slew and capacitance are repaired on the extracted wires, since global
 # route underestimates a few long nets. Setup is then repaired by sizing
 # alone, so that no new net rests on an estimate, with a margin for the
