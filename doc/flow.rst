@@ -450,6 +450,21 @@ out 44 ps worse than at global route, not better.
 ASAP7 has no antenna rules, so ``check_antennas`` runs but has nothing to
 find.
 
+ECO
+---
+
+The ECO stage (``flow/tile/eco.tcl``) works on the routed tile with the
+parasitics extracted from it. It delays clock leaves whose registers arrive
+more than 15 ps before the mean, splits every net with a load pin over 90%
+of its slew limit into groups of at most 24 loads within 25 um, each behind
+a ``BUFx6f`` at its centre, or doubles the drive of its driver, and then
+runs ``repair_design``, setup repair by sizing alone and hold repair.
+Unchanged cells are locked while the new and resized ones are legalized,
+and every net of a new or resized cell is routed again. The split is needed
+because ``repair_design`` judges a fix on an estimate of its own Steiner
+tree with the average wire RC: on the routed tile it left a 74-load net at
+353 ps at FF while its estimate read 205 ps (run ``tile-eco-4``).
+
 Final stage and views
 ---------------------
 
@@ -609,15 +624,22 @@ top's registers:
 Setup and hold are then repaired, hold with the kit's delay cells.
 
 The route stage (``flow/top/route.tcl``) follows the tile's, with M8 given
-to global routing at no capacity and the detailed router held to M7. It
-reports what global routing leaves, overflow, setup below -20 ps or
-negative hold, but routes in any case, so that every pass reaches GDS and a
-full sign-off run. Detailed routing stops after 30 passes. The ECO stage
-(``flow/top/eco.tcl``) repairs slew, capacitance, setup (by sizing) and hold
-on the extracted routes and routes the touched nets again. The final stage
-is the tile's, with the tile's GDS merged in. The kit's SRAMs have no
-layout, so their cells stay empty (``GDS_ALLOW_EMPTY``) and sign-off reads
-them as black boxes.
+to global routing at no capacity and the detailed router held to M7 by
+``set_routing_layers``. The clock tree's non-default rules are taken off
+first, because the global router otherwise drops them one net at a time
+under congestion and starts its rounds again each time. Global routing
+runs two rounds against congestion, and no repair follows on its
+parasitics, because each repair needs an incremental global route of the
+congested spine. The stage reports what global routing leaves (overflow,
+setup below -20 ps, negative hold) but routes in any case, so that every
+pass reaches GDS and a full sign-off run, and detailed routing stops after
+10 passes. The ECO stage (``flow/top/eco.tcl``) reads the extracted routes
+and can repair slew, capacitance, setup (by sizing) and hold and route the
+touched nets again. The first pass leaves that repair off
+(``repair_after_route`` at 0), for time, and passes the routed database on.
+The final stage is the tile's, with the tile's GDS merged in. The kit's
+SRAMs have no layout, so their cells stay empty (``GDS_ALLOW_EMPTY``) and
+sign-off reads them as black boxes.
 
 Constraints
 -----------

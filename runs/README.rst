@@ -129,3 +129,13 @@ pictures: ``tile_place.png``, ``tile_final.png`` and ``top_place.png``.
      - not run
      - 400.00 x 382.86 um, spine 175.50 um, 68,260 cells
      - ``top-place-4.rst``
+   * - tile-eco-4
+     - tile
+     - ECO, GDS and views; sign-off run
+     - +4.6
+     - 0
+     - +9.1
+     - 0
+     - 0 router
+     - 51,645 cells
+     - ``tile-eco-4.rst``
