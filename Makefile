@@ -32,7 +32,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # layout pictures for runs/, scaled from the flow's reports
-RUN_PICTURES := runs/tile_place.png runs/top_place.png runs/tile_final.png
+RUN_PICTURES := runs/tile_place.png runs/top_place.png runs/tile_final.png runs/top_final.png
 
 pictures: $(RUN_PICTURES)
 
@@ -48,3 +48,8 @@ $(BUILD)/top/reports/place.png: $(BUILD)/top/place.odb ;
 
 runs/tile_final.png: $(BUILD)/tile/reports/final.png scripts/scale_picture.py
 	klayout -zz -rd src=$< -rd dst=$@ -rd width=500 -r scripts/scale_picture.py
+
+runs/top_final.png: $(BUILD)/top/reports/final.png scripts/scale_picture.py
+	klayout -zz -rd src=$< -rd dst=$@ -rd width=700 -r scripts/scale_picture.py
+
+$(BUILD)/top/reports/final.png: $(BUILD)/top/final.odb ;
