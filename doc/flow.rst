@@ -696,15 +696,16 @@ with its reason in the file:
        next. ``scripts/prove_code_mask.sh`` proves this on the RTL of
        ``test_ctrl`` (``make check-code-mask``). The tiles' views give the
        pin up to 1.3 ns through the lanes' code gating.
-   * - setup cut through ``u_tile_*/scan_en``
-     - func, mbist
-     - the pin is ``scan_en`` ANDed with the test controller's hold-off, and
-       the mode holds ``scan_en`` at 0. The flow frees ``scan_en``, and the
-       tiles' 1.15 ns setup arc on the pin has to meet only the shift
-       mode's 10 ns period.
-   * - setup cut from ``scan_in*`` and to ``scan_out*``
-     - func, mbist
-     - scan ports are used only while shifting, which the shift mode times
+
+The flow reads ``flow/top/flow.sdc`` after the mode's file. Because the flow
+leaves ``scan_en`` and ``test_mode`` free for hold repair on the shift
+paths, it cuts setup through the tiles' ``scan_en`` pins (``scan_en`` ANDed
+with the test controller's hold-off, with a 1.15 ns setup arc in the tiles'
+views that only the shift mode's 10 ns period has to meet) and from and to
+the scan ports. Sign-off holds ``scan_en`` by case analysis in every mode,
+so none of these has a path there. The core reset pin enters tck only
+through a reset synchronizer, and its bound is one tck period instead of
+the ``core_clk`` period that bounds the other crossings.
 
 Checks
 ------

@@ -45,10 +45,10 @@ floorplan reads 68.3% of the spine's rows (71.1% before).
 
 The flow leaves ``scan_en`` free so that the shift paths get hold repair,
 and the tiles' views give their ``scan_en`` pin a setup arc of 1,150 ps,
-which only the shift mode's 10 ns period has to meet. The func SDC now
-cuts setup through those pins, which its case analysis holds at 0 anyway,
-and gives ``code_mask`` into the tiles two cycles (see *Constraints* in the
-flow document).
+which only the shift mode's 10 ns period has to meet. The flow now cuts
+setup through those pins in a constraint file of its own (sign-off's case
+analysis holds them at 0 anyway), and the func SDC gives ``code_mask`` into
+the tiles two cycles (see *Constraints* in the flow document).
 
 Global routing with the clocks left out (27.5 minutes at four threads):
 
@@ -107,8 +107,8 @@ Worst setup paths after the trial tree (before repair):
 
 The clock stage now delays each tile clock pin to the register mean less
 the middle of the tile's insertion delay, closes the ctl_clk gap several
-buffers a round, and the SDC cuts ``core_rst_n`` to tck, which reaches it
-only through a reset synchronizer. The clock gate on the reply chain keeps
+buffers a round, and the SDC bounds ``core_rst_n`` to tck, which reaches it
+only through a reset synchronizer, by one tck period. The clock gate on the reply chain keeps
 its early clock: its enable runs through the ready ripple of all four
 columns, and the gate is clocked about 190 ps before its registers.
 

@@ -28,9 +28,9 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 # A synchronizer's first stage has no hold relation with the launching clock.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
-# The core reset pin reaches tck only through a reset synchronizer, and has no word to hold
-# together, so it is left out of the bound above.
-set_false_path -from [get_ports core_rst_n] -to [get_clocks tck]
+# The core reset pin reaches tck only through a reset synchronizer and has no word to hold
+# together, so its bound is one tck period instead of the core_clk period above.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks tck] $tck_period
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -54,11 +54,6 @@ set_case_analysis 0 [get_ports scan_en]
 # been low for three cycles (make check-code-mask).
 set_multicycle_path -setup 2 -through [get_pins u_tile_*/code_mask]
 set_multicycle_path -hold 1 -through [get_pins u_tile_*/code_mask]
-# The tiles' scan_en pins are scan_en ANDed with the test controller's hold-off, so this mode's
-# case analysis holds them at 0. The flow frees scan_en for hold repair on the shift paths, and
-# the tiles' views give the pin up to 1.2 ns of setup, which only the shift mode's 10 ns period
-# has to meet, so setup through the pins is cut here for the flow as well.
-set_false_path -setup -through [get_pins u_tile_*/scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -101,11 +96,6 @@ set_input_delay {*}$core_outside -max [expr {0.50 * $period}] [get_ports {core_r
 set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n scan_in* scan_en test_mode}]
 set_output_delay {*}$core_outside -max [expr {0.50 * $period}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
-# The scan ports are used only while shifting, and the shift mode times them at 10 ns. A scan
-# input reaches only SI pins and the tiles' chain inputs, which a flip-flop takes only with
-# scan_en at 1, and this mode holds scan_en at 0.
-set_false_path -setup -to [get_ports scan_out*]
-set_false_path -setup -from [get_ports scan_in*]
 
 # IEEE 1687 client, on tck
 set_input_delay {*}$tck_outside -max [expr {0.40 * $tck_period}] [get_ports {ijtag_select ijtag_capture ijtag_shift ijtag_update ijtag_si tck_rst_n}]

@@ -27,9 +27,9 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 # A synchronizer's first stage has no hold relation with the launching clock.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
-# The core reset pin reaches tck only through a reset synchronizer, and has no word to hold
-# together, so it is left out of the bound above.
-set_false_path -from [get_ports core_rst_n] -to [get_clocks tck]
+# The core reset pin reaches tck only through a reset synchronizer and has no word to hold
+# together, so its bound is one tck period instead of the core_clk period above.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks tck] $tck_period
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -47,7 +47,7 @@ foreach corner {slow fast typical} {
 }
 
 # constraints
-set sdc_files [list [file normalize $block_dir/../../sdc/dispatch_top_func.sdc]]
+set sdc_files [list [file normalize $block_dir/../../sdc/dispatch_top_func.sdc] [file normalize $block_dir/flow.sdc]]
 # scan_en and test_mode are left free, so that shift paths get hold repair with the functional ones.
 set flow_free_ports {scan_en test_mode}
 

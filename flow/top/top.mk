@@ -2,7 +2,7 @@ TOP_DIR := $(BUILD)/top
 TOP_DESIGN := designs/dispatch_top.json
 TOP_TILE_RTL := $(filter-out rtl/amdu_pkg.sv rtl/clock_gate.sv rtl/skid_buffer.sv,$(shell jq -r '.files[]' designs/dispatch_tile.json))
 TOP_RTL ?= $(filter-out $(TOP_TILE_RTL),$(shell jq -r '.files[]' $(TOP_DESIGN)))
-TOP_SDC := $(wildcard sdc/dispatch_top_*.sdc)
+TOP_SDC := $(wildcard sdc/dispatch_top_*.sdc) flow/top/flow.sdc
 # Each stage is keyed on the flow files that it sources.
 TOP_FLOW := flow/top/setup.tcl flow/top/clock.tcl flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/report.tcl
 TOP_SYNTH_FLOW := flow/top/setup.tcl flow/lib/kit.tcl flow/lib/synth.tcl flow/lib/clock_gate.v flow/top/synth.tcl
