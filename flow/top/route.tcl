@@ -54,7 +54,7 @@ check_stage groute
 
 report_stage groute
 report_tree groute core_clk
-write_db $out_dir/groute.odb
+write_db $out_dir/route_global.odb
 
 # judged before detailed routing
 # The top is routed in any case, so that every pass reaches GDS and a full
@@ -76,21 +76,3 @@ if {$overflow || $setup_worst < -20.0 || $hold_worst < 0} {
   puts [format "route: not closed at global route, %d overflowing gcells, setup %.1f ps, hold %.1f ps" \
     $overflow $setup_worst $hold_worst]
 }
-
-# detailed route
-# The router is held to the top's last signal layer (see the routing layers
-# in setup.tcl), and stops after 10 passes.
-set_routing_layers -signal M2-$routing_top_layer -clock $routing_layers_clock
-detailed_route -droute_end_iter 10 \
-  -output_drc $report_dir/route.drc.rpt -output_maze $out_dir/route.maze.log \
-  -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $report_dir/route.antenna.rpt
-
-write_db $out_dir/route.odb
-
-# parasitics for the repair after routing
-# Extraction drops the router's patches from the database in memory, so it
-# comes after the database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_home/rcx_patterns.rules
-write_spef $out_dir/route.spef

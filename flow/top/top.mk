@@ -107,12 +107,19 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key
 	$(call top_stage,cts,$(TOP_ENV) $(TOP_OPENROAD) flow/top/cts.tcl)
 	@cat $(TOP_DIR)/reports/cts.rpt $(TOP_DIR)/reports/cts.clock.rpt
 
-$(TOP_DIR)/route.key: $(TOP_DIR)/cts.odb FORCE
+$(TOP_DIR)/route_global.key: $(TOP_DIR)/cts.odb FORCE
 	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/route.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES))
 
-$(TOP_DIR)/route.odb: $(TOP_DIR)/route.key
+$(TOP_DIR)/route_global.odb: $(TOP_DIR)/route_global.key
 	$(call top_stage,route,$(TOP_ENV) $(TOP_OPENROAD) flow/top/route.tcl)
 	@cat $(TOP_DIR)/reports/groute.rpt
+
+$(TOP_DIR)/route.key: $(TOP_DIR)/route_global.odb FORCE
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/droute.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.key
+	$(call top_stage,droute,$(TOP_ENV) $(TOP_OPENROAD) flow/top/droute.tcl)
+	@grep -h "Number of violations\|Total wire length" $(TOP_DIR)/droute.log | tail -2
 
 # repair on the extracted routes, then GDS with the tile's layout merged in
 .PHONY: top-eco top-final
