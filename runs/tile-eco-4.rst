@@ -60,5 +60,23 @@ These figures come from ``signoff run --only electrical,slack,clocks,routing``
 on the rebuilt tile. Setup at SS is left with 4.6 ps. The 13 ``clkdelay``
 clock nets are renamed by the ECO before the route SPEF is read, so the ECO
 times them without wire (STA-1650); the final stage extracts again, so the
-sign-off figures are not affected. The full sign-off run of this tile is
-recorded in ``runs/signoff.csv``.
+sign-off figures are not affected. The full sign-off run of this tile (``signoff run signoff/dispatch_tile.toml
+--record -j 4``, 38 minutes, commit ``82aca28`` with the bench of
+``6f59700``) passed 26 checks in every mode, gatesim (20 runs on the
+synthesized and final netlists), mutants (26 of 30, 17 of 20 in control),
+DRC, LVS, IR and power among them, and failed only ``record``, because the
+pending row for the missing record had nothing left under it. The run wrote
+its figures to ``runs/signoff.csv``, and the row is gone.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row dispatch_tile:record: remove the row
+   figures: setup_slack_ns=0.004634 hold_slack_ns=0.00913 power_mw=14.099 wire_length_um=3.7478e+05
