@@ -14,30 +14,33 @@ and `dispatch_top`, which holds the eleven SRAMs on a central spine.
 
 ![placed top](runs/top_place.png)
 
-The design is **not signed off**. The tile is routed to GDS with its views, and its sign-off run fails on four checks; the top is
-placed on its floorplan and globally routed, with overflow left at the west
-end of the spine and over the memory port's tile, and has no clock tree or
-detailed route yet. Open items stand in `signoff/pending`, and the table
-below gives each target against the latest measured figure and the run that
-made it.
+The design is **not signed off**. The tile is routed to GDS with its views
+and passes every check of its sign-off run but the record, which that run
+wrote (run `tile-eco-4`). The top's first full pass has reached its clock
+tree and global route on the 175.50 um spine (run `top-route-5`), with
+setup misses on the spine's reply and memory chains and overflow left at
+global route; its detailed route, GDS and sign-off run are not finished. Open
+items stand in `signoff/pending`, and the table below gives each target
+against the latest measured figure and the run that made it.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.957 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput`, commit `bb56876` |
-| header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, commit `bb56876` |
-| testbench mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutants on commit `bb56876` |
-| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 51,977 by the sign-off size check (51,996 by the flow's count) | `top-size-3` |
+| message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.957 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput`, RTL of commit `bb56876` |
+| header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, RTL of commit `bb56876` |
+| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `signoff run --only mutants`, bench of commit `6f59700` |
+| coverage of the top's RTL | 90% of lines and branches | 97.1% of lines, 96.6% of branches | `signoff run --only coverage`, bench of commit `6f59700` |
+| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 51,977 by the sign-off size check | `top-size-3` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
-| top setup slack at SS, placed, ideal clocks | -56 ps | +78.7 ps; -99.2 ps with global-route parasitics | `top-place-3` |
-| top hold slack at FF, placed | 0 ps | +13.8 ps | `top-place-3` |
-| spine tracks at SRAM columns (R11) | no overflow | 215 horizontal-overflow gcells over the SRAMs, 4,728 overflow in all | `top-place-3` |
-| top outline | rectangle, about 400 x 240 um | 400.00 x 367.74 um, spine 160.38 um, bumps 8 x 8 at 50 um from (25.00, 8.87) um | `top-place-3` |
-| tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-route-3` |
-| SLVT cells per level | at most 25% | top 6.5% placed | `top-place-3` |
+| top setup slack at SS, placed, ideal clocks | -56 ps | +2.6 ps | `top-route-5` |
+| top hold slack at FF, placed | 0 ps | +13.6 ps | `top-route-5` |
+| spine tracks at SRAM columns (R11) | no overflow | 31 horizontal-overflow gcells over the SRAMs, 1,474 overflow in all (trial global route of the placed top) | `top-place-4` |
+| top outline | rectangle, about 400 x 240 um | 400.24 x 382.86 um, spine 175.50 um, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 8 at 50 um from (25.00, 16.43) um | `top-route-5` |
+| tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
+| SLVT cells per level | at most 25% | top 5.6% after the clock tree, tile 0.9% | `top-route-5`, `tile-eco-4` |
 | static IR drop, tile, power virus | at most 0.5% | 0.32% | `tile-route-3` |
-| static IR drop, top (estimate) | at most 1.9% | VDD 1.70%, VSS 1.76% (earlier floorplan, typical corner, uniform activity) | `top-place-2` |
-| tile sign-off, every mode | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (setup +5.4 ps at SS, hold +8.7 ps at FF, skew 39.7 ps, DRC, LVS, IR 0.32%, power 14.08 mW); slew (35 pins, worst 0.3527 ns), gatesim `test=lsib` on the final netlist, mutants 24 of 30 and the record fail | `tile-route-3` |
-| top sign-off | SIGNOFF PASS | not run: no clock tree or routing yet | |
+| flat static IR drop, power virus | at most 2.4% | not run on the routed top; 1.96% on a placed top at estimated activity | `check-flat-ir` |
+| tile sign-off, every mode | SIGNOFF PASS | 26 checks pass in every mode (setup +4.6 ps at SS, hold +9.1 ps at FF, slew, DRC, LVS, IR, power 14.10 mW, gatesim, mutants); the run failed only `record`, on the pending row that its own `--record` made obsolete, and the row is gone | `tile-eco-4` |
+| top sign-off, every mode | SIGNOFF PASS | function checks pass (bench, coverage, mutants); the layout is not routed to GDS yet, so the rest has not run | `top-route-5` |
 
 Figures marked as estimates rest on the SRAMs' typical-only views and on
 the stated SRAM power estimate.
@@ -46,15 +49,23 @@ the stated SRAM power estimate.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: `signoff run --only lock,design,bench` on both levels, the tile through global placement, `signoff run --early` on both levels, and the floorplan and scan check |
+| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design` on the tile, the tile through global placement, `signoff run --early` on both levels, and the tile's floorplan check with its planted faults |
 | `make model` | the two Murphi models of the lock protocol (needs `rumur`) |
-| `make tile-place`, `make top-place` | each level to a placed database under `build/` (the top's stage ends with its global route and the spine check) |
-| `make tile-views`, `make top-route` | the tile to GDS with its LEF and Liberty views; the top through its clock tree and routing |
-| `make signoff` | every level through its layout stages, `signoff run` on each, and the project's own checks: four-state reset, Vt mix, scan shift, R8 and R9 netlist runs and the floorplan checks, each shown failing on a planted fault; it fails today, since the top has no GDS |
-| `make check-four-state`, `check-vt-tile`, `check-scan-tile`, `check-r8-rtl`, `check-r9-rtl` and the others in `flow/checks_*.mk` | one of the project's own checks |
+| `make tile-place`, `make top-place` | each level to a placed database under `build/` (the top's stage ends with a global route of the placed top and the spine check) |
+| `make tile-views`, `make top-final` | the tile to GDS with its LEF and Liberty views; the top through its clock tree, routing, ECO stage and GDS |
+| `make signoff` | every level through its layout stages, `signoff run` on each, and the project's own checks, each shown failing on a planted fault: four-state reset, Vt mix, scan shift, R8 and R9 netlist runs, the code_mask reset proof, flat timing, flat IR and the floorplan checks |
+| `make check-four-state`, `check-vt-tile`, `check-scan-top`, `check-code-mask`, `check-flat-timing`, `check-flat-ir` and the others in `flow/checks_*.mk` | one of the project's own checks |
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls
 it.
+
+One item is open against the sign-off command itself. Its equivalence
+check compares the inputs of the tiles with the synthesized netlist, and
+the flow stitches each tile's two `scan_in` pins into the top's chains,
+while `[[inserted]]` names only ports of the block. The 16 rewired pins
+therefore stand in `signoff/pending` with a reason starting `tool:`, and the
+scan shift simulation (`make check-scan-top`) shifts every chain through
+them in their place.
 
 Tools: the machine's `signoff` command is the project's sign-off; Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7
