@@ -84,8 +84,10 @@ Routing. Three attempts decided the route stage as it stands:
 - ``detailed_route -top_routing_layer`` is refused by this version
   (DRT-0510); ``set_routing_layers`` holds the router to M7.
 - The first detailed pass (ten threads) had over 22,000 violations at a
-  third of the die after ten minutes and used 30 GB. The stage now stops
-  after three passes and starts from the saved global route.
+  third of the die after ten minutes and used 30 GB. The stage now starts
+  from the saved global route. Its first pass, at eight threads, took 36
+  minutes and ended with 83,880 violations (29.8 GB), and the second was
+  heading for 45 minutes, so this pass stops after the first.
 
 Not finished in this run: detailed routing, the ECO stage (which passes the
 routed database on in this pass), GDS and the top's sign-off run. The
