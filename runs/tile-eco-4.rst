@@ -80,3 +80,16 @@ its figures to ``runs/signoff.csv``, and the row is gone.
    FAIL  record       0 of 1 items passed
          fail pending/*: nothing fails under the pending row dispatch_tile:record: remove the row
    figures: setup_slack_ns=0.004634 hold_slack_ns=0.00913 power_mw=14.099 wire_length_um=3.7478e+05
+
+With the row removed, a second full run (``signoff run
+signoff/dispatch_tile.toml -j 3``, 48 minutes, commit ``0e237b4``) gave
+**SIGNOFF PASS**: 27 checks passed in every mode, ``record`` among them
+(18 figures within 2% of ``runs/signoff.csv``), and frozen, macros, antenna,
+rebuilt, levels, goals and faults had nothing to judge.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2867 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dispatch_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
