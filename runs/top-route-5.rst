@@ -89,8 +89,33 @@ Routing. Three attempts decided the route stage as it stands:
   minutes and ended with 83,880 violations (29.8 GB), and the second was
   heading for 45 minutes, so this pass stops after the first.
 
-Not finished in this run: detailed routing, the ECO stage (which passes the
-routed database on in this pass), GDS and the top's sign-off run. The
-top's function checks pass on the bench of commit ``6f59700`` (bench 15 of
-15, coverage 97.1% of lines and 96.6% of branches, mutants 27 of 30 and 18
-of 20 in control).
+The detailed route (by hand from ``route_global.odb`` with
+``flow/top/droute.tcl`` at ten threads, commit ``f0e9d6c`` aside from its
+comment) ran two passes in 64 minutes at up to 32.6 GB: 83,880 violations
+after the first and 38,322 after the second, 2,226,887 um of wire. The ECO
+stage, whose repair is off in this pass, was not run: the final stage read
+a copy of the routed database as ``eco.odb``. The final stage wrote the GDS
+with the tile's layout merged in (``top_final.png``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - router violations
+   * - global route (estimate)
+     - -209.7
+     - -20,666.3
+     - -79.8
+     - 7,034 overflow
+   * - final, extracted
+     - -283.5
+     - -25,514.5
+     - -87.0
+     - 38,322
+
+The top's function checks pass on the bench of commit ``6f59700`` (bench 15
+of 15, coverage 97.1% of lines and 96.6% of branches, mutants 27 of 30 and
+18 of 20 in control, run with ``--only lock,design,bench,coverage,mutants``).
