@@ -90,8 +90,7 @@ Routing. Three attempts decided the route stage as it stands:
   heading for 45 minutes, so this pass stops after the first.
 
 The detailed route (by hand from ``route_global.odb`` with
-``flow/top/droute.tcl`` at ten threads, commit ``f0e9d6c`` aside from its
-comment) ran two passes in 64 minutes at up to 32.6 GB: 83,880 violations
+``flow/top/droute.tcl`` at ten threads, commit ``4f7850d``) ran two passes in 64 minutes at up to 32.6 GB: 83,880 violations
 after the first and 38,322 after the second, 2,226,887 um of wire. The ECO
 stage, whose repair is off in this pass, was not run: the final stage read
 a copy of the routed database as ``eco.odb``. The final stage wrote the GDS
