@@ -118,3 +118,31 @@ with the tile's layout merged in (``top_final.png``).
 The top's function checks pass on the bench of commit ``6f59700`` (bench 15
 of 15, coverage 97.1% of lines and 96.6% of branches, mutants 27 of 30 and
 18 of 20 in control, run with ``--only lock,design,bench,coverage,mutants``).
+
+Sign-off run on the routed top (``signoff run signoff/dispatch_top.toml
+-j 14 --only`` every check but bench, coverage, mutants and drc, which
+ran in their own run or were left out for time; commit ``4f7850d``):
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, crossings, structure, grid, macros,
+         parasitics, corners, power, exceptions, constrained, sdc
+   FAIL  slack       setup/func/SS -0.28354 ns, s3_key[25] to g_bank[0].update_valid, 466 of 33474 endpoints
+                     output_setup/func/SS -0.12774 ns, u_tile_6/scan_out[0] to scan_out[12]
+                     hold/func/TT -0.046517 ns, issue_valid[4] to u_reply_stage_0.down_data[55]/SI
+   FAIL  electrical  slew/func/SS: 1614 pins over; worst _40386_/A 1.62 ns (at most 0.32)
+   FAIL  clocks      port_skew/func/SS/core_clk 0.128 ns (at most 0.05555); clock pin slew 173.5 ps at TT on 73 pins
+   FAIL  gatesim     final/test=lsib: axil_bvalid with no write waiting, after the scan shift
+   FAIL  rtl         68 of 13250 registers' next states differ; the 16 rewired tile scan_in pins
+   FAIL  lvs         1934 shorts
+   FAIL  ir          drop/VDD 2.1151 % (at most 1.9); drop/VSS 2.3239 % (at most 1.9)
+
+The drop peaks at the port buffers beside the west and east edges (x = 4.8
+and 399.4 um), 20 um beyond the outer bump columns. The flat drop (the
+top's map at each tile copy added to the tile's own) is 2.12% on VDD and
+2.32% on VSS against 2.4% (``make check-flat-ir`` with the top's map of this
+run; ``top_flat_ir_VDD.png`` and ``top_flat_ir_VSS.png``). The gatesim miss
+is the AXI4-Lite registers' known gap: a change of ``test_mode`` does not
+reset them, so the state that the scan shift leaves in them outlasts the
+bench's window. The 68 registers that rtl finds different were not read
+further in this session.

@@ -12,13 +12,15 @@ It is built in ASAP7 for 900 MHz at the SS corner (0.63 V, 100 C) as two
 levels: `dispatch_tile` (four lanes), hardened once and placed eight times,
 and `dispatch_top`, which holds the eleven SRAMs on a central spine.
 
-![placed top](runs/top_place.png)
+![routed top](runs/top_final.png)
 
 The design is **not signed off**. The tile is routed to GDS with its views
-and signed off in every mode (SIGNOFF PASS, run `tile-eco-4`). The top's first full pass has reached its clock
-tree and global route on the 175.50 um spine (run `top-route-5`), with
-setup misses on the spine's reply and memory chains and overflow left at
-global route; its detailed route, GDS and sign-off run are not finished. Open
+and signed off in every mode (SIGNOFF PASS, run `tile-eco-4`). The top's first full pass reached GDS on the
+175.50 um spine (run `top-route-5`), dirty: two detailed-route passes left
+38,322 router violations, setup misses by 283.5 ps on the spine's chains,
+hold by 87.0 ps on scan paths, and static drop is over the top's limit. Its
+sign-off run covers every check but DRC; the failures stand in
+`signoff/pending`. Open
 items stand in `signoff/pending`, and the table below gives each target
 against the latest measured figure and the run that made it.
 
@@ -30,16 +32,17 @@ against the latest measured figure and the run that made it.
 | coverage of the top's RTL | 90% of lines and branches | 97.1% of lines, 96.6% of branches | `signoff run --only coverage`, bench of commit `6f59700` |
 | top cells at synthesis (own logic) | at most 1.5 x 36,000 | 51,977 by the sign-off size check | `top-size-3` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
-| top setup slack at SS, placed, ideal clocks | -56 ps | +2.6 ps | `top-route-5` |
+| top setup slack at SS, placed, ideal clocks | -56 ps | +2.6 ps; -283.5 ps routed and extracted | `top-route-5` |
 | top hold slack at FF, placed | 0 ps | +13.6 ps | `top-route-5` |
 | spine tracks at SRAM columns (R11) | no overflow | 31 horizontal-overflow gcells over the SRAMs, 1,474 overflow in all (trial global route of the placed top) | `top-place-4` |
 | top outline | rectangle, about 400 x 240 um | 400.24 x 382.86 um, spine 175.50 um, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 8 at 50 um from (25.00, 16.43) um | `top-route-5` |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
 | SLVT cells per level | at most 25% | top 5.6% after the clock tree, tile 0.9% | `top-route-5`, `tile-eco-4` |
-| static IR drop, tile, power virus | at most 0.5% | 0.32% | `tile-route-3` |
-| flat static IR drop, power virus | at most 2.4% | not run on the routed top; 1.96% on a placed top at estimated activity | `check-flat-ir` |
+| static IR drop, tile, power virus | at most 0.5% | 0.32% | `tile-eco-4` |
+| flat static IR drop, power virus | at most 2.4% | VDD 2.12%, VSS 2.32% (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-5` |
 | tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +4.6 ps at SS, hold +9.1 ps at FF, slew, DRC, LVS, IR, power 14.10 mW, gatesim, mutants, record) | `tile-eco-4` |
-| top sign-off, every mode | SIGNOFF PASS | function checks pass (bench, coverage, mutants); the layout is not routed to GDS yet, so the rest has not run | `top-route-5` |
+| static IR drop, top, power virus | at most 1.9% | VDD 2.12%, VSS 2.32% | `top-route-5` |
+| top sign-off, every mode | SIGNOFF PASS | not signed off: bench, coverage, mutants, crossings, structure, constraints, power pass; slack (setup -283.5 ps, hold -87.0 ps), slew, clock skew and slew, gatesim `test=lsib`, rtl, LVS shorts and IR fail; DRC not run | `top-route-5` |
 
 Figures marked as estimates rest on the SRAMs' typical-only views and on
 the stated SRAM power estimate.
