@@ -4,7 +4,9 @@ Runs
 Each row is a run that decided something. Slack is at the slow corner (SS)
 for setup and the fast corner (FF) for hold, with ideal clocks before the
 clock tree, 5% OCV derates and the specification's uncertainty. Layout
-pictures: ``tile_place.png``, ``tile_final.png`` and ``top_place.png``.
+pictures: ``tile_place.png``, ``tile_final.png``, ``top_place.png`` and
+``top_final.png``; flat IR maps of the routed top: ``top_flat_ir_VDD.png``
+and ``top_flat_ir_VSS.png``.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +141,13 @@ pictures: ``tile_place.png``, ``tile_final.png`` and ``top_place.png``.
      - 0 router
      - 51,645 cells
      - ``tile-eco-4.rst``
+   * - top-route-5
+     - top
+     - GDS (two detailed passes); sign-off run without DRC
+     - -283.5 extracted (+2.6 placed)
+     - -25,514.5
+     - -87.0
+     - 7,034 at global route (two rounds)
+     - 38,322 router; 1,934 LVS shorts; DRC not run
+     - 400.24 x 382.86 um, 77,614 cells
+     - ``top-route-5.rst``
