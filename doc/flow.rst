@@ -632,8 +632,9 @@ runs two rounds against congestion, and no repair follows on its
 parasitics, because each repair needs an incremental global route of the
 congested spine. The stage reports what global routing leaves (overflow,
 setup below -20 ps, negative hold) but routes in any case, so that every
-pass reaches GDS and a full sign-off run, and detailed routing stops after
-10 passes. The ECO stage (``flow/top/eco.tcl``) reads the extracted routes
+pass reaches GDS and a full sign-off run. Detailed routing is a stage of
+its own (``flow/top/droute.tcl``), which starts from the saved global route
+(``route_global.odb``) and stops after its second pass. The ECO stage (``flow/top/eco.tcl``) reads the extracted routes
 and can repair slew, capacitance, setup (by sizing) and hold and route the
 touched nets again. The first pass leaves that repair off
 (``repair_after_route`` at 0), for time, and passes the routed database on.
