@@ -119,7 +119,7 @@ The top's function checks pass on the bench of commit ``6f59700`` (bench 15
 of 15, coverage 97.1% of lines and 96.6% of branches, mutants 27 of 30 and
 18 of 20 in control, run with ``--only lock,design,bench,coverage,mutants``).
 
-Sign-off run on the routed top (``signoff run signoff/dispatch_top.toml
+Sign-off run on the routed top (40 minutes, ``signoff run signoff/dispatch_top.toml
 -j 14 --only`` every check but bench, coverage, mutants and drc, which
 ran in their own run or were left out for time; commit ``4f7850d``):
 
@@ -136,6 +136,13 @@ ran in their own run or were left out for time; commit ``4f7850d``):
    FAIL  rtl         68 of 13250 registers' next states differ; the 16 rewired tile scan_in pins
    FAIL  lvs         1934 shorts
    FAIL  ir          drop/VDD 2.1151 % (at most 1.9); drop/VSS 2.3239 % (at most 1.9)
+   FAIL  routing     3 of 41 items passed: 37,493 router violations (Cut_Short/V2 206, ...)
+   OPEN  equiv       5 of 6 items passed; macros: the 16 rewired tile scan_in pins (tool: row)
+   PASS  levels      1 of 1 items passed (the tile's SIGNOFF PASS on the same GDS and RTL)
+   ERROR goals       no bench figures in this run; bench ran in its own run (1.957 and 8 cycles)
+   SIGNOFF FAIL dispatch_top: 15 passed; failed: gatesim, rtl, routing, ir, lvs, slack, clocks,
+         electrical, goals; open: equiv; not run: bench, coverage, mutants, drc, record
+   figures: power_mw=220.15 setup_slack_ns=-0.28354 hold_slack_ns=-0.086978 wire_length_um=2.2269e+06
 
 The drop peaks at the port buffers beside the west and east edges (x = 4.8
 and 399.4 um), 20 um beyond the outer bump columns. The flat drop (the

@@ -42,7 +42,7 @@ against the latest measured figure and the run that made it.
 | flat static IR drop, power virus | at most 2.4% | VDD 2.12%, VSS 2.32% (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-5` |
 | tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +4.6 ps at SS, hold +9.1 ps at FF, slew, DRC, LVS, IR, power 14.10 mW, gatesim, mutants, record) | `tile-eco-4` |
 | static IR drop, top, power virus | at most 1.9% | VDD 2.12%, VSS 2.32% | `top-route-5` |
-| top sign-off, every mode | SIGNOFF PASS | not signed off: bench, coverage, mutants, crossings, structure, constraints, power pass; slack (setup -283.5 ps, hold -87.0 ps), slew, clock skew and slew, gatesim `test=lsib`, rtl, LVS shorts and IR fail; DRC not run | `top-route-5` |
+| top sign-off, every mode | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (levels, crossings, structure, constraints, power 220.15 mW among them) and bench, coverage and mutants in their own run; slack (setup -283.5 ps, hold -87.0 ps), slew, clock skew and slew, gatesim `test=lsib`, rtl, routing (37,493), LVS shorts and IR fail; DRC not run | `top-route-5` |
 
 Figures marked as estimates rest on the SRAMs' typical-only views and on
 the stated SRAM power estimate.
