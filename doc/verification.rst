@@ -529,9 +529,9 @@ them all.
        shifted with a random pattern, masked chains reading 0 while
        ``code_mask`` is 1
      - a stuck scan enable; a cut chain
-     - tile passes; the placed top's netlist passes (16 chains, 56,554
-       scan flip-flops, 3,896 shift cycles with the mask off and on); the
-       final top netlist does not exist yet
+     - tile passes; the final top netlist of run ``top-route-5`` with the
+       tile's final netlist passes (16 chains, 56,554 scan flip-flops,
+       3,896 shift cycles with the mask off and on)
    * - ``check-r8-tile``, ``check-r8-rtl``, ``check-r8``
      - design review R8: no table word at a scan output or port with the
        locking SIB shut, and the flush passes with the key
