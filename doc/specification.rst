@@ -388,11 +388,16 @@ In that cycle the output register loads the next granted beat or clears its
 valid. A lane is granted only into an output register that is empty or is
 being emptied in that cycle, so no beat is lost and none is sent twice.
 
-The stage of the tile's column captures the beat into its own register in a
-cycle in which it grants that tile, and drives taken from a flip-flop for
-exactly one cycle after the capture. It ignores the tile's valid in the two
-cycles after a capture, because the pins still show the captured beat until
-the registered taken has reached the output register.
+The stage of the tile's column requests for a tile from a registered copy
+of the tile's valid, because the valid leaves the tile late in the cycle and
+the ready that a request steers passes through every stage upstream in the
+same cycle. The beat itself is read from the pins, where it stands unchanged
+whenever the copy reads 1. The stage captures the beat into its own register
+in a cycle in which it grants that tile, and drives taken from a flip-flop
+for exactly one cycle after the capture. It ignores the copy in the three
+cycles after a capture: the pins show the captured beat until the registered
+taken has reached the output register, and the copy shows it one cycle
+longer.
 
 .. list-table::
    :header-rows: 1
@@ -405,15 +410,19 @@ the registered taken has reached the output register.
      - grants the tile and captures B
    * - t + 1
      - B
-     - taken is 1; the tile's valid is ignored
+     - taken is 1; the copy of the valid is ignored
    * - t + 2
      - B; the tile's taken register is 1
-     - the tile's valid is ignored
+     - the copy is ignored
    * - t + 3
      - the next beat, or valid at 0
-     - may grant the tile again
+     - the copy still shows B and is ignored
+   * - t + 4
+     - the next beat, or valid at 0
+     - the copy shows the pins of t + 3; may grant the tile again
 
-A tile therefore sends at most one beat every three cycles on each of the two
+A beat that appears at the pins in cycle c can be granted from cycle c + 1.
+A tile therefore sends at most one beat every four cycles on each of the two
 ports. This is enough because each lane has at most one memory access
 outstanding, and at the required rate a tile receives a message about every
 20 cycles. No beat is taken or sent

@@ -39,6 +39,8 @@ module mem_chain_stage #(
 
   logic [1:0]       taken_q;
   logic [1:0]       taken_prev;
+  logic [1:0]       taken_late;
+  logic [1:0]       valid_q;
   logic [1:0]       tile_request;
   logic [WIDTH-1:0] tile_beat [2];
 
@@ -59,9 +61,14 @@ module mem_chain_stage #(
   logic [WIDTH-1:0] down_beat;
 
   // tile beats
-  // A tile holds its beat at the pins until its registered taken lands, two
-  // cycles after the capture, so its valid is ignored in those two cycles.
-  assign tile_request = {south_valid, north_valid} & ~taken_q & ~taken_prev;
+  // A tile's valid leaves it late in the cycle, and the ready that its
+  // request steers ripples through every stage upstream, so the stage
+  // requests from a registered copy of the valid. A tile holds its beat at
+  // the pins until its registered taken lands, two cycles after the capture,
+  // and the copy shows the captured beat one cycle longer, so the copy is
+  // ignored in the three cycles after a capture. The beat itself is taken
+  // from the pins, where it stands unchanged while the copy reads 1.
+  assign tile_request = valid_q & ~taken_q & ~taken_prev & ~taken_late;
   assign tile_beat[0] = {north_write, 3'(2*COLUMN), north_lane, north_addr, north_wdata};
   assign tile_beat[1] = {south_write, 3'(2*COLUMN + 1), south_lane, south_addr, south_wdata};
 
@@ -116,6 +123,8 @@ module mem_chain_stage #(
       down_valid <= 1'b0;
       taken_q <= '0;
       taken_prev <= '0;
+      taken_late <= '0;
+      valid_q <= '0;
     end else begin
       if (grant != '0) begin
         last_grant <= choice_index;
@@ -125,6 +134,8 @@ module mem_chain_stage #(
       end
       taken_q <= grant[2:1];
       taken_prev <= taken_q;
+      taken_late <= taken_prev;
+      valid_q <= {south_valid, north_valid};
     end
   end
 

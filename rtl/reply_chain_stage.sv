@@ -25,6 +25,8 @@ module reply_chain_stage (
 
   logic [1:0]   taken_q;
   logic [1:0]   taken_prev;
+  logic [1:0]   taken_late;
+  logic [1:0]   valid_q;
   logic [1:0]   tile_request;
 
   logic [1:0]   last_grant;
@@ -43,9 +45,14 @@ module reply_chain_stage (
   logic [7:0]   group_clk;
 
   // tile beats
-  // A tile holds its beat at the pins until its registered taken lands, two
-  // cycles after the capture, so its valid is ignored in those two cycles.
-  assign tile_request = {south_valid, north_valid} & ~taken_q & ~taken_prev;
+  // A tile's valid leaves it late in the cycle, and the ready that its
+  // request steers ripples through every stage upstream, so the stage
+  // requests from a registered copy of the valid. A tile holds its beat at
+  // the pins until its registered taken lands, two cycles after the capture,
+  // and the copy shows the captured beat one cycle longer, so the copy is
+  // ignored in the three cycles after a capture. The beat itself is taken
+  // from the pins, where it stands unchanged while the copy reads 1.
+  assign tile_request = valid_q & ~taken_q & ~taken_prev & ~taken_late;
 
   assign north_taken = taken_q[0];
   assign south_taken = taken_q[1];
@@ -98,6 +105,8 @@ module reply_chain_stage (
       down_valid <= 1'b0;
       taken_q <= '0;
       taken_prev <= '0;
+      taken_late <= '0;
+      valid_q <= '0;
     end else begin
       if (grant != '0) begin
         last_grant <= choice_index;
@@ -107,6 +116,8 @@ module reply_chain_stage (
       end
       taken_q <= grant[2:1];
       taken_prev <= taken_q;
+      taken_late <= taken_prev;
+      valid_q <= {south_valid, north_valid};
     end
   end
 
@@ -141,6 +152,8 @@ module reply_chain_stage (
 
   // A beat that is being captured counts, because the reply queue's ready
   // is registered and a BIST start must find the whole path empty.
-  assign empty = !down_valid && (tile_request == '0);
+  // The tile's own valid is read here, so that a beat that the registered
+  // copy does not show yet counts too.
+  assign empty = !down_valid && (({south_valid, north_valid} & ~taken_q & ~taken_prev) == '0);
 
 endmodule
