@@ -210,6 +210,113 @@ filler_placement -prefix FILL_ $fill_cells
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
+
+# slew on the rerouted wires
+# The repair above judges slew on the wires from before the reroute, which
+# moved a scan flop's long net in tile-eco-6 to 320.9 ps against 320 at the
+# slow corner. The routed block is therefore extracted as final.tcl does,
+# and the driver of every net with a load over 95% of the limit gets at
+# least twice its drive, legalized and rerouted as above, for at most two
+# rounds. A check that finds nothing changes nothing. A driver that has no
+# size with twice its drive is listed and left; what is left after two
+# rounds is counted in the log, and sign-off judges it.
+define_process_corner -ext_model_index 0 X
+set check_limit [expr {0.95e12 * [rsz::default_max_slew]}]
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -ext_model_file $kit_home/rcx_patterns.rules
+  write_spef $out_dir/eco_check.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/eco_check.spef
+  }
+  set drivers {}
+  foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+    if {[get_property $pin slew_max] > $check_limit} {
+      set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+      if {$driver ne "NULL" && [lsearch -exact $drivers $driver] < 0} {
+        lappend drivers $driver
+      }
+    }
+  }
+  puts "eco: slew round $round, [llength $drivers] drivers with a load over [format %.0f $check_limit] ps"
+  if {[llength $drivers] == 0} {
+    break
+  }
+  if {$round == 3} {
+    puts "eco: slew still over the check after two rounds"
+    break
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set stream [open $report_dir/eco.slew_round$round.rpt w]
+  set resized 0
+  foreach driver $drivers {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> base drive flavour]} {
+      puts $stream "[$inst getName]: $master has no sizes, left"
+      continue
+    }
+    set sizes {}
+    foreach lib_cell [get_lib_cells ${base}x*_ASAP7_75t_$flavour] {
+      set cell [get_name $lib_cell]
+      if {[regexp "^${base}x(\\d+)f?_ASAP7_75t_$flavour\$" $cell -> size] && $size >= 2 * $drive && ![get_property $lib_cell dont_use]} {
+        lappend sizes [list $size $cell]
+      }
+    }
+    if {[llength $sizes] == 0} {
+      puts $stream "[$inst getName]: $master has no size with twice its drive, left"
+      continue
+    }
+    set cell [lindex [lsort -integer -index 0 $sizes] 0 1]
+    replace_cell [$inst getName] $cell
+    puts $stream "[$inst getName]: $master to $cell"
+    incr resized
+  }
+  close $stream
+  if {$resized == 0} {
+    filler_placement -prefix FILL_ $fill_cells
+    global_connect
+    global_route -end_incremental
+    break
+  }
+  set locked {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[dict get $masters [$inst getName]] eq [$inst getMaster]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  filler_placement -prefix FILL_ $fill_cells
+  global_connect
+  global_route -end_incremental -congestion_report_file $report_dir/eco.congestion_round$round.rpt
+  detailed_route -output_drc $report_dir/eco.drc_round$round.rpt -verbose 1
+}
+file delete $out_dir/eco_check.spef
+
 check_placement -verbose
 check_stage eco
 
