@@ -151,9 +151,10 @@ module reply_chain_stage (
   end
 
   // A beat that is being captured counts, because the reply queue's ready
-  // is registered and a BIST start must find the whole path empty.
-  // The tile's own valid is read here, so that a beat that the registered
-  // copy does not show yet counts too.
-  assign empty = !down_valid && (({south_valid, north_valid} & ~taken_q & ~taken_prev) == '0);
+  // is registered and a BIST start must find the whole path empty. A beat
+  // can be captured only in a cycle in which the registered copy of its
+  // valid requests it, so a beat that the copy does not show yet stays at
+  // the tile's pins whatever starts.
+  assign empty = !down_valid && (tile_request == '0);
 
 endmodule

@@ -141,16 +141,20 @@ tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell
 # each end, the memory port under its pins, the egress at the reply pins, and the control
 # registers and the test logic at the middle of the south edge, under their pins and clear of
 # the microcode copies' pin edges to the west. Other cells may share a region. The chain stages,
-# fetch units and dispatcher follow their tile pins and SRAMs. The neighbor stages take both
-# bands, so that the 513-bit bus between them spreads over the spine's whole height instead of
-# crowding one band.
+# fetch units and dispatcher follow their tile pins and SRAMs.
+# The neighbor bus and both its stages keep to the south band, 20 um clear of the SRAM row. With
+# the stages in both bands, half of the bus crossed the SRAM row at the west end, and its
+# inputs' hold buffers (512 of them) sat in the channel of microcode copy 0 and at its south
+# mouth, where global routing overflowed (top-route-8). A band of the 225.50 um spine is 89 um
+# high, about 1,850 M4 and 1,390 M6 tracks, so one band carries the 513-bit bus.
 set south_band [list $spine_bottom [expr {$spine_middle - 23.4}]]
 set north_band [list [expr {$spine_middle + 23.4}] $spine_top]
 set row_band [list [expr {$spine_middle - 23.4}] [expr {$spine_middle + 23.4}]]
+set neighbor_band [list $spine_bottom [expr {$spine_middle - 43.4}]]
 set fences [list \
   ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band 0 23 {*}$row_band] \
-  neighbor_west {u_nbr_stage_1.*} [list 65 95 {*}$south_band 65 95 {*}$north_band] \
-  neighbor_east {u_nbr_stage_2.*} [list 305 335 {*}$south_band 305 335 {*}$north_band] \
+  neighbor_west {u_nbr_stage_1.*} [list 65 95 {*}$neighbor_band] \
+  neighbor_east {u_nbr_stage_2.*} [list 305 335 {*}$neighbor_band] \
   memory_port {u_mem_port.*} [list 250 $die_width {*}$north_band] \
   egress {u_egress.*} [list 377 $die_width {*}$row_band 340 $die_width {*}$south_band] \
   control {u_ctl_axil.* u_core_regs.*} [list 150 220 {*}$south_band] \
@@ -264,9 +268,9 @@ place_edge_pins $south_east south 202 300
 # message and neighbor buses on the west and east ends of the spine
 set sram_bottom [expr {$spine_middle - 23.4}]
 set_io_pin_constraint -pin_names [port_names msg_in_*] -region left:$sram_bottom-[expr {$spine_top - 1}]
-set_io_pin_constraint -pin_names [port_names nbr_in_*] -region left:[expr {$spine_bottom + 1}]-$sram_bottom
+set_io_pin_constraint -pin_names [port_names nbr_in_*] -region left:[expr {$spine_bottom + 1}]-[lindex $neighbor_band 1]
 set_io_pin_constraint -pin_names [port_names reply_out_*] -region right:$sram_bottom-[expr {$spine_top - 1}]
-set_io_pin_constraint -pin_names [port_names nbr_out_*] -region right:[expr {$spine_bottom + 1}]-$sram_bottom
+set_io_pin_constraint -pin_names [port_names nbr_out_*] -region right:[expr {$spine_bottom + 1}]-[lindex $neighbor_band 1]
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 1 -min_distance_in_tracks -corner_avoidance 1
 
 write_db $out_dir/floorplan.odb
