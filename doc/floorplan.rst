@@ -293,11 +293,11 @@ and unit logic beside the west and east pins.
    * - neighbor_west
      - ``u_nbr_stage_1`` (stage 1)
      - 65 to 95
-     - both
+     - south, 20 um clear of the SRAM row
    * - neighbor_east
      - ``u_nbr_stage_2`` (stage 2)
      - 305 to 335
-     - both
+     - south, 20 um clear of the SRAM row
    * - memory_port
      - ``u_mem_port``
      - 250 to 400, under the memory pins
@@ -316,11 +316,15 @@ and unit logic beside the west and east pins.
      - south
 
 The neighbor stages sit about a fifth of the width from each end, so that
-the 55% input and 45% output budgets each leave one short wire. They take
-both bands, so that the 513-bit bus between them spreads over the whole
-height of the spine. With stage 1 in the south band alone, that band
-overflowed at x = 110 to 140 um, where the bus met the control logic and
-the pin channel of microcode copy 1. The chain
+the 55% input and 45% output budgets each leave one short wire. They keep
+to the south band with their pins, up to 20 um below the SRAM row. On the
+175.50 um spine they took both bands, because with stage 1 in the south
+band alone that band overflowed at x = 110 to 140 um, where the bus met the
+control logic and the pin channel of microcode copy 1. On the 225.50 um
+spine a band is 89 um high, and half of the bus crossing the SRAM row at
+the west end put 512 hold buffers of its inputs into the channel of
+microcode copy 0 and its south mouth, where the global route after the
+clock tree overflowed (run ``top-route-8``). The chain
 stages, the fetch units and the dispatcher have no region. Each is drawn to
 its column by the tile pins and the SRAM that it serves.
 
@@ -343,7 +347,7 @@ M7, because a tile blocks M1 to M6.
      - M4, M6
    * - west
      - ``nbr_in_*`` (513)
-     - y = 104.68 to 193.03 um
+     - y = 104.68 to 173.03 um
      - M4, M6
    * - east
      - ``reply_out_*`` (259)
@@ -351,7 +355,7 @@ M7, because a tile blocks M1 to M6.
      - M4, M6
    * - east
      - ``nbr_out_*`` (513)
-     - y = 104.68 to 193.03 um
+     - y = 104.68 to 173.03 um
      - M4, M6
    * - north
      - ``mem_req_*``, ``mem_rsp_*`` (341)

@@ -470,9 +470,12 @@ tree with the average wire RC: on the routed tile it left a 74-load net at
 
 Setup is repaired to a margin of 30 ps, because the reroute took a repair
 to 10 ps down to -9.1 ps (run ``tile-eco-5``); with 30 ps the extracted
-tile ended at +17.0 ps (run ``tile-eco-6``). Slew is judged only before the
-reroute, so one pin that the reroute lengthened ended 0.9 ps over its limit
-in that run.
+tile ended at +17.0 ps (run ``tile-eco-6``). In that run slew was judged
+only before the reroute, and one pin that the reroute lengthened ended
+0.9 ps over its limit. The stage now extracts the rerouted tile as the
+final stage does, gives the driver of every net with a load over 95% of
+the limit twice its drive, legalizes and reroutes as before, and checks
+again, for at most two rounds (run ``tile-eco-7``).
 
 Final stage and views
 ---------------------

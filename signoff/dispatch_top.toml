@@ -53,8 +53,11 @@ output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The flow stitches each tile's two scan_in pins into the top's chains, where synthesis leaves
+# them tied to 0. With scan_en at 0 the tiles' flip-flops take their functional inputs, so the
+# comparisons hold those pins at 0 as synthesis does.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in, chains stitched through the tiles and lockup latches added by the flow after synthesis"
