@@ -214,17 +214,19 @@ detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
 # slew on the rerouted wires
 # The repair above judges slew on the wires from before the reroute, which
 # moved a scan flop's long net in tile-eco-6 to 320.9 ps against 320 at the
-# slow corner. The routed block is therefore extracted as final.tcl does,
-# and the driver of every net with a load over 95% of the limit gets at
+# slow corner. The routed block is therefore written and extracted in a
+# session of its own (flow/lib/extract.tcl), as final.tcl extracts it, and
+# the driver of every net with a load over 95% of the limit gets at
 # least twice its drive, legalized and rerouted as above, for at most two
 # rounds. A check that finds nothing changes nothing. A driver that has no
 # size with twice its drive is listed and left; what is left after two
 # rounds is counted in the log, and sign-off judges it.
-define_process_corner -ext_model_index 0 X
 set check_limit [expr {0.95e12 * [rsz::default_max_slew]}]
 for {set round 1} {$round <= 3} {incr round} {
-  extract_parasitics -ext_model_file $kit_home/rcx_patterns.rules
-  write_spef $out_dir/eco_check.spef
+  write_db $out_dir/eco_check.odb
+  exec env EXTRACT_DB=$out_dir/eco_check.odb EXTRACT_SPEF=$out_dir/eco_check.spef \
+    openroad -exit -no_init -no_splash -threads $::env(THREADS) $flow_lib/extract.tcl \
+    > $out_dir/eco_check_extract.log 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/eco_check.spef
   }
@@ -315,7 +317,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental -congestion_report_file $report_dir/eco.congestion_round$round.rpt
   detailed_route -output_drc $report_dir/eco.drc_round$round.rpt -verbose 1
 }
-file delete $out_dir/eco_check.spef
+file delete $out_dir/eco_check.spef $out_dir/eco_check.odb
 
 check_placement -verbose
 check_stage eco

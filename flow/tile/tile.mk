@@ -92,7 +92,7 @@ $(TILE_DIR)/route.odb: $(TILE_DIR)/route.key
 
 # route.odb stands for the SPEF extracted from it, which the repair reads.
 $(TILE_DIR)/eco.key: $(TILE_DIR)/route.odb FORCE
-	$(call content_key,$< $(FLOW_CLOSE) flow/tile/eco.tcl)
+	$(call content_key,$< $(FLOW_CLOSE) flow/tile/eco.tcl flow/lib/extract.tcl)
 
 $(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.key
 	$(call run_stage,eco,$(TILE_ENV) $(TILE_OPENROAD) flow/tile/eco.tcl)
