@@ -24,6 +24,11 @@ foreach {layer adjustment} $groute_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
+# A congestion report is written only where overflow remains, so those of
+# an earlier run go first.
+file delete -force $report_dir/groute.congestion.rpt $report_dir/groute_design.congestion.rpt \
+  $report_dir/groute_timing.congestion.rpt
+set last_congestion $report_dir/groute.congestion.rpt
 global_route -congestion_iterations 10 -congestion_report_file $report_dir/groute.congestion.rpt \
   -allow_congestion -verbose
 estimate_parasitics -global_routing
@@ -31,9 +36,41 @@ read_tree_constraints
 estimate_parasitics -global_routing
 report_stage groute_initial
 
-# No repair follows on global route parasitics in this pass, because each
-# needs an incremental global route of the congested spine. The clock
-# stage's repair stands.
+# repair on global route parasitics
+# Each repair needs an incremental global route, which on a congested spine
+# (6,147 overflowing gcells in run top-route-8) spreads the overflow further,
+# so it runs only when the first route left fewer than 500 overflowing
+# gcells. Otherwise the clock stage's repair stands. After the tree the
+# routed clock nets moved hold by up to 130 ps (top-route-8), so hold is
+# repaired here with the same margin as at the clock stage, and setup by
+# sizing and buffering.
+set first_overflow 0
+if {[file exists $report_dir/groute.congestion.rpt]} {
+  set stream [open $report_dir/groute.congestion.rpt r]
+  set first_overflow [regexp -all {violation type} [read $stream]]
+  close $stream
+}
+if {$first_overflow < 500} {
+  puts "route: $first_overflow overflowing gcells, repair on global route parasitics"
+  repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/groute_design.congestion.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -skip_gate_cloning -verbose
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/groute_timing.congestion.rpt
+  set last_congestion $report_dir/groute_timing.congestion.rpt
+  estimate_parasitics -global_routing
+  read_tree_constraints
+  estimate_parasitics -global_routing
+} else {
+  puts "route: $first_overflow overflowing gcells, no repair on global route parasitics"
+}
 
 # decap and fill
 # Every row is filled ahead of the router, which then sees the M1 shapes
@@ -61,8 +98,8 @@ write_db $out_dir/route_global.odb
 # log, and the tile's rule (no overflow, setup above -20 ps, hold met)
 # decides whether the pass is taken as closed.
 set overflow 0
-if {[file exists $report_dir/groute.congestion.rpt]} {
-  set stream [open $report_dir/groute.congestion.rpt r]
+if {[file exists $last_congestion]} {
+  set stream [open $last_congestion r]
   set overflow [regexp -all {violation type} [read $stream]]
   close $stream
 }
