@@ -32,6 +32,12 @@ foreach lef [concat [list $kit_tech_lef] $kit_cell_lefs $macro_lefs] {
   append lefs "<lef-files>[file normalize $lef]</lef-files>"
 }
 regsub {<lef-files>.*?</lef-files>} $technology $lefs technology
+# A wire whose first or last segment is shorter than half its width is
+# split wrongly unless the DEF reader joins each wire into one path; the
+# tile of run tile-eco-7 gave six such warnings on M2.
+if {![regsub {</lefdef>} $technology "  <joined-paths>true</joined-paths>\n  </lefdef>" technology]} {
+  error "final: no lefdef section in the platform's layer map"
+}
 set stream [open $out_dir/final.lyt w]
 puts -nonewline $stream $technology
 close $stream
