@@ -142,19 +142,21 @@ tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell
 # registers and the test logic at the middle of the south edge, under their pins and clear of
 # the microcode copies' pin edges to the west. Other cells may share a region. The chain stages,
 # fetch units and dispatcher follow their tile pins and SRAMs.
-# The neighbor bus and both its stages keep to the south band, 20 um clear of the SRAM row. With
-# the stages in both bands, half of the bus crossed the SRAM row at the west end, and its
-# inputs' hold buffers (512 of them) sat in the channel of microcode copy 0 and at its south
-# mouth, where global routing overflowed (top-route-8). A band of the 225.50 um spine is 89 um
-# high, about 1,850 M4 and 1,390 M6 tracks, so one band carries the 513-bit bus.
+# The neighbor stages take both bands, and so do the bus's pins: bits 0 to 255 and the valid
+# enter and leave the south band, bits 256 to 511 the north band above the message and reply
+# pins. Each half of the 513-bit bus then stays in its band from pin to pin. With every
+# neighbor pin in the south band and the stages in both bands (run top-route-8), half of the
+# bus crossed the SRAM row at the west end, and its inputs' hold buffers (512 of them) sat in
+# the channel of microcode copy 0 and at its south mouth, where global routing overflowed. With
+# the stages and pins in the south band alone, the placed top's global route overflowed more
+# (3,231 against 1,332 in run top-place-6), along the SRAM row's south edge at the west end.
 set south_band [list $spine_bottom [expr {$spine_middle - 23.4}]]
 set north_band [list [expr {$spine_middle + 23.4}] $spine_top]
 set row_band [list [expr {$spine_middle - 23.4}] [expr {$spine_middle + 23.4}]]
-set neighbor_band [list $spine_bottom [expr {$spine_middle - 43.4}]]
 set fences [list \
   ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band 0 23 {*}$row_band] \
-  neighbor_west {u_nbr_stage_1.*} [list 65 95 {*}$neighbor_band] \
-  neighbor_east {u_nbr_stage_2.*} [list 305 335 {*}$neighbor_band] \
+  neighbor_west {u_nbr_stage_1.*} [list 65 95 {*}$south_band 65 95 {*}$north_band] \
+  neighbor_east {u_nbr_stage_2.*} [list 305 335 {*}$south_band 305 335 {*}$north_band] \
   memory_port {u_mem_port.*} [list 250 $die_width {*}$north_band] \
   egress {u_egress.*} [list 377 $die_width {*}$row_band 340 $die_width {*}$south_band] \
   control {u_ctl_axil.* u_core_regs.*} [list 150 220 {*}$south_band] \
@@ -266,11 +268,30 @@ place_edge_pins [list core_clk core_rst_n] south 199 201
 place_edge_pins $south_east south 202 300
 
 # message and neighbor buses on the west and east ends of the spine
+# The message and reply pins take the 70 um above the SRAM row's south edge (259 pins each),
+# and the neighbor bus's upper half the rest of the edge up to the north tiles.
+proc split_bus {names} {
+  set low {}
+  set high {}
+  foreach name $names {
+    if {[regexp {\[(\d+)\]$} $name -> bit] && $bit >= 256} {
+      lappend high $name
+    } else {
+      lappend low $name
+    }
+  }
+  return [list $low $high]
+}
 set sram_bottom [expr {$spine_middle - 23.4}]
-set_io_pin_constraint -pin_names [port_names msg_in_*] -region left:$sram_bottom-[expr {$spine_top - 1}]
-set_io_pin_constraint -pin_names [port_names nbr_in_*] -region left:[expr {$spine_bottom + 1}]-[lindex $neighbor_band 1]
-set_io_pin_constraint -pin_names [port_names reply_out_*] -region right:$sram_bottom-[expr {$spine_top - 1}]
-set_io_pin_constraint -pin_names [port_names nbr_out_*] -region right:[expr {$spine_bottom + 1}]-[lindex $neighbor_band 1]
+set stream_top [expr {$sram_bottom + 70.0}]
+lassign [split_bus [port_names nbr_in_*]] nbr_in_low nbr_in_high
+lassign [split_bus [port_names nbr_out_*]] nbr_out_low nbr_out_high
+set_io_pin_constraint -pin_names [port_names msg_in_*] -region left:$sram_bottom-$stream_top
+set_io_pin_constraint -pin_names $nbr_in_low -region left:[expr {$spine_bottom + 1}]-$sram_bottom
+set_io_pin_constraint -pin_names $nbr_in_high -region left:$stream_top-[expr {$spine_top - 1}]
+set_io_pin_constraint -pin_names [port_names reply_out_*] -region right:$sram_bottom-$stream_top
+set_io_pin_constraint -pin_names $nbr_out_low -region right:[expr {$spine_bottom + 1}]-$sram_bottom
+set_io_pin_constraint -pin_names $nbr_out_high -region right:$stream_top-[expr {$spine_top - 1}]
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 1 -min_distance_in_tracks -corner_avoidance 1
 
 write_db $out_dir/floorplan.odb
