@@ -293,11 +293,11 @@ and unit logic beside the west and east pins.
    * - neighbor_west
      - ``u_nbr_stage_1`` (stage 1)
      - 65 to 95
-     - south, 20 um clear of the SRAM row
+     - both
    * - neighbor_east
      - ``u_nbr_stage_2`` (stage 2)
      - 305 to 335
-     - south, 20 um clear of the SRAM row
+     - both
    * - memory_port
      - ``u_mem_port``
      - 250 to 400, under the memory pins
@@ -316,15 +316,20 @@ and unit logic beside the west and east pins.
      - south
 
 The neighbor stages sit about a fifth of the width from each end, so that
-the 55% input and 45% output budgets each leave one short wire. They keep
-to the south band with their pins, up to 20 um below the SRAM row. On the
-175.50 um spine they took both bands, because with stage 1 in the south
-band alone that band overflowed at x = 110 to 140 um, where the bus met the
-control logic and the pin channel of microcode copy 1. On the 225.50 um
-spine a band is 89 um high, and half of the bus crossing the SRAM row at
-the west end put 512 hold buffers of its inputs into the channel of
-microcode copy 0 and its south mouth, where the global route after the
-clock tree overflowed (run ``top-route-8``). The chain
+the 55% input and 45% output budgets each leave one short wire. They take
+both bands, and so do their pins: bits 0 to 255 and the valid in the south
+band, bits 256 to 511 in the north band above the message and reply pins,
+so each half of the 513-bit bus stays in its band from pin to pin. With
+stage 1 in the south band alone on the 175.50 um spine, that band
+overflowed at x = 110 to 140 um, where the bus met the control logic and
+the pin channel of microcode copy 1. With every neighbor pin in the south
+band and the stages in both bands, half of the bus crossed the SRAM row at
+the west end, and 512 hold buffers of its inputs sat in the channel of
+microcode copy 0 and at its south mouth, where the global route after the
+clock tree overflowed (run ``top-route-8``). With stages and pins in the
+south band alone, the placed top's global route overflowed more than
+before, 3,231 against 1,332, along the SRAM row's south edge at the west
+end and in the pin channel of microcode copy 2 (run ``top-route-9``). The chain
 stages, the fetch units and the dispatcher have no region. Each is drawn to
 its column by the tile pins and the SRAM that it serves.
 
@@ -343,19 +348,19 @@ M7, because a tile blocks M1 to M6.
      - layers
    * - west
      - ``msg_in_*`` (259)
-     - y = 193.03 to 328.18 um
+     - y = 193.03 to 263.03 um
      - M4, M6
    * - west
-     - ``nbr_in_*`` (513)
-     - y = 104.68 to 173.03 um
+     - ``nbr_in_*`` (513): bits 0 to 255 and the valid; bits 256 to 511
+     - y = 104.68 to 193.03 um; y = 263.03 to 328.18 um
      - M4, M6
    * - east
      - ``reply_out_*`` (259)
-     - y = 193.03 to 328.18 um
+     - y = 193.03 to 263.03 um
      - M4, M6
    * - east
-     - ``nbr_out_*`` (513)
-     - y = 104.68 to 173.03 um
+     - ``nbr_out_*`` (513): bits 0 to 255 and the valid; bits 256 to 511
+     - y = 104.68 to 193.03 um; y = 263.03 to 328.18 um
      - M4, M6
    * - north
      - ``mem_req_*``, ``mem_rsp_*`` (341)

@@ -202,3 +202,13 @@ clock tree: ``top_congestion.png`` (run ``top-route-8``).
      - 0 router
      - 51,594 cells
      - ``tile-eco-6.rst``
+   * - top-route-9
+     - top
+     - clock tree (neighbor bus in the south band; replaced before its global route)
+     - +4.5 placed; -36.6 after the tree
+     - -2,083.3 after the tree
+     - +13.9 placed; -37.6 after the tree
+     - 3,231 at the placed global route
+     - not routed
+     - 400.24 x 432.86 um, 78,602 cells
+     - ``top-route-9.rst``
