@@ -67,13 +67,12 @@ the stated SRAM power estimate.
 The test command is `make ci`; `.ci/run` installs what it needs and calls
 it.
 
-One item is open against the sign-off command itself. Its equivalence
-check compares the inputs of the tiles with the synthesized netlist, and
-the flow stitches each tile's two `scan_in` pins into the top's chains,
-while `[[inserted]]` names only ports of the block. The 16 rewired pins
-therefore stand in `signoff/pending` with a reason starting `tool:`, and the
-scan shift simulation (`make check-scan-top`) shifts every chain through
-them in their place.
+The flow stitches each tile's two `scan_in` pins into the top's chains,
+where synthesis leaves them tied to 0. The sign-off configuration holds
+those 16 pins at 0 with `scan_en` for its comparisons (`[[inserted]]`
+`hold`), since with `scan_en` at 0 the tiles take their functional inputs;
+on the placed top of commit `6c8b84f` the equivalence check then passed 6
+of 6 items. No item stands open against the sign-off command itself.
 
 Tools: the machine's `signoff` command is the project's sign-off; Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7
