@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later on the plan alone. Each finding
+requirements and the plan, and again later on the plan alone; R13 and R14
+come from a review of a later change to the spine's chain stages, made by a
+reviewer who had no part in it. Each finding
 below was shown by a failing case. The table keeps the case, its severity,
 the fix that the design carries, and the test or run that covers it. Results
 of those runs are in the run table under ``runs/`` and in the README.
@@ -150,6 +152,31 @@ of those runs are in the run table under ``runs/`` and in the README.
        engine runs continuously after the quiesce, and the neighbor bus
        toggles.
      - Bench ``test=virus``
+   * - R13
+     - The spine's chain stages request from a registered copy of each
+       tile's valid (a change made after the top's global route, where the
+       tiles' late valids started a ready ripple through four columns). A
+       load executed in cycle N on column c now reaches ``mem_req_valid`` at
+       N + 5 + (3 - c), one cycle later than the specification said, and the
+       bench, which subtracts that figure, reported ``first_issue_cycles``
+       as 9 where the true figure is 8, at the limit with no margin.
+     - medium
+     - The specification's latency table and the bench's probe use
+       N + 5 + (3 - c).
+     - Bench ``test=throughput`` (``first_issue_cycles``)
+   * - R14
+     - With the same change a tile sends at most one beat every four cycles
+       on each port. The specification gave one outstanding access a lane as
+       the reason this is enough, but four lanes of one tile running
+       back-to-back loads could repeat every 13 cycles and are now held to
+       16.
+     - low
+     - The specification gives the reason that holds: at the required rate
+       a tile gets a message about every 20 cycles, and the shared memory
+       port already limits the block to 2.5 accesses a message; it states
+       the 16-cycle load loop.
+     - Bench ``test=throughput`` (message interval); the single-tile load
+       loop is not measured by a bench
    * - S1
      - With the locking SIB shut, an attacker shifts chosen values into a
        lane, sets ``test_mode`` to 0 without a reset, lets the lane fetch and

@@ -423,9 +423,15 @@ longer.
 
 A beat that appears at the pins in cycle c can be granted from cycle c + 1.
 A tile therefore sends at most one beat every four cycles on each of the two
-ports. This is enough because each lane has at most one memory access
-outstanding, and at the required rate a tile receives a message about every
-20 cycles. No beat is taken or sent
+ports. At the required rate a tile receives a message about every 20 cycles
+(2.5 cycles times eight tiles), so the limit binds only for handlers with
+more than five memory accesses, while the shared memory port, one request a
+cycle, already holds the whole block to 2.5 accesses a message. It does
+bind a single tile whose four lanes run back-to-back loads: with a response
+one cycle after its request, a lane of column c could repeat a load every
+13 cycles (request at N + 8 - c, response at N + 9 - c, next load at most
+4 + c later), and the port's four cycles a beat stretch that to 16.
+No beat is taken or sent
 while the tile or the stage is in reset, and after the tile's reset both
 valids are 0.
 
@@ -509,14 +515,15 @@ testbench relies on them.
    * - ``LD`` or ``ST`` executes in cycle N on a lane of column c (tiles
        2c and 2c+1)
      - ``mem_req_valid`` at the pins
-     - N + 4 + (3 - c)
+     - N + 5 + (3 - c)
    * - ``mem_rsp_valid`` taken in cycle M
      - the lane can execute the instruction after ``LD``
      - at most M + 4 + c
 
 The memory request path is one register in the lane, the tile's output
-register, one stage a column from the tile's column eastward to column 3,
-and the port register. The throughput figure is measured at the message
+register, the stage's registered copy of the tile's valid, one stage a
+column from the tile's column eastward to column 3, and the port
+register. The throughput figure is measured at the message
 input, so these latencies do not enter it, and ``first_issue_cycles`` is
 found from the first ``mem_req_valid`` of a handler that begins with ``LD``
 less the second row above.

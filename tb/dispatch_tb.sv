@@ -1560,7 +1560,7 @@ module dispatch_tb;
     end
     tag = first_event_tag(EVENT_SHOWN, 0, address);
     column = tag[5:3] / 2;
-    value = int'(shown - accept_cycles[index]) - 4 - (3 - column);
+    value = int'(shown - accept_cycles[index]) - 5 - (3 - column);
   endtask
 
   task automatic throughput_pass(int pass, output real interval);
