@@ -38,9 +38,9 @@ report_stage groute_initial
 
 # repair on global route parasitics
 # Each repair needs an incremental global route, which on a congested spine
-# (6,147 overflowing gcells in run top-route-8) spreads the overflow further,
-# so it runs only when the first route left fewer than 500 overflowing
-# gcells. Otherwise the clock stage's repair stands. After the tree the
+# (2,784 overflowing gcells in run top-route-8) spreads the overflow further,
+# so it runs only when the first route left fewer than 1,000 overflowing
+# gcells (781 in run top-route-10). Otherwise the clock stage's repair stands. After the tree the
 # routed clock nets moved hold by up to 130 ps (top-route-8), so hold is
 # repaired here with the same margin as at the clock stage, and setup by
 # sizing and buffering.
@@ -50,7 +50,7 @@ if {[file exists $report_dir/groute.congestion.rpt]} {
   set first_overflow [regexp -all {violation type} [read $stream]]
   close $stream
 }
-if {$first_overflow < 500} {
+if {$first_overflow < 1000} {
   puts "route: $first_overflow overflowing gcells, repair on global route parasitics"
   repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
   global_route -start_incremental
