@@ -7,7 +7,7 @@ clock tree, 5% OCV derates and the specification's uncertainty. Layout
 pictures: ``tile_place.png``, ``tile_final.png``, ``top_place.png`` and
 ``top_final.png``; flat IR maps of the routed top: ``top_flat_ir_VDD.png``
 and ``top_flat_ir_VSS.png``; overflow of the top's global route after the
-clock tree: ``top_congestion.png`` (run ``top-route-8``).
+clock tree: ``top_congestion.png`` (run ``top-route-10``).
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,13 @@ clock tree: ``top_congestion.png`` (run ``top-route-8``).
      - not routed
      - 400.24 x 432.86 um, 78,602 cells
      - ``top-route-9.rst``
+   * - top-route-10
+     - top
+     - global route after the clock tree (neighbor bus split between the bands)
+     - -3.7 placed; -6.1 after the tree; -229.2 at global route (scan enable tree)
+     - -21.0 after the tree
+     - +13.9 placed; -38.9 after the tree; -141.3 at global route
+     - 1,091 in 781 gcells after the tree's global route (ten rounds)
+     - not routed
+     - 400.24 x 432.86 um, 78,492 cells
+     - ``top-route-10.rst``
