@@ -202,6 +202,16 @@ clock tree: ``top_congestion.png`` (run ``top-route-10``).
      - 0 router
      - 51,594 cells
      - ``tile-eco-6.rst``
+   * - tile-eco-7
+     - tile
+     - ECO with slew rounds after its reroute, GDS and views; sign-off run: SIGNOFF PASS
+     - +17.0
+     - 0
+     - +13.9
+     - 0
+     - 0 router, DRC and LVS pass
+     - 51,594 cells
+     - ``tile-eco-7.rst``
    * - top-route-9
      - top
      - clock tree (neighbor bus in the south band; replaced before its global route)

@@ -54,9 +54,29 @@ balanced to.
    * - hold slack at FF
      - +13.9 ps
      - +13.9 ps
-   * - worst load against the 320 ps slew limit
-     - 320.9 ps (``place7790/A``)
-     - see the sign-off run below
+   * - pins over the slew limit at SS
+     - 1 (``place7790/A``, 320.9 ps)
+     - 0
    * - cells
      - 51,594
      - 51,594
+
+Sign-off run on the second database (``signoff run
+signoff/dispatch_tile.toml -j 3 --record``, 67 minutes beside the top's
+runs, commit ``851004a``):
+
+.. code-block:: text
+
+   PASS  lock, design, placement, size, structure, crossings, lvs, equiv, rtl,
+         grid, routing, parasitics, electrical, slack, corners, coverage, power,
+         bench, ir, gatesim, drc, exceptions, clocks, constrained, sdc, mutants
+   SIGNOFF PASS dispatch_tile: 26 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, goals, faults, record
+
+Setup +17.0 ps at SS and hold +13.9 ps at FF in every mode, static drop
+0.33% (2.3 mV) from the tile's M6 pins, power 14.11 mW under the power
+virus, clock skew 31.6 ps, port skew 19.8 ps, worst clock pin slew
+51.9 ps, mutants 26 of 30 and 17 of 20 in control (survivors in the fetch
+and memory arbiters' rotation and in a lane's clock gate enable).
+``runs/signoff.csv`` holds this run's figures, and ``tile_final.png`` its
+layout.

@@ -14,39 +14,39 @@ and `dispatch_top`, which holds the eleven SRAMs on a central spine.
 
 ![routed top](runs/top_final.png)
 
-The design is **not signed off**. The tile is routed to GDS with its views
-and rebalanced scan chains. Its first build (run `tile-eco-5`) passed 25
-sign-off checks and missed setup by 9.1 ps at SS; a second ECO round (run
-`tile-eco-6`) meets setup (+17.0 ps) and passes 24 checks, and leaves one
-pin 0.9 ps over the slew limit. The
-top was raised to a 225.50 um spine and its spine chain stages were gated in
-groups; its pass on that floorplan (run `top-route-8`) met setup within
-33.6 ps after the clock tree, but its global route left 6,147 overflows at
-the spine's west end and -561.3 ps on the reply chain's ready ripple, and
-it was not routed further. The last routed and extracted top figures
-come from the first full pass on the earlier 175.50 um spine (run
-`top-route-5`): 38,322 router violations, setup -283.5 ps, hold -87.0 ps and
-static drop over the top's limit. Open items stand in `signoff/pending`, and
-the table below gives each target against the latest measured figure and
-the run that made it.
+The design is **not signed off**: the tile is, the top is not. The tile is
+routed to GDS with its views, and its sign-off run gives SIGNOFF PASS in
+every mode (run `tile-eco-7`: setup +17.0 ps at SS, hold +13.9 ps at FF,
+static drop 0.33%, DRC and LVS clean). The top stands on a 225.50 um spine;
+its chain stages now request from a registered copy of each tile's valid,
+and the neighbor bus is split between the spine's two bands. Its latest
+pass (run `top-route-10`) met setup within 6.1 ps and hold within 38.9 ps
+after the clock tree, and its global route left 1,091 overflow (6,147
+before) at the mouths of the microcode pin channels, with hold -141.3 ps on
+one gated clock branch; it was not routed further. The last routed and
+extracted top figures come from the first full pass on the earlier
+175.50 um spine (run `top-route-5`): 38,322 router violations, setup
+-283.5 ps, hold -87.0 ps and static drop over the top's limit. Open items
+stand in `signoff/pending`, and the table below gives each target against
+the latest measured figure and the run that made it.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.957 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput`, RTL of commit `bb56876` |
-| header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, RTL of commit `bb56876` |
-| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commit `07ef4f5`; `tile-eco-5` |
+| message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.941 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput`, RTL of commit `851004a` |
+| header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, RTL of commit `851004a` |
+| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commit `07ef4f5`; `tile-eco-7` |
 | coverage of the top's RTL | 90% of lines and branches | 97.1% of lines, 96.6% of branches | `make ci` on commit `07ef4f5` |
-| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 53,528 by Yosys's count without buffers (the size check ran on 51,977 of `top-size-3`) | `top-route-8`, commit `e504fec` |
+| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 52,039 by Yosys's count without buffers (the size check ran on 51,977 of `top-size-3`) | `top-route-10`, commit `6c8b84f` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
-| top setup slack at SS, placed, ideal clocks | -56 ps | +5.1 ps placed, -33.6 ps after the clock tree, -561.3 ps at global route; -283.5 ps routed and extracted on the 175.50 um spine | `top-route-8`; `top-route-5` |
-| top hold slack at FF, placed | 0 ps | +14.2 ps placed, -28.9 ps after the clock tree | `top-route-8` |
-| spine tracks at SRAM columns (R11) | no overflow | 27 horizontal-overflow gcells over the SRAMs, 1,332 overflow in all (global route of the placed top, 225.50 um spine) | `top-place-6` |
+| top setup slack at SS, placed, ideal clocks | -56 ps | -3.7 ps placed, -6.1 ps after the clock tree, -229.2 ps at global route on the scan enable's tree (0 in every sign-off mode at the functional period); -283.5 ps routed and extracted on the 175.50 um spine | `top-route-10`; `top-route-5` |
+| top hold slack at FF, placed | 0 ps | +13.9 ps placed, -38.9 ps after the clock tree, -141.3 ps at global route | `top-route-10` |
+| spine tracks at SRAM columns (R11) | no overflow | 1,091 overflow in 781 gcells at the global route after the clock tree, at the mouths of the microcode pin channels (`runs/top_congestion.png`); 27 horizontal-overflow gcells over the SRAMs at the placed route of `top-place-6` | `top-route-10`; `top-place-6` |
 | top outline | rectangle, about 400 x 240 um | 400.24 x 432.86 um, spine 225.50 um, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 16.43) um | `top-route-8` (placed) |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
-| SLVT cells per level | at most 25% | top 5.4% after the clock tree, tile 0.8% | `top-route-8`, `tile-eco-5` |
-| static IR drop, tile, power virus | at most 0.5% | 0.33% | `tile-eco-6` |
+| SLVT cells per level | at most 25% | top 4.1% after the clock tree, tile 1.3% | `top-route-10`, `tile-eco-7` |
+| static IR drop, tile, power virus | at most 0.5% | 0.33% | `tile-eco-7` |
 | flat static IR drop, power virus | at most 2.4% | VDD 2.12%, VSS 2.32% on the 175.50 um spine (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-5` |
-| tile sign-off, every mode | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (hold +14.3 ps at FF, slew, DRC, LVS, IR, power 14.07 mW, gatesim, mutants 26 of 30 and 17 of 20); setup -9.1 ps at SS on 4 endpoints. After a second ECO round: SIGNOFF FAIL, 24 checks pass (setup +17.0 ps at SS, hold +13.9 ps, DRC, LVS, IR 0.33%, power 14.11 mW, gatesim, mutants), one pin 0.3209 ns against the 0.32 ns slew limit, and slack failed only on a pending row since taken out | `tile-eco-5`; `tile-eco-6` |
+| tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 26 checks (setup +17.0 ps at SS, hold +13.9 ps at FF, slew, DRC, LVS, IR 0.33%, power 14.11 mW, clock skew 31.6 ps, gatesim, mutants 26 of 30 and 17 of 20) | `tile-eco-7`, commit `851004a` |
 | static IR drop, top, power virus | at most 1.9% | VDD 2.12%, VSS 2.32% on the 175.50 um spine | `top-route-5` |
 | top sign-off, every mode | SIGNOFF PASS | on the 175.50 um spine: SIGNOFF FAIL, 15 checks pass (levels, crossings, structure, constraints, power 220.15 mW among them) and bench, coverage and mutants in their own run; slack (setup -283.5 ps, hold -87.0 ps), slew, clock skew and slew, gatesim `test=lsib` (the RTL now clears that state, not yet run on a netlist), rtl, routing (37,493), LVS shorts and IR fail; DRC not run | `top-route-5` |
 
