@@ -648,8 +648,14 @@ to global routing at no capacity and the detailed router held to M7 by
 first, because the global router otherwise drops them one net at a time
 under congestion and starts its rounds again each time. Global routing
 runs ten rounds against congestion (two left 7,034 overflows on the spine
-of 175.50 um), and no repair follows on its parasitics, because each repair
-needs an incremental global route of the spine. The stage reports what
+of 175.50 um, ten left 1,091 in run ``top-route-10``). Slew, setup and hold
+are then repaired on global route parasitics, each repair followed by an
+incremental global route, when the first route left fewer than 1,000
+overflowing gcells; above that the incremental routes would spread the
+overflow further, and the clock stage's repair stands. In run
+``top-route-10`` hold went from -38.9 ps after the tree to -141.3 ps at
+global route, on a gated clock branch whose routed wires gave 284.6 ps of
+slew. The stage reports what
 global routing leaves (overflow, setup below -20 ps, negative hold) but
 routes in any case, so that every pass reaches GDS and a full sign-off run.
 Detailed routing is a stage of its own (``flow/top/droute.tcl``), which
@@ -726,8 +732,12 @@ leaves ``scan_en`` and ``test_mode`` free for hold repair on the shift
 paths, it cuts setup through the tiles' ``scan_en`` pins (``scan_en`` ANDed
 with the test controller's hold-off, with a 1.15 ns setup arc in the tiles'
 views that only the shift mode's 10 ns period has to meet) and from and to
-the scan ports. Sign-off holds ``scan_en`` by case analysis in every mode,
-so none of these has a path there. The core reset pin enters tck only
+the scan ports, and through ``scan_en_internal``, the scan enable of the
+top's own flip-flops and clock gates (``scan_en`` ANDed with the same
+hold-off), whose tree to every ``SE`` pin was the flow's worst setup at
+global route in run ``top-route-10`` (-229.2 ps). Sign-off holds ``scan_en``
+by case analysis in every mode that it times at the functional period, so
+none of these has a path there. The core reset pin enters tck only
 through a reset synchronizer, and its bound is one tck period instead of
 the ``core_clk`` period that bounds the other crossings.
 
