@@ -472,10 +472,12 @@ Setup is repaired to a margin of 30 ps, because the reroute took a repair
 to 10 ps down to -9.1 ps (run ``tile-eco-5``); with 30 ps the extracted
 tile ended at +17.0 ps (run ``tile-eco-6``). In that run slew was judged
 only before the reroute, and one pin that the reroute lengthened ended
-0.9 ps over its limit. The stage now extracts the rerouted tile as the
-final stage does, gives the driver of every net with a load over 95% of
-the limit twice its drive, legalizes and reroutes as before, and checks
-again, for at most two rounds (run ``tile-eco-7``).
+0.9 ps over its limit. The stage now writes the rerouted tile and
+extracts it in a session of its own (``flow/lib/extract.tcl``), gives the
+driver of every net with a load over 95% of the limit twice its drive,
+legalizes and reroutes as before, and checks again, for at most two rounds
+(run ``tile-eco-7``). Extraction in the stage's own session left wire stubs
+in the database that the GDS lacked, and sign-off's LVS failed on them.
 
 Final stage and views
 ---------------------
