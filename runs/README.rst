@@ -232,3 +232,13 @@ clock tree: ``top_congestion.png`` (run ``top-route-10``).
      - not routed
      - 400.24 x 432.86 um, 78,492 cells
      - ``top-route-10.rst``
+   * - top-route-11
+     - top
+     - global route after the clock tree (scan enable cut in the flow); stopped in its repair
+     - +2.2 placed; -6.1 after the tree; -397.0 at global route
+     - -18.6 after the tree
+     - +14.0 placed; -48.7 after the tree; -145.1 at global route
+     - 1,491 in 962 gcells after the tree's global route
+     - not routed
+     - 400.24 x 432.86 um, 81,230 cells
+     - ``top-route-11.rst``
