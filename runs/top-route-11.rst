@@ -48,8 +48,8 @@ with 2,738 more cells after the tree. The estimate on its parasitics:
 
    setup_wns_ps -397.0   setup_tns_ps -49,373.8   hold_wns_fast_ps -145.1
 
-The worst setup path is now functional in the flow and not in sign-off's
-func mode alone: ``u_test_ctrl.bist_run[10]`` through the reply queue's
+The worst setup path is one that every mode times:
+``u_test_ctrl.bist_run[10]`` through the reply queue's
 BIST write-data multiplexer to ``u_egress.u_sram.u_macro/wd_in[37]``,
 where one buffered wire from the test logic at the middle of the south
 band to the reply queue at the east end took 567.9 ps on its global
