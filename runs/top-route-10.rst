@@ -83,4 +83,4 @@ have no non-default rule in routing. The route stage now repairs on global
 route parasitics below 1,000 overflowing gcells (commit ``3ebaa36``).
 
 The detailed route was not started: overflow and hold were not near
-closure, and the session's time went to the tile's sign-off run.
+closure, and the machine's memory went to the tile's sign-off run.

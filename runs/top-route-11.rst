@@ -56,5 +56,5 @@ band to the reply queue at the east end took 567.9 ps on its global
 route; the microcode copy 3's BIST ``busy`` to its SRAM follows
 (-301.5 ps). At the clock stage, on placement estimates, the same paths
 met. The stage had begun its repair on these parasitics (962 gcells is
-under the new bound of 1,000) when it was stopped for the landing, so no
+under the new bound of 1,000) when it was stopped for time, so no
 database of this global route was kept.
