@@ -31,11 +31,30 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $top
 
+# register arrays
+# Left as memories, arrays of registers are widened into words (16 lanes of
+# the dispatcher's held locks to a word), whose flip-flops then carry other
+# lanes' names, and the comparison with the RTL pairs registers by name.
+if {[info exists synth_map_arrays] && $synth_map_arrays} {
+  yosys proc
+  memory_collect
+  memory_map
+}
+
 # generic synthesis, hierarchy kept
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $top -run :fine -extra-map $adder_map
 synth -top $top -run fine:check -noabc -extra-map $adder_map
 chformal -remove
+
+# constants across instance ports
+# A port tied off where a module is instantiated (the reply queue's read_block)
+# reaches the module's gates only in a flat netlist, and the mapped netlist is
+# not optimized again, so such a design is flattened before mapping.
+if {[info exists synth_flatten_early] && $synth_flatten_early} {
+  flatten
+  opt -fine
+}
 
 # flip-flops keep their register names
 splitnets

@@ -37,20 +37,22 @@ estimate_parasitics -global_routing
 report_stage groute_initial
 
 # repair on global route parasitics
-# Each repair needs an incremental global route, which on a congested spine
-# (2,784 overflowing gcells in run top-route-8) spreads the overflow further,
-# so it runs only when the first route left fewer than 1,000 overflowing
-# gcells (781 in run top-route-10). Otherwise the clock stage's repair stands. After the tree the
-# routed clock nets moved hold by up to 130 ps (top-route-8), so hold is
-# repaired here with the same margin as at the clock stage, and setup by
-# sizing and buffering.
+# Every buffer that repair inserts reroutes its nets at once, and with overflow
+# left each such reroute runs the router's overflow passes (in run
+# top-route-12, repair_design of about 3,000 slew misses had not finished after
+# 25 minutes, and a stack sample found it in those passes). The repair
+# therefore runs only on a route without overflow, and otherwise the repair
+# after detailed routing takes its place.
+# After the tree the routed clock nets moved hold by up to 130 ps
+# (top-route-8), so hold is repaired here with the same margin as at the
+# clock stage, and setup by sizing and buffering.
 set first_overflow 0
 if {[file exists $report_dir/groute.congestion.rpt]} {
   set stream [open $report_dir/groute.congestion.rpt r]
   set first_overflow [regexp -all {violation type} [read $stream]]
   close $stream
 }
-if {$first_overflow < 1000} {
+if {$first_overflow == 0} {
   puts "route: $first_overflow overflowing gcells, repair on global route parasitics"
   repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
   global_route -start_incremental

@@ -14,6 +14,8 @@ set synth_abc_unbuffered 1
 # gate then saves too little to pay for its own clock branch.
 set synth_gate_min_flops 8
 set synth_flavours {L R SL}
+set synth_map_arrays 1
+set synth_flatten_early 1
 
 # tile views
 # The tile flow's views win. The provisional abstract only serves until they exist.
@@ -95,6 +97,8 @@ set routing_layers_signal M2-M8
 set routing_top_layer M7
 set routing_layers_clock M4-M7
 set place_density 0.62
+set place_slew_margin 20
+set place_cap_margin 20
 set hold_margin 15
 
 # routing

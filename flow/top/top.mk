@@ -63,17 +63,18 @@ $(TOP_DIR)/gplace.odb: $(TOP_DIR)/gplace.key
 	@cat $(TOP_DIR)/reports/gplace.rpt
 
 $(TOP_DIR)/place.key: $(TOP_DIR)/gplace.odb FORCE
-	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/lib/place.tcl)
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/place.tcl)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.key
-	$(call top_stage,place,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/place.tcl)
+	$(call top_stage,place,$(TOP_ENV) $(TOP_OPENROAD) flow/top/place.tcl)
 	@cat $(TOP_DIR)/reports/place.rpt
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/place.odb flow/top/groute.tcl
 	$(call top_stage,groute,$(TOP_ENV) $(TOP_OPENROAD) flow/top/groute.tcl)
 	@cat $(TOP_DIR)/reports/spine_tracks.rpt
 
-$(TOP_DIR)/reports/ir.VDD.rpt: $(TOP_DIR)/place.odb flow/top/ir.tcl
+# The tiles draw the power of the tile's own report.
+$(TOP_DIR)/reports/ir.VDD.rpt: $(TOP_DIR)/place.odb flow/top/ir.tcl $(TILE_DIR)/reports/ir.VDD.rpt
 	$(call top_stage,ir,$(TOP_ENV) $(TOP_OPENROAD) flow/top/ir.tcl)
 	@grep -h "Percentage" $(TOP_DIR)/reports/ir.VDD.rpt $(TOP_DIR)/reports/ir.VSS.rpt
 
