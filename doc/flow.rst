@@ -620,6 +620,17 @@ placement on, and of the tile's views from the clock tree on. Synthesis sees
 the tile as a black box, so its key holds a checksum of the ports of the
 tile's view and not of its timing.
 
+Two synthesis settings apply to the top alone. Register arrays are mapped
+to flip-flops before the generic passes, because as memories they were
+widened into words of 16 lanes (the dispatcher's held locks), whose
+flip-flops then carried other lanes' names, and the comparison with the RTL
+pairs registers by name. The top is also flattened after the generic
+passes and before mapping, so that a port tied off at an instance reaches
+the module's gates. Mapped and flattened afterwards, the message queue's
+and the reply queue's ``read_block`` (tied low) each drove 257 AND gates
+through one inverter, which no later pass optimized. Flattening early took
+the netlist from 52,039 to 48,886 cells.
+
 Global placement is timing-driven. Its repair once stopped on the net of the
 scan enable (``RSZ-2008``, wire step options empty), so that net is left to
 the placement stage's repair.
@@ -644,6 +655,10 @@ top's registers:
 
 Setup and hold are then repaired, hold with the kit's delay cells.
 
+The placement stage (``flow/top/place.tcl``) repairs slew and capacitance
+with margins of 20%, since global routing read up to 40% more slew than the
+placement estimate on about 3,000 pins (run ``top-route-12``).
+
 The route stage (``flow/top/route.tcl``) follows the tile's, with M8 given
 to global routing at no capacity and the detailed router held to M7 by
 ``set_routing_layers``. The clock tree's non-default rules are taken off
@@ -652,9 +667,11 @@ under congestion and starts its rounds again each time. Global routing
 runs ten rounds against congestion (two left 7,034 overflows on the spine
 of 175.50 um, ten left 1,091 in run ``top-route-10``). Slew, setup and hold
 are then repaired on global route parasitics, each repair followed by an
-incremental global route, when the first route left fewer than 1,000
-overflowing gcells; above that the incremental routes would spread the
-overflow further, and the clock stage's repair stands. In run
+incremental global route, only when the first route left no overflow.
+Each repeater that the repair inserts reroutes its nets at once, and with
+overflow left each reroute runs the router's overflow passes: in run
+``top-route-12`` the repair of about 3,000 slew misses had not finished
+after 25 minutes. The repair after detailed routing then takes its place. In run
 ``top-route-10`` hold went from -38.9 ps after the tree to -141.3 ps at
 global route, on a gated clock branch whose routed wires gave 284.6 ps of
 slew. The stage reports what

@@ -242,3 +242,13 @@ clock tree: ``top_congestion.png`` (run ``top-route-10``).
      - not routed
      - 400.24 x 432.86 um, 81,230 cells
      - ``top-route-11.rst``
+   * - top-route-12
+     - top
+     - the route stage of top-route-11 again; stopped in its repair on global route parasitics
+     - -397.0 at global route
+     -
+     - -145.1 at global route
+     - 1,491 in 962 gcells, as top-route-11
+     - not routed
+     - 3,498 pins over the slew limit at global route
+     - ``top-route-12.rst``
