@@ -707,3 +707,12 @@ Floorplan
 ---------
 
 The floorplan, with its derived sizes, is in *Floorplan*.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``6c8b84f``, the last change to ``rtl/``. On
+it the top testbench reaches 97.1% of lines and 96.6% of branches, and CI
+holds both to 90% on every landing. A later change to the RTL needs a
+reason from a run report, a review finding or a failing test, which its
+commit message gives.

@@ -14,7 +14,10 @@ and `dispatch_top`, which holds the eleven SRAMs on a central spine.
 
 ![routed top](runs/top_final.png)
 
-The design is **not signed off**: the tile is, the top is not. The tile is
+The design is **not signed off**: the tile is, the top is not. The RTL is
+frozen at commit `6c8b84f` (see *RTL freeze* in the specification), and a
+later change needs a reason from a run report, a review finding or a
+failing test. The tile is
 routed to GDS with its views, and its sign-off run gives SIGNOFF PASS in
 every mode (run `tile-eco-7`: setup +17.0 ps at SS, hold +13.9 ps at FF,
 static drop 0.33%, DRC and LVS clean). The top stands on a 225.50 um spine;
@@ -35,7 +38,7 @@ the latest measured figure and the run that made it.
 | message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.941 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput`, RTL of commit `851004a` |
 | header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, RTL of commit `851004a` |
 | testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commit `07ef4f5`; `tile-eco-7` |
-| coverage of the top's RTL | 90% of lines and branches | 97.1% of lines, 96.6% of branches | `make ci` on commit `07ef4f5` |
+| coverage of the top's RTL | 90% of lines and branches | 97.1% of lines, 96.6% of branches | `signoff run --only coverage` on the frozen RTL (commit `6c8b84f`) |
 | top cells at synthesis (own logic) | at most 1.5 x 36,000 | 52,039 by Yosys's count without buffers (the size check ran on 51,977 of `top-size-3`) | `top-route-10`, commit `6c8b84f` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
 | top setup slack at SS, placed, ideal clocks | -56 ps | -3.7 ps placed, -6.1 ps after the clock tree, -229.2 ps at global route on the scan enable's tree (0 in every sign-off mode at the functional period); -283.5 ps routed and extracted on the 175.50 um spine | `top-route-10`; `top-route-5` |
