@@ -30,13 +30,14 @@ foreach corner {slow fast typical} {
 report_stage eco_routed
 report_tree eco_routed core_clk
 
-# The routed top goes on unchanged when extracted hold, slew and capacitance
-# are met. Its setup misses come from the design (see the run records), and
-# a round of sizing alone costs a detailed route of the whole top.
+# The routed top goes on unchanged when extracted setup, hold, slew and
+# capacitance are met.
+set setup_worst [sta::worst_slack -max -corner slow]
 set hold_worst [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner typical])}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: hold %.1f ps, %d slew and capacitance violations" $hold_worst $electrical]
-if {$hold_worst >= 0 && $electrical == 0} {
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+  $setup_worst $hold_worst $electrical]
+if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0} {
   report_stage eco_repaired
   write_db $out_dir/eco.odb
   exit
@@ -44,7 +45,9 @@ if {$hold_worst >= 0 && $electrical == 0} {
 
 # repair
 # Unchanged cells are locked while new and resized ones are legalized, so
-# the routing of the rest stays valid. Setup is repaired by sizing alone.
+# the routing of the rest stays valid. Setup is repaired by buffering as well
+# as sizing, because the route repairs nothing while overflow is left, and
+# its global route gave single buffered wires of over 800 ps (top-route-13).
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
@@ -52,7 +55,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
