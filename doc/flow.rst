@@ -651,9 +651,16 @@ top's registers:
 - each tile clock pin gets delay buffers until it arrives at the register
   mean less the middle of the tile's insertion delay (310 ps at SS), so the
   tiles' registers line up with the top's;
-- clock gates whose registers arrive early are delayed as in the tile.
+- clock gates whose registers arrive early are delayed as in the tile;
+- registers that the builder left on branch nets move to the nearest leaf,
+  groups of clock pins over 60 ps of slew get a buffer of their own, and
+  port registers more than 30 ps ahead of the register mean get a delay
+  buffer (``flow/top/clock_repair.tcl``).
 
-Setup and hold are then repaired, hold with the kit's delay cells.
+Setup and hold are then repaired, hold with the kit's delay cells. Sign-off
+holds port registers within 55.6 ps of the register mean and clock pins to
+60 ps at the typical corner, and the clock stage meets both with half the
+window kept for routing (run ``top-clock-1``).
 
 The placement stage (``flow/top/place.tcl``) repairs slew and capacitance
 with margins of 20%, since global routing read up to 40% more slew than the
@@ -668,6 +675,13 @@ runs ten rounds against congestion (two left 7,034 overflows on the spine
 of 175.50 um, ten left 1,091 in run ``top-route-10``). Slew, setup and hold
 are then repaired on global route parasitics, each repair followed by an
 incremental global route, only when the first route left no overflow.
+Before that, every clock wire slower than 30 ps at SS on the route's
+parasitics, and every clock pin over 60 ps, gets a repeater halfway, and
+the changed nets are routed again. The router takes long clock nets on M4
+and M5 and around congestion, where the estimate assumes M6, and in run
+``top-clock-1`` that put the egress's output registers 149 to 169 ps after
+the register mean; 24 repeaters brought every port register inside the
+window.
 Each repeater that the repair inserts reroutes its nets at once, and with
 overflow left each reroute runs the router's overflow passes: in run
 ``top-route-12`` the repair of about 3,000 slew misses had not finished

@@ -252,3 +252,13 @@ clock tree: ``top_congestion.png`` (run ``top-route-10``).
      - not routed
      - 3,498 pins over the slew limit at global route
      - ``top-route-12.rst``
+   * - top-clock-1
+     - top
+     - clock tree and global route of top-route-11 again, with clock repair steps
+     - -1.1 after the tree; -297.3 at global route
+     -
+     - -48.7 after the tree; -71.1 at global route
+     -
+     - not routed
+     - port window inside 55.6 ps at every corner, clock pins under 60 ps at TT
+     - ``top-clock-1.rst``

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../lib/stage.tcl
 source $flow_lib/tree.tcl
+source $block_dir/clock_repair.tcl
 open_stage $out_dir/place.odb
 set block [ord::get_db_block]
 
@@ -199,6 +200,25 @@ for {set round 0} {$round < 4} {incr round} {
 # gated branches brought up to the ungated registers
 set delayed [balance_clock_gates core_clk $cts_delay_buffer $cts_gate_tolerance 3]
 puts "clock gates delayed: $delayed buffers"
+
+# registers on branch nets
+foreach clock {core_clk ctl_clk} {
+  puts "$clock: [move_branch_registers $clock] registers moved to leaf nets"
+}
+estimate_parasitics -placement
+
+# long clock leaves
+# The limit is the typical corner's but is met at the slow corner, because
+# routed clock nets came out slower than the placement estimate.
+set split [split_long_leaves 60.0 BUFx8_ASAP7_75t_L 25.0 60.0 3]
+puts "long clock leaves: $split buffers"
+
+# early port registers
+# Sign-off allows 55.6 ps either side of the register mean at every corner,
+# and this estimate only steers the flow. Half of that is kept for the
+# change that routing makes to the tree.
+set delayed [delay_early_port_registers core_clk 30.0 $cts_delay_buffer 3]
+puts "port registers: $delayed delay buffers"
 
 # repair against the built tree
 read_tree_constraints

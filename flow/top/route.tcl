@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../lib/stage.tcl
 source $flow_lib/tree.tcl
+source $block_dir/clock_repair.tcl
 open_stage $out_dir/cts.odb
 read_tree_constraints
 
@@ -35,6 +36,23 @@ estimate_parasitics -global_routing
 read_tree_constraints
 estimate_parasitics -global_routing
 report_stage groute_initial
+
+# slow clock wires
+# The tree is judged again on global route parasitics, where the router's
+# layers and detours are known, and only the changed nets are routed again.
+# detailed_placement runs first because insert_buffer stopped with SIGFPE in
+# the placer's legalizer in a session where it had not run yet.
+set slow_wires [slow_clock_wires core_clk 30.0 60.0]
+if {[dict size $slow_wires]} {
+  detailed_placement
+  global_route -start_incremental
+  puts "route: [repeat_clock_wires $slow_wires BUFx12f_ASAP7_75t_L 25.0] clock repeaters"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/groute_clock.congestion.rpt
+  estimate_parasitics -global_routing
+  read_tree_constraints
+  estimate_parasitics -global_routing
+}
 
 # repair on global route parasitics
 # Every buffer that repair inserts reroutes its nets at once, and with overflow
