@@ -7,7 +7,7 @@ clock tree, 5% OCV derates and the specification's uncertainty. Layout
 pictures: ``tile_place.png``, ``tile_final.png``, ``top_place.png`` and
 ``top_final.png``; flat IR maps of the routed top: ``top_flat_ir_VDD.png``
 and ``top_flat_ir_VSS.png``; overflow of the top's global route after the
-clock tree: ``top_congestion.png`` (run ``top-route-10``).
+clock tree: ``top_congestion.png`` (run ``top-route-13``).
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +262,13 @@ clock tree: ``top_congestion.png`` (run ``top-route-10``).
      - not routed
      - port window inside 55.6 ps at every corner, clock pins under 60 ps at TT
      - ``top-clock-1.rst``
+   * - top-route-13
+     - top
+     - detailed route, stopped after its fifth pass
+     - +5.1 placed; -11.8 after the tree; -749.9 at global route
+     - -33.2 after the tree
+     - +14.1 placed; -64.1 after the tree; -99.1 at global route
+     - 1,999 in 1,165 gcells after the tree's global route
+     - 5,533 router violations after five passes
+     - 400.24 x 432.86 um, 48,886 cells at synthesis, 78,974 after the tree
+     - ``top-route-13.rst``
