@@ -696,10 +696,11 @@ starts from the saved global route (``route_global.odb``) and stops after
 at most 20 passes. The ECO stage (``flow/top/eco.tcl``) reads the extracted
 routes at the slow, fast and typical corners, because sign-off also times
 hold at the typical corner, where the derates on the longer clock paths
-left scan paths 46 ps short in the first routed pass. When hold, slew or
-capacitance is missed, it repairs slew, capacitance, setup (by sizing) and
-hold, legalizes only new and resized cells, and routes the touched nets
-again.
+left scan paths 46 ps short in the first routed pass. When setup, hold,
+slew or capacitance is missed, it repairs slew, capacitance, setup (by
+sizing and buffering, since the route stage repairs nothing while overflow
+is left) and hold, legalizes only new and resized cells, and routes the
+touched nets again.
 The final stage is the tile's, with the tile's GDS merged in. The kit's
 SRAMs have no layout, so their cells stay empty (``GDS_ALLOW_EMPTY``) and
 sign-off reads them as black boxes.
