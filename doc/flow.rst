@@ -655,7 +655,12 @@ top's registers:
 - registers that the builder left on branch nets move to the nearest leaf,
   groups of clock pins over 60 ps of slew get a buffer of their own, and
   port registers more than 30 ps ahead of the register mean get a delay
-  buffer (``flow/top/clock_repair.tcl``).
+  buffer (``flow/top/clock_repair.tcl``);
+- each chain's flip-flops between its fixed points (the port, lockup
+  latches and the tile's pin) are ordered by clock leaf and then by
+  distance, and slew and capacitance are repaired on the new wires
+  (``flow/top/scan_order.tcl``). Placement stitches by location, and in
+  run ``top-scan-1`` the order cut the hold cells from 10,672 to 8,474.
 
 Setup and hold are then repaired, hold with the kit's delay cells. Sign-off
 holds port registers within 55.6 ps of the register mean and clock pins to

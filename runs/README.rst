@@ -272,3 +272,13 @@ clock tree: ``top_congestion.png`` (run ``top-route-13``).
      - 5,533 router violations after five passes
      - 400.24 x 432.86 um, 48,886 cells at synthesis, 78,974 after the tree
      - ``top-route-13.rst``
+   * - top-scan-1
+     - top
+     - clock stage of top-route-13 again, chains reordered by clock leaf
+     - -10.4 after the tree
+     - -88.1 after the tree
+     - +6.2 after the tree
+     -
+     - not routed
+     - 76,760 cells, 8,474 hold cells (10,672)
+     - ``top-scan-1.rst``

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/../lib/stage.tcl
 source $flow_lib/tree.tcl
 source $block_dir/clock_repair.tcl
+source $block_dir/scan.tcl
+source $block_dir/scan_order.tcl
 open_stage $out_dir/place.odb
 set block [ord::get_db_block]
 
@@ -219,6 +221,16 @@ puts "long clock leaves: $split buffers"
 # change that routing makes to the tree.
 set delayed [delay_early_port_registers core_clk 30.0 $cts_delay_buffer 3]
 puts "port registers: $delayed delay buffers"
+
+# scan chains by leaf net
+# Placement stitched the chains by location, so neighbours often hung on
+# different leaves and each such shift path took delay cells. The direct
+# QN to SI wires that the new order leaves can be long, so slew and
+# capacitance are repaired before the hold repair.
+scan_reorder $scan_chain_count
+estimate_parasitics -placement
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+detailed_placement
 
 # repair against the built tree
 read_tree_constraints

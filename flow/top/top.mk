@@ -102,7 +102,7 @@ top-route: $(TOP_DIR)/route.odb
 TILE_VIEW_FILES = $(wildcard $(TILE_DIR)/views/*.lib $(TILE_DIR)/views/*.lef)
 
 $(TOP_DIR)/cts.key: $(TOP_DIR)/place.odb FORCE
-	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/cts.tcl flow/top/clock_repair.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES))
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/cts.tcl flow/top/clock_repair.tcl flow/top/scan.tcl flow/top/scan_order.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key
 	$(call top_stage,cts,$(TOP_ENV) $(TOP_OPENROAD) flow/top/cts.tcl)
