@@ -44,6 +44,10 @@ report_stage groute_initial
 # the placer's legalizer in a session where it had not run yet.
 set slow_wires [slow_clock_wires core_clk 30.0 60.0]
 if {[dict size $slow_wires]} {
+  # With global route parasitics in force, every insert_buffer reran the
+  # router's congestion search (unfinished after 40 minutes on
+  # top-route-13's tree), so the repeaters go in on placement parasitics.
+  estimate_parasitics -placement
   detailed_placement
   global_route -start_incremental
   puts "route: [repeat_clock_wires $slow_wires BUFx12f_ASAP7_75t_L 25.0] clock repeaters"
