@@ -200,7 +200,7 @@ column k.
      - 24.00 to 57.25
      - 193.06 to 239.86
      - R0
-     - 0 to 24 um, at the message pins
+     - 0 to 24 um, west
    * - microcode copy 0
      - fakeram7_64x256
      - 65.25 to 98.50
@@ -265,7 +265,11 @@ column k.
 The 6 um gap between lock banks 1 and 2 has no pins on either side. The
 west group starts 24 um from the edge, because at 20 um the channel of the
 message pins beside the queue overflowed vertically (467 of the 1,474
-overflows of the first global route on the 175.50 um spine).
+overflows of the first global route on the 175.50 um spine). No top pin
+faces the queue's pin edge. With the message pins level with the queue, their
+wires climbed its channel to the ingress registers in the north band, and the
+channel held 736 to 940 of the overflows after the clock tree (runs
+top-route-13 and top-route-14).
 
 Top logic and fences
 --------------------
@@ -288,7 +292,7 @@ and unit logic beside the west and east pins.
      - band
    * - ingress
      - ``u_msg_dispatch.u_ingress``
-     - 0 to 60, and 0 to 23 beside the queue
+     - 0 to 60
      - north
    * - neighbor_west
      - ``u_nbr_stage_1`` (stage 1)
@@ -348,11 +352,11 @@ M7, because a tile blocks M1 to M6.
      - layers
    * - west
      - ``msg_in_*`` (259)
-     - y = 193.03 to 263.03 um
+     - y = 239.83 to 299.83 um
      - M4, M6
    * - west
      - ``nbr_in_*`` (513): bits 0 to 255 and the valid; bits 256 to 511
-     - y = 104.68 to 193.03 um; y = 263.03 to 328.18 um
+     - y = 104.68 to 193.03 um; y = 299.83 to 328.18 um
      - M4, M6
    * - east
      - ``reply_out_*`` (259)

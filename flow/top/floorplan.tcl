@@ -154,7 +154,7 @@ set south_band [list $spine_bottom [expr {$spine_middle - 23.4}]]
 set north_band [list [expr {$spine_middle + 23.4}] $spine_top]
 set row_band [list [expr {$spine_middle - 23.4}] [expr {$spine_middle + 23.4}]]
 set fences [list \
-  ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band 0 23 {*}$row_band] \
+  ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band] \
   neighbor_west {u_nbr_stage_1.*} [list 65 95 {*}$south_band 65 95 {*}$north_band] \
   neighbor_east {u_nbr_stage_2.*} [list 305 335 {*}$south_band 305 335 {*}$north_band] \
   memory_port {u_mem_port.*} [list 250 $die_width {*}$north_band] \
@@ -268,8 +268,11 @@ place_edge_pins [list core_clk core_rst_n] south 199 201
 place_edge_pins $south_east south 202 300
 
 # message and neighbor buses on the west and east ends of the spine
-# The message and reply pins take the 70 um above the SRAM row's south edge (259 pins each),
-# and the neighbor bus's upper half the rest of the edge up to the north tiles.
+# The message pins take the 60 um above the SRAM row, beside the ingress registers, and the
+# neighbor bus's upper half the rest of the edge up to the north tiles, so that no pin faces
+# the queue SRAM. With the message pins level with the queue (run top-route-13), their wires
+# climbed the queue's pin channel to the ingress registers and overflowed it vertically. The
+# reply pins take the 70 um above the SRAM row's south edge, level with the egress registers.
 proc split_bus {names} {
   set low {}
   set high {}
@@ -283,12 +286,14 @@ proc split_bus {names} {
   return [list $low $high]
 }
 set sram_bottom [expr {$spine_middle - 23.4}]
+set sram_top [expr {$spine_middle + 23.4}]
 set stream_top [expr {$sram_bottom + 70.0}]
+set message_top [expr {$sram_top + 60.0}]
 lassign [split_bus [port_names nbr_in_*]] nbr_in_low nbr_in_high
 lassign [split_bus [port_names nbr_out_*]] nbr_out_low nbr_out_high
-set_io_pin_constraint -pin_names [port_names msg_in_*] -region left:$sram_bottom-$stream_top
+set_io_pin_constraint -pin_names [port_names msg_in_*] -region left:$sram_top-$message_top
 set_io_pin_constraint -pin_names $nbr_in_low -region left:[expr {$spine_bottom + 1}]-$sram_bottom
-set_io_pin_constraint -pin_names $nbr_in_high -region left:$stream_top-[expr {$spine_top - 1}]
+set_io_pin_constraint -pin_names $nbr_in_high -region left:$message_top-[expr {$spine_top - 1}]
 set_io_pin_constraint -pin_names [port_names reply_out_*] -region right:$sram_bottom-$stream_top
 set_io_pin_constraint -pin_names $nbr_out_low -region right:[expr {$spine_bottom + 1}]-$sram_bottom
 set_io_pin_constraint -pin_names $nbr_out_high -region right:$stream_top-[expr {$spine_top - 1}]

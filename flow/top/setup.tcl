@@ -108,8 +108,10 @@ set groute_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25 M8
 # Margins in percent of the Liberty limits, as in the tile.
 set groute_slew_margin 10
 set groute_cap_margin 10
-# A pass of the detailed router over the whole top takes about half an hour
-# at eight threads while violations are in the tens of thousands.
-set droute_last_iteration 19
+# A pass of the detailed router over the whole top takes 15 to 36 minutes at
+# ten threads while violations are in the thousands (run top-route-13), and the
+# router writes its database only after its last pass. The top stops after seven
+# passes, and what is left then stands in the router's report.
+set droute_last_iteration 6
 set eco_slew_margin 5
 set eco_cap_margin 5
