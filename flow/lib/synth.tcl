@@ -51,9 +51,18 @@ chformal -remove
 # A port tied off where a module is instantiated (the reply queue's read_block)
 # reaches the module's gates only in a flat netlist, and the mapped netlist is
 # not optimized again, so such a design is flattened before mapping.
+# Modules in synth_keep_early stay whole through that optimization and are flattened with
+# the rest after mapping.
 if {[info exists synth_flatten_early] && $synth_flatten_early} {
+  set kept_modules [expr {[info exists synth_keep_early] ? $synth_keep_early : {}}]
+  foreach module $kept_modules {
+    setattr -mod -set keep_hierarchy 1 $module
+  }
   flatten
   opt -fine
+  foreach module $kept_modules {
+    setattr -mod -unset keep_hierarchy $module
+  }
 }
 
 # flip-flops keep their register names

@@ -16,6 +16,11 @@ set synth_gate_min_flops 8
 set synth_flavours {L R SL}
 set synth_map_arrays 1
 set synth_flatten_early 1
+# The test controller and the IEEE 1687 network keep their flip-flops off the scan chains by
+# name. Flattened before the early optimization, the first stage of the controller's reset
+# pipeline merged with two flip-flops that sample the same pin and was scanned under another
+# name, so shifting drove the core reset and the code mask from chain 13's data.
+set synth_keep_early {test_ctrl ijtag_network}
 
 # tile views
 # The tile flow's views win. The provisional abstract only serves until they exist.
