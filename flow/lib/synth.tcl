@@ -56,6 +56,7 @@ chformal -remove
 if {[info exists synth_flatten_early] && $synth_flatten_early} {
   set kept_modules [expr {[info exists synth_keep_early] ? $synth_keep_early : {}}]
   foreach module $kept_modules {
+    select -assert-any $module
     setattr -mod -set keep_hierarchy 1 $module
   }
   flatten

@@ -20,7 +20,7 @@ set synth_flatten_early 1
 # name. Flattened before the early optimization, the first stage of the controller's reset
 # pipeline merged with two flip-flops that sample the same pin and was scanned under another
 # name, so shifting drove the core reset and the code mask from chain 13's data.
-set synth_keep_early {test_ctrl ijtag_network}
+set synth_keep_early {test_ctrl* ijtag_network*}
 
 # tile views
 # The tile flow's views win. The provisional abstract only serves until they exist.
