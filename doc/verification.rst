@@ -527,11 +527,17 @@ them all.
    * - ``check-scan-tile``, ``check-scan-top``
      - every chain traced from ``scan_in`` to ``scan_out`` in the netlist and
        shifted with a random pattern, masked chains reading 0 while
-       ``code_mask`` is 1
-     - a stuck scan enable; a cut chain
+       ``code_mask`` is 1. On the top, no flip-flop of the test controller
+       or the IEEE 1687 network may be on a chain or read a scan flip-flop.
+     - a stuck scan enable; a cut chain; the test controller's second reset
+       stage reading a scan flip-flop of chain 13
      - tile passes; the final top netlist of run ``top-route-5`` with the
        tile's final netlist passes (16 chains, 56,554 scan flip-flops,
-       3,896 shift cycles with the mask off and on)
+       3,896 shift cycles with the mask off and on), and so does the placed
+       top of commit ``2dbaa22`` (56,563 scan flip-flops, 3,640 cycles).
+       The placed top of commit ``8f7591b`` fails, with
+       ``u_test_ctrl.pin_reset_stage2`` reading
+       ``u_mem_port.mem_rsp_ready``.
    * - ``check-r8-tile``, ``check-r8-rtl``, ``check-r8``
      - design review R8: no table word at a scan output or port with the
        locking SIB shut, and the flush passes with the key
@@ -565,3 +571,17 @@ them all.
      - the top's map scaled by 1.5
      - on a placed top at estimated activity 1.96% (VDD) and 1.69% (VSS);
        the routed top's sign-off maps do not exist yet
+
+The top's scan check holds the test controller and the IEEE 1687 network off
+the chains by register pattern (``u_test_ctrl.*`` and ``u_ijtag_network.*``)
+and fails when a pattern matches no flip-flop. A synthesis that merges one
+of their flip-flops into a scanned one leaves no name to find, so the check
+also walks back from the D input (and any asynchronous set or reset) of each
+of their flip-flops through buffers and inverters, and fails when it reaches
+a scan flip-flop. The walk stops at any other gate, because the controller's
+quiesce sequence and the BIST status synchronizers read scanned registers
+through logic by design (1,030 such paths into 131 of their flip-flops on
+the placed top). Only 7 of their 601 flip-flops there take D through buffers
+and inverters alone. The others have a gate on D (a synchronous reset, an
+enable or their own logic), and a merge behind that gate is not seen. A
+failure of the chain structure ends the run before the shift.

@@ -35,6 +35,7 @@ check-scan-tile:
 
 check-scan-top: check-seq-models
 	$(SCAN_TOP) --out $(NETCHECK)/scan_top
+	$(call expect_fault,$(SCAN_TOP) --fault tests/cases/scan_unscanned_fault.txt --out $(NETCHECK)/scan_top_unscanned_fault,scan_unscanned_fault,^FAIL unscanned: pin D of u_test_ctrl.pin_reset_stage2)
 
 # R8 at the tile: chain 0 and the code-holding flip-flops' outputs under
 # code_mask, also shown failing with the mask gate of chain 0 tied off

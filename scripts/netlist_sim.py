@@ -477,6 +477,46 @@ def scan_flops(design, top):
     return found
 
 
+# A flip-flop of an unscanned unit must not read a scan flip-flop through
+# buffers and inverters alone, as it does when synthesis merges it into one.
+# The walk stops at any other gate, because the test controller and the
+# status synchronizers read scanned state through logic by design.
+def scanned_sources(design, top, patterns):
+    matched = {pattern: 0 for pattern in patterns}
+    found = []
+
+    def walk(stack, path):
+        module = stack[-1][1]
+        for index, (master, name, connections) in enumerate(module.instances):
+            if master in design.modules:
+                walk(stack + [(name, design.modules[master])], path + [name])
+                continue
+            base = base_master(master)
+            if not SEQUENTIAL.match(base) or LATCH.match(base):
+                continue
+            flop = ".".join(path + [name])
+            hits = [pattern for pattern in patterns if glob_match(register_of(flop)[0], pattern)]
+            for pattern in hits:
+                matched[pattern] += 1
+            if not hits:
+                continue
+            for pin in ("D", "RESETN", "SETN"):
+                if pin not in connections:
+                    continue
+                try:
+                    source = trace_back(design, list(stack), connection_net(module, index, pin, design),
+                                        through_masks=False)
+                except ChainError as error:
+                    if not re.match(r"(passes|tied to) ", str(error)):
+                        found.append(f"pin {pin} of {flop} cannot be traced: {error}")
+                    continue
+                if source["kind"] == "flop" and source["scan"]:
+                    found.append(f"pin {pin} of {flop} reads scan flip-flop {source['name']}")
+
+    walk([(None, design.modules[top])], [])
+    return matched, found
+
+
 # u_tile_0.g_lane[1].u_lane.buffer[7]$_DFFE_PP_ is bit 7 of u_tile_0.g_lane[1].u_lane.buffer
 def register_of(name):
     stem = name.split("$")[0]
@@ -782,7 +822,8 @@ def compile_icarus(sources, testbench, top, output, log, defines=(), includes=()
 
 # A fault names a chain, a stage counted from scan_in (or - for the chain's
 # mask gate) and what now drives the pin: a constant or the net on another
-# pin of the same cell.
+# pin of the same cell. An unscanned_input fault instead names a register
+# whose D pin now takes the output of the stage.
 def apply_faults(fault_file, chains, netlists, out_dir):
     edits = []
     with open(fault_file) as stream:
@@ -791,6 +832,11 @@ def apply_faults(fault_file, chains, netlists, out_dir):
             if not line:
                 continue
             kind, chain, stage, value = line.split()
+            if kind == "unscanned_input":
+                source = chains[int(chain)]["stages"][int(stage)]
+                edits.append(("D", {"register": value, "name": value}, source))
+                print(f"fault: pin D of {value} from {source['name']} (chain {chain})")
+                continue
             if kind == "mask":
                 mask = chains[int(chain)]["masks"][0]
                 target = {"instance": mask["gate"].split(".")[-1] if not mask["scope"] else
@@ -808,13 +854,22 @@ def apply_faults(fault_file, chains, netlists, out_dir):
         with open(path) as stream:
             text = stream.read()
         for pin, target, value in edits:
-            head = re.compile(r"^\s*\w+\s+" + re.escape(escaped(target["instance"]).rstrip()) + r"\s*\(", re.M)
+            if "register" in target:
+                head = re.compile(r"^\s*\w+\s+\\?" + re.escape(target["register"]) + r"(\$\S*)?\s*\(", re.M)
+            else:
+                head = re.compile(r"^\s*\w+\s+" + re.escape(escaped(target["instance"]).rstrip()) + r"\s*\(", re.M)
             match = head.search(text)
             if match is None:
                 continue
             end = text.index(";", match.end())
             statement = text[match.start():end]
-            if value in ("1'b0", "1'b1"):
+            if isinstance(value, dict):
+                driver = re.search(r"^\s*\w+\s+" + re.escape(escaped(value["instance"]).rstrip())
+                                   + r"\s*\([^;]*\.QN\(([^()]*)\)", text, re.M)
+                if driver is None:
+                    raise SystemExit(f"FAIL fault: {value['name']} is not in the netlist of {target['name']}")
+                source = driver.group(1)
+            elif value in ("1'b0", "1'b1"):
                 source = value
             else:
                 source = re.search(r"\." + value + r"\(([^()]*)\)", statement).group(1)

@@ -134,7 +134,8 @@ def main():
     parser.add_argument("--set", action="append", default=[], help="PORT=VALUE for the default setup")
     parser.add_argument("--fault", default="", help="fault file: the netlist copy with its faults is tested")
     parser.add_argument("--unscanned", action="append", default=[],
-                        help="register pattern that no chain may hold, as u_test_ctrl.*")
+                        help="register pattern that no chain may hold and no scan flip-flop may drive, "
+                        "as u_test_ctrl.*")
     parser.add_argument("--margin", type=int, default=100)
     parser.add_argument("--fast", action="store_true",
                         help="behavioral flip-flops and latches in place of the kit's, for long runs")
@@ -183,8 +184,21 @@ def main():
         if found:
             failures.append(f"trace: chain {chain['chain']} holds {len(found)} flip-flops that must not be "
                             f"scanned, as {found[0]}")
+    matched, found = netlist_sim.scanned_sources(design, args.top, args.unscanned)
+    for pattern, count in matched.items():
+        print(f"unscanned: {count} flip-flops of {pattern}")
+        if count == 0:
+            failures.append(f"unscanned: no flip-flop matches {pattern}")
+    failures.extend(f"unscanned: {text}" for text in found)
     with open(os.path.join(args.out, "chains.json"), "w") as stream:
         json.dump(chains, stream)
+
+    # A fault in the structure ends the run here, since the top's shift takes half an hour.
+    if failures:
+        for failure in failures:
+            print(f"FAIL {failure}")
+        print(f"SCAN SHIFT FAIL: {len(failures)} failures")
+        return 1
 
     _, sources = netlist_sim.prepare(netlists, args.top, os.path.join(args.out, "sim"), cone=not args.full,
                                      fast=args.fast)
