@@ -89,20 +89,22 @@ foreach inst [$block getInsts] {
 # srams
 # One row on the spine's centre line in data-flow order. The west half faces its pins west (R0)
 # and the east half east (MY), so that each pin edge has its own channel and none is shared.
-# The west group starts 24 um in, because the message pins' channel beside the queue
-# overflowed vertically at 20 um.
+# Each microcode copy's pin edge faces a 12 um channel, as its 521 pins on M4 overflowed the
+# 8 um channels at their south mouths (run top-place-8). The handler table and the lock banks
+# have fewer than 150 pins each and take 6 um, and the two lock banks back to back 2.5 um.
+# The west group starts 22 um in, beside the message pins.
 set sram_row {
-  queue   fakeram7_64x256 {u_msg_dispatch.u_queue.u_sram.u_macro}              24.00  R0
-  ucode0  fakeram7_64x256 {u_fetch_0.u_sram.u_macro}                           65.25  R0
-  ucode1  fakeram7_64x256 {u_fetch_1.u_sram.u_macro}                          106.50  R0
-  handler fakeram7_256x32 {u_msg_dispatch.u_handler_table.u_macro}            146.75  R0
-  lock0   fakeram_256x64  {u_msg_dispatch.g_bank\[0\].u_bank.u_sram.u_macro} 163.11  R0
-  lock1   fakeram_256x64  {u_msg_dispatch.g_bank\[1\].u_bank.u_sram.u_macro} 187.83  R0
-  lock2   fakeram_256x64  {u_msg_dispatch.g_bank\[2\].u_bank.u_sram.u_macro} 210.55  MY
-  lock3   fakeram_256x64  {u_msg_dispatch.g_bank\[3\].u_bank.u_sram.u_macro} 235.27  MY
-  ucode2  fakeram7_64x256 {u_fetch_2.u_sram.u_macro}                          259.99  MY
-  ucode3  fakeram7_64x256 {u_fetch_3.u_sram.u_macro}                          301.24  MY
-  reply   fakeram7_64x256 {u_egress.u_sram.u_macro}                           342.49  MY
+  queue   fakeram7_64x256 {u_msg_dispatch.u_queue.u_sram.u_macro}              22.00  R0
+  ucode0  fakeram7_64x256 {u_fetch_0.u_sram.u_macro}                           67.25  R0
+  ucode1  fakeram7_64x256 {u_fetch_1.u_sram.u_macro}                          112.50  R0
+  handler fakeram7_256x32 {u_msg_dispatch.u_handler_table.u_macro}            151.75  R0
+  lock0   fakeram_256x64  {u_msg_dispatch.g_bank\[0\].u_bank.u_sram.u_macro} 166.11  R0
+  lock1   fakeram_256x64  {u_msg_dispatch.g_bank\[1\].u_bank.u_sram.u_macro} 188.83  R0
+  lock2   fakeram_256x64  {u_msg_dispatch.g_bank\[2\].u_bank.u_sram.u_macro} 208.05  MY
+  lock3   fakeram_256x64  {u_msg_dispatch.g_bank\[3\].u_bank.u_sram.u_macro} 230.77  MY
+  ucode2  fakeram7_64x256 {u_fetch_2.u_sram.u_macro}                          253.49  MY
+  ucode3  fakeram7_64x256 {u_fetch_3.u_sram.u_macro}                          298.74  MY
+  reply   fakeram7_64x256 {u_egress.u_sram.u_macro}                           343.99  MY
 }
 set spine_middle [expr {$spine_bottom + $spine_height / 2}]
 set placed_srams {}
@@ -154,13 +156,13 @@ set south_band [list $spine_bottom [expr {$spine_middle - 23.4}]]
 set north_band [list [expr {$spine_middle + 23.4}] $spine_top]
 set row_band [list [expr {$spine_middle - 23.4}] [expr {$spine_middle + 23.4}]]
 set fences [list \
-  ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band] \
+  ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band 0 21 {*}$row_band] \
   neighbor_west {u_nbr_stage_1.*} [list 65 95 {*}$south_band 65 95 {*}$north_band] \
   neighbor_east {u_nbr_stage_2.*} [list 305 335 {*}$south_band 305 335 {*}$north_band] \
   memory_port {u_mem_port.*} [list 250 $die_width {*}$north_band] \
   egress {u_egress.*} [list 377 $die_width {*}$row_band 340 $die_width {*}$south_band] \
   control {u_ctl_axil.* u_core_regs.*} [list 150 220 {*}$south_band] \
-  test {u_test_ctrl.* u_ijtag_network.*} [list 220 290 {*}$south_band] \
+  test {u_test_ctrl.* u_ijtag_network.*} [list 220 285 {*}$south_band] \
 ]
 set dbu [$block getDbUnitsPerMicron]
 foreach {name patterns boxes} $fences {
@@ -268,11 +270,63 @@ place_edge_pins [list core_clk core_rst_n] south 199 201
 place_edge_pins $south_east south 202 300
 
 # message and neighbor buses on the west and east ends of the spine
-# The message pins take the 60 um above the SRAM row, beside the ingress registers, and the
-# neighbor bus's upper half the rest of the edge up to the north tiles, so that no pin faces
-# the queue SRAM. With the message pins level with the queue (run top-route-13), their wires
-# climbed the queue's pin channel to the ingress registers and overflowed it vertically. The
-# reply pins take the 70 um above the SRAM row's south edge, level with the egress registers.
+# Each bus is spread evenly over its stretch of the edge on the M4 and M6 tracks that miss
+# the M6 straps. The pin placer packed each bus into 5 to 10 um at one end of its stretch
+# (the 259 message pins into 9 um), where global routing then overflowed around the pins.
+proc place_side_pins {names edge from to} {
+  global pin_strap_clearance
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tracks {}
+  foreach layer_name {M4 M6} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set straps {}
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [$box getTechLayer] eq $layer} {
+            lappend straps [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+          }
+        }
+      }
+    }
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+    for {set index 0} {$index < $count} {incr index} {
+      set y [expr {($origin + $index * $step) / double($dbu)}]
+      if {$y < $from || $y > $to} {
+        continue
+      }
+      set free 1
+      foreach {low high} $straps {
+        if {$y > $low - $pin_strap_clearance && $y < $high + $pin_strap_clearance} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend tracks [list $y $layer_name [expr {[$layer getWidth] / double($dbu)}]]
+      }
+    }
+  }
+  set tracks [lsort -real -index 0 $tracks]
+  set spacing [expr {double([llength $tracks]) / [llength $names]}]
+  if {$spacing < 2} {
+    error "floorplan: [llength $names] pins do not fit $edge $from-$to"
+  }
+  set x [expr {$edge eq "west" ? 0 : [[$block getDieArea] xMax] / double($dbu)}]
+  set index 0
+  foreach name $names {
+    lassign [lindex $tracks [expr {int(($index + 0.5) * $spacing)}]] y layer_name width
+    place_pin -pin_name $name -layer $layer_name -location [list $x [format %.3f $y]] \
+      -pin_size [list 0.084 $width] -force_to_die_boundary
+    incr index
+  }
+}
+
+# The message and reply pins take the 70 um above the SRAM row's south edge, level with the
+# ingress and egress registers, and the neighbor bus's upper half the rest of the edge up to
+# the north tiles. With the message pins above the SRAM row and the ingress registers north of
+# it (run top-place-8), the queue's write data climbed its 22 um pin channel and overflowed it.
 proc split_bus {names} {
   set low {}
   set high {}
@@ -286,18 +340,25 @@ proc split_bus {names} {
   return [list $low $high]
 }
 set sram_bottom [expr {$spine_middle - 23.4}]
-set sram_top [expr {$spine_middle + 23.4}]
 set stream_top [expr {$sram_bottom + 70.0}]
-set message_top [expr {$sram_top + 60.0}]
 lassign [split_bus [port_names nbr_in_*]] nbr_in_low nbr_in_high
 lassign [split_bus [port_names nbr_out_*]] nbr_out_low nbr_out_high
-set_io_pin_constraint -pin_names [port_names msg_in_*] -region left:$sram_top-$message_top
-set_io_pin_constraint -pin_names $nbr_in_low -region left:[expr {$spine_bottom + 1}]-$sram_bottom
-set_io_pin_constraint -pin_names $nbr_in_high -region left:$message_top-[expr {$spine_top - 1}]
-set_io_pin_constraint -pin_names [port_names reply_out_*] -region right:$sram_bottom-$stream_top
-set_io_pin_constraint -pin_names $nbr_out_low -region right:[expr {$spine_bottom + 1}]-$sram_bottom
-set_io_pin_constraint -pin_names $nbr_out_high -region right:$stream_top-[expr {$spine_top - 1}]
-place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 1 -min_distance_in_tracks -corner_avoidance 1
+place_side_pins [port_names msg_in_*] west $sram_bottom $stream_top
+place_side_pins $nbr_in_low west [expr {$spine_bottom + 1}] $sram_bottom
+place_side_pins $nbr_in_high west $stream_top [expr {$spine_top - 1}]
+place_side_pins [port_names reply_out_*] east $sram_bottom $stream_top
+place_side_pins $nbr_out_low east [expr {$spine_bottom + 1}] $sram_bottom
+place_side_pins $nbr_out_high east $stream_top [expr {$spine_top - 1}]
+
+set unplaced {}
+foreach port [$block getBTerms] {
+  if {![[$port getNet] isSpecial] && [$port getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    lappend unplaced [$port getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: [llength $unplaced] ports have no place, as [lindex $unplaced 0]"
+}
 
 write_db $out_dir/floorplan.odb
 report_floorplan floorplan
