@@ -181,10 +181,12 @@ SRAM row
 
 The row lies on the spine's centre line (y = 216.43 um). The west half faces
 its pins west (R0) and the east half east (MY), so each pin edge has a
-channel of its own and no channel is shared by two pin edges. Each pin
-channel is 7 to 8 um wide, room for about five hold buffers an input, and no
-gap between SRAMs is wider than 10 um. Microcode copy k lies in tile
-column k.
+channel of its own and no channel is shared by two pin edges. A microcode
+copy's 521 pins on M4 face a 12 um channel, and the handler table's and lock
+banks' fewer than 150 pins a 6 um one. With 8 um channels for every SRAM the
+global route at placement overflowed vertically at the south mouths of the
+microcode copies' channels, where each copy's read data turns toward its
+fetch unit (run ``top-place-8``). Microcode copy k lies in tile column k.
 
 .. list-table::
    :header-rows: 1
@@ -197,79 +199,76 @@ column k.
      - pin channel
    * - message queue
      - fakeram7_64x256
-     - 24.00 to 57.25
+     - 22.00 to 55.25
      - 193.06 to 239.86
      - R0
-     - 0 to 24 um, west
+     - 0 to 22 um, west
    * - microcode copy 0
      - fakeram7_64x256
-     - 65.25 to 98.50
+     - 67.25 to 100.50
      - 193.06 to 239.86
      - R0
-     - 8 um, west
+     - 12 um, west
    * - microcode copy 1
      - fakeram7_64x256
-     - 106.50 to 139.75
+     - 112.50 to 145.75
      - 193.06 to 239.86
      - R0
-     - 8 um, west
+     - 12 um, west
    * - handler table
      - fakeram7_256x32
-     - 146.75 to 155.11
+     - 151.75 to 160.11
      - 195.50 to 237.50
      - R0
-     - 7 um, west
+     - 6 um, west
    * - lock bank 0
      - fakeram_256x64
-     - 163.11 to 179.83
+     - 166.11 to 182.83
      - 195.50 to 237.50
      - R0
-     - 8 um, west
+     - 6 um, west
    * - lock bank 1
      - fakeram_256x64
-     - 187.83 to 204.55
+     - 188.83 to 205.55
      - 195.50 to 237.50
      - R0
-     - 8 um, west
+     - 6 um, west
    * - lock bank 2
      - fakeram_256x64
-     - 210.55 to 227.27
+     - 208.05 to 224.77
      - 195.50 to 237.50
      - MY
-     - 8 um, east
+     - 6 um, east
    * - lock bank 3
      - fakeram_256x64
-     - 235.27 to 251.99
+     - 230.77 to 247.49
      - 195.50 to 237.50
      - MY
-     - 8 um, east
+     - 6 um, east
    * - microcode copy 2
      - fakeram7_64x256
-     - 259.99 to 293.24
+     - 253.49 to 286.74
      - 193.06 to 239.86
      - MY
-     - 8 um, east
+     - 12 um, east
    * - microcode copy 3
      - fakeram7_64x256
-     - 301.24 to 334.49
+     - 298.74 to 331.99
      - 193.06 to 239.86
      - MY
-     - 8 um, east
+     - 12 um, east
    * - reply queue
      - fakeram7_64x256
-     - 342.49 to 375.74
+     - 343.99 to 377.24
      - 193.06 to 239.86
      - MY
-     - 375.74 to 400 um, at the reply pins
+     - 377.24 to 400 um, at the reply pins
 
-The 6 um gap between lock banks 1 and 2 has no pins on either side. The
-west group starts 24 um from the edge, because at 20 um the channel of the
-message pins beside the queue overflowed vertically (467 of the 1,474
-overflows of the first global route on the 175.50 um spine). No top pin
-faces the queue's pin edge. With the message pins level with the queue, their
-wires climbed its channel to the ingress registers in the north band, and the
-channel held 736 to 940 of the overflows after the clock tree (runs
-top-route-13 and top-route-14).
+The 2.5 um gap between lock banks 1 and 2 has no pins on either side. The
+queue's 22 um channel holds the message pins' ingress registers as well as
+the queue's pins. With the message pins above the SRAM row and the ingress
+registers north of it, the queue's write data climbed the channel and it
+overflowed vertically (run ``top-place-8``).
 
 Top logic and fences
 --------------------
@@ -292,7 +291,7 @@ and unit logic beside the west and east pins.
      - band
    * - ingress
      - ``u_msg_dispatch.u_ingress``
-     - 0 to 60
+     - 0 to 60, and 0 to 21 beside the queue
      - north
    * - neighbor_west
      - ``u_nbr_stage_1`` (stage 1)
@@ -316,7 +315,7 @@ and unit logic beside the west and east pins.
      - south
    * - test
      - ``u_test_ctrl``, ``u_ijtag_network``
-     - 220 to 290, under the test pins
+     - 220 to 285, under the test pins
      - south
 
 The neighbor stages sit about a fifth of the width from each end, so that
@@ -341,7 +340,11 @@ Pins
 ----
 
 A signal pin either lies on the spine's own edge or crosses a tile row on
-M7, because a tile blocks M1 to M6.
+M7, because a tile blocks M1 to M6. Each side bus is spread evenly over its
+stretch of the edge, on the M4 and M6 tracks clear of the M6 straps. The pin
+placer had packed each bus into 5 to 10 um at one end of its stretch, and the
+global route at placement overflowed 5,091 there and over the SRAM row
+(run ``top-place-8``).
 
 .. list-table::
    :header-rows: 1
@@ -352,11 +355,11 @@ M7, because a tile blocks M1 to M6.
      - layers
    * - west
      - ``msg_in_*`` (259)
-     - y = 239.83 to 299.83 um
+     - y = 193.03 to 263.03 um
      - M4, M6
    * - west
      - ``nbr_in_*`` (513): bits 0 to 255 and the valid; bits 256 to 511
-     - y = 104.68 to 193.03 um; y = 299.83 to 328.18 um
+     - y = 104.68 to 193.03 um; y = 263.03 to 328.18 um
      - M4, M6
    * - east
      - ``reply_out_*`` (259)

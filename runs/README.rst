@@ -282,3 +282,33 @@ clock tree: ``top_congestion.png`` (run ``top-route-13``).
      - not routed
      - 76,760 cells, 8,474 hold cells (10,672)
      - ``top-scan-1.rst``
+   * - top-route-14
+     - top
+     - clock tree and global route of top-route-13's placement, chains ordered by leaf
+     - -10.4 after the tree; -187.1 at global route
+     - -80.5 after the tree
+     - +6.2 after the tree; -114.6 at global route
+     - 1,618 after the tree's global route
+     - not routed
+     - 76,897 cells, 8,479 hold cells
+     - ``top-route-14.rst``
+   * - top-route-15
+     - top
+     - message pins above the SRAM row, to the global route
+     - +26.5 placed; -10.4 after the tree
+     - -22.1 after the tree
+     - +13.9 placed; -4.7 after the tree
+     - 4,320 after the tree's global route
+     - not routed
+     - 74,121 cells after the tree
+     - ``top-route-15.rst``
+   * - top-place-8
+     - top
+     - four floorplans to the global route at placement
+     - -0.4 to +21.0 placed
+     -
+     -
+     - 630 to 5,091 at placement
+     - not routed
+     - 66,662 to 72,261 cells placed
+     - ``top-place-8.rst``
