@@ -629,11 +629,27 @@ passes and before mapping, so that a port tied off at an instance reaches
 the module's gates. Mapped and flattened afterwards, the message queue's
 and the reply queue's ``read_block`` (tied low) each drove 257 AND gates
 through one inverter, which no later pass optimized. Flattening early took
-the netlist from 52,039 to 48,886 cells.
+the netlist from 52,039 to 48,886 cells. The test controller and the IEEE
+1687 network stay whole through that optimization and are flattened after
+mapping. The floorplan keeps their flip-flops off the scan chains by name,
+and with them flattened the first stage of the controller's reset pipeline
+merged with two other flip-flops that sample ``core_rst_n`` and was scanned
+as ``u_mem_port.mem_rsp_ready``. Shifting then drove the core reset and the
+code mask from chain 13's data, and the keyed flush of the code chains
+failed. With the two units kept, synthesis gives 49,215 cells.
 
 Global placement is timing-driven. Its repair once stopped on the net of the
 scan enable (``RSZ-2008``, wire step options empty), so that net is left to
-the placement stage's repair.
+the placement stage's repair. Its density penalty grows at a maximum factor
+of 1.02 an iteration instead of 1.05, because at the default the placer
+stopped with ``GPL-0307`` (divergence) on two floorplans, each time just
+after a timing-driven net reweight (run ``top-place-8``).
+
+The side buses (message, reply and neighbor) are not left to the pin
+placer, which packed each bus into 5 to 10 um at one end of its stretch of
+the edge. The floorplan spreads each bus evenly over its stretch on the M4
+and M6 tracks clear of the M6 straps, and stops if any port is left
+without a place.
 
 The clock stage builds ``core_clk``, ``ctl_clk`` and ``tck`` with the stock
 builder. The tiles are sinks of ``core_clk``, and the builder reads their
