@@ -181,12 +181,17 @@ SRAM row
 
 The row lies on the spine's centre line (y = 216.43 um). The west half faces
 its pins west (R0) and the east half east (MY), so each pin edge has a
-channel of its own and no channel is shared by two pin edges. A microcode
-copy's 521 pins on M4 face a 12 um channel, and the handler table's and lock
-banks' fewer than 150 pins a 6 um one. With 8 um channels for every SRAM the
-global route at placement overflowed vertically at the south mouths of the
-microcode copies' channels, where each copy's read data turns toward its
-fetch unit (run ``top-place-8``). Microcode copy k lies in tile column k.
+channel of its own and no channel is shared by two pin edges. Each pin
+channel is 7 to 8 um wide, room for about five hold buffers an input, and no
+gap between SRAMs is wider than 10 um. Microcode copy k lies in tile
+column k. After the tree, the global route overflows at the south mouths of
+the microcode copies' channels, where each copy's 521 pins on M4 leave an
+8 um channel (run ``top-route-17``). Microcode channels of 12 um, taken
+from the handler table's and lock banks' channels, cleared those mouths at
+placement (run ``top-place-8``). In the full pass with them and the queue
+2 um further west (run ``top-route-16``), the queue's read data left its
+channel southward and overflowed the channel's south mouth, 1,783 after the
+tree, so the row was kept as it is.
 
 .. list-table::
    :header-rows: 1
@@ -199,74 +204,77 @@ fetch unit (run ``top-place-8``). Microcode copy k lies in tile column k.
      - pin channel
    * - message queue
      - fakeram7_64x256
-     - 22.00 to 55.25
+     - 24.00 to 57.25
      - 193.06 to 239.86
      - R0
-     - 0 to 22 um, west
+     - 0 to 24 um, west
    * - microcode copy 0
      - fakeram7_64x256
-     - 67.25 to 100.50
+     - 65.25 to 98.50
      - 193.06 to 239.86
      - R0
-     - 12 um, west
+     - 8 um, west
    * - microcode copy 1
      - fakeram7_64x256
-     - 112.50 to 145.75
+     - 106.50 to 139.75
      - 193.06 to 239.86
      - R0
-     - 12 um, west
+     - 8 um, west
    * - handler table
      - fakeram7_256x32
-     - 151.75 to 160.11
+     - 146.75 to 155.11
      - 195.50 to 237.50
      - R0
-     - 6 um, west
+     - 7 um, west
    * - lock bank 0
      - fakeram_256x64
-     - 166.11 to 182.83
+     - 163.11 to 179.83
      - 195.50 to 237.50
      - R0
-     - 6 um, west
+     - 8 um, west
    * - lock bank 1
      - fakeram_256x64
-     - 188.83 to 205.55
+     - 187.83 to 204.55
      - 195.50 to 237.50
      - R0
-     - 6 um, west
+     - 8 um, west
    * - lock bank 2
      - fakeram_256x64
-     - 208.05 to 224.77
+     - 210.55 to 227.27
      - 195.50 to 237.50
      - MY
-     - 6 um, east
+     - 8 um, east
    * - lock bank 3
      - fakeram_256x64
-     - 230.77 to 247.49
+     - 235.27 to 251.99
      - 195.50 to 237.50
      - MY
-     - 6 um, east
+     - 8 um, east
    * - microcode copy 2
      - fakeram7_64x256
-     - 253.49 to 286.74
+     - 259.99 to 293.24
      - 193.06 to 239.86
      - MY
-     - 12 um, east
+     - 8 um, east
    * - microcode copy 3
      - fakeram7_64x256
-     - 298.74 to 331.99
+     - 301.24 to 334.49
      - 193.06 to 239.86
      - MY
-     - 12 um, east
+     - 8 um, east
    * - reply queue
      - fakeram7_64x256
-     - 343.99 to 377.24
+     - 342.49 to 375.74
      - 193.06 to 239.86
      - MY
-     - 377.24 to 400 um, at the reply pins
+     - 375.74 to 400 um, at the reply pins
 
-The 2.5 um gap between lock banks 1 and 2 has no pins on either side. The
-queue's 22 um channel holds the message pins' ingress registers as well as
-the queue's pins. With the message pins above the SRAM row and the ingress
+The 6 um gap between lock banks 1 and 2 has no pins on either side. The
+west group starts 24 um from the edge, because at 20 um the channel of the
+message pins beside the queue overflowed vertically (467 of the 1,474
+overflows of the first global route on the 175.50 um spine). The queue's
+channel holds the message pins' ingress registers as well as the queue's
+pins. With the message pins above the SRAM row and the ingress
 registers north of it, the queue's write data climbed the channel and it
 overflowed vertically (run ``top-place-8``).
 
@@ -291,7 +299,7 @@ and unit logic beside the west and east pins.
      - band
    * - ingress
      - ``u_msg_dispatch.u_ingress``
-     - 0 to 60, and 0 to 21 beside the queue
+     - 0 to 60, and 0 to 23 beside the queue
      - north
    * - neighbor_west
      - ``u_nbr_stage_1`` (stage 1)
@@ -315,7 +323,7 @@ and unit logic beside the west and east pins.
      - south
    * - test
      - ``u_test_ctrl``, ``u_ijtag_network``
-     - 220 to 285, under the test pins
+     - 220 to 290, under the test pins
      - south
 
 The neighbor stages sit about a fifth of the width from each end, so that

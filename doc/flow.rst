@@ -640,10 +640,11 @@ failed. With the two units kept, synthesis gives 49,215 cells.
 
 Global placement is timing-driven. Its repair once stopped on the net of the
 scan enable (``RSZ-2008``, wire step options empty), so that net is left to
-the placement stage's repair. Its density penalty grows at a maximum factor
-of 1.02 an iteration instead of 1.05, because at the default the placer
-stopped with ``GPL-0307`` (divergence) on two floorplans, each time just
-after a timing-driven net reweight (run ``top-place-8``).
+the placement stage's repair. On two trial floorplans the placer stopped
+with ``GPL-0307`` (divergence) at the default growth of its density
+penalty, each time just after a timing-driven net reweight, and placed at a
+maximum factor of 1.02 an iteration (run ``top-place-8``). The floorplan in
+use places at the default.
 
 The side buses (message, reply and neighbor) are not left to the pin
 placer, which packed each bus into 5 to 10 um at one end of its stretch of

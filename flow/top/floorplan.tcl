@@ -89,22 +89,23 @@ foreach inst [$block getInsts] {
 # srams
 # One row on the spine's centre line in data-flow order. The west half faces its pins west (R0)
 # and the east half east (MY), so that each pin edge has its own channel and none is shared.
-# Each microcode copy's pin edge faces a 12 um channel, as its 521 pins on M4 overflowed the
-# 8 um channels at their south mouths (run top-place-8). The handler table and the lock banks
-# have fewer than 150 pins each and take 6 um, and the two lock banks back to back 2.5 um.
-# The west group starts 22 um in, beside the message pins.
+# The west group starts 24 um in, because the message pins' channel beside the queue
+# overflowed vertically at 20 um. Microcode channels of 12 um, taken from the other channels,
+# cleared their south mouths at placement in one floorplan (run top-place-8, floorplan 3). In
+# the full pass with them and the queue at 22 um (run top-route-16), the queue's read data left
+# its channel southward and overflowed the channel's south mouth, so the row is kept as it was.
 set sram_row {
-  queue   fakeram7_64x256 {u_msg_dispatch.u_queue.u_sram.u_macro}              22.00  R0
-  ucode0  fakeram7_64x256 {u_fetch_0.u_sram.u_macro}                           67.25  R0
-  ucode1  fakeram7_64x256 {u_fetch_1.u_sram.u_macro}                          112.50  R0
-  handler fakeram7_256x32 {u_msg_dispatch.u_handler_table.u_macro}            151.75  R0
-  lock0   fakeram_256x64  {u_msg_dispatch.g_bank\[0\].u_bank.u_sram.u_macro} 166.11  R0
-  lock1   fakeram_256x64  {u_msg_dispatch.g_bank\[1\].u_bank.u_sram.u_macro} 188.83  R0
-  lock2   fakeram_256x64  {u_msg_dispatch.g_bank\[2\].u_bank.u_sram.u_macro} 208.05  MY
-  lock3   fakeram_256x64  {u_msg_dispatch.g_bank\[3\].u_bank.u_sram.u_macro} 230.77  MY
-  ucode2  fakeram7_64x256 {u_fetch_2.u_sram.u_macro}                          253.49  MY
-  ucode3  fakeram7_64x256 {u_fetch_3.u_sram.u_macro}                          298.74  MY
-  reply   fakeram7_64x256 {u_egress.u_sram.u_macro}                           343.99  MY
+  queue   fakeram7_64x256 {u_msg_dispatch.u_queue.u_sram.u_macro}              24.00  R0
+  ucode0  fakeram7_64x256 {u_fetch_0.u_sram.u_macro}                           65.25  R0
+  ucode1  fakeram7_64x256 {u_fetch_1.u_sram.u_macro}                          106.50  R0
+  handler fakeram7_256x32 {u_msg_dispatch.u_handler_table.u_macro}            146.75  R0
+  lock0   fakeram_256x64  {u_msg_dispatch.g_bank\[0\].u_bank.u_sram.u_macro} 163.11  R0
+  lock1   fakeram_256x64  {u_msg_dispatch.g_bank\[1\].u_bank.u_sram.u_macro} 187.83  R0
+  lock2   fakeram_256x64  {u_msg_dispatch.g_bank\[2\].u_bank.u_sram.u_macro} 210.55  MY
+  lock3   fakeram_256x64  {u_msg_dispatch.g_bank\[3\].u_bank.u_sram.u_macro} 235.27  MY
+  ucode2  fakeram7_64x256 {u_fetch_2.u_sram.u_macro}                          259.99  MY
+  ucode3  fakeram7_64x256 {u_fetch_3.u_sram.u_macro}                          301.24  MY
+  reply   fakeram7_64x256 {u_egress.u_sram.u_macro}                           342.49  MY
 }
 set spine_middle [expr {$spine_bottom + $spine_height / 2}]
 set placed_srams {}
@@ -156,13 +157,13 @@ set south_band [list $spine_bottom [expr {$spine_middle - 23.4}]]
 set north_band [list [expr {$spine_middle + 23.4}] $spine_top]
 set row_band [list [expr {$spine_middle - 23.4}] [expr {$spine_middle + 23.4}]]
 set fences [list \
-  ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band 0 21 {*}$row_band] \
+  ingress {u_msg_dispatch.u_ingress.*} [list 0 60 {*}$north_band 0 23 {*}$row_band] \
   neighbor_west {u_nbr_stage_1.*} [list 65 95 {*}$south_band 65 95 {*}$north_band] \
   neighbor_east {u_nbr_stage_2.*} [list 305 335 {*}$south_band 305 335 {*}$north_band] \
   memory_port {u_mem_port.*} [list 250 $die_width {*}$north_band] \
   egress {u_egress.*} [list 377 $die_width {*}$row_band 340 $die_width {*}$south_band] \
   control {u_ctl_axil.* u_core_regs.*} [list 150 220 {*}$south_band] \
-  test {u_test_ctrl.* u_ijtag_network.*} [list 220 285 {*}$south_band] \
+  test {u_test_ctrl.* u_ijtag_network.*} [list 220 290 {*}$south_band] \
 ]
 set dbu [$block getDbUnitsPerMicron]
 foreach {name patterns boxes} $fences {
@@ -326,7 +327,7 @@ proc place_side_pins {names edge from to} {
 # The message and reply pins take the 70 um above the SRAM row's south edge, level with the
 # ingress and egress registers, and the neighbor bus's upper half the rest of the edge up to
 # the north tiles. With the message pins above the SRAM row and the ingress registers north of
-# it (run top-place-8), the queue's write data climbed its 22 um pin channel and overflowed it.
+# it (run top-place-8), the queue's write data climbed its pin channel and overflowed it.
 proc split_bus {names} {
   set low {}
   set high {}

@@ -5,9 +5,7 @@ source [file dirname [info script]]/scan.tcl
 # The timing-driven repair inside global placement stopped on the scan enable's net (RSZ-2008,
 # wire step options empty) on one floorplan. The placement stage's repair buffers that net.
 set_dont_touch [get_nets scan_en_internal]
-# The density penalty grows more slowly than by default. At the default rate the placer stopped
-# with GPL-0307 (divergence) on two floorplans, just after a timing-driven net reweight.
-global_placement -timing_driven -density $place_density -max_phi_coef 1.02
+global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets scan_en_internal]
 
 # scan chains
