@@ -39,9 +39,12 @@ report_stage groute_initial
 
 # slow clock wires
 # The tree is judged again on global route parasitics, where the router's
-# layers and detours are known, and only the changed nets are routed again.
-# detailed_placement runs first because insert_buffer stopped with SIGFPE in
-# the placer's legalizer in a session where it had not run yet.
+# layers and detours are known, and the whole design is routed again after
+# the repeaters go in. The incremental route that this replaced searched the
+# nets near every overflowing gcell (FastRouteCore::findNetsNearPosition in a
+# stack sample) and had not finished after 20 minutes (run top-route-14) and
+# after an hour (run top-route-17). detailed_placement runs first because insert_buffer stopped
+# with SIGFPE in the placer's legalizer in a session where it had not run yet.
 set slow_wires [slow_clock_wires core_clk 30.0 60.0]
 if {[dict size $slow_wires]} {
   # With global route parasitics in force, every insert_buffer reran the
@@ -49,10 +52,12 @@ if {[dict size $slow_wires]} {
   # top-route-13's tree), so the repeaters go in on placement parasitics.
   estimate_parasitics -placement
   detailed_placement
-  global_route -start_incremental
   puts "route: [repeat_clock_wires $slow_wires BUFx12f_ASAP7_75t_L 25.0] clock repeaters"
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/groute_clock.congestion.rpt
+  file delete -force $report_dir/groute_clock.congestion.rpt
+  set last_congestion $report_dir/groute_clock.congestion.rpt
+  global_route -congestion_iterations 10 -congestion_report_file $report_dir/groute_clock.congestion.rpt \
+    -allow_congestion -verbose
   estimate_parasitics -global_routing
   read_tree_constraints
   estimate_parasitics -global_routing
