@@ -312,3 +312,13 @@ clock tree: ``top_congestion.png`` (run ``top-route-13``).
      - not routed
      - 66,662 to 72,261 cells placed
      - ``top-place-8.rst``
+   * - top-route-16
+     - top
+     - 12 um microcode channels, to the global route after the tree
+     - +7.7 placed; +1.3 after the tree; -894.0 at global route
+     -
+     - +14.3 placed; +8.8 after the tree; -141.8 at global route
+     - 2,030 at placement; 3,088 after the tree
+     - not routed
+     - 78,584 cells after the tree
+     - ``top-route-16.rst``

@@ -21,16 +21,22 @@ failing test. The tile is
 routed to GDS with its views, and its sign-off run gives SIGNOFF PASS in
 every mode (run `tile-eco-7`: setup +17.0 ps at SS, hold +13.9 ps at FF,
 static drop 0.33%, DRC and LVS clean). The top stands on a 225.50 um spine.
-Its latest pass (run `top-route-13`) was synthesized flat, which took
-52,039 cells down to 48,886, met setup at placement (+5.1 ps) and missed it
-by 11.8 ps after the clock tree, with hold -64.1 ps on scan shift paths.
-Its global route left 1,999 overflow at the west edge and the microcode
-pin channels' mouths, and the detailed route went from 64,197 violations
-to 5,533 in five passes before it was stopped for time, so the top has no
-routed database on this spine yet. The last routed and extracted top
-figures come from the first full pass on the earlier 175.50 um spine (run
-`top-route-5`): 38,322 router violations, setup
--283.5 ps, hold -87.0 ps and static drop over the top's limit. Open items
+Its detailed route went from 64,197 violations to 5,533 in five passes on
+the floorplan of run `top-route-13` before it was stopped for time, so the
+top has no routed database on this spine yet. Since then, synthesis keeps
+the test controller whole (its first reset stage had been merged into a
+scanned flip-flop, which failed the keyed flush of the code chains), the
+scan chains are ordered by clock leaf before the hold repair, and the
+floorplan spreads each side bus evenly over its stretch of the edge, which
+took the global route at placement from 5,091 overflow to 650 (run
+`top-place-8`). After the clock tree the global route of that floorplan
+overflows 785 (run `top-route-17`), mostly at the south mouths of the
+microcode copies' pin channels and over the tile rows at the north and
+south pins, and the route stage does not repair timing while overflow
+remains. The last routed and extracted top figures come from the first
+full pass on the earlier 175.50 um spine (run `top-route-5`): 38,322
+router violations, setup -283.5 ps, hold -87.0 ps and static drop over the
+top's limit. Open items
 stand in `signoff/pending`, and the table below gives each target against
 the latest measured figure and the run that made it.
 
@@ -40,14 +46,14 @@ the latest measured figure and the run that made it.
 | header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, RTL of commit `851004a` |
 | testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commit `07ef4f5`; `tile-eco-7` |
 | coverage of the top's RTL | 90% of lines and branches | 97.1% of lines, 96.6% of branches | `signoff run --only coverage` on the frozen RTL (commit `6c8b84f`) |
-| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 48,886 by Yosys's count without buffers, flattened before mapping (the size check ran on 51,977 of `top-size-3`) | `top-route-13`, commit `8f7591b` |
+| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 49,215 by Yosys's count without buffers, flattened before mapping with the test controller and the IEEE 1687 network kept whole (the size check ran on 51,977 of `top-size-3`) | `top-place-8`, commit `2dbaa22` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
-| top setup slack at SS, placed, ideal clocks | -56 ps | +5.1 ps placed, -11.8 ps after the clock tree, -749.9 ps at global route on the reply queue's BIST write-data multiplexer; -283.5 ps routed and extracted on the 175.50 um spine | `top-route-13`; `top-route-5` |
-| top hold slack at FF, placed | 0 ps | +14.1 ps placed, -64.1 ps after the clock tree, -99.1 ps at global route | `top-route-13` |
-| spine tracks at SRAM columns (R11) | no overflow | 1,999 overflow in 1,165 gcells at the global route after the clock tree, at the west edge's message pins and the mouths of the microcode pin channels (`runs/top_congestion.png`); 27 horizontal-overflow gcells over the SRAMs at the placed route of `top-place-6` | `top-route-13`; `top-place-6` |
+| top setup slack at SS, placed, ideal clocks | -56 ps | +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair (reply stage 3's enable to its 513 data registers); -283.5 ps routed and extracted on the 175.50 um spine | `top-route-17`; `top-route-5` |
+| top hold slack at FF, placed | 0 ps | +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair (microcode copy 2's SRAM inputs) | `top-route-17` |
+| spine tracks at SRAM columns (R11) | no overflow | 785 overflow at the global route after the clock tree, 340 gcells in the spine (mouths of the microcode pin channels) and 242 over the tile rows at the north and south pins; 650 at placement, one horizontal-overflow gcell over the SRAMs | `top-route-17`; `top-place-8` |
 | top outline | rectangle, about 400 x 240 um | 400.24 x 432.86 um, spine 225.50 um, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 16.43) um | `top-route-8` (placed) |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
-| SLVT cells per level | at most 25% | top 0.7% after the clock tree, tile 1.3% | `top-route-13`, `tile-eco-7` |
+| SLVT cells per level | at most 25% | top 0.6% after the clock tree, tile 1.3% | `top-route-17`, `tile-eco-7` |
 | static IR drop, tile, power virus | at most 0.5% | 0.33% | `tile-eco-7` |
 | flat static IR drop, power virus | at most 2.4% | VDD 2.12%, VSS 2.32% on the 175.50 um spine (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-5` |
 | tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 26 checks (setup +17.0 ps at SS, hold +13.9 ps at FF, slew, DRC, LVS, IR 0.33%, power 14.11 mW, clock skew 31.6 ps, gatesim, mutants 26 of 30 and 17 of 20) | `tile-eco-7`, commit `851004a` |
