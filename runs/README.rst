@@ -7,7 +7,7 @@ clock tree, 5% OCV derates and the specification's uncertainty. Layout
 pictures: ``tile_place.png``, ``tile_final.png``, ``top_place.png`` and
 ``top_final.png``; flat IR maps of the routed top: ``top_flat_ir_VDD.png``
 and ``top_flat_ir_VSS.png``; overflow of the top's global route after the
-clock tree: ``top_congestion.png`` (run ``top-route-13``).
+clock tree: ``top_congestion.png`` (run ``top-route-17``).
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +322,13 @@ clock tree: ``top_congestion.png`` (run ``top-route-13``).
      - not routed
      - 78,584 cells after the tree
      - ``top-route-16.rst``
+   * - top-route-17
+     - top
+     - spread side pins, 8 um channels, to the global route after the tree
+     - +5.9 placed; +0.2 after the tree; -493.2 at global route
+     -
+     - +13.6 placed; +12.8 after the tree; -56.1 at global route
+     - 650 at placement; 785 after the tree, 746 after the clock repeaters
+     - not routed
+     - 80,351 cells at global route
+     - ``top-route-17.rst``

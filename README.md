@@ -33,7 +33,8 @@ took the global route at placement from 5,091 overflow to 650 (run
 overflows 785 (run `top-route-17`), mostly at the south mouths of the
 microcode copies' pin channels and over the tile rows at the north and
 south pins, and the route stage does not repair timing while overflow
-remains. The last routed and extracted top figures come from the first
+remains. On global route parasitics the clock tree's skew grows from 147 ps
+to 219 ps at SS, and setup stands at -493.2 ps and hold at -56.1 ps. The last routed and extracted top figures come from the first
 full pass on the earlier 175.50 um spine (run `top-route-5`): 38,322
 router violations, setup -283.5 ps, hold -87.0 ps and static drop over the
 top's limit. Open items
