@@ -699,9 +699,12 @@ are then repaired on global route parasitics, each repair followed by an
 incremental global route, only when the first route left no overflow.
 Before that, every clock wire slower than 30 ps at SS on the route's
 parasitics, and every clock pin over 60 ps, gets a repeater halfway, and
-the changed nets are routed again. The repeaters go in on placement
+the whole design is routed again. The repeaters go in on placement
 parasitics, since with the route's parasitics in force each insertion reran
-the router's congestion search. The router takes long clock nets on M4
+the router's congestion search. An incremental route of the changed nets
+searched the nets near every overflowing gcell instead and had not
+finished after an hour (run ``top-route-17``), where the second full route
+took 12 minutes at twelve threads. The router takes long clock nets on M4
 and M5 and around congestion, where the estimate assumes M6, and in run
 ``top-clock-1`` that put the egress's output registers 149 to 169 ps after
 the register mean; 24 repeaters brought every port register inside the
