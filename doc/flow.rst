@@ -729,18 +729,29 @@ sizing and buffering, since the route stage repairs nothing while overflow
 is left) and hold, legalizes only new and resized cells, and routes the
 touched nets again. While the route stage repairs nothing, setup repair
 here works on the worst fifth of the failing endpoints (``-repair_tns
-20``) for at most 300 iterations, which bounds its run time, and the
-detailed router stops after three passes. Wires read from a parasitics file
-are sized against but not buffered again (RSZ-0075), so the repair gains
-what sizing gives. The touched nets get their guides from a full global route: an
-incremental route from the saved guides would also search the nets near
-every overflowing gcell, as in the route stage. The detailed router keeps
-the wires of the nets that were not touched. In run ``top-route-18`` that
-route stopped 12 minutes into its first pass with DRT-1231 (a scan
-flip-flop's ``SE`` pin without an access point, although pin access before
-the pass had found one for every pin), and the stage has not yet completed
-on the top. The stage also narrows any M7 port pin wider than the layer's
-0.032 um and routes its net again (565 pins in that run).
+20``) for at most 300 iterations, which bounds its run time. Wires read
+from a parasitics file are sized against but not buffered again
+(RSZ-0075), so setup repair gains what sizing gives: in run
+``top-route-18`` the slew repair (393 buffers, 227 resized cells) took
+setup from -526.8 to -140.8 ps, and setup repair then reached -138.2 ps. The touched nets get their guides from a full
+global route: an incremental route from the saved guides would also search
+the nets near every overflowing gcell, as in the route stage. The stage
+also narrows any M7 port pin wider than the layer's 0.032 um and routes
+its net again (565 pins in that run).
+The detailed route runs in a session of its own
+(``flow/top/eco_route.tcl``) from the database that the repair session
+writes with its global route (``eco_groute.odb``). With routed nets in the
+database, the router's first three passes route only the nets without
+wires and keep the others as obstacles; from the fourth pass on it rips up
+the wires of any net near a violation, as in a full route, so the session
+runs up to ten passes. In run ``top-route-18`` the stage, which then
+routed in the repair session and for three passes only, stopped 12 minutes
+into the first with
+DRT-1231 (a scan flip-flop's ``SE`` pin without an access point, although
+pin access before the pass had found one for every pin). The route session
+now lists the signal nets of each pin that the router names in DRT-1231,
+exits with status 3, and is started again with the wires of those nets
+destroyed, at most four times (``flow/top/top.mk``).
 The final stage is the tile's, with the tile's GDS merged in. The kit's
 SRAMs have no layout, so their cells stay empty (``GDS_ALLOW_EMPTY``) and
 sign-off reads them as black boxes.

@@ -4,10 +4,14 @@ patience = 4
 # ctl_clk is core_clk divided by two outside the block, with rising edges aligned
 related_clocks = [["core_clk", "ctl_clk"]]
 
+# top_dir: the build folder of the top's layout (signoff run ... -D top_dir=FOLDER)
+[vars]
+top_dir = "build/top"
+
 [files]
 synth = "build/top/synth.v"
-odb = "build/top/final.odb"
-gds = "build/top/final.gds"
+odb = "$top_dir/final.odb"
+gds = "$top_dir/final.gds"
 
 [[mode]]
 name = "func"

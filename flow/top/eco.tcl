@@ -9,6 +9,7 @@ proc read_corners {corners} {
   read_flow_corners [concat $corners typical]
 }
 open_stage $out_dir/route.odb
+file delete -force $out_dir/eco.odb $out_dir/eco_groute.odb
 
 # A net that has the name of an instance is renamed, since a SPEF reader
 # takes its nodes (net:12) for pins of that instance and drops them.
@@ -78,6 +79,7 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance violatio
   $setup_worst $hold_worst $electrical]
 if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0 && [llength $pin_nets] == 0} {
   report_stage eco_repaired
+  file delete -force $out_dir/eco_groute.odb
   write_db $out_dir/eco.odb
   exit
 }
@@ -86,15 +88,13 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0 && [llength $pin_n
 # The route stage repairs nothing while global routing overflows, so the
 # first routed pass comes here with setup hundreds of ps short on thousands
 # of endpoints. Setup repair then works on the worst fifth of the failing
-# endpoints for at most 300 iterations, which bounds its run time, and the
-# router stops after three passes; what is left stands in the router's report
-# and in sign-off. On global route parasitics of run top-route-17 read from
+# endpoints for at most 300 iterations, which bounds its run time; what is
+# left stands in sign-off. On global route parasitics of run top-route-17 read from
 # a file, the repair reached its best slack by sizing within 50 iterations
 # and then stalled, because a wire read from a parasitics file is not
 # buffered again (RSZ-0075).
 set eco_setup_tns_percent 20
 set eco_setup_iterations 300
-set eco_droute_last_iteration 2
 
 # Unchanged cells are locked while new and resized ones are legalized, so
 # the routing of the rest stays valid. Setup is repaired by buffering as well
@@ -170,11 +170,7 @@ set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
 pin_access
 file delete -force $report_dir/eco.congestion.rpt
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/eco.congestion.rpt
-set_routing_layers -signal M2-$routing_top_layer -clock $routing_layers_clock
-detailed_route -droute_end_iter $eco_droute_last_iteration -output_drc $report_dir/eco.drc.rpt \
-  -drc_report_iter_step 1 -verbose 1
-check_antennas -report_file $report_dir/eco.antenna.rpt
-check_placement -verbose
-check_stage eco
-
-write_db $out_dir/eco.odb
+# The detailed route runs in a session of its own (eco_route.tcl), which the
+# stage repeats when the router stops on a pin without an access point.
+file delete -force $out_dir/eco_unroute.txt
+write_db $out_dir/eco_groute.odb

@@ -129,12 +129,22 @@ top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb
 
 $(TOP_DIR)/eco.key: $(TOP_DIR)/route.odb FORCE
-	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/eco.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES))
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/eco.tcl flow/top/eco_route.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES))
 
+# The repair session writes eco_groute.odb unless nothing needed repair; the
+# route session then runs until it routes, at most four times, each time with
+# the nets of the pins on which the router found no access point unrouted.
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.key
 	$(call top_stage,eco,$(TOP_ENV) $(TOP_OPENROAD) flow/top/eco.tcl)
+	@test ! -f $(TOP_DIR)/eco_groute.odb || for attempt in 1 2 3 4; do \
+	  echo "top eco route, attempt $$attempt: log in $(TOP_DIR)/eco_route_$$attempt.log"; \
+	  $(TOP_ENV) $(TOP_OPENROAD) flow/top/eco_route.tcl > $(TOP_DIR)/eco_route_$$attempt.log 2>&1; status=$$?; \
+	  test $$status -eq 0 && break; \
+	  tail -5 $(TOP_DIR)/eco_route_$$attempt.log; \
+	  test $$status -eq 3 -a $$attempt -lt 4 || exit 1; \
+	done
 	@cat $(TOP_DIR)/reports/eco_routed.rpt $(TOP_DIR)/reports/eco_repaired.rpt | grep -h "_ps\|cells "
-	@grep -h "new or resized\|violations" $(TOP_DIR)/eco.log | tail -2
+	@grep -h "new or resized" $(TOP_DIR)/eco.log; grep -h "Number of violations" $(TOP_DIR)/reports/eco_droute.log | tail -1
 
 $(TOP_DIR)/final.key: $(TOP_DIR)/eco.odb FORCE
 	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/lib/final.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES) $(TILE_DIR)/final.gds)
