@@ -16,9 +16,12 @@ source [file dirname [info script]]/../lib/stage.tcl
 # only the nets without wires and keep the others as they are; from the
 # fourth pass on it rips up wires of any net near a violation, as in a full
 # route. A stage that stopped after three passes (as this one did before)
-# leaves every conflict between new and kept wires in place, so the router
-# runs up to ten passes.
-set eco_droute_last_iteration 9
+# leaves every conflict between new and kept wires in place. Run
+# top-route-19 therefore allowed ten passes, and the router stopped at the
+# end of the fourth (651 violations) with DRT-0206: a net (_18884_) whose
+# wires no longer reached one of its pins. Nothing was written, so the stage
+# now stops after the three passes that route only the new nets again.
+set eco_droute_last_iteration 2
 
 open_stage $out_dir/eco_groute.odb
 set block [ord::get_db_block]
