@@ -743,8 +743,14 @@ The detailed route runs in a session of its own
 writes with its global route (``eco_groute.odb``). With routed nets in the
 database, the router's first three passes route only the nets without
 wires and keep the others as obstacles; from the fourth pass on it rips up
-the wires of any net near a violation, as in a full route, so the session
-runs up to ten passes. In run ``top-route-18`` the stage, which then
+the wires of any net near a violation, as in a full route. In run
+``top-route-19``, with ten passes allowed, the violations went from 33,332
+after the first pass to 2,534, 1,821 and 651, and the router then stopped
+with DRT-0206 (checkConnectivity: the wires of net ``_18884_`` no longer
+reached one of its pins) and wrote nothing, after 1 h 35 min. The session
+therefore stops after the first three passes, and the violations between
+new and kept wires that they leave stand in the router's report and in
+sign-off. In run ``top-route-18`` the stage, which then
 routed in the repair session and for three passes only, stopped 12 minutes
 into the first with
 DRT-1231 (a scan flip-flop's ``SE`` pin without an access point, although

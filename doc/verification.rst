@@ -543,12 +543,18 @@ them all.
        locking SIB shut, and the flush passes with the key
      - the chain 0 mask gate tied off
      - tile passes; the RTL run passes with the table write and AXI4-Lite
-       data registers on the masked chains; the top's netlist run is not
-       made yet
+       data registers on the masked chains; on the final netlists of run
+       ``top-route-18`` the top passes (2 h 43 min): no table word in the
+       unloads with the locking SIB shut, before and after a capture, 296
+       table words in 37 registers in the flush with the key, no table word
+       at a port in test mode. The shut unload held 9,037 unknown bits, which
+       the search cannot judge, and one port value in test mode matched a
+       decoy word, which the port search does not count as a failure (listed
+       as weaknesses)
    * - ``check-r9-rtl``, ``check-r9``
      - design review R9: trap and key across every reset and a scan shift
      - none beyond the bench's own wrong-key cases
-     - RTL passes; the top's netlist run is not made yet
+     - RTL passes; the final netlists of run ``top-route-18`` pass
    * - ``check-code-mask``, ``check-code-mask-any-state``
      - Yosys k-induction on ``test_ctrl``: with ``test_mode`` at 0, a change
        of ``code_mask`` comes where the tile's registered reset is asserted

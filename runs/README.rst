@@ -8,7 +8,7 @@ pictures: ``tile_place.png``, ``tile_final.png``, ``top_place.png`` and
 ``top_final.png``; flat IR maps of the routed top: ``top_flat_ir_VDD.png``
 and ``top_flat_ir_VSS.png``; overflow of the top's global route after the
 clock tree: ``top_congestion.png`` (run ``top-route-17``). The routed top
-picture and the flat IR maps are run ``top-route-18``'s.
+picture and the flat IR maps are run ``top-route-19``'s.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +343,13 @@ picture and the flat IR maps are run ``top-route-18``'s.
      - not run; 1,048 router violations
      - 80,351 cells
      - ``top-route-18.rst``
+   * - top-route-19
+     - top
+     - ECO stage and final stage on ``top-route-18``'s detailed route, sign-off without routing, clocks and drc
+     - -150.8 routed, extracted
+     - -11,403
+     - -18.2
+     - 489 at the ECO stage's global route
+     - not run; 1,821 router violations
+     - 82,383 cells
+     - ``top-route-19.rst``

@@ -15,3 +15,11 @@ dispatch_tile,setup_slack_ns,0.01703
 dispatch_tile,synth_cells,45512
 dispatch_tile,timed_endpoints,31344
 dispatch_tile,wire_length_um,371457
+dispatch_top,cell_area_um2,12545.1
+dispatch_top,core_area_um2,172741
+dispatch_top,die_area_um2,173248
+dispatch_top,hold_slack_ns,-0.018161
+dispatch_top,period_ns,1.111
+dispatch_top,power_mw,218.131
+dispatch_top,setup_slack_ns,-0.150777
+dispatch_top,synth_cells,49196

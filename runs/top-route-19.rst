@@ -1,0 +1,193 @@
+top-route-19: the ECO stage on the routed top of top-route-18
+==============================================================
+
+The routed database of run ``top-route-18`` (global route of
+``top-route-17``, detailed route of commit ``d4b52d6``, M7 port pins 0.064
+um wide) was taken through the ECO stage of commits ``f4887cf`` and
+``8a15afd`` and the final stage, in a build folder of its own
+(``build/top19``), by running the stage scripts directly. The floorplan
+now draws the M7 pins at 0.032 um (commit ``6702d38``), so a ``make`` of
+the top starts again at its floorplan; this run instead narrowed the pins
+of the routed database in its ECO stage. Its figures therefore stand for
+the ECO stage, not for a clean rebuild of the top.
+
+Repair session
+--------------
+
+``flow/top/eco.tcl`` at four threads, 32 minutes (13.5 of them pin access
+ahead of the global route). Its repair repeated that of ``top-route-18``
+exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS at FF (ps)
+     - cells
+   * - routed, extracted
+     - -526.8
+     - -93,965
+     - -51.9
+     - 80,351
+   * - after slew repair (estimate)
+     - -140.8
+     -
+     -
+     -
+   * - after setup and hold repair (estimate)
+     - -138.2
+     - -10,646
+     - +5.7
+     - 82,383
+
+The slew and capacitance repair (849 slew and 11 capacitance misses: 227
+cells resized, 393 buffers in 800 nets) took setup from -526.8 to -140.8
+ps. Setup repair on the worst fifth of 831 failing endpoints then resized
+780 cells (706 of them to a faster Vt) and added 12 buffers for 2.6 ps:
+buffering stalls on wires read from the parasitics file (RSZ-0075). Hold
+repair added 1,627 delay buffers (+5.7 ps at FF). In all 2,949 cells were
+new or resized, 5,761 nets lost their wires, and 565 M7 port pins were
+narrowed to 0.032 um with their nets unrouted. The full global route that
+follows left 489 overflow in 480 gcells, most of it horizontal at the north
+edge (y above 400 um), where the narrowed pins meet the die edge.
+
+The worst paths after repair: reply stage 3's ``taken_q[1]`` to its
+``down_data`` registers (-138.2 ps), through a 63.5 fF wire that costs
+351.8 ps, with the capturing registers' clock 172.7 ps earlier than the
+launching one's (721.0 against 893.7 ps); and ``u_test_ctrl.test_mode_seen``
+into the tiles' ``fetch_rsp_data`` pins (-109.5 ps).
+
+Route session
+-------------
+
+``flow/top/eco_route.tcl`` reads the repair session's database and routes
+it in detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - commit, threads
+     - what happened
+   * - 1
+     - ``f4887cf``, 10
+     - 13 minutes into the first pass (40%), DRT-1231: pin ``SE`` of
+       ``u_fetch_2.u_sram.u_bist.address[5]`` has no access point, as in
+       ``top-route-18``. The session read the pin's name with its escapes
+       removed, found no instance and stopped (status 1).
+   * - 1, again
+     - the same with the name read as the database gives it, 10
+     - the same DRT-1231 at the same point; the five signal nets of that
+       flip-flop (``D``, ``SI``, ``SE``, ``QN`` and its clock leaf) were
+       listed, status 3, 22 minutes
+   * - 2
+     - ``f4887cf``, 10
+     - with those five nets unrouted, no DRT-1231. Violations after each
+       pass: 33,332 (36.3 min), 2,534 (38.0 min), 1,821 (7.6 min), 651
+       (5.3 min); then DRT-0206 (checkConnectivity: the wires of net
+       ``_18884_``, driven by ``_48334_``, no longer reached one of its
+       pins) in the fourth pass's post-processing, and nothing was
+       written; 1 h 35 min, up to 35.1 GB
+   * - 3
+     - ``8a15afd`` (three passes), 12
+     - with the same five nets unrouted: 33,332 (32.9 min), 2,534 (28.9
+       min) and 1,821 (6.1 min), the same counts as attempt 2 at ten
+       threads; 1 h 22 min for the session, up to 35.8 GB. No antenna
+       violation. ``eco.odb`` written
+
+The first three passes on a database with routed nets route only the nets
+without wires; from the fourth on, the router rips up any net near a
+violation. The fourth pass of attempt 2 took the violations from 1,821 to
+651 before it stopped, so the kept wires account for most of what the
+three passes leave.
+
+Of the 1,821 violations, 614 are shorts (201 on M2, 190 on M5, 91 on
+M6, 83 on M3), 433 end-of-line keep-outs and 80 end-of-line spacing, 404 metal spacing (230 on M6)
+and 286 cut spacing; 9 are on M7, where ``top-route-18`` had 869 at the
+port pins. Total wire 2,354,990 um. The router did not report net
+``_18884_`` open after the third pass; sign-off finds it open (below),
+and DRT-0206 named it after the fourth pass of attempt 2.
+
+Final stage and sign-off
+------------------------
+
+The final stage of commit ``8a15afd`` at twelve threads (6 minutes):
+setup -150.8 ps at SS, hold -18.2 ps at FF and -3.6 ps at SS on its own
+extraction; clock skew 219.5 ps at SS (latency 739.4 to 958.8 ps), 148.9
+ps at FF. The picture ``runs/top_final.png`` is this run's.
+
+``signoff run signoff/dispatch_top.toml -D top_dir=build/top19 --out
+build/signoff/top_route19 -j 12 --record --only``, 27 minutes, with lock, design, size,
+equiv, rtl, gatesim, structure, crossings, placement, macros, grid,
+antenna, power, ir, lvs, corners, parasitics, slack, electrical and levels.
+Left out for time: routing (79 minutes in ``top-route-18``), clocks, sdc,
+constrained and exceptions (47 minutes there), and drc; bench, coverage
+and mutants run in ``make ci`` on the same RTL.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  placement    4 of 4 items passed, 80 s
+   PASS  structure    7 of 7 items passed, 103 s
+   PASS  crossings    10 of 10 items passed, 145 s
+   PASS  grid         7 of 7 items passed, 236 s
+   PASS  equiv        6 of 6 items passed, 496 s
+   PASS  macros       19 of 19 items passed, 590 s
+   FAIL  parasitics   0 of 3 items passed, 671 s
+   OPEN  electrical   1 of 19 items passed, 673 s
+   PASS  corners      14 of 14 items passed, 678 s
+   OPEN  slack        41 of 54 items passed, 681 s
+   PASS  gatesim      20 of 20 items passed, 883 s
+   PASS  power        5 of 5 items passed, 958 s
+   OPEN  lvs          5 of 7 items passed, 1117 s
+   PASS  rtl          7 of 7 items passed, 1234 s
+   PASS  ir           2 of 2 items passed, 1603 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       8 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL dispatch_top (not signed off): 15 passed; failed: parasitics; open: lvs, slack, electrical; not applicable: antenna, record; not run: bench, coverage, mutants, frozen, routing, drc, clocks, sdc, constrained, exceptions, rebuilt, goals, faults
+
+- slack: setup -150.8 ps at SS in func and mbist (279 endpoints, 11.41
+  ns in all), from lock bank 3's ``update_side`` to bank 0's
+  ``write_pending``: the capturing clock arrives at 716.9 ps and the
+  launching one at 855.9 ps, and a hold delay cell (``hold56413``,
+  ``HB4xp67``) on the ``update_side`` net, shared with hold paths, costs
+  187.7 ps. Tile 6's ``scan_out[0]`` to the top's ``scan_out[12]`` misses
+  by 146.2 ps (7 ports). Hold -18.2 ps at FF (9 endpoints, reply stage 3's
+  data registers to the reply queue SRAM's write data), and -6.8 ps at SS
+  and -3.9 ps at TT on ``axil_araddr[12]``.
+- electrical: 294 pins over the slew limit at SS (worst 0.868 ns at
+  ``_51847_/C``), 1 over the capacitance limit (23.45 against 23.04 fF).
+- lvs: 234 shorts (one of them VDD to VSS), and net ``_18884_`` open
+  (``_48335_/B1`` does not reach ``_48334_/Y``); parasitics fails on the
+  same net.
+- power 218.13 mW; static drop VDD 1.40% and VSS 1.84% against 1.9%.
+  ``make check-flat-ir`` on this run's maps: VDD 1.40%, VSS 1.84% against
+  2.4% (``runs/top_flat_ir_*.png`` are this run's).
+- The parasitics row (``dispatch_top:parasitics``) was written while the
+  run went on, so the run reports that check as failed, not open.
+- ``--record`` wrote the top's figures of these checks to
+  ``runs/signoff.csv``.
+- Not run on these netlists: flat timing, the scan check and the R8 and
+  R9 netlist runs (those passed on ``top-route-18``'s, and R8 there took
+  2 h 43 min).
+
+Next
+----
+
+- Take the top from its floorplan with 0.032 um M7 pins (``make`` starts
+  there): floorplan, placement and clock tree of the current commit have
+  been run in ``build/top`` (the clock tree repeated ``top-route-17``'s:
+  80,319 cells, skew 147.3 ps at SS on placement parasitics).
+- The fourth and later detailed passes of the ECO stage: run them in a
+  session of their own on the database that the first three write, so
+  that a stop such as DRT-0206 keeps the first three passes' result.
+- Clock skew: 214.4 ps at SS on the extracted routes against 147.3 ps
+  after the tree; the tree is estimated on M6 while the router may take
+  clock nets on M4 and M5. The worst path loses 172.7 ps to skew.
+- Reply stage 3's select (``taken_q``) drives the multiplexers of its 513
+  data registers over a wire of 63.5 fF.

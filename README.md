@@ -21,23 +21,27 @@ failing test. The tile is
 routed to GDS with its views, and its sign-off run gives SIGNOFF PASS in
 every mode (run `tile-eco-7`: setup +17.0 ps at SS, hold +13.9 ps at FF,
 static drop 0.33%, DRC and LVS clean). The top stands on a 225.50 um spine
-and is routed to GDS (run `top-route-18`), with no timing repair after its
-clock tree: the route stage repairs only when global routing leaves no
-overflow, and it left 746, mostly at the south mouths of the microcode
-copies' pin channels and over the tile rows at the north and south pins;
-the ECO stage's detailed route stopped with DRT-1231 (a pin without an
-access point), so the final stage read the routed database unchanged.
-Seven detailed passes left 1,048 router violations, 869 of them at the M7
-port pins, which the floorplan drew twice the layer's width and now draws
-at it. Its sign-off run (every check but drc, and bench, coverage and
-mutants, which `make ci` runs) gives setup -526.8 ps at SS and hold
--51.9 ps at FF, 1,051 routing violations (40 shorts, no open), 23 shorts
-in the GDS, 1,506 pins over the slew limit
-and 105 clock pins over 60 ps at TT, while IR (the top's own limit), power,
-equivalence, the RTL match, gatesim, constraints and the port skew pass;
-flat static drop is 1.62% on VDD and 1.84% on VSS against 2.4%. On its
-netlists `make check-scan-top` passes, flat timing fails as sign-off's
-slack does, the R9 netlist run passes, and the R8 run has no result yet.
+and is routed to GDS with its ECO stage (run `top-route-19`): the detailed
+route of run `top-route-18`, repaired on its extracted routes (slew,
+setup by sizing, hold: 2,949 new or resized cells) with its M7 port pins
+narrowed to the layer's width, and routed again in three detailed passes.
+Those leave 1,821 router violations (614 shorts) and one open net; a
+fourth pass reached 651 before the router stopped with DRT-0206 in that
+run. Its sign-off run (every check but routing, clocks, sdc, constrained,
+exceptions, drc, and bench, coverage and mutants, which `make ci` runs)
+gives setup -150.8 ps at SS (279 endpoints) and hold -18.2 ps at FF (9
+endpoints), where run `top-route-18` without repair gave -526.8 ps and
+-51.9 ps; 294 pins over the slew limit, 234 shorts and one open in the
+GDS, while equivalence, the RTL match, gatesim, crossings, power and the
+rest that ran pass. On the worst path the capturing clock arrives 139 ps
+before the launching one (the tree's skew is 219.5 ps at SS on the
+extracted routes), and a hold delay cell on the shared net of the lock
+bank's `update_side` adds 188 ps. The floorplan now
+draws the M7 pins at the layer's width, so a `make` of the top starts at
+its floorplan; no top has been routed from it yet. On the netlists of
+run `top-route-18` `make check-scan-top`, the R8 and the R9 netlist runs
+pass and flat timing fails as sign-off's slack does; flat static drop on
+run `top-route-19` is 1.40% on VDD and 1.84% on VSS against 2.4%.
 Open items
 stand in `signoff/pending`, and the table below gives each target against
 the latest measured figure and the run that made it.
@@ -50,17 +54,17 @@ the latest measured figure and the run that made it.
 | coverage of the top's RTL | 90% of lines and branches | 97.1% of lines, 96.6% of branches | `signoff run --only coverage` on the frozen RTL (commit `6c8b84f`) |
 | top cells at synthesis (own logic) | at most 1.5 x 36,000 | 49,215 by Yosys's count without buffers, flattened before mapping with the test controller and the IEEE 1687 network kept whole (the size check ran on 51,977 of `top-size-3`) | `top-place-8`, commit `2dbaa22` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
-| top setup slack at SS, placed, ideal clocks | -56 ps | +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair (reply stage 3's enable to its 513 data registers); -526.8 ps routed and extracted without repair (the test controller's `bist_run` to the reply queue SRAM through a hold delay cell) | `top-route-17`; `top-route-18` |
-| top hold slack at FF, placed | 0 ps | +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair (microcode copy 2's SRAM inputs); -51.9 ps routed and extracted without repair | `top-route-17`; `top-route-18` |
+| top setup slack at SS, placed, ideal clocks | -56 ps | +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints) | `top-route-17`; `top-route-18`; `top-route-19` |
+| top hold slack at FF, placed | 0 ps | +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair; -51.9 ps routed and extracted without repair; -18.2 ps after the ECO stage (9 endpoints at the reply queue SRAM's write data) | `top-route-17`; `top-route-18`; `top-route-19` |
 | spine tracks at SRAM columns (R11) | no overflow | 785 overflow at the global route after the clock tree, 340 gcells in the spine (mouths of the microcode pin channels) and 242 over the tile rows at the north and south pins; 650 at placement, one horizontal-overflow gcell over the SRAMs; routed in detail to 1,048 violations, 869 of them at the M7 port pins | `top-route-17`; `top-place-8`; `top-route-18` |
 | top outline | rectangle, about 400 x 240 um | 400.24 x 432.86 um, spine 225.50 um, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 16.43) um | `top-route-8` (placed) |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
-| SLVT cells per level | at most 25% | top 0.6% (445 of 80,351 cells) routed, tile 1.3% | `check-vt-top` on `top-route-18`, `tile-eco-7` |
+| SLVT cells per level | at most 25% | top 0.6% (445 of 80,351 cells) routed, 1.5% (1,251 of 82,383) after the ECO stage; tile 1.3% | `check-vt-top` on `top-route-18`, `top-route-19`, `tile-eco-7` |
 | static IR drop, tile, power virus | at most 0.5% | 0.33% | `tile-eco-7` |
-| flat static IR drop, power virus | at most 2.4% | VDD 1.62%, VSS 1.84% (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-18` |
+| flat static IR drop, power virus | at most 2.4% | VDD 1.40%, VSS 1.84% (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-19` |
 | tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 26 checks (setup +17.0 ps at SS, hold +13.9 ps at FF, slew, DRC, LVS, IR 0.33%, power 14.11 mW, clock skew 31.6 ps, gatesim, mutants 26 of 30 and 17 of 20) | `tile-eco-7`, commit `851004a` |
-| static IR drop, top, power virus | at most 1.9% | VDD 1.62%, VSS 1.84% | `top-route-18` |
-| top sign-off, every mode | SIGNOFF PASS | SIGNOFF FAIL on the routed top, every check but drc, bench, coverage and mutants: 16 pass (equiv 6 of 6, rtl, structure, placement, grid, macros, power 218.23 mW, IR, corners, parasitics, sdc, constrained, exceptions, levels among them), gatesim passes every run including `test=lsib`; slack (setup -526.8 ps, hold -51.9 ps), slew (1,506 pins) and clock pin slew (105 pins), routing (1,051) and LVS (23 shorts) fail; crossings failed on a stale entry (passes 10 of 10 without it), goals and record need the bench and a recorded run; DRC not run (a fifth of the die's 10 um windows, about 350, at some hours) | `top-route-18` |
+| static IR drop, top, power virus | at most 1.9% | VDD 1.40%, VSS 1.84% | `top-route-19` |
+| top sign-off, every mode | SIGNOFF PASS | SIGNOFF FAIL on the routed top after its ECO stage, every check but routing, clocks, sdc, constrained, exceptions, drc, bench, coverage and mutants: 15 pass (equiv 6 of 6, rtl, gatesim 20 of 20, structure, crossings 10 of 10, placement, grid, macros, power 218.13 mW, IR, corners, size, levels among them); slack (setup -150.8 ps, hold -18.2 ps), slew (294 pins) and LVS (234 shorts, 1 open) are open, parasitics fails on the open net; in run `top-route-18` routing (1,051) and clock pin slew (105 pins) failed and sdc, constrained and exceptions passed; DRC not run (a fifth of the die's 10 um windows, about 344, at some hours) | `top-route-19`; `top-route-18` |
 
 Figures marked as estimates rest on the SRAMs' typical-only views and on
 the stated SRAM power estimate.
