@@ -733,7 +733,30 @@ here works on the worst fifth of the failing endpoints (``-repair_tns
 from a parasitics file are sized against but not buffered again
 (RSZ-0075), so setup repair gains what sizing gives: in run
 ``top-route-18`` the slew repair (393 buffers, 227 resized cells) took
-setup from -526.8 to -140.8 ps, and setup repair then reached -138.2 ps. The touched nets get their guides from a full
+setup from -526.8 to -140.8 ps, and setup repair then reached -138.2 ps.
+That run (``top-route-19``) left 294 pins over the slew limit at
+sign-off, and wires of 100 to 220 ps on the spine's nets to the far tiles
+in its worst paths. The stage now takes each net still over a slew or
+capacitance limit after that repair and repairs it again on a placement
+estimate of its wire, buffered at half the length that the resizer takes
+for a wire of least delay (75.5 um), since a routed net can be twice its
+estimate. From there on, every net that the repair has split or made is
+timed on its placement estimate, in a parasitics file per corner that
+joins those nets' estimates to the extracted parasitics of the rest
+(``flow/lib/spef_merge.py``); read back alone, the extracted file gave a
+split net its whole old wire, with a thousand warnings of pins not on the
+net and 467 slew violations. Hold repair weighs a delay cell at the hold
+corner, where a cell of 60 ps is about 185 ps at the slow corner; in run
+``top-route-19``, 95 of the 279 endpoints that failed setup at sign-off
+had such a cell in their path and would have passed without it. Each hold
+cell of the stage whose output then fails setup is made the smallest
+delay cell that keeps hold met there with a third of the hold margin.
+Tried on the routed database of ``top-route-18`` before run
+``top-route-20``, the repaired top's estimate read setup -18.4 ps (total
+-116.8 ps), hold +5.7 ps and no slew or capacitance violation, where the
+stage of run ``top-route-19`` read -138.2 ps (total -10,646.3 ps) with 450
+slew and 3 capacitance violations (307 nets repaired again, 10 hold cells
+made smaller). Sign-off, on the extracted routes, is the judge. The touched nets get their guides from a full
 global route: an incremental route from the saved guides would also search
 the nets near every overflowing gcell, as in the route stage. The stage
 also narrows any M7 port pin wider than the layer's 0.032 um and routes

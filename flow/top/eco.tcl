@@ -9,6 +9,38 @@ proc read_corners {corners} {
   read_flow_corners [concat $corners typical]
 }
 open_stage $out_dir/route.odb
+
+# signal nets of the pins over the slew or capacitance limit, from a
+# violator report written to the given file; a name that the report gives
+# and the netlist can't find is counted in the log
+proc drv_nets {file} {
+  report_check_types -violators -max_slew -max_capacitance > $file
+  set stream [open $file r]
+  set nets [dict create]
+  set lost 0
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+    }
+    if {[llength $net] != 1} {
+      incr lost
+      continue
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  close $stream
+  puts "eco: [dict size $nets] nets in $file, $lost names not found"
+  return [dict values $nets]
+}
 file delete -force $out_dir/eco.odb $out_dir/eco_groute.odb
 
 # A net that has the name of an instance is renamed, since a SPEF reader
@@ -104,13 +136,114 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
+set route_nets [dict create]
+foreach net [$block getNets] {
+  dict set route_nets [$net getName] 1
+}
 remove_fillers
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# long wires
+# A wire read from a parasitics file is not buffered again (RSZ-0075), so in
+# run top-route-19 the repair above left 294 pins over the slew limit (up to
+# 906 ps) and wires of 100 to 220 ps on the spine's nets to the far tiles
+# (u_tile_6/issue_payload[4] with 659 ps of slew at the pin), and those wires
+# stood in the worst setup paths. Each net still over a limit is repaired
+# again on a placement estimate of its wire, where the repair may buffer it.
+# A routed net can be twice its estimate, so these nets are buffered at half
+# the length that the repair would take for a wire of least delay.
+set long_nets [drv_nets $report_dir/eco_long_wires.drv.rpt]
+puts "eco: [llength $long_nets] nets over the slew or capacitance limit on the extracted routes"
+estimate_parasitics -placement
+set long_length [expr {[rsz::find_max_wire_length] / 2.0}]
+puts [format "eco: long nets buffered at %.1f um" [expr {$long_length * 1e6}]]
+foreach net $long_nets {
+  rsz::repair_net_cmd $net $long_length $eco_slew_margin $eco_cap_margin
+}
+
+# parasitics of the repaired nets
+# A net that the repair has split or made has no extracted wire of its own
+# (read back, the file gave a split net its old wire, with 1,000 warnings of
+# pins not on the net, and 467 slew violations). Those nets are timed on
+# their placement estimate from here on, in a file that joins it to the
+# extracted parasitics of every other net.
+set changed [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $route_nets [$net getName]]} {
+    dict set changed [$net getName] 1
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![dict exists $masters [[$iterm getInst] getName]]} {
+      dict set changed [$net getName] 1
+      break
+    }
+  }
+}
+foreach net $long_nets {
+  dict set changed [[sta::sta_to_db_net $net] getName] 1
+}
+# The estimate is written one file a corner (eco_estimate_slow.spef and so on).
+estimate_parasitics -placement -spef_file $out_dir/eco_estimate.spef
+set stream [open $out_dir/eco_changed_nets.txt w]
+puts $stream [join [dict keys $changed] "\n"]
+close $stream
+foreach corner {slow fast typical} {
+  puts [exec python3 $flow_lib/spef_merge.py $out_dir/route.spef $out_dir/eco_estimate_$corner.spef \
+    $out_dir/eco_changed_nets.txt $out_dir/eco_merged_$corner.spef]
+}
+puts "eco: [dict size $changed] nets timed on their placement estimate"
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $out_dir/eco_merged_$corner.spef
+}
+read_tree_constraints
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $out_dir/eco_merged_$corner.spef
+}
+
 repair_timing -setup -setup_margin 10 -skip_gate_cloning -repair_tns $eco_setup_tns_percent \
   -max_iterations $eco_setup_iterations -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# hold cells on failing setup paths
+# Hold repair weighs a cell's delay at the hold corner, and a cell of 60 ps
+# there is about 185 ps at the slow corner: in run top-route-19, 95 of the
+# 279 endpoints that failed setup at sign-off had such a cell in their path,
+# and each would have passed without it. Every hold cell of this stage whose
+# output fails setup is made the smallest delay cell that keeps hold met
+# there with a third of the hold margin, or is left as it is.
+set hold_floor [expr {$hold_margin / 3.0}]
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]] && [string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    lappend hold_cells $inst
+  }
+}
+set resized 0
+set failing 0
+foreach inst $hold_cells {
+  set pin [get_pins [$inst getName]/Y]
+  if {[get_property $pin slack_max] >= 0} {
+    continue
+  }
+  incr failing
+  set original [[$inst getMaster] getName]
+  regexp {^HB([1-4])xp67_ASAP7_75t_(.*)$} $original -> size flavour
+  for {set smaller 1} {$smaller < $size} {incr smaller} {
+    replace_cell [$inst getName] HB${smaller}xp67_ASAP7_75t_$flavour
+    if {[get_property $pin slack_min] >= $hold_floor} {
+      incr resized
+      break
+    }
+    replace_cell [$inst getName] $original
+  }
+}
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+puts "eco: [llength $hold_cells] hold cells, $failing on failing setup paths, $resized made smaller"
 report_stage eco_repaired
 
 set changed {}
