@@ -129,7 +129,7 @@ top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb
 
 $(TOP_DIR)/eco.key: $(TOP_DIR)/route.odb FORCE
-	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/eco.tcl flow/top/eco_route.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES))
+	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/top/eco.tcl flow/top/eco_route.tcl flow/lib/spef_merge.py flow/lib/tree.tcl $(TILE_VIEW_FILES))
 
 # The repair session writes eco_groute.odb unless nothing needed repair; the
 # route session then runs until it routes, at most four times, each time with
