@@ -176,6 +176,99 @@ and mutants run in ``make ci`` on the same RTL.
   R9 netlist runs (those passed on ``top-route-18``'s, and R8 there took
   2 h 43 min).
 
+The checks left out, run later
+------------------------------
+
+``signoff run signoff/dispatch_top.toml -D top_dir=build/top19 --out
+build/signoff/top_route19_rest -j 4 --only
+routing,clocks,sdc,constrained,exceptions`` on the same files, 65 minutes
+at four jobs beside the route stage of run ``top-route-20``; not recorded
+with ``--record``:
+
+.. code-block:: text
+
+   OPEN  routing      2 of 34 items passed, 3069 s
+   PASS  exceptions   3 of 3 items passed, 3897 s
+   OPEN  clocks       30 of 33 items passed, 3898 s
+   PASS  constrained  26 of 26 items passed, 3898 s
+   PASS  sdc          31 of 31 items passed, 3902 s
+   SIGNOFF PARTIAL dispatch_top (not signed off): 3 passed; open: routing, clocks; not run: ...
+
+- routing: 1,840 router violations in the database, and net ``_18884_``
+  open; the rules broken include end-of-line keep-out on M2 (217), M3
+  (71), M4 (100), M5 (30) and M6 (15) and cut spacing on V3 to V6 (52, 36,
+  143, 55). Total wire 2,354,990 um, 1,189,043 vias.
+- clocks: clock pin slew 71.3 ps at TT against 60 ps on 105 of 13,241
+  clock pins (worst ``u_reply_stage_3.down_data[149]``), in every mode;
+  latency 795.1 ps at SS, skew 219.5 ps, port skew 49.6 ps.
+- sdc, constrained and exceptions pass (18 exceptions over 1,264
+  endpoints, 116,536 timed endpoints).
+- drc was not run.
+
+The failing setup endpoints, read again
+---------------------------------------
+
+An STA session on this run's final database and extraction (slow corner,
+every endpoint below zero, one path each) splits the 279 failing
+endpoints so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - endpoints
+     - worst ps
+     - hold cell in the path
+   * - lock banks' ``update_side``
+     - 47
+     - -150.8
+     - all, 185.3 ps on average
+   * - ``u_test_ctrl.bist_run``
+     - 79
+     - -98.4
+     - 38 of them, 168.0 ps on average
+   * - ``u_test_ctrl.test_mode_seen``
+     - 92
+     - -111.6
+     - none
+   * - dispatcher's ``issue_payload``
+     - 49
+     - -47.0
+     - none
+   * - others (``busy``, ports)
+     - 12
+     - -66.3
+     - 10 of them
+
+All 95 endpoints with a hold cell in their path would pass without it.
+The paths without one end at far tiles' inputs and SRAM inputs over wires
+that the repair could not buffer again: on ``u_tile_6/issue_payload[4]``
+the last net has 659 ps of slew and 220.7 ps of wire delay. The ECO stage
+of run ``top-route-20`` answers both (``doc/flow.rst``, ECO).
+
+The clock tree, read again
+--------------------------
+
+Register clock latencies at SS, on the tree's placement estimate (clock
+stage of ``top-route-17``) and on this run's extraction:
+
+- estimate: 747.7 to 895.0 ps, mean 787.9 ps; 1,512 registers arrive
+  after 830 ps, 1,440 of them the scoreboard's ``payload_q``, all behind
+  one branch (``delaybuf_212_core_clk``) that no earlier register shares,
+  about 65 ps after the mean. The tree builder's balancing left them
+  late, and the flow's gate balancing only delays early branches.
+- extracted: 739.4 to 958.8 ps, mean 795.1 ps; routing moved latencies
+  by -18.6 to +95.5 ps (7.2 ps on average), most at the die's west edge
+  (+38.9 to +81.9 ps on average in the 50 um columns there).
+- In the worst path the launching clock arrives at 855.9 ps and the
+  capturing one at 716.9 ps with the 5% derates; without them, about 815
+  and 755 ps. Of its 139 ps of skew about 80 ps is the derate on the
+  roughly 750 ps of clock path that the two registers do not share: the
+  tree splits at the clock port's second buffer, and each branch carries
+  its own line of delay buffers (26 of them on the capturing branch)
+  that balances the top's registers against the tiles' pins plus the
+  tiles' own insertion delay (335.5 ps at SS).
+
 Next
 ----
 
