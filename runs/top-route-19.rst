@@ -267,7 +267,8 @@ stage of ``top-route-17``) and on this run's extraction:
   tree splits at the clock port's second buffer, and each branch carries
   its own line of delay buffers (26 of them on the capturing branch)
   that balances the top's registers against the tiles' pins plus the
-  tiles' own insertion delay (335.5 ps at SS).
+  tiles' own insertion delay (284.1 to 335.2 ps at SS in the
+  tile's views).
 
 Next
 ----
