@@ -652,15 +652,33 @@ the edge. The floorplan spreads each bus evenly over its stretch on the M4
 and M6 tracks clear of the M6 straps, and stops if any port is left
 without a place.
 
-The clock stage builds ``core_clk``, ``ctl_clk`` and ``tck`` with the stock
-builder. The tiles are sinks of ``core_clk``, and the builder reads their
-insertion delay from the views (``min_clock_tree_path`` and
-``max_clock_tree_path``). Before the tree is built the SRAM clock pins come
-off the net, because the builder puts macros on a tree of their own. Each
-SRAM is then hung on a buffer of its own, of the size of the nearest
-ungated register leaf's buffer, driven from the net above that leaf. Three
-steps follow, each measured at the slow corner from the mean arrival of the
-top's registers:
+The clock stage builds the registers' trees of ``core_clk``, ``ctl_clk`` and
+``tck`` with the stock builder. Before the tree is built the SRAM and tile
+clock pins come off the net, because the builder puts macros on a tree of
+their own. Each SRAM is then hung on a buffer of its own, of the size of
+the nearest ungated register leaf's buffer, driven from the net above that
+leaf. The tiles get the trunk of the plan's clock section: from the port
+at the middle of the south edge to a root at the spine's middle, along the
+spine to a tap at each tile column, and from each tap through a leaf
+halfway to each of the column's two tile pins, every level a ``BUFx12f``
+buffer, the horizontal part just south of the SRAM row. Before this
+trunk the tiles were sinks of the builder, which read their insertion
+delay from the views and balanced the top's registers against each tile
+pin plus that delay with a line of delay buffers in every branch (26 on one
+branch); the registers arrived at 782 ps at SS, and the 5% derates on the
+branches that two registers do not share cost the worst setup path of run
+``top-route-19`` about 80 ps. Now one line of delay buffers at the top of
+the registers' tree, which every register shares, brings the register mean
+to the latest tile pin plus the middle of the tile's insertion delay. On
+the placement of run ``top-route-17`` (run ``top-clock-2``) the builder's
+registers arrived at 460.9 ps on average and the tile pins at up to 282.9
+ps, and six buffers of the line took 119 ps; after the clock stage the
+registers arrived at 555.1 to 642.7 ps (mean 587.9 ps, skew 87.6 ps), where
+the builder's tree of run ``top-route-17`` gave 147.3 ps of skew around a
+mean of 788 ps. The repair after the tree started from setup -92.5 ps and
+hold -60.5 ps (total -59,671 ps) instead of -138.8 ps and -89.1 ps
+(-109,893 ps), and the stage ended with 2,282 fewer cells. Then, each
+measured at the slow corner from the mean arrival of the top's registers:
 
 - ``ctl_clk`` is timed with ``core_clk`` but has a tree of 166 registers, so
   delay buffers (``BUFx2``) go in at its root until the two means agree

@@ -12,18 +12,30 @@ if {[llength $hold_buffers]} {
   remove_buffers {*}$hold_buffers
 }
 
-# sram clock pins
+# sram and tile clock pins
 # The tree builder puts macros on a tree of their own and clocks them well
 # before the registers, so the SRAM clock pins come off the net here and are
-# hung on the register tree once it is built.
+# hung on the register tree once it is built. The tiles' clock pins come off
+# too and get a trunk of their own (below). Given the tiles as sinks, the
+# builder balanced the top's registers against each tile pin plus the tile's
+# insertion delay with a line of delay buffers in every branch (26 of them
+# on one branch in run top-route-17), so that the registers arrived at 782 ps
+# at the slow corner, and the 5% derates on the long branches that two
+# registers do not share cost up to 80 ps of skew in the worst setup path of
+# run top-route-19.
 set sram_clocks {}
+set tile_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq "dispatch_tile"} {
+  if {![$master isBlock]} {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend sram_clocks [list $inst [[$pin getNet] getName]]
+  if {[$master getName] eq "dispatch_tile"} {
+    lappend tile_clocks $inst
+  } else {
+    lappend sram_clocks [list $inst [[$pin getNet] getName]]
+  }
   $pin disconnect
 }
 
@@ -107,14 +119,128 @@ read_tree_constraints
 estimate_parasitics -placement
 report_tree cts_built core_clk
 
-# ctl_clk against core_clk
-# ctl_clk is timed with core_clk, and its small tree arrived 190 ps ahead of
-# core_clk's in a trial tree, which cost thousands of hold buffers. Delay
-# buffers go in at its root until the two means agree within one buffer.
+# tile clock trunk
+# As the plan's clock section draws it: from the port at the middle of the
+# south edge to a root at the spine's middle, and along the spine to a tap at
+# each column, which feeds the two tile pins at the middle of the tiles'
+# spine edges through a leaf halfway to each pin. The trunk runs just south
+# of the SRAM row, and every level is a buffer of the builder's root cell.
+# a buffer for the given load pins at a place, and its input pin
+proc trunk_buffer {pins x y} {
+  global cts_root_buffer
+  insert_buffer -load_pins $pins -buffer_cell $cts_root_buffer -location [list $x $y] \
+    -buffer_name clktrunk -net_name clktrunk
+  set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+  return [get_pins [[$driver getInst] getName]/A]
+}
+set port_net [[$block findBTerm core_clk] getNet]
+set sram_low 1e9
+foreach entry $sram_clocks {
+  set sram_low [expr {min($sram_low, [[[lindex $entry 0] getBBox] yMin] / double($units))}]
+}
+set trunk_y [expr {$sram_low - 6.0}]
+set spine_low 1e9
+foreach inst $tile_clocks {
+  [$inst findITerm clk] connect $port_net
+  set spine_low [expr {min($spine_low, [lindex [pin_um [$inst findITerm clk]] 1])}]
+}
+estimate_parasitics -placement
+set taps [dict create]
+foreach inst $tile_clocks {
+  lassign [pin_um [$inst findITerm clk]] x y
+  dict lappend taps [format %.3f $x] [trunk_buffer [get_pins [$inst getName]/clk] $x [expr {($y + $trunk_y) / 2.0}]]
+}
+set columns {}
+dict for {x leaves} $taps {
+  lappend columns [list $x [trunk_buffer $leaves $x $trunk_y]]
+}
+set columns [lsort -real -index 0 $columns]
+set half [expr {[llength $columns] / 2}]
+set sides {}
+foreach part [list [lrange $columns 0 [expr {$half - 1}]] [lrange $columns $half end]] {
+  set x [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2.0}]
+  lappend sides [list $x [trunk_buffer [lmap entry $part {lindex $entry 1}] $x $trunk_y]]
+}
+set root [trunk_buffer [lmap entry $sides {lindex $entry 1}] \
+  [expr {([lindex $sides 0 0] + [lindex $sides end 0]) / 2.0}] $trunk_y]
+set port_box [[$block findBTerm core_clk] getBBox]
+set entry [trunk_buffer $root [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}] [expr {$spine_low + 2.0}]]
+set entry_inst [[sta::sta_to_db_pin $entry] getInst]
+detailed_placement
+estimate_parasitics -placement
+
+# register delay line
+# The registers' tree gets one line of delay buffers at its top, which every
+# register shares, until its register mean meets the latest tile pin plus
+# the middle of the tile's insertion delay. Each round inserts as many
+# buffers as the last round's delay a buffer says the gap needs, less a
+# fifth. In a trial on the placement of run top-route-17 the builder's
+# registers arrived at 492 ps and the tile pins at up to 282.9 ps, and the
+# line took 126.5 ps.
 proc register_mean {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   return [expr {1e12 * [dict get $means slow]}]
 }
+proc tile_insertion {lib} {
+  set stream [open $lib r]
+  set text [read $stream]
+  close $stream
+  set values {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "cts: no ${kind}_clock_tree_path in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+proc pin_arrival {name} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  return [expr {1e12 * [dict get $arrivals core_clk slow]}]
+}
+set tile_insertion [tile_insertion $tile_lib(slow)]
+proc register_gap {} {
+  global tile_clocks tile_insertion
+  set latest 0.0
+  foreach inst $tile_clocks {
+    set latest [expr {max($latest, [pin_arrival [$inst getName]/clk])}]
+  }
+  return [expr {$latest + $tile_insertion - [register_mean core_clk]}]
+}
+set step 0.0
+set count 1
+set gap [register_gap]
+for {set round 0} {$round < 16} {incr round} {
+  puts [format "register line: registers %.1f ps ahead of the tiles' registers" $gap]
+  if {$gap < max($step / 2.0, 5.0)} {
+    break
+  }
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $entry_inst} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_buffer -load_pins $loads -buffer_cell $cts_delay_buffer \
+      -location [pin_um [sta::sta_to_db_pin [lindex $loads 0]]] -buffer_name clkdelay_line -net_name clkdelay_line
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set last $gap
+  set gap [register_gap]
+  set step [expr {($last - $gap) / $count}]
+  puts [format "register line: %d buffers, %.1f ps a buffer" $count $step]
+  set count [expr {max(1, int(0.8 * $gap / max($step, 1.0)))}]
+}
+report_tree cts_trunk core_clk
+
+# ctl_clk against core_clk
+# ctl_clk is timed with core_clk, and its small tree arrived 190 ps ahead of
+# core_clk's in a trial tree, which cost thousands of hold buffers. Delay
+# buffers go in at its root until the two means agree within one buffer.
 set port_box [[$block findBTerm ctl_clk] getBBox]
 set port_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}] \
   [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $units + 2.0}]]
@@ -148,31 +274,10 @@ estimate_parasitics -placement
 report_tree cts_ctl ctl_clk
 
 # tile clock pins
-# The builder left the tiles' registers about 130 ps ahead of the top's
-# (their pins at 310 to 350 ps against a register mean of 718 ps at the slow
-# corner, with 282 to 338 ps inside the tile), which failed hold on every
-# tile output. Each tile pin gets delay buffers until the pin arrives at the
-# register mean less the middle of the tile's insertion delay.
-proc tile_insertion {lib} {
-  set stream [open $lib r]
-  set text [read $stream]
-  close $stream
-  set values {}
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "cts: no ${kind}_clock_tree_path in $lib"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-proc pin_arrival {name} {
-  sta::worst_slack_cmd max
-  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
-  return [expr {1e12 * [dict get $arrivals core_clk slow]}]
-}
-set tile_insertion [tile_insertion $tile_lib(slow)]
+# Each tile pin then gets delay buffers until it arrives at the register
+# mean less the middle of the tile's insertion delay. Before the trunk, the
+# builder left the tiles' registers about 130 ps ahead of the top's, which
+# failed hold on every tile output.
 for {set round 0} {$round < 4} {incr round} {
   set target [expr {[register_mean core_clk] - $tile_insertion}]
   set moved 0
