@@ -670,11 +670,11 @@ branches that two registers do not share cost the worst setup path of run
 ``top-route-19`` about 80 ps. Now one line of delay buffers at the top of
 the registers' tree, which every register shares, brings the register mean
 to the latest tile pin plus the middle of the tile's insertion delay. On
-the placement of run ``top-route-17`` (run ``top-clock-2``) the builder's
+the placement that run ``top-route-20`` routes (run ``top-clock-2``) the builder's
 registers arrived at 460.9 ps on average and the tile pins at up to 282.9
 ps, and six buffers of the line took 119 ps; after the clock stage the
 registers arrived at 555.1 to 642.7 ps (mean 587.9 ps, skew 87.6 ps), where
-the builder's tree of run ``top-route-17`` gave 147.3 ps of skew around a
+the builder's tree on the same placement gave 147.3 ps of skew around a
 mean of 788 ps. The repair after the tree started from setup -92.5 ps and
 hold -60.5 ps (total -59,671 ps) instead of -138.8 ps and -89.1 ps
 (-109,893 ps), and the stage ended with 2,282 fewer cells. Then, each

@@ -353,3 +353,13 @@ picture and the flat IR maps are run ``top-route-19``'s.
      - not run; 1,821 router violations
      - 82,383 cells
      - ``top-route-19.rst``
+   * - top-clock-2
+     - top
+     - clock stage with a trunk for the tile pins and one register delay line, on the placement that ``top-route-20`` routes
+     - -2.7 after the stage (-92.5 before repair)
+     - -4.3
+     - +12.6
+     - not routed
+     - not routed
+     - 78,037 cells; skew 87.6 ps at SS against 147.3 ps
+     - ``top-clock-2.rst``

@@ -174,9 +174,9 @@ estimate_parasitics -placement
 # register shares, until its register mean meets the latest tile pin plus
 # the middle of the tile's insertion delay. Each round inserts as many
 # buffers as the last round's delay a buffer says the gap needs, less a
-# fifth. In a trial on the placement of run top-route-17 the builder's
-# registers arrived at 492 ps and the tile pins at up to 282.9 ps, and the
-# line took 126.5 ps.
+# fifth. On the placement that run top-route-20 routes (run top-clock-2),
+# the builder's registers arrived at 460.9 ps on average and the tile pins
+# at up to 282.9 ps, and six buffers of the line took 119 ps.
 proc register_mean {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   return [expr {1e12 * [dict get $means slow]}]
