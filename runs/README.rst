@@ -7,7 +7,7 @@ clock tree, 5% OCV derates and the specification's uncertainty. Layout
 pictures: ``tile_place.png``, ``tile_final.png``, ``top_place.png`` and
 ``top_final.png``; flat IR maps of the routed top: ``top_flat_ir_VDD.png``
 and ``top_flat_ir_VSS.png``; overflow of the top's global route after the
-clock tree: ``top_congestion.png`` (run ``top-route-17``). The routed top
+clock tree: ``top_congestion.png`` (run ``top-route-20``). The routed top
 picture and the flat IR maps are run ``top-route-19``'s.
 
 .. list-table::
@@ -363,3 +363,13 @@ picture and the flat IR maps are run ``top-route-19``'s.
      - not routed
      - 78,037 cells; skew 87.6 ps at SS against 147.3 ps
      - ``top-clock-2.rst``
+   * - top-route-20
+     - top
+     - ``make`` from the floorplan with 0.032 um M7 pins through detailed route and the ECO stage's repair; ECO route stopped by DRT-1231 after two passes, retried
+     - -567.8 routed, extracted; -50.5 on the ECO stage's estimate
+     - -128,350; -1,080
+     - -153.2 routed; +6.1 on the estimate
+     - 749 at the global route; 1,952 at the ECO stage's
+     - not run; 641 router violations (12 on M7)
+     - 80,347 cells routed; 5,517 new or resized at the ECO stage
+     - ``top-route-20.rst``

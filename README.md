@@ -36,9 +36,20 @@ GDS, while equivalence, the RTL match, gatesim, crossings, power and the
 rest that ran pass. On the worst path the capturing clock arrives 139 ps
 before the launching one (the tree's skew is 219.5 ps at SS on the
 extracted routes), and a hold delay cell on the shared net of the lock
-bank's `update_side` adds 188 ps. The floorplan now
-draws the M7 pins at the layer's width, so a `make` of the top starts at
-its floorplan; no top has been routed from it yet. On the netlists of
+bank's `update_side` adds 188 ps. Run `top-route-20` made the top from
+the floorplan that draws the M7 pins at the layer's width: detailed
+routing left 641 violations (1,048 in `top-route-18`, 12 on M7 against
+869), and the ECO stage, which now buffers the long wires again on their
+placement estimate and times the nets it splits on that estimate, took
+the extracted setup of -567.8 ps to -50.5 ps on its estimate and hold
+from -153.2 ps to +6.1 ps; its detailed route stopped with DRT-1231
+after two passes and was being run again when that record was written,
+so the routed top's sign-off figures are still run `top-route-19`'s.
+The clock stage has since been given the plan's trunk for the tile pins
+and one shared delay line for the registers (run `top-clock-2`: skew
+87.6 ps against 147.3 ps on placement parasitics, latency 588 against 788
+ps), so a `make` of the top now starts at its clock stage, and no top has
+been routed from it yet. On the netlists of
 run `top-route-18` `make check-scan-top`, the R8 and the R9 netlist runs
 pass and flat timing fails as sign-off's slack does; flat static drop on
 run `top-route-19` is 1.40% on VDD and 1.84% on VSS against 2.4%.
@@ -54,9 +65,9 @@ the latest measured figure and the run that made it.
 | coverage of the top's RTL | 90% of lines and branches | 97.1% of lines, 96.6% of branches | `signoff run --only coverage` on the frozen RTL (commit `6c8b84f`) |
 | top cells at synthesis (own logic) | at most 1.5 x 36,000 | 49,215 by Yosys's count without buffers, flattened before mapping with the test controller and the IEEE 1687 network kept whole (the size check ran on 51,977 of `top-size-3`) | `top-place-8`, commit `2dbaa22` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
-| top setup slack at SS, placed, ideal clocks | -56 ps | +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints) | `top-route-17`; `top-route-18`; `top-route-19` |
-| top hold slack at FF, placed | 0 ps | +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair; -51.9 ps routed and extracted without repair; -18.2 ps after the ECO stage (9 endpoints at the reply queue SRAM's write data) | `top-route-17`; `top-route-18`; `top-route-19` |
-| spine tracks at SRAM columns (R11) | no overflow | 785 overflow at the global route after the clock tree, 340 gcells in the spine (mouths of the microcode pin channels) and 242 over the tile rows at the north and south pins; 650 at placement, one horizontal-overflow gcell over the SRAMs; routed in detail to 1,048 violations, 869 of them at the M7 port pins | `top-route-17`; `top-place-8`; `top-route-18` |
+| top setup slack at SS, placed, ideal clocks | -56 ps | +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints); -567.8 ps routed and extracted from the floorplan with 0.032 um pins, -50.5 ps on the ECO stage's estimate before its route; with the trunk clock stage -2.7 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
+| top hold slack at FF, placed | 0 ps | +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair; -51.9 ps routed and extracted without repair; -18.2 ps after the ECO stage (9 endpoints at the reply queue SRAM's write data); -153.2 ps routed and extracted from the floorplan with 0.032 um pins (microcode copy 2's SRAM, its clock 170 ps late), +6.1 ps on the ECO stage's estimate; with the trunk clock stage +12.6 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
+| spine tracks at SRAM columns (R11) | no overflow | 749 overflow at the global route after the clock tree and its repeaters, 244 and 169 at the south mouths of the microcode channels (x 80 to 120 and 280 to 320 um), the rest mostly along the north and south die edges; routed in detail to 641 violations, 481 of them over the tile rows where port nets meet the tiles' M5 and M6 obstructions; 650 at placement, one horizontal-overflow gcell over the SRAMs | `top-route-20`; `top-place-8` |
 | top outline | rectangle, about 400 x 240 um | 400.24 x 432.86 um, spine 225.50 um, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 16.43) um | `top-route-8` (placed) |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
 | SLVT cells per level | at most 25% | top 0.6% (445 of 80,351 cells) routed, 1.5% (1,251 of 82,383) after the ECO stage; tile 1.3% | `check-vt-top` on `top-route-18`, `top-route-19`, `tile-eco-7` |
