@@ -7,8 +7,8 @@ placement, clock tree and route stages of that commit (the files of these
 stages are the same up to commit ``2765cd3``), the detailed route of the
 same commit, and the ECO stage of commit ``d38db63``. The clock stage
 changed afterwards (run ``top-clock-2``, commit ``1df8a12``), so the ECO
-and later stages were made with ``make -o build/top/route.odb``, which
-keeps the routed database of this run. The placement and clock tree
+stage was made with ``make -o build/top/route.odb``, which keeps the
+routed database of this run. The placement and clock tree
 repeat run ``top-route-17``'s (80,319 cells after the tree, skew 147.3 ps
 at SS on placement parasitics).
 
@@ -107,7 +107,7 @@ The hold misses came from the SRAMs' clocks. The worst, into microcode
 copy 2's SRAM (``u_fetch_2.u_sram.u_macro/addr_in[0]``), had its capturing
 clock at 683.9 ps at FF against 461.3 ps at the launching register (mean
 of the registers 510.9 ps): the SRAM's clock net, hung on a register leaf
-at the clock stage, came out of the route 170 ps late; its inputs'
+at the clock stage, came out of the route about 170 ps late; its inputs'
 delay cells went in at that SRAM's pins, in the channel where the stage's
 global route overflowed most (their number there was not counted).
 
@@ -140,10 +140,10 @@ Next
 - Route the top from the clock stage of commit ``1df8a12`` (the trunk of
   run ``top-clock-2``), which ``make`` now starts from.
 - The SRAMs' clock nets: microcode copy 2's SRAM clock came out of the
-  route 170 ps late at FF and drew delay cells into the channel where the
-  ECO stage's global route overflowed most. Route the SRAM clock nets on the upper clock layers
-  or give their buffers a place clear of the channel, and check their
-  latency after global routing.
+  route about 170 ps late at FF and drew delay cells into the channel
+  where the ECO stage's global route overflowed most. Route the SRAM
+  clock nets on the upper clock layers or give their buffers a place
+  clear of the channel, and check their latency after global routing.
 - The die edges: the tiles reach the north and south edges, so port nets
   leave their M7 pins above the tiles' M5 and M6 obstructions (481 of the
   641 router violations lie over the tile rows). A band between the tile
