@@ -203,7 +203,20 @@ with ``--record``:
   latency 795.1 ps at SS, skew 219.5 ps, port skew 49.6 ps.
 - sdc, constrained and exceptions pass (18 exceptions over 1,264
   endpoints, 116,536 timed endpoints).
-- drc was not run.
+- drc, run afterwards on its own (``signoff run signoff/dispatch_top.toml
+  -D top_dir=build/top19 --out build/signoff/top19_drc --only drc``, 28
+  minutes beside the clock stage of run ``top-route-21``): FAIL, 90
+  markers in 8 judged rules on the 361 of the die's 1,804 windows that the
+  deck ran on (default seed). M4.S.2 20, V5.S.1-2-3 19, V6.S.1-2-3 18,
+  M5.S.2 10, M4.AUX.3 (M4 bends) 8, V4.S.1-2-3 7, M4.S.1 6, M6.S.2 2, all in
+  the spine (whether each lies at one of the router's violations was not
+  read);
+  606,674 markers in 17 rules that stock blocks break too are not judged.
+  The SRAMs are black boxes taken as their LEF pins.
+
+  .. code-block:: text
+
+     FAIL  drc          3 of 11 items passed, 1677 s
 
 The failing setup endpoints, read again
 ---------------------------------------
