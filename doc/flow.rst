@@ -710,7 +710,14 @@ The route stage (``flow/top/route.tcl``) follows the tile's, with M8 given
 to global routing at no capacity and the detailed router held to M7 by
 ``set_routing_layers``. The clock tree's non-default rules are taken off
 first, because the global router otherwise drops them one net at a time
-under congestion and starts its rounds again each time. Global routing
+under congestion and starts its rounds again each time. Each tile row is
+then blocked on M1 to M6 from the die's edge to 1 um short of its spine
+edge: the tile's own obstructions stop 0.48 um short of the die's edge and
+leave 0.2 um gaps between tiles, and in run ``top-route-20`` the routers
+used that band for the port nets leaving their M7 pins (412 of the detailed
+router's 641 violations lay within 0.6 um of the die's edge, and 57 more
+were M6 wires over the tiles, most beside the gaps),
+so these nets now keep to M7 over the tiles. Global routing
 runs ten rounds against congestion (two left 7,034 overflows on the spine
 of 175.50 um, ten left 1,091 in run ``top-route-10``). Slew, setup and hold
 are then repaired on global route parasitics, each repair followed by an
@@ -742,7 +749,16 @@ at most 20 passes. The ECO stage (``flow/top/eco.tcl``) reads the extracted
 routes at the slow, fast and typical corners, because sign-off also times
 hold at the typical corner, where the derates on the longer clock paths
 left scan paths 46 ps short in the first routed pass. When setup, hold,
-slew or capacitance is missed, it repairs slew, capacitance, setup (by
+slew or capacitance is missed, it first gives every clock wire slower than
+30 ps at SS on the extracted routes, and every register clock pin over
+60 ps of slew, a repeater, by the route stage's test: the detailed router
+can lengthen a clock wire that the global route kept short, and in run
+``top-route-20`` the wire from the register tree to the buffer of
+microcode copy 2's SRAM clock (69.8 fF) took 184 ps at FF with that
+buffer, which put the SRAM's clock about 170 ps after the registers that
+feed it. On that run's extracted routes the test finds 20 drivers and the
+stage inserts 21 repeaters, among them on the wires to four SRAM clock
+buffers. It then repairs slew, capacitance, setup (by
 sizing and buffering, since the route stage repairs nothing while overflow
 is left) and hold, legalizes only new and resized cells, and routes the
 touched nets again. While the route stage repairs nothing, setup repair

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../lib/stage.tcl
 source $flow_lib/tree.tcl
+source $block_dir/clock_repair.tcl
 
 # Sign-off also times hold at the typical corner, where the derates on the
 # longer clock paths left scan paths 46 ps short in the first routed pass, so
@@ -141,6 +142,25 @@ foreach net [$block getNets] {
   dict set route_nets [$net getName] 1
 }
 remove_fillers
+
+# slow clock wires
+# The route stage gives every clock wire slower than 30 ps at SS on its global
+# route a repeater, but the detailed router can lengthen a wire that the
+# global route kept short: in run top-route-20 the wire from the register
+# tree to the buffer of microcode copy 2's SRAM clock (69.8 fF) took 184 ps
+# at FF with its buffer on the extracted routes, and put that SRAM's clock
+# about 170 ps after the registers feeding it (hold -153.2 ps), whose delay
+# cells then went into the congested channel at its pins. Every clock wire
+# over that limit on the extracted routes, and every register clock pin over
+# 60 ps of slew, gets a repeater here, the same test as the route stage's,
+# ahead of the repair, which then sees the clock that will be routed.
+set slow_wires [slow_clock_wires core_clk 30.0 60.0]
+set repeaters 0
+if {[dict size $slow_wires]} {
+  set repeaters [repeat_clock_wires $slow_wires BUFx12f_ASAP7_75t_L 25.0]
+}
+puts "eco: [dict size $slow_wires] clock drivers with slow wires, $repeaters clock repeaters"
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # long wires

@@ -21,6 +21,54 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "route: non-default rule taken off $ndr_nets nets"
+
+# routing blockages over the tile rows
+# The tile's obstructions on M1 to M6 stop 0.48 um short of its outer edge,
+# which is the die's edge, and leave 0.2 um gaps at its sides. In run
+# top-route-20 the routers used that band for the port nets that leave their
+# M7 pins there: 412 of the detailed router's 641 violations lay within
+# 0.6 um of the die's edge (M6 spacing and M5 shorts against the tiles'
+# obstructions) and 57 more were M6 wires over the tiles, most beside the
+# gaps between them. Each tile row is blocked on M1 to M6
+# from the die's edge to 1 um short of its spine edge, where the tiles' pins
+# reach 0.2 um in, so the port nets keep to M7 over the tiles.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_tile_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set north [expr {[$inst getOrient] eq "R0"}]
+  if {[dict exists $rows $north]} {
+    lassign [dict get $rows $north] x0 y0 x1 y1
+    dict set rows $north [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set rows $north [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set margin [expr {round(1.0 * $units)}]
+set blockages 0
+dict for {north box} $rows {
+  lassign $box x0 y0 x1 y1
+  if {$north} {
+    set y0 [expr {$y0 + $margin}]
+  } else {
+    set y1 [expr {$y1 - $margin}]
+  }
+  foreach name {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1
+    incr blockages
+  }
+  puts [format "route: tile row blocked on M1-M6 at (%.3f %.3f) (%.3f %.3f) um" \
+    [expr {$x0 / double($units)}] [expr {$y0 / double($units)}] [expr {$x1 / double($units)}] [expr {$y1 / double($units)}]]
+}
+if {$blockages != 12} {
+  error "route: expected two tile rows, blocked $blockages layer rectangles"
+}
 foreach {layer adjustment} $groute_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
