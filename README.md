@@ -27,12 +27,12 @@ setup by sizing, hold: 2,949 new or resized cells) with its M7 port pins
 narrowed to the layer's width, and routed again in three detailed passes.
 Those leave 1,821 router violations (614 shorts) and one open net; a
 fourth pass reached 651 before the router stopped with DRT-0206 in that
-run. Its sign-off runs (every check but drc, and bench, coverage and
-mutants, which `make ci` runs) give setup -150.8 ps at SS (279 endpoints)
+run. Its sign-off runs (every check, drc in a run of its own, but bench,
+coverage and mutants, which `make ci` runs) give setup -150.8 ps at SS (279 endpoints)
 and hold -18.2 ps at FF (9 endpoints), where run `top-route-18` without
 repair gave -526.8 ps and -51.9 ps; 294 pins over the slew limit, 234
-shorts and one open in the GDS, 1,840 routing violations and 105 clock
-pins over the slew limit at TT, while equivalence, the RTL match,
+shorts and one open in the GDS, 1,840 routing violations, 90 DRC markers
+in the spine and 105 clock pins over the slew limit at TT, while equivalence, the RTL match,
 gatesim, crossings, power, sdc, constrained, exceptions and the rest
 pass. On the worst path the capturing clock arrives 139 ps
 before the launching one (the tree's skew is 219.5 ps at SS on the
@@ -76,7 +76,7 @@ the latest measured figure and the run that made it.
 | flat static IR drop, power virus | at most 2.4% | VDD 1.40%, VSS 1.84% (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-19` |
 | tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 26 checks (setup +17.0 ps at SS, hold +13.9 ps at FF, slew, DRC, LVS, IR 0.33%, power 14.11 mW, clock skew 31.6 ps, gatesim, mutants 26 of 30 and 17 of 20) | `tile-eco-7`, commit `851004a` |
 | static IR drop, top, power virus | at most 1.9% | VDD 1.40%, VSS 1.84% | `top-route-19` |
-| top sign-off, every mode | SIGNOFF PASS | SIGNOFF FAIL on the routed top after its ECO stage, every check but drc, bench, coverage and mutants, in two runs: 18 pass (equiv 6 of 6, rtl, gatesim 20 of 20, structure, crossings 10 of 10, placement, grid, macros, power 218.13 mW, IR, corners, size, levels, sdc, constrained and exceptions among them); slack (setup -150.8 ps, hold -18.2 ps), slew (294 pins), LVS (234 shorts, 1 open), routing (1,840 violations, 1 open) and clock pin slew (71.3 ps at TT on 105 pins) are open, parasitics fails on the open net; DRC not run (a fifth of the die's 10 um windows, about 361, at some hours) | `top-route-19` |
+| top sign-off, every mode | SIGNOFF PASS | SIGNOFF FAIL on the routed top after its ECO stage, every check but drc, bench, coverage and mutants, in two runs: 18 pass (equiv 6 of 6, rtl, gatesim 20 of 20, structure, crossings 10 of 10, placement, grid, macros, power 218.13 mW, IR, corners, size, levels, sdc, constrained and exceptions among them); slack (setup -150.8 ps, hold -18.2 ps), slew (294 pins), LVS (234 shorts, 1 open), routing (1,840 violations, 1 open) and clock pin slew (71.3 ps at TT on 105 pins) are open, parasitics fails on the open net; DRC, run on its own afterwards on 361 of the die's 1,804 windows (28 minutes), fails with 90 markers in 8 rules, all in the spine | `top-route-19` |
 
 Figures marked as estimates rest on the SRAMs' typical-only views and on
 the stated SRAM power estimate.
