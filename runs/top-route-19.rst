@@ -218,6 +218,26 @@ with ``--record``:
 
      FAIL  drc          3 of 11 items passed, 1677 s
 
+Netlist checks on this run's netlists
+-------------------------------------
+
+The top's final netlist of this run (``build/top19/final.v``) with the
+tile's final netlist, in a folder of their own (``NETCHECK=build/netcheck19``),
+beside the clock and route stages of run ``top-route-21``:
+
+- ``make check-scan-top``: ``SCAN SHIFT PASS``; 56,563 scan flip-flops,
+  all on the 16 chains; 88 unscanned flip-flops in ``u_test_ctrl`` and 513
+  in ``u_ijtag_network``, as listed; every chain as expected over 3,640
+  shift cycles with the mask off and on; the planted fault found
+  (``FAIL unscanned: pin D of u_test_ctrl.pin_reset_stage2$_DFF_P_ reads
+  scan flip-flop u_reply_stage_2.down_data[34]$_DFF_P_``).
+- ``make check-r9``: ``R9 NETLIST PASS`` (about 60 minutes). The IEEE 1687
+  path is 3 bits after reset, 163 with the locking SIB open and after a
+  wrong key, 3 with the key after the wrong key, after ``tck_rst_n``, a
+  scan shift, ``ctl_rst_n`` and the trap bit, and 83 with the key after
+  ``core_rst_n``, as on ``top-route-18``'s netlists; no port in test mode
+  holds a table or decoy word.
+
 The failing setup endpoints, read again
 ---------------------------------------
 
