@@ -55,4 +55,95 @@ free; that reading is not checked.
 Detailed route
 --------------
 
-Twelve threads, from 16:41.
+Twelve threads, 1 h 15 min (16:46 to 18:01), up to 35.9 GB, seven passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - minutes
+     - ``top-route-20``
+   * - 0
+     - 48,494
+     - 27.2
+     - 47,055
+   * - 1
+     - 14,769
+     - 25.6
+     - 13,044
+   * - 2
+     - 12,093
+     - 9.7
+     - 11,367
+   * - 3
+     - 2,159
+     - 6.7
+     - 1,585
+   * - 4
+     - 1,310
+     - 2.7
+     - 895
+   * - 5
+     - 1,223
+     - 1.5
+     - 796
+   * - 6
+     - 1,132
+     - 1.4
+     - 641
+
+Of the 1,132 violations left, 76 lie in the spine (``top-route-20``: 160)
+and 1,056 over the tile rows (481): 669 in the north row and 387 in the
+south, nearly all 2 to 4 um from the die's edge, on 188 port nets; 689 are
+M6 shorts. Their other party is the new routing blockage (351), a tile's
+obstruction (342), a supply strap (246) or another port net (117).
+
+The global route put them there. Its guides take many port nets from the
+M7 pin sideways along the edge before they turn down M7 over the tile:
+``mem_req_addr[6]``, whose pin is at x 204.56 um, runs on M6 in the
+gcell row at the die's edge 10 um west to x 193.8 um, down M7 to the
+spine, and on M6 back east to x 200 um; ``mem_rsp_data[78]`` and
+``mem_req_wdata[104]`` move one or two gcells; ``lock_key[54]`` goes
+straight down. The M7 column at ``mem_req_addr[6]``'s pin holds no
+strap (the nearest, VDD, ends at x 203.35 um). With no horizontal
+capacity over the tile rows, each such move is an overflow of one in the
+global route (the 641 above) and a short in the detailed route, where in
+``top-route-20`` the 0.48 um band gave the moves room on the global
+router's count and the detailed router then broke the spacing to the
+tiles' obstructions there. Why the global router moves these nets sideways
+at the pin's end rather than in the spine was not found; vertical capacity
+over the tile rows did not overflow. Total wire 2,364,154 um, 1,140,314
+vias.
+
+ECO stage
+---------
+
+The ECO stage of commit ``b79624a`` at twelve threads, 15 minutes for the
+repair session (18:01 to 18:16):
+
+- on the extracted routes: setup -426.0 ps at SS (total -52,701.1 ps;
+  ``top-route-20``: -567.8 ps), hold -53.0 ps at FF (-153.2 ps), 1,498
+  slew and capacitance violations (1,481); register latency 569.4 to
+  712.9 ps at SS, skew 143.6 ps (757.4 to 988.0 ps, 230.6 ps); no M7 pin
+  to narrow;
+- slow clock wires on the extracted routes: 9 drivers, 9 clock repeaters
+  (the stage's new step);
+- slew and capacitance repair on the extracted routes (844 slew and 19
+  capacitance misses): 385 buffers in 800 nets, 206 cells resized; the 282
+  nets still over a limit repaired again on their placement estimate at
+  75.5 um (541 buffers in 171 nets);
+- 1,550 split or new nets timed on their placement estimate from there on;
+- setup repair: -31.0 ps (total -35.6 ps, 12 endpoints, worst at
+  ``u_tile_0/code_mask``), with 724 cells resized (686 of them to a faster
+  threshold flavour), 20 buffers inserted and 14 removed; ``top-route-20``
+  reached -50.5 ps (total -1,079.6 ps, 340 endpoints);
+- hold repair from -53.0 ps at FF (1,572 endpoints) to +2.5 ps, short of
+  the 15 ps margin (RSZ-0064): 1,803 new delay cells in the database
+  (``top-route-20``: 3,456), none on a failing setup path;
+- 3,649 new or resized cells (5,517) and 6,817 nets to route again
+  (10,045). The stage's global route of those nets left 244 overflows
+  (1,952), nearly all of them horizontal ones beside the port pins over the
+  tile rows, as in the route stage; none around microcode copy 2's SRAM.
+
+80,800 cells after the stage (62.6% utilization), 1.4% of them SLVT.
