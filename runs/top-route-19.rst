@@ -237,6 +237,15 @@ beside the clock and route stages of run ``top-route-21``:
   scan shift, ``ctl_rst_n`` and the trap bit, and 83 with the key after
   ``core_rst_n``, as on ``top-route-18``'s netlists; no port in test mode
   holds a table or decoy word.
+- ``make check-r8``: ``R8 NETLIST PASS`` (93 minutes; on
+  ``top-route-18``'s netlists it had not finished after 90). At the tile,
+  ``TILE MASK PASS``: with the mask off the unload holds 40 microcode
+  words, with it on none, and ``scan_out[0]`` reads 0 in all 2,787 shifts;
+  its planted fault found. At the top: 168 table words loaded, 32 messages
+  sent; with the locking SIB shut the unload holds no table or decoy word
+  (9,037 unknown bits), in capture none (no unknown bit), with it open 296
+  table words in 37 registers; in test mode no port value holds a table
+  word and one holds a decoy word.
 
 The failing setup endpoints, read again
 ---------------------------------------
