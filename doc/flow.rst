@@ -80,9 +80,13 @@ can be repeated alone. Each stage depends on a key file
 (``build/tile/STAGE.key``) that holds the checksums of its inputs: the
 previous database, the scripts and settings it uses, and for synthesis the
 RTL and ``LANES``. The key is rewritten only when that content changes, so
-a file that is touched but not changed rebuilds nothing. ``LANES`` and
-``THREADS`` come from the top-level ``Makefile``. Every OpenROAD stage runs
-with exactly ``THREADS`` threads, so that a run repeats.
+a file that is touched but not changed rebuilds nothing. ``LANES`` comes
+from the top-level ``Makefile``. The placer's and the routers' results
+depend on the thread count, so each OpenROAD stage runs at a count fixed in
+its makefile, whatever ``THREADS`` is given: the tile at four threads to
+routing, eight for its ECO stage and twelve for its final stage and views
+(the counts of the runs that made the signed-off tile), the top at four to
+placement, eight for its clock stage and twelve from its route on.
 
 Synthesis
 ---------
