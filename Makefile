@@ -51,7 +51,7 @@ runs/tile_final.png: $(BUILD)/tile/reports/final.png scripts/scale_picture.py
 
 # overflow of the top's global route after the clock tree, in 2 um bins, with the spine's edges
 runs/top_congestion.png: $(BUILD)/top/reports/groute.congestion.rpt scripts/congestion_map.py
-	python3 scripts/congestion_map.py --report $< --die 400.24 432.86 --rows 103.68 329.18 --out $@
+	python3 scripts/congestion_map.py --report $< --die 400.24 437.18 --rows 105.84 331.34 --out $@
 
 runs/top_final.png: $(BUILD)/top/reports/final.png scripts/scale_picture.py
 	klayout -zz -rd src=$< -rd dst=$@ -rd width=700 -r scripts/scale_picture.py

@@ -4,7 +4,7 @@ Top floorplan
 ``dispatch_top`` is a rectangle of two rows of four tiles with a spine
 between them. The tiles abut one another and the spine, so that every tile
 sits on the same 100 um period of the bump array, and every tile's pins face
-the spine. The spine holds the eleven SRAMs in one row along its centre line
+the spine. A band of 2.16 um lies between each tile row and the die's edge. The spine holds the eleven SRAMs in one row along its centre line
 and the top's own logic in the bands above and below that row. The scripts
 are ``flow/top/floorplan.tcl`` and ``flow/top/pdn.tcl``, with the sizes in
 ``flow/top/setup.tcl``. Objects are found by query (tiles as ``u_tile_N``,
@@ -24,26 +24,35 @@ Outline
      - 100.00 x 103.68 um
      - from the tile floorplan, width a multiple of 100 um
    * - north tiles 0, 2, 4, 6
-     - R0, lower edge at y = 329.18 um
+     - R0, lower edge at y = 331.34 um
      - pins on their south edge face the spine
    * - south tiles 1, 3, 5, 7
-     - MX, lower edge at y = 0
+     - MX, lower edge at y = 2.16 um
      - mirrored, so their pins face the spine too
    * - tile 2k and 2k+1
      - x = 100.08k um (on the 0.144 um grid of the tile's M3 and M5 pin tracks)
      - one column, fed by microcode copy k
    * - spine
-     - y = 103.68 to 329.18 um (225.50 um, 835 rows)
+     - y = 105.84 to 331.34 um (225.50 um, 835 rows)
      - see *Spine height*
    * - die
-     - 400.24 x 432.86 um
-     - two tiles and the spine high, no channel between tiles
+     - 400.24 x 437.18 um
+     - two tiles, the spine and the two edge bands high, no channel between tiles
    * - core rows
      - x = 0.54 to 399.44 um, in the spine only
      - rows stop 1.08 um from an SRAM and 0.54 um from a tile edge
 
 The die height follows the tile. A tile of height T gives a die of
-2T + 225.50 um, and the scripts read T from the tile's LEF view.
+2T + 225.50 + 2 x 2.16 um, and the scripts read T from the tile's LEF view.
+
+The edge bands carry no rows and no straps below M7. The memory, control
+and test ports have their M7 pins on the north and south edges, and the
+global router takes many of their nets a few gcells sideways along the
+edge before they turn down M7 over a tile. With the tiles at the die's
+edge those moves met the tiles' obstructions (412 of the 641 router
+violations of run ``top-route-20``) or, with the tile rows blocked up to
+the edge, the blockage (1,056 of 1,132 in run ``top-route-21``). A band of
+eight rows gives them M2 to M6 tracks clear of the tiles.
 
 Spine height
 ------------
@@ -480,7 +489,7 @@ Bumps
 ~~~~~
 
 The bumps form an array of 8 columns by 9 rows at a 50 um pitch, from
-(25.00, 16.43) um. The array is centred on the die, so the north and south
+(25.00, 18.59) um. The array is centred on the die, so the north and south
 tiles see the same bump rows from their spine edges, and each tile column
 sees the same two bump columns. The spine grew by one bump pitch from the
 175.50 um of the first routed pass, so the tiles keep the bump rows that

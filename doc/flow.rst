@@ -715,13 +715,10 @@ to global routing at no capacity and the detailed router held to M7 by
 ``set_routing_layers``. The clock tree's non-default rules are taken off
 first, because the global router otherwise drops them one net at a time
 under congestion and starts its rounds again each time. Each tile row is
-then blocked on M1 to M6 from the die's edge to 1 um short of its spine
-edge: the tile's own obstructions stop 0.48 um short of the die's edge and
-leave 0.2 um gaps between tiles, and in run ``top-route-20`` the routers
-used that band for the port nets leaving their M7 pins (412 of the detailed
-router's 641 violations lay within 0.6 um of the die's edge, and 57 more
-were M6 wires over the tiles, most beside the gaps),
-so these nets now keep to M7 over the tiles. Global routing
+then blocked on M1 to M6 from its outer edge to 1 um short of its spine
+edge, since the tile's own obstructions leave 0.2 um gaps between tiles,
+where run ``top-route-20`` put 57 M6 wires of port nets. The band between
+a tile row and the die's edge (see *Floorplan*) stays open. Global routing
 runs ten rounds against congestion (two left 7,034 overflows on the spine
 of 175.50 um, ten left 1,091 in run ``top-route-10``). Slew, setup and hold
 are then repaired on global route parasitics, each repair followed by an

@@ -373,3 +373,23 @@ picture and the flat IR maps are run ``top-route-19``'s.
      - not run; 641 router violations (12 on M7)
      - 80,347 cells routed; 5,517 new or resized at the ECO stage
      - ``top-route-20.rst``
+   * - top-route-21
+     - top
+     - ``make`` from the clock stage of ``top-clock-2`` with the tile rows blocked through the ECO stage's repair; ECO route cut off by a machine stop in its second attempt
+     - -426.0 routed, extracted; -31.0 on the ECO stage's estimate
+     - -52,701; -35.6
+     - -53.0 routed; +2.5 on the estimate
+     - 1,081 at the global route (641 over the tile rows); 244 at the ECO stage's
+     - not run; 1,132 router violations (1,056 over the tile rows)
+     - 80,800 cells after the ECO stage; 3,649 new or resized
+     - ``top-route-21.rst``
+   * - top-place-9
+     - top
+     - floorplan with a 2.16 um band at the north and south edges, placed and routed globally on the provisional tile view
+     - +5.0 placed
+     - 0
+     - +13.8
+     - 84 at the placement global route, all in the spine
+     - not routed
+     - 400.24 x 437.18 um, 71,648 cells, 61.8%
+     - ``top-place-9.rst``

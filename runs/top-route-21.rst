@@ -147,3 +147,62 @@ repair session (18:01 to 18:16):
   tile rows, as in the route stage; none around microcode copy 2's SRAM.
 
 80,800 cells after the stage (62.6% utilization), 1.4% of them SLVT.
+
+ECO route
+---------
+
+The stage's detailed route (``flow/top/eco_route.tcl``) at twelve threads:
+
+- attempt 1 stopped about three minutes in with DRT-1231 on pin ``SE`` of
+  ``u_msg_dispatch.u_scoreboard.payload_q[2018]$_DFFE_PP_``, a scan
+  flip-flop whose nets the repair had not touched; the session listed its
+  five signal nets and exited with status 3;
+- attempt 2, with those nets unrouted, left 36,351 violations after pass 0
+  (about 23 minutes; attempt 1 of ``top-route-20``: 48,468).
+
+The machine was shut down during pass 1 of attempt 2, and the build
+folder went with it, so this run has no routed ECO database, GDS or
+sign-off run. Its figures stop at the ECO stage's estimate above.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-route-20``
+     - this run
+   * - overflow at the route stage's second global route
+     - 749
+     - 1,081 (641 over the tile rows, 440 in the spine)
+   * - detailed router violations after seven passes
+     - 641 (481 over the tile rows, 160 in the spine)
+     - 1,132 (1,056 over the tile rows, 76 in the spine)
+   * - setup at SS, extracted, before repair
+     - -567.8 ps
+     - -426.0 ps
+   * - hold at FF, extracted, before repair
+     - -153.2 ps
+     - -53.0 ps
+   * - clock skew at SS, extracted
+     - 230.6 ps
+     - 143.6 ps
+   * - setup at SS on the ECO stage's estimate
+     - -50.5 ps (340 endpoints)
+     - -31.0 ps (12 endpoints)
+   * - hold at FF on the ECO stage's estimate
+     - +6.1 ps
+     - +2.5 ps
+   * - new or resized cells in the ECO stage
+     - 5,517
+     - 3,649
+
+The clock stage's trunk halved the spine's router violations and took a
+third off the extracted skew, and the ECO stage's repair then left a
+tenth of the setup endpoints. The blockage over the tile rows made the
+edge worse, because the global router still moves port nets sideways at
+their pins and each move now met the blockage. The floorplan of the next
+run moves the tile rows 2.16 um in from the north and south edges (see
+*Outline* in the floorplan document), and the route stage blocks only the
+tile rows themselves.

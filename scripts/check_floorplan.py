@@ -41,7 +41,7 @@ proc net_of {term} {
 set out [open $::env(CHECK_OUTPUT) w]
 puts $out "\{\"die\": [box [$block getDieArea]], \"core\": [box [$block getCoreArea]],"
 set settings {}
-foreach name {routing_layers_signal routing_top_layer routing_layers_clock place_density spine_height core_utilization
+foreach name {routing_layers_signal routing_top_layer routing_layers_clock place_density spine_height edge_band core_utilization
               sram_channel_halo scan_chain_count scan_code_patterns scan_chains} {
   if {[info exists $name]} {
     lappend settings "[quote $name]: [quote [set $name]]"
@@ -218,17 +218,18 @@ def check_top(data, args, report):
     srams = [i for i in data["insts"] if i["type"] == "BLOCK" and i["master"] != "dispatch_tile"]
     tile_width = tiles[0]["box"][2] - tiles[0]["box"][0]
     tile_height = tiles[0]["box"][3] - tiles[0]["box"][1]
-    spine = (tile_height, tile_height + float(settings["spine_height"]))
+    band = float(settings["edge_band"])
+    spine = (band + tile_height, band + tile_height + float(settings["spine_height"]))
 
     # outline and channels
     # Each column starts on the grid that the tile's pin layers' tracks share (M3 and M5).
     columns = [0.0]
     for _ in range(3):
         columns.append(math.ceil((columns[-1] + tile_width) / PIN_GRID - 1e-6) * PIN_GRID)
-    height = 2 * tile_height + float(settings["spine_height"])
+    height = 2 * (band + tile_height) + float(settings["spine_height"])
     report.check("die", abs(die[2] - columns[-1] - tile_width) < 0.01 and abs(die[3] - height) < 0.01,
                  f"{die[2]:.2f} x {die[3]:.2f} um for tiles of {tile_width:.2f} x {tile_height:.2f}")
-    for row, (y, orient) in enumerate([(spine[1], "R0"), (0.0, "MX")]):
+    for row, (y, orient) in enumerate([(spine[1], "R0"), (band, "MX")]):
         members = sorted((t for t in tiles if abs(t["box"][1] - y) < 0.01), key=lambda t: t["box"][0])
         gaps = [b["box"][0] - a["box"][2] for a, b in zip(members, members[1:])]
         gaps += [members[0]["box"][0] - die[0], die[2] - members[-1]["box"][2]] if members else []

@@ -61,12 +61,13 @@ for {set column 1} {$column < 4} {incr column} {
   lappend columns [expr {ceil(([lindex $columns end] + $tile_width) / $pin_grid - 1e-6) * $pin_grid}]
 }
 set die_width [expr {[lindex $columns end] + $tile_width}]
-set spine_bottom $tile_height
-set spine_top [expr {$tile_height + $spine_height}]
-set die_height [expr {2 * $tile_height + $spine_height}]
+set spine_bottom [expr {$edge_band + $tile_height}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+set die_height [expr {$spine_top + $tile_height + $edge_band}]
 # Rows stop short of the west and east edges, so that no cell reaches past the die beside a pin.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin_x 0 [expr {$die_width - $core_margin_x}] $die_height] -site $kit_site
+  -core_area [list $core_margin_x $edge_band [expr {$die_width - $core_margin_x}] [expr {$die_height - $edge_band}]] \
+  -site $kit_site
 source $kit_tracks
 
 # tiles
@@ -82,7 +83,7 @@ foreach inst [$block getInsts] {
   if {$tile % 2 == 0} {
     place_inst -name [$inst getName] -location [list $x $spine_top] -orientation R0 -status FIRM
   } else {
-    place_inst -name [$inst getName] -location [list $x 0] -orientation MX -status FIRM
+    place_inst -name [$inst getName] -location [list $x $edge_band] -orientation MX -status FIRM
   }
 }
 

@@ -23,15 +23,13 @@ foreach net [[ord::get_db_block] getNets] {
 puts "route: non-default rule taken off $ndr_nets nets"
 
 # routing blockages over the tile rows
-# The tile's obstructions on M1 to M6 stop 0.48 um short of its outer edge,
-# which is the die's edge, and leave 0.2 um gaps at its sides. In run
-# top-route-20 the routers used that band for the port nets that leave their
-# M7 pins there: 412 of the detailed router's 641 violations lay within
-# 0.6 um of the die's edge (M6 spacing and M5 shorts against the tiles'
-# obstructions) and 57 more were M6 wires over the tiles, most beside the
-# gaps between them. Each tile row is blocked on M1 to M6
-# from the die's edge to 1 um short of its spine edge, where the tiles' pins
-# reach 0.2 um in, so the port nets keep to M7 over the tiles.
+# The tile's obstructions on M1 to M6 stop 0.48 um short of its outer edge
+# and leave 0.2 um gaps at its sides. In run top-route-20 the routers used
+# those gaps for port nets (57 M6 wires over the tiles, most beside them).
+# Each tile row is blocked on M1 to M6 from its outer edge to 1 um short of
+# its spine edge, where the tiles' pins reach 0.2 um in, so the port nets
+# keep to M7 over the tiles. The band between a tile row and the die's edge
+# stays open.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]

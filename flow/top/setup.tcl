@@ -63,6 +63,11 @@ set spine_height 225.50
 set core_margin_x 0.54
 set sram_channel_halo {1.08 0.54}
 set pin_strap_clearance 0.6
+# The tile rows stand this far from the north and south die edges, a band with no rows and no
+# straps below M7. Port nets leave their M7 pins sideways along the edge before they turn down
+# M7 over a tile, and with the tiles at the edge those moves met the tiles' obstructions (412 of
+# run top-route-20's 641 router violations) or a blockage (1,056 of run top-route-21's 1,132).
+set edge_band 2.16
 set bump_pitch 50.0
 set bump_size 16.0
 
