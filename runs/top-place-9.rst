@@ -50,9 +50,9 @@ tile's views did not yet exist (19:03 to 19:56).
 All 84 are vertical overflows in the spine at y 180 to 200 um, at the
 south mouths of the microcode channels (34 at x 280 to 300 um, 19 at 100
 to 120 um, the rest beside them). The floorplan check passes on the placed
-database (0 failed, die 400.24 x 437.18 um). The band adopts the
-floorplan; the clock tree and routing on the rebuilt tile's views are
-run ``top-route-22``.
+database (0 failed, die 400.24 x 437.18 um). The floorplan keeps the
+band from this commit on; the clock tree and routing on the rebuilt
+tile's views are run ``top-route-22``.
 
 Not checked in this run: the detailed route in the band, and the tile's
 own views, which differ from the provisional abstract in their
