@@ -188,7 +188,7 @@ x = 100, 200 and 300 um and the centre of every SRAM.
 SRAM row
 --------
 
-The row lies on the spine's centre line (y = 216.43 um). The west half faces
+The row lies on the spine's centre line (y = 218.59 um). The west half faces
 its pins west (R0) and the east half east (MY), so each pin edge has a
 channel of its own and no channel is shared by two pin edges. Each pin
 channel is 7 to 8 um wide, room for about five hold buffers an input, and no
@@ -214,67 +214,67 @@ tree, so the row was kept as it is.
    * - message queue
      - fakeram7_64x256
      - 24.00 to 57.25
-     - 193.06 to 239.86
+     - 195.22 to 242.02
      - R0
      - 0 to 24 um, west
    * - microcode copy 0
      - fakeram7_64x256
      - 65.25 to 98.50
-     - 193.06 to 239.86
+     - 195.22 to 242.02
      - R0
      - 8 um, west
    * - microcode copy 1
      - fakeram7_64x256
      - 106.50 to 139.75
-     - 193.06 to 239.86
+     - 195.22 to 242.02
      - R0
      - 8 um, west
    * - handler table
      - fakeram7_256x32
      - 146.75 to 155.11
-     - 195.50 to 237.50
+     - 197.66 to 239.66
      - R0
      - 7 um, west
    * - lock bank 0
      - fakeram_256x64
      - 163.11 to 179.83
-     - 195.50 to 237.50
+     - 197.66 to 239.66
      - R0
      - 8 um, west
    * - lock bank 1
      - fakeram_256x64
      - 187.83 to 204.55
-     - 195.50 to 237.50
+     - 197.66 to 239.66
      - R0
      - 8 um, west
    * - lock bank 2
      - fakeram_256x64
      - 210.55 to 227.27
-     - 195.50 to 237.50
+     - 197.66 to 239.66
      - MY
      - 8 um, east
    * - lock bank 3
      - fakeram_256x64
      - 235.27 to 251.99
-     - 195.50 to 237.50
+     - 197.66 to 239.66
      - MY
      - 8 um, east
    * - microcode copy 2
      - fakeram7_64x256
      - 259.99 to 293.24
-     - 193.06 to 239.86
+     - 195.22 to 242.02
      - MY
      - 8 um, east
    * - microcode copy 3
      - fakeram7_64x256
      - 301.24 to 334.49
-     - 193.06 to 239.86
+     - 195.22 to 242.02
      - MY
      - 8 um, east
    * - reply queue
      - fakeram7_64x256
      - 342.49 to 375.74
-     - 193.06 to 239.86
+     - 195.22 to 242.02
      - MY
      - 375.74 to 400 um, at the reply pins
 
@@ -372,19 +372,19 @@ global route at placement overflowed 5,091 there and over the SRAM row
      - layers
    * - west
      - ``msg_in_*`` (259)
-     - y = 193.03 to 263.03 um
+     - y = 195.19 to 265.19 um
      - M4, M6
    * - west
      - ``nbr_in_*`` (513): bits 0 to 255 and the valid; bits 256 to 511
-     - y = 104.68 to 193.03 um; y = 263.03 to 328.18 um
+     - y = 106.84 to 195.19 um; y = 265.19 to 330.34 um
      - M4, M6
    * - east
      - ``reply_out_*`` (259)
-     - y = 193.03 to 263.03 um
+     - y = 195.19 to 265.19 um
      - M4, M6
    * - east
      - ``nbr_out_*`` (513): bits 0 to 255 and the valid; bits 256 to 511
-     - y = 104.68 to 193.03 um; y = 263.03 to 328.18 um
+     - y = 106.84 to 195.19 um; y = 265.19 to 330.34 um
      - M4, M6
    * - north
      - ``mem_req_*``, ``mem_rsp_*`` (341)
