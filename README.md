@@ -68,8 +68,8 @@ the latest measured figure and the run that made it.
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
 | top setup slack at SS, placed, ideal clocks | -56 ps | +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints); -567.8 ps routed and extracted from the floorplan with 0.032 um pins, -50.5 ps on the ECO stage's estimate before its route; with the trunk clock stage -2.7 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
 | top hold slack at FF, placed | 0 ps | +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair; -51.9 ps routed and extracted without repair; -18.2 ps after the ECO stage (9 endpoints at the reply queue SRAM's write data); -153.2 ps routed and extracted from the floorplan with 0.032 um pins (microcode copy 2's SRAM, its clock 170 ps late), +6.1 ps on the ECO stage's estimate; with the trunk clock stage +12.6 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
-| spine tracks at SRAM columns (R11) | no overflow | 749 overflow at the global route after the clock tree and its repeaters, 244 and 169 at the south mouths of the microcode channels (x 80 to 120 and 280 to 320 um), the rest mostly along the north and south die edges; routed in detail to 641 violations, 481 of them over the tile rows where port nets meet the tiles' M5 and M6 obstructions; 650 at placement, one horizontal-overflow gcell over the SRAMs | `top-route-20`; `top-place-8` |
-| top outline | rectangle, about 400 x 240 um | 400.24 x 432.86 um, spine 225.50 um, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 16.43) um | `top-route-8` (placed) |
+| spine tracks at SRAM columns (R11) | no overflow | 84 at placement with the edge band, all in the spine at the microcode channels' south mouths; 749 overflow at the global route after the clock tree and its repeaters, 244 and 169 at the south mouths of the microcode channels (x 80 to 120 and 280 to 320 um), the rest mostly along the north and south die edges; routed in detail to 641 violations, 481 of them over the tile rows where port nets meet the tiles' M5 and M6 obstructions; 650 at placement, one horizontal-overflow gcell over the SRAMs | `top-place-9`; `top-route-20`; `top-place-8` |
+| top outline | rectangle, about 400 x 240 um | 400.24 x 437.18 um, spine 225.50 um, tile rows 2.16 um from the north and south edges, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 18.59) um (the routed tops up to `top-route-21` had 400.24 x 432.86 um, the tiles at the edges) | `top-place-9` (placed) |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
 | SLVT cells per level | at most 25% | top 0.6% (445 of 80,351 cells) routed, 1.5% (1,251 of 82,383) after the ECO stage; tile 1.3% | `check-vt-top` on `top-route-18`, `top-route-19`, `tile-eco-7` |
 | static IR drop, tile, power virus | at most 0.5% | 0.33% | `tile-eco-7` |
