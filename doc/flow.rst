@@ -85,8 +85,8 @@ from the top-level ``Makefile``. The placer's and the routers' results
 depend on the thread count, so each OpenROAD stage runs at a count fixed in
 its makefile, whatever ``THREADS`` is given: the tile at four threads to
 routing, eight for its ECO stage and twelve for its final stage and views
-(the counts of the runs that made the signed-off tile), the top at four to
-placement, eight for its clock stage and twelve from its route on.
+(the counts of the runs that made the signed-off tile), and the top at
+twelve.
 
 Synthesis
 ---------

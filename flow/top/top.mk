@@ -10,12 +10,10 @@ TOP_ENV = QT_QPA_PLATFORM=offscreen FLOW_SETUP=flow/top/setup.tcl BUILD=$(BUILD)
 TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 TOP_PROVISIONAL := $(TOP_DIR)/provisional/dispatch_tile_provisional.lef
 
-# Each stage runs at a fixed thread count, whatever THREADS is given, since the
-# placer's and the routers' results depend on it and a make must repeat them:
-# four to placement, eight for the clock stage, twelve from the route on.
-$(TOP_DIR)/floorplan.odb $(TOP_DIR)/gplace.odb $(TOP_DIR)/place.odb $(TOP_DIR)/groute.odb $(TOP_DIR)/reports/ir.VDD.rpt: override THREADS = 4
-$(TOP_DIR)/cts.odb: override THREADS = 8
-$(TOP_DIR)/route_global.odb $(TOP_DIR)/route.odb $(TOP_DIR)/eco.odb $(TOP_DIR)/final.odb: override THREADS = 12
+# Every stage runs at twelve threads, whatever THREADS is given, since the
+# placer's and the routers' results depend on the count and a make must repeat them.
+$(TOP_DIR)/floorplan.odb $(TOP_DIR)/gplace.odb $(TOP_DIR)/place.odb $(TOP_DIR)/groute.odb $(TOP_DIR)/reports/ir.VDD.rpt: override THREADS = 12
+$(TOP_DIR)/cts.odb $(TOP_DIR)/route_global.odb $(TOP_DIR)/route.odb $(TOP_DIR)/eco.odb $(TOP_DIR)/final.odb: override THREADS = 12
 
 .PHONY: top-views top-synth top-floorplan top-gplace top-place top-ir top-ci top-early FORCE
 
