@@ -84,9 +84,7 @@ a file that is touched but not changed rebuilds nothing. ``LANES`` comes
 from the top-level ``Makefile``. The placer's and the routers' results
 depend on the thread count, so each OpenROAD stage runs at a count fixed in
 its makefile, whatever ``THREADS`` is given: the tile at four threads to
-routing, eight for its ECO stage and twelve for its final stage and views
-(the counts of the runs that made the signed-off tile), and the top at
-twelve.
+routing and twelve from its ECO stage on, and the top at twelve.
 
 Synthesis
 ---------

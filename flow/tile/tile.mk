@@ -7,14 +7,12 @@ TILE_OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 FLOW_SYNTH := flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/clock_gate.v
 FLOW_STAGE := flow/lib/stage.tcl flow/lib/kit.tcl flow/lib/scan.tcl flow/lib/report.tcl
 
-# Each stage runs at the thread count of the runs that made the signed-off tile
-# (tile-eco-5 to routing, tile-eco-7 for the ECO stage, then the final stage and
-# the views), whatever THREADS is given, since the router's and the placer's
-# results depend on it and a make must repeat them.
+# Each stage runs at a fixed thread count, whatever THREADS is given, since the
+# router's and the placer's results depend on it and a make must repeat them:
+# four to routing, twelve from the ECO stage on.
 $(TILE_DIR)/floorplan.odb $(TILE_DIR)/gplace.odb $(TILE_DIR)/place.odb $(TILE_DIR)/reports/ir.VDD.rpt: override THREADS = 4
 $(TILE_DIR)/cts.odb $(TILE_DIR)/route.odb: override THREADS = 4
-$(TILE_DIR)/eco.odb: override THREADS = 8
-$(TILE_DIR)/final.odb $(TILE_DIR)/views/dispatch_tile.lef $(TILE_DIR)/views/dispatch_tile_%.lib: override THREADS = 12
+$(TILE_DIR)/eco.odb $(TILE_DIR)/final.odb $(TILE_DIR)/views/dispatch_tile.lef $(TILE_DIR)/views/dispatch_tile_%.lib: override THREADS = 12
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-ir tile-ci FORCE
 
