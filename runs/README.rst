@@ -393,3 +393,13 @@ picture and the flat IR maps are run ``top-route-19``'s.
      - not routed
      - 400.24 x 437.18 um, 71,648 cells, 61.8%
      - ``top-place-9.rst``
+   * - tile-route-4
+     - tile
+     - ``make`` from a clean checkout through detailed route and the ECO stage
+     - -62.2 routed, extracted, before the ECO stage
+     - -5,413
+     - +10.0
+     - 0 at global route
+     - 0 router violations
+     - 51,465 cells routed
+     - ``tile-route-4.rst``

@@ -1,0 +1,52 @@
+tile-route-4: the tile made from a clean checkout
+=================================================
+
+The machine that held the build folder was replaced, so the tile was made
+again with ``make`` from commit ``d132410`` on: synthesis to routing at
+four threads, the ECO stage, the final stage and the views at twelve (the
+counts that the makefile now fixes). The signed-off tile of run
+``tile-eco-7`` was routed from the synthesis and scripts of commit
+``ac5976e``, and the synthesis script has changed since, so this tile is
+a new one and has a sign-off run of its own.
+
+Synthesis gave 45,512 cells, as before. The figures of the stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - cells
+   * - placement
+     - +8.2
+     - +13.8
+     - 47,548
+   * - clock tree (skew 58.2 ps at SS, latency 295.8 to 354.0 ps)
+     - +0.1
+     - +13.8
+     - 51,362
+   * - global route, repaired
+     - -3.6
+     - +14.6
+     - 51,465
+   * - routed, extracted
+     - -62.2
+     - +10.0
+     - 51,465
+
+Global routing left no overflow. The detailed route took 4 h 12 min at four
+threads (16.5 CPU hours, up to 15.1 GB) with nothing else on the machine:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22223.   (pass 0, 49 minutes)
+   ... 4618, 3744, 175, 1
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 372495 um.
+   Total number of vias = 625696.
+
+Passes 1 and 2 took about 70 minutes each, where run ``tile-eco-5`` took
+2 h 24 min for all eight passes beside two runs of the top (22,490, 4,801,
+4,042, 155, 6, 1, 1, 0). Pin access ran twice, seven minutes each time, in
+the repair's incremental route and again in the detailed route.

@@ -17,43 +17,41 @@ and `dispatch_top`, which holds the eleven SRAMs on a central spine.
 The design is **not signed off**: the tile is, the top is not. The RTL is
 frozen at commit `6c8b84f` (see *RTL freeze* in the specification), and a
 later change needs a reason from a run report, a review finding or a
-failing test. The tile is
-routed to GDS with its views, and its sign-off run gives SIGNOFF PASS in
-every mode (run `tile-eco-7`: setup +17.0 ps at SS, hold +13.9 ps at FF,
-static drop 0.33%, DRC and LVS clean). The top stands on a 225.50 um spine
-and is routed to GDS with its ECO stage (run `top-route-19`): the detailed
-route of run `top-route-18`, repaired on its extracted routes (slew,
-setup by sizing, hold: 2,949 new or resized cells) with its M7 port pins
-narrowed to the layer's width, and routed again in three detailed passes.
-Those leave 1,821 router violations (614 shorts) and one open net; a
-fourth pass reached 651 before the router stopped with DRT-0206 in that
-run. Its sign-off runs (every check, drc in a run of its own, but bench,
-coverage and mutants, which `make ci` runs) give setup -150.8 ps at SS (279 endpoints)
-and hold -18.2 ps at FF (9 endpoints), where run `top-route-18` without
-repair gave -526.8 ps and -51.9 ps; 294 pins over the slew limit, 234
-shorts and one open in the GDS, 1,840 routing violations, 90 DRC markers
-in the spine and 105 clock pins over the slew limit at TT, while equivalence, the RTL match,
-gatesim, crossings, power, sdc, constrained, exceptions and the rest
-pass. On the worst path the capturing clock arrives 139 ps
-before the launching one (the tree's skew is 219.5 ps at SS on the
-extracted routes), and a hold delay cell on the shared net of the lock
-bank's `update_side` adds 188 ps. Run `top-route-20` made the top from
-the floorplan that draws the M7 pins at the layer's width: detailed
-routing left 641 violations (1,048 in `top-route-18`, 12 on M7 against
-869), and the ECO stage, which now buffers the long wires again on their
-placement estimate and times the nets it splits on that estimate, took
-the extracted setup of -567.8 ps to -50.5 ps on its estimate and hold
-from -153.2 ps to +6.1 ps; its detailed route stopped with DRT-1231
-after two passes and was being run again when that record was written,
-so the routed top's sign-off figures are still run `top-route-19`'s.
-The clock stage has since been given the plan's trunk for the tile pins
-and one shared delay line for the registers (run `top-clock-2`: skew
-87.6 ps against 147.3 ps on placement parasitics, latency 588 against 788
-ps), so a `make` of the top now starts at its clock stage, and no top has
-been routed from it yet. On the netlists of
-run `top-route-18` `make check-scan-top`, the R8 and the R9 netlist runs
-pass and flat timing fails as sign-off's slack does; flat static drop on
-run `top-route-19` is 1.40% on VDD and 1.84% on VSS against 2.4%.
+failing test.
+
+The tile is routed to GDS with its views, and its sign-off run gives
+SIGNOFF PASS in every mode (run `tile-eco-7`: setup +17.0 ps at SS, hold
++13.9 ps at FF, static drop 0.33%, DRC and LVS clean). That tile came from
+the synthesis script of commit `ac5976e`. A `make` of the tile from a clean
+checkout of the current scripts gives another tile (run `tile-route-4`:
+detailed route to 0 violations in 4 h 12 min at four threads, setup
+-62.2 ps at SS routed and extracted before its ECO stage), and the figures
+of its ECO stage and sign-off run stand in its record.
+
+The top stands on a 225.50 um spine. Its latest routed top with a GDS and
+a full sign-off run is run `top-route-19` (the detailed route of run
+`top-route-18`, repaired by the ECO stage on its extracted routes and routed
+again in three passes): setup -150.8 ps at SS (279 endpoints) and hold
+-18.2 ps at FF (9 endpoints), 294 pins over the slew limit, 1,840 routing
+violations with one open net, 234 shorts in the GDS, 90 DRC markers in the
+spine and 105 clock pins over the slew limit at TT, while equivalence, the
+RTL match, gatesim, crossings, power, IR, sdc, constrained, exceptions and
+the rest pass. Two later runs changed the flow without reaching a GDS.
+Run `top-route-20` drew the M7 port pins at the layer's width (641 router
+violations against 1,048, 12 on M7 against 869). Run `top-route-21` built
+the plan's clock trunk for the tile pins (skew 143.6 ps at SS on the
+extracted routes against 230.6 ps) and its ECO stage took the extracted
+setup of -426.0 ps to -31.0 ps on its estimate, with hold from -53.0 ps
+to +2.5 ps; its detailed route left 1,132 violations, 1,056 of them over
+the tile rows, where port nets leave their M7 pins sideways along the
+die's edge, and a machine stop cut off its ECO route. The floorplan now
+moves both tile rows 2.16 um in from the die's edges (run `top-place-9`:
+84 overflows at the placement global route, all in the spine, against 650
+with about 240 gcells at the edges), and no top has been routed from it.
+On the netlists of run `top-route-18` `make check-scan-top`, the R8 and
+the R9 netlist runs pass and flat timing fails as sign-off's slack does;
+flat static drop on run `top-route-19` is 1.40% on VDD and 1.84% on VSS
+against 2.4%.
 Open items
 stand in `signoff/pending`, and the table below gives each target against
 the latest measured figure and the run that made it.
