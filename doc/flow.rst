@@ -481,6 +481,13 @@ legalizes and reroutes as before, and checks again, for at most two rounds
 (run ``tile-eco-7``). Extraction in the stage's own session left wire stubs
 in the database that the GDS lacked, and sign-off's LVS failed on them.
 
+The router can stop with DRT-1231 (a pin without an access point) on a net
+that the repair did not touch: in run ``tile-route-4`` pin ``SI`` of a lane
+register, 27 minutes into the reroute. The stage then lists the signal nets
+of each named pin's instance in ``eco_unroute.txt`` and exits with status 3,
+and the makefile starts it again, at most four times, with those nets'
+wires destroyed along with the repaired ones, as the top's ECO route does.
+
 Final stage and views
 ---------------------
 

@@ -191,6 +191,21 @@ foreach inst $changed {
     }
   }
 }
+# nets of pins without an access point in an earlier attempt
+set unroute_file $out_dir/eco_unroute.txt
+if {[file exists $unroute_file]} {
+  set stream [open $unroute_file r]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of $unroute_file is not in the database"
+    }
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  close $stream
+}
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -198,6 +213,56 @@ foreach net $nets {
   }
 }
 puts "eco: [llength $nets] nets to route again"
+
+# On a routed block the router can stop with DRT-1231, a pin without an
+# access point, on a net that the repair did not touch (run tile-route-4:
+# pin SI of a lane register, in the second pass). The signal nets of each
+# such pin's instance are then added to eco_unroute.txt and the session
+# exits with status 3, and the stage starts it again, with those nets'
+# wires destroyed before routing. Any other error stops the stage.
+proc eco_detailed_route {drc_report} {
+  global block report_dir unroute_file
+  set router_log $report_dir/eco_droute.log
+  utl::teeFileBegin $router_log
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    return
+  }
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set stream [open $router_log r]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  set names {}
+  foreach {line pin} $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin of DRT-1231"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  if {[llength $names] == 0} {
+    error "eco: DRT-1231 without a pin that this session could read"
+  }
+  set stream [open $unroute_file a]
+  foreach name [lsort -unique $names] {
+    puts $stream $name
+  }
+  close $stream
+  puts "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins; [llength [lsort -unique $names]] nets listed to route again"
+  exit 3
+}
 
 # fill, then route
 set fill_cells {}
@@ -209,7 +274,7 @@ foreach flavour $kit_flavours {
 filler_placement -prefix FILL_ $fill_cells
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
-detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
+eco_detailed_route $report_dir/eco.drc.rpt
 
 # slew on the rerouted wires
 # The repair above judges slew on the wires from before the reroute, which
@@ -315,7 +380,7 @@ for {set round 1} {$round <= 3} {incr round} {
   filler_placement -prefix FILL_ $fill_cells
   global_connect
   global_route -end_incremental -congestion_report_file $report_dir/eco.congestion_round$round.rpt
-  detailed_route -output_drc $report_dir/eco.drc_round$round.rpt -verbose 1
+  eco_detailed_route $report_dir/eco.drc_round$round.rpt
 }
 file delete $out_dir/eco_check.spef $out_dir/eco_check.odb
 

@@ -101,8 +101,17 @@ $(TILE_DIR)/route.odb: $(TILE_DIR)/route.key
 $(TILE_DIR)/eco.key: $(TILE_DIR)/route.odb FORCE
 	$(call content_key,$< $(FLOW_CLOSE) flow/tile/eco.tcl flow/lib/extract.tcl)
 
+# The stage runs until it routes, at most four times, each time with the nets of
+# the pins on which the router found no access point unrouted (eco_unroute.txt).
 $(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.key
-	$(call run_stage,eco,$(TILE_ENV) $(TILE_OPENROAD) flow/tile/eco.tcl)
+	@rm -f $(TILE_DIR)/eco_unroute.txt
+	@for attempt in 1 2 3 4; do \
+	  echo "eco, attempt $$attempt: log in $(TILE_DIR)/eco_$$attempt.log"; \
+	  $(TILE_ENV) $(TILE_OPENROAD) flow/tile/eco.tcl > $(TILE_DIR)/eco_$$attempt.log 2>&1; status=$$?; \
+	  test $$status -eq 0 && { cp $(TILE_DIR)/eco_$$attempt.log $(TILE_DIR)/eco.log; break; }; \
+	  tail -5 $(TILE_DIR)/eco_$$attempt.log; \
+	  test $$status -eq 3 -a $$attempt -lt 4 || exit 1; \
+	done
 	@cat $(TILE_DIR)/reports/eco_routed.rpt $(TILE_DIR)/reports/eco_repaired.rpt | grep -h "_ps\|cells "
 	@grep -h "new or resized\|violations" $(TILE_DIR)/eco.log | tail -2
 
