@@ -50,3 +50,21 @@ Passes 1 and 2 took about 70 minutes each, where run ``tile-eco-5`` took
 2 h 24 min for all eight passes beside two runs of the top (22,490, 4,801,
 4,042, 155, 6, 1, 1, 0). Pin access ran twice, seven minutes each time, in
 the repair's incremental route and again in the detailed route.
+
+ECO stage
+---------
+
+At twelve threads. The repair matched ``tile-eco-6``'s pattern: 9 clock
+leaves delayed, 9 nets split by location, 23 drivers resized, 576 new or
+resized cells in all, setup +30.1 ps and hold +15.0 ps on the extracted
+routes before the reroute, 1,460 nets to route again. The reroute stopped
+27 minutes in, in its second pass (7,359 violations after the first), with
+DRT-1231 on pin ``SI`` of ``g_lane[0].u_lane.registers[1][6]``, a lane
+register that the repair had not touched. The stage had no way past that
+error, so it now lists the signal nets of each such pin's instance and
+exits with status 3, and the makefile runs it again with those nets
+unrouted (commit ``2bda977``). The second attempt was started by hand
+with that flip-flop's five nets listed from the first attempt's log (the
+first attempt ran the older script, which wrote no list), as the stage
+now does itself; the repair repeated exactly (576 cells), and 1,465 nets
+were routed again (7,393 violations after the first pass).
