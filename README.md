@@ -25,8 +25,10 @@ SIGNOFF PASS in every mode (run `tile-eco-7`: setup +17.0 ps at SS, hold
 the synthesis script of commit `ac5976e`. A `make` of the tile from a clean
 checkout of the current scripts gives another tile (run `tile-route-4`:
 detailed route to 0 violations in 4 h 12 min at four threads, setup
--62.2 ps at SS routed and extracted before its ECO stage), and the figures
-of its ECO stage and sign-off run stand in its record.
+-62.2 ps at SS routed and extracted before its ECO stage). Its ECO stage
+stopped once with DRT-1231 and was running again when this revision was
+written, so it has no views or sign-off run yet, and a `make` of the top
+waits for them.
 
 The top stands on a 225.50 um spine. Its latest routed top with a GDS and
 a full sign-off run is run `top-route-19` (the detailed route of run
