@@ -68,3 +68,10 @@ with that flip-flop's five nets listed from the first attempt's log (the
 first attempt ran the older script, which wrote no list), as the stage
 now does itself; the repair repeated exactly (576 cells), and 1,465 nets
 were routed again (7,393 violations after the first pass).
+
+The second attempt routed to 0 violations in five passes (7,393, 621,
+403, 9, 0), past the point where the first had stopped, and its first
+slew round found one driver with a load over 304 ps, which it was
+resizing and rerouting when this record was written. The ECO stage's
+figures after the reroute, the final stage, the views and the tile's
+sign-off run are not in this record.
