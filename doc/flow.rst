@@ -59,10 +59,20 @@ Stages
      - ``cts.odb``
      - ``groute.odb``, ``route.odb``, ``reports/groute*.rpt``,
        ``reports/route.drc.rpt``
+   * - ECO on the extracted routes
+     - ``tile-eco``
+     - ``flow/tile/eco.tcl``
+     - ``route.odb``, ``route.spef``
+     - ``eco.odb``, ``reports/eco*.rpt``
+   * - repair of the rerouted tile
+     - ``tile-eco-timing``
+     - ``flow/tile/eco_timing.tcl``
+     - ``eco.odb``
+     - ``eco_timing.odb``, ``reports/eco_timing*.rpt``
    * - fill check, GDS and extraction
      - ``tile-final``
      - ``flow/lib/final.tcl``
-     - ``route.odb``
+     - ``eco_timing.odb``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
        ``final.spef``, ``reports/final*.rpt``, ``reports/final.png``
    * - hand-off views
@@ -487,6 +497,23 @@ register, 27 minutes into the reroute. The stage then lists the signal nets
 of each named pin's instance in ``eco_unroute.txt`` and exits with status 3,
 and the makefile starts it again, at most four times, with those nets'
 wires destroyed along with the repaired ones, as the top's ECO route does.
+
+The stage repairs on the wires from before its reroute, and the nets that
+it routes again can come out longer than their estimate. In run
+``tile-route-4`` a repaired +30.1 ps became -5.1 ps after the reroute, on
+paths through a ``BUFx10`` of 64 loads over 19 x 23 um, and a ``BUFx24``
+of 82 loads stayed over the slew check with no larger size to take. A
+second stage (``flow/tile/eco_timing.tcl``) therefore extracts the
+rerouted tile in a session of its own and writes it unchanged when setup
+has 15 ps to spare and no load is over the slew check. Otherwise it splits
+every net over the slew check and every net of more than 24 loads on a
+path within 15 ps, as above, and repairs setup by sizing and then hold.
+The nets that the split makes, and the nets of new cells, are timed on
+their placement estimate, joined to the extracted parasitics of every
+other net with ``flow/lib/spef_merge.py``, as at the top; without that the
+resizer times a new net with no wire at all. The changed cells are
+legalized and their nets routed again, with the same retry on DRT-1231
+(``eco_timing_unroute.txt``).
 
 Final stage and views
 ---------------------

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/stage.tcl
 source $flow_lib/tree.tcl
-open_stage $out_dir/eco.odb
+open_stage $out_dir/$::env(FINAL_INPUT)
 
 # rows were filled ahead of the router and after the repair
 global_connect

@@ -12,7 +12,7 @@ FLOW_STAGE := flow/lib/stage.tcl flow/lib/kit.tcl flow/lib/scan.tcl flow/lib/rep
 # four to routing, twelve from the ECO stage on.
 $(TILE_DIR)/floorplan.odb $(TILE_DIR)/gplace.odb $(TILE_DIR)/place.odb $(TILE_DIR)/reports/ir.VDD.rpt: override THREADS = 4
 $(TILE_DIR)/cts.odb $(TILE_DIR)/route.odb: override THREADS = 4
-$(TILE_DIR)/eco.odb $(TILE_DIR)/final.odb $(TILE_DIR)/views/dispatch_tile.lef $(TILE_DIR)/views/dispatch_tile_%.lib: override THREADS = 12
+$(TILE_DIR)/eco.odb $(TILE_DIR)/eco_timing.odb $(TILE_DIR)/final.odb $(TILE_DIR)/views/dispatch_tile.lef $(TILE_DIR)/views/dispatch_tile_%.lib: override THREADS = 12
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-ir tile-ci FORCE
 
@@ -74,11 +74,12 @@ FORCE:
 FLOW_CLOSE := $(FLOW_STAGE) flow/lib/tree.tcl $(TILE_SDC) flow/tile/setup.tcl flow/tile/clock.tcl
 TILE_VIEWS := $(TILE_DIR)/views/dispatch_tile.lef $(foreach corner,slow fast typical,$(TILE_DIR)/views/dispatch_tile_$(corner).lib)
 
-.PHONY: tile-cts tile-route tile-eco tile-final tile-views
+.PHONY: tile-cts tile-route tile-eco tile-eco-timing tile-final tile-views
 
 tile-cts: $(TILE_DIR)/cts.odb
 tile-route: $(TILE_DIR)/route.odb
 tile-eco: $(TILE_DIR)/eco.odb
+tile-eco-timing: $(TILE_DIR)/eco_timing.odb
 tile-final: $(TILE_DIR)/final.odb
 tile-views: $(TILE_VIEWS)
 
@@ -99,7 +100,7 @@ $(TILE_DIR)/route.odb: $(TILE_DIR)/route.key
 
 # route.odb stands for the SPEF extracted from it, which the repair reads.
 $(TILE_DIR)/eco.key: $(TILE_DIR)/route.odb FORCE
-	$(call content_key,$< $(FLOW_CLOSE) flow/tile/eco.tcl flow/lib/extract.tcl)
+	$(call content_key,$< $(FLOW_CLOSE) flow/tile/eco.tcl flow/tile/eco_lib.tcl flow/lib/extract.tcl)
 
 # The stage runs until it routes, at most four times, each time with the nets of
 # the pins on which the router found no access point unrouted (eco_unroute.txt).
@@ -115,12 +116,28 @@ $(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.key
 	@cat $(TILE_DIR)/reports/eco_routed.rpt $(TILE_DIR)/reports/eco_repaired.rpt | grep -h "_ps\|cells "
 	@grep -h "new or resized\|violations" $(TILE_DIR)/eco.log | tail -2
 
+# a second repair on the rerouted tile's own extraction, run until it routes as above
+$(TILE_DIR)/eco_timing.key: $(TILE_DIR)/eco.odb FORCE
+	$(call content_key,$< $(FLOW_CLOSE) flow/tile/eco_timing.tcl flow/tile/eco_lib.tcl flow/lib/extract.tcl flow/lib/spef_merge.py)
+
+$(TILE_DIR)/eco_timing.odb: $(TILE_DIR)/eco_timing.key
+	@rm -f $(TILE_DIR)/eco_timing_unroute.txt
+	@for attempt in 1 2 3 4; do \
+	  echo "eco_timing, attempt $$attempt: log in $(TILE_DIR)/eco_timing_$$attempt.log"; \
+	  $(TILE_ENV) $(TILE_OPENROAD) flow/tile/eco_timing.tcl > $(TILE_DIR)/eco_timing_$$attempt.log 2>&1; status=$$?; \
+	  test $$status -eq 0 && { cp $(TILE_DIR)/eco_timing_$$attempt.log $(TILE_DIR)/eco_timing.log; break; }; \
+	  tail -5 $(TILE_DIR)/eco_timing_$$attempt.log; \
+	  test $$status -eq 3 -a $$attempt -lt 4 || exit 1; \
+	done
+	@grep -h "^eco_timing" $(TILE_DIR)/eco_timing.log
+	@cat $(TILE_DIR)/reports/eco_timing_routed.rpt | grep -h "_ps"
+
 # final.odb stands for the GDS, DEF, netlist and SPEF written with it.
-$(TILE_DIR)/final.key: $(TILE_DIR)/eco.odb FORCE
+$(TILE_DIR)/final.key: $(TILE_DIR)/eco_timing.odb FORCE
 	$(call content_key,$< $(FLOW_CLOSE) flow/lib/final.tcl)
 
 $(TILE_DIR)/final.odb: $(TILE_DIR)/final.key
-	$(call run_stage,final,$(TILE_ENV) $(TILE_OPENROAD) flow/lib/final.tcl)
+	$(call run_stage,final,$(TILE_ENV) FINAL_INPUT=eco_timing.odb $(TILE_OPENROAD) flow/lib/final.tcl)
 	@cat $(TILE_DIR)/reports/final.rpt $(TILE_DIR)/reports/final.clock.rpt
 
 $(TILE_DIR)/views.key: $(TILE_DIR)/final.odb FORCE

@@ -155,5 +155,5 @@ $(TOP_DIR)/final.key: $(TOP_DIR)/eco.odb FORCE
 	$(call top_key,$< $(TOP_FLOW) $(TOP_SDC) flow/lib/final.tcl flow/lib/tree.tcl $(TILE_VIEW_FILES) $(TILE_DIR)/final.gds)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.key
-	$(call top_stage,final,$(TOP_ENV) $(TOP_OPENROAD) flow/lib/final.tcl)
+	$(call top_stage,final,$(TOP_ENV) FINAL_INPUT=eco.odb $(TOP_OPENROAD) flow/lib/final.tcl)
 	@cat $(TOP_DIR)/reports/final.rpt $(TOP_DIR)/reports/final.clock.rpt
