@@ -395,11 +395,11 @@ picture and the flat IR maps are run ``top-route-19``'s.
      - ``top-place-9.rst``
    * - tile-route-4
      - tile
-     - ``make`` from a clean checkout through detailed route and the ECO stage
-     - -62.2 routed, extracted, before the ECO stage
-     - -5,413
-     - +10.0
+     - ``make`` from a clean checkout to GDS and views, with the second repair stage; sign-off run: SIGNOFF PASS
+     - +16.4 (-62.2 routed before the ECO stages)
+     - 0
+     - +15.0
      - 0 at global route
-     - 0 router violations
-     - 51,465 cells routed
+     - 0 router, DRC and LVS pass
+     - 51,718 cells
      - ``tile-route-4.rst``

@@ -144,3 +144,54 @@ were not run.
 The views were written from the final database. The abstract is byte for
 byte the one written from the routed tile before the ECO stages, from
 which the top's floorplan and placement of run ``top-route-22`` were made.
+
+Sign-off
+--------
+
+``signoff run signoff/dispatch_tile.toml -j 4 --record`` on the final
+database (scripts of commit ``3baec25``), 58 minutes beside the top's
+clock and route stages:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, lvs, grid, equiv, crossings,
+         parasitics, electrical, slack, corners, rtl, bench, coverage,
+         exceptions, clocks, constrained, sdc, power, routing, drc, ir,
+         gatesim, mutants
+   SIGNOFF PASS dispatch_tile: 26 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tile-eco-7``
+     - this run
+   * - setup slack at SS
+     - +17.0 ps
+     - +16.4 ps
+   * - hold slack at FF
+     - +13.9 ps
+     - +15.0 ps
+   * - static drop, power virus
+     - 0.33%
+     - 0.26% (1.80 mV)
+   * - power under the power virus
+     - 14.11 mW
+     - 14.15 mW
+   * - clock skew, port skew
+     - 31.6 ps, 19.8 ps
+     - 37.2 ps, 23.2 ps
+   * - worst clock pin slew (limit 60 ps)
+     - 51.9 ps
+     - 59.3 ps
+   * - mutants caught, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+   * - cell area, wire
+     - 6,559.5 um2, 371,457 um
+     - 6,575.7 um2, 373,660 um
+
+The run wrote its 16 figures to ``runs/signoff.csv``. The DRC deck ran on
+36 of the die's 110 windows, as in every run of the command. The clock
+pin slew of 59.3 ps leaves 0.7 ps to its limit.

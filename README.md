@@ -20,15 +20,11 @@ later change needs a reason from a run report, a review finding or a
 failing test.
 
 The tile is routed to GDS with its views, and its sign-off run gives
-SIGNOFF PASS in every mode (run `tile-eco-7`: setup +17.0 ps at SS, hold
-+13.9 ps at FF, static drop 0.33%, DRC and LVS clean). That tile came from
-the synthesis script of commit `ac5976e`. A `make` of the tile from a clean
-checkout of the current scripts gives another tile (run `tile-route-4`:
-detailed route to 0 violations in 4 h 12 min at four threads, setup
--62.2 ps at SS routed and extracted before its ECO stage). Its ECO stage
-stopped once with DRT-1231 and was running again when this revision was
-written, so it has no views or sign-off run yet, and a `make` of the top
-waits for them.
+SIGNOFF PASS in every mode (run `tile-route-4`: setup +16.4 ps at SS, hold
++15.0 ps at FF, static drop 0.26%, DRC and LVS clean). It is the tile that
+`make` builds from a clean checkout of the current scripts; its detailed
+route alone takes about four hours at the fixed four threads, and its two
+ECO stages about three more.
 
 The top stands on a 225.50 um spine. Its latest routed top with a GDS and
 a full sign-off run is run `top-route-19` (the detailed route of run
@@ -62,7 +58,7 @@ the latest measured figure and the run that made it.
 | --- | --- | --- | --- |
 | message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.941 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput`, RTL of commit `851004a` |
 | header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, RTL of commit `851004a` |
-| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commit `07ef4f5`; `tile-eco-7` |
+| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commit `07ef4f5`; `tile-route-4` |
 | coverage of the top's RTL | 90% of lines and branches | 97.1% of lines, 96.6% of branches | `signoff run --only coverage` on the frozen RTL (commit `6c8b84f`) |
 | top cells at synthesis (own logic) | at most 1.5 x 36,000 | 49,215 by Yosys's count without buffers, flattened before mapping with the test controller and the IEEE 1687 network kept whole (the size check ran on 51,977 of `top-size-3`) | `top-place-8`, commit `2dbaa22` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
@@ -71,10 +67,10 @@ the latest measured figure and the run that made it.
 | spine tracks at SRAM columns (R11) | no overflow | 84 at placement with the edge band, all in the spine at the microcode channels' south mouths; 749 overflow at the global route after the clock tree and its repeaters, 244 and 169 at the south mouths of the microcode channels (x 80 to 120 and 280 to 320 um), the rest mostly along the north and south die edges; routed in detail to 641 violations, 481 of them over the tile rows where port nets meet the tiles' M5 and M6 obstructions; 650 at placement, one horizontal-overflow gcell over the SRAMs | `top-place-9`; `top-route-20`; `top-place-8` |
 | top outline | rectangle, about 400 x 240 um | 400.24 x 437.18 um, spine 225.50 um, tile rows 2.16 um from the north and south edges, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 18.59) um (the routed tops up to `top-route-21` had 400.24 x 432.86 um, the tiles at the edges) | `top-place-9` (placed) |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
-| SLVT cells per level | at most 25% | top 0.6% (445 of 80,351 cells) routed, 1.5% (1,251 of 82,383) after the ECO stage; tile 1.3% | `check-vt-top` on `top-route-18`, `top-route-19`, `tile-eco-7` |
-| static IR drop, tile, power virus | at most 0.5% | 0.33% | `tile-eco-7` |
+| SLVT cells per level | at most 25% | top 0.6% (445 of 80,351 cells) routed, 1.5% (1,251 of 82,383) after the ECO stage; tile 1.1% (548 of 51,718) | `check-vt-top` on `top-route-18`, `top-route-19`; `check-vt-tile` on `tile-route-4` |
+| static IR drop, tile, power virus | at most 0.5% | 0.26% | `tile-route-4` |
 | flat static IR drop, power virus | at most 2.4% | VDD 1.40%, VSS 1.84% (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-19` |
-| tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 26 checks (setup +17.0 ps at SS, hold +13.9 ps at FF, slew, DRC, LVS, IR 0.33%, power 14.11 mW, clock skew 31.6 ps, gatesim, mutants 26 of 30 and 17 of 20) | `tile-eco-7`, commit `851004a` |
+| tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 26 checks (setup +16.4 ps at SS, hold +15.0 ps at FF, slew, DRC, LVS, IR 0.26%, power 14.15 mW, clock skew 37.2 ps, clock pin slew 59.3 ps against 60 ps, gatesim, mutants 26 of 30 and 17 of 20) | `tile-route-4`, scripts of commit `3baec25` |
 | static IR drop, top, power virus | at most 1.9% | VDD 1.40%, VSS 1.84% | `top-route-19` |
 | top sign-off, every mode | SIGNOFF PASS | SIGNOFF FAIL on the routed top after its ECO stage, every check but drc, bench, coverage and mutants, in two runs: 18 pass (equiv 6 of 6, rtl, gatesim 20 of 20, structure, crossings 10 of 10, placement, grid, macros, power 218.13 mW, IR, corners, size, levels, sdc, constrained and exceptions among them); slack (setup -150.8 ps, hold -18.2 ps), slew (294 pins), LVS (234 shorts, 1 open), routing (1,840 violations, 1 open) and clock pin slew (71.3 ps at TT on 105 pins) are open, parasitics fails on the open net; DRC, run on its own afterwards on 361 of the die's 1,804 windows (28 minutes), fails with 90 markers in 8 rules, all in the spine | `top-route-19` |
 
