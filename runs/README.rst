@@ -7,8 +7,10 @@ clock tree, 5% OCV derates and the specification's uncertainty. Layout
 pictures: ``tile_place.png``, ``tile_final.png``, ``top_place.png`` and
 ``top_final.png``; flat IR maps of the routed top: ``top_flat_ir_VDD.png``
 and ``top_flat_ir_VSS.png``; overflow of the top's global route after the
-clock tree: ``top_congestion.png`` (run ``top-route-20``). The routed top
-picture and the flat IR maps are run ``top-route-19``'s.
+clock tree: ``top_congestion.png`` (run ``top-route-22``, the route
+stage's first global route). The tile's
+pictures are run ``tile-route-4``'s, the routed top picture and the flat
+IR maps run ``top-route-19``'s.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +405,13 @@ picture and the flat IR maps are run ``top-route-19``'s.
      - 0 router, DRC and LVS pass
      - 51,718 cells
      - ``tile-route-4.rst``
+   * - top-route-22
+     - top
+     - floorplan with the edge band on the rebuilt tile's views: placement, clock tree and route stage; detailed route started
+     - -2.3 placed, -4.3 after the tree, -218.8 at the global route without repair
+     - -14,333
+     - -45.2 at the global route
+     - 286 at placement; 697 at the route stage's second global route, all in the spine, none at the edges
+     - not routed in this record
+     - 78,082 cells after the route stage
+     - ``top-route-22.rst``

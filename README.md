@@ -43,9 +43,13 @@ setup of -426.0 ps to -31.0 ps on its estimate, with hold from -53.0 ps
 to +2.5 ps; its detailed route left 1,132 violations, 1,056 of them over
 the tile rows, where port nets leave their M7 pins sideways along the
 die's edge, and a machine stop cut off its ECO route. The floorplan now
-moves both tile rows 2.16 um in from the die's edges (run `top-place-9`:
-84 overflows at the placement global route, all in the spine, against 650
-with about 240 gcells at the edges), and no top has been routed from it.
+moves both tile rows 2.16 um in from the die's edges. On it and on the
+rebuilt tile's views, run `top-route-22` placed the top (setup -2.3 ps at
+SS, hold +13.6 ps at FF), built its clock tree (-4.3 ps, +13.7 ps, skew
+112.9 ps) and routed it globally with 697 overflows, all at the south
+mouths of the microcode channels in the spine and none at the edges
+(`top-route-21`: 1,081, 641 of them over the tile rows); its detailed
+route had not finished when this revision was written.
 On the netlists of run `top-route-18` `make check-scan-top`, the R8 and
 the R9 netlist runs pass and flat timing fails as sign-off's slack does;
 flat static drop on run `top-route-19` is 1.40% on VDD and 1.84% on VSS
@@ -62,10 +66,10 @@ the latest measured figure and the run that made it.
 | coverage of the top's RTL | 90% of lines and branches | 97.1% of lines, 96.6% of branches | `signoff run --only coverage` on the frozen RTL (commit `6c8b84f`) |
 | top cells at synthesis (own logic) | at most 1.5 x 36,000 | 49,215 by Yosys's count without buffers, flattened before mapping with the test controller and the IEEE 1687 network kept whole (the size check ran on 51,977 of `top-size-3`) | `top-place-8`, commit `2dbaa22` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
-| top setup slack at SS, placed, ideal clocks | -56 ps | +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints); -567.8 ps routed and extracted from the floorplan with 0.032 um pins, -50.5 ps on the ECO stage's estimate before its route; with the trunk clock stage -2.7 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
-| top hold slack at FF, placed | 0 ps | +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair; -51.9 ps routed and extracted without repair; -18.2 ps after the ECO stage (9 endpoints at the reply queue SRAM's write data); -153.2 ps routed and extracted from the floorplan with 0.032 um pins (microcode copy 2's SRAM, its clock 170 ps late), +6.1 ps on the ECO stage's estimate; with the trunk clock stage +12.6 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
-| spine tracks at SRAM columns (R11) | no overflow | 84 at placement with the edge band, all in the spine at the microcode channels' south mouths; 749 overflow at the global route after the clock tree and its repeaters, 244 and 169 at the south mouths of the microcode channels (x 80 to 120 and 280 to 320 um), the rest mostly along the north and south die edges; routed in detail to 641 violations, 481 of them over the tile rows where port nets meet the tiles' M5 and M6 obstructions; 650 at placement, one horizontal-overflow gcell over the SRAMs | `top-place-9`; `top-route-20`; `top-place-8` |
-| top outline | rectangle, about 400 x 240 um | 400.24 x 437.18 um, spine 225.50 um, tile rows 2.16 um from the north and south edges, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 18.59) um (the routed tops up to `top-route-21` had 400.24 x 432.86 um, the tiles at the edges) | `top-place-9` (placed) |
+| top setup slack at SS, placed, ideal clocks | -56 ps | with the edge band on the rebuilt tile's views -2.3 ps placed, -4.3 ps after the tree, -218.8 ps at global route without repair (`top-route-22`); +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints); -567.8 ps routed and extracted from the floorplan with 0.032 um pins, -50.5 ps on the ECO stage's estimate before its route; with the trunk clock stage -2.7 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
+| top hold slack at FF, placed | 0 ps | with the edge band on the rebuilt tile's views +13.6 ps placed, +13.7 ps after the tree, -45.2 ps at global route without repair (`top-route-22`); +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair; -51.9 ps routed and extracted without repair; -18.2 ps after the ECO stage (9 endpoints at the reply queue SRAM's write data); -153.2 ps routed and extracted from the floorplan with 0.032 um pins (microcode copy 2's SRAM, its clock 170 ps late), +6.1 ps on the ECO stage's estimate; with the trunk clock stage +12.6 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
+| spine tracks at SRAM columns (R11) | no overflow | 697 overflows in 427 gcells at the global route after the clock tree, all in the spine, 276 and 266 at the south mouths of the channels of microcode copies 2 and 1, none at the die's edges; 286 at placement, 5 of them horizontal over the SRAMs; before the edge band 749 after the tree (`top-route-20`), most of the rest along the die's edges | `top-route-22`; `top-route-20` |
+| top outline | rectangle, about 400 x 240 um | 400.24 x 437.18 um, spine 225.50 um, tile rows 2.16 um from the north and south edges, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 18.59) um (the routed tops up to `top-route-21` had 400.24 x 432.86 um, the tiles at the edges) | `top-place-9`, `top-route-22` |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
 | SLVT cells per level | at most 25% | top 0.6% (445 of 80,351 cells) routed, 1.5% (1,251 of 82,383) after the ECO stage; tile 1.1% (548 of 51,718) | `check-vt-top` on `top-route-18`, `top-route-19`; `check-vt-tile` on `tile-route-4` |
 | static IR drop, tile, power virus | at most 0.5% | 0.26% | `tile-route-4` |
