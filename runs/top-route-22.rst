@@ -122,4 +122,24 @@ that would take that gate is the ECO stage's.
 Detailed route
 --------------
 
-Started at 07:50 at twelve threads; its result is not in this record.
+Started at 07:50 at twelve threads, beside a CI run on a clean clone for
+its first 50 minutes. Its passes at the time of this record (10:15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - ``top-route-21``
+   * - 0
+     - 48,099
+     - 48,494
+   * - 1
+     - 12,775
+     - 14,769
+   * - 2
+     - 11,686
+     - 12,093
+
+Pass 3 was running. The route's end, the ECO stage, the GDS and the
+sign-off run are not in this record.
