@@ -298,7 +298,8 @@ time. When a write (both address and data taken) and a read are waiting in
 the same cycle, the write is served first. Writes take effect as whole 32-bit
 words; ``axil_wstrb`` must be ``4'hf``, and a write with any other strobe is
 answered SLVERR and changes nothing. An address that is not in the map, or
-not a multiple of four, is answered SLVERR; a read of it returns 0. All ready
+not a multiple of four, is answered SLVERR; a read of it returns 0. A write
+to a read-only register is answered OKAY and changes nothing. All ready
 signals are 0 from the first ``ctl_clk`` edge that samples ``ctl_rst_n`` low
 until the reset ends, and from the first ``ctl_clk`` edge that samples
 ``core_rst_n`` low until the core reset has ended. A transfer taken at the
@@ -333,13 +334,15 @@ Register map
      - RO
      - see text
      - bits 3:0 lanes per tile, bits 7:4 tiles (8), bits 15:8 queue
-       entries (64)
+       entries (64); bits 31:16 read 0
    * - ``0x0008``
      - ``CONTROL``
      - RW
      - 0
      - bit 0 ``enable``: take messages; bit 1 ``tables_valid``: the host
-       has loaded the handler table and microcode
+       has loaded the handler table and microcode (at 0, intake and lane
+       row fetches stop, and queued messages are still issued and fetch
+       their first row)
    * - ``0x000C``
      - ``STATUS``
      - RO
@@ -370,7 +373,7 @@ Register map
      - ``REPLY_COUNT``
      - RO
      - 0
-     - replies sent
+     - replies taken at ``reply_out``
    * - ``0x002C``
      - ``ERROR_COUNT``
      - RO
@@ -397,7 +400,8 @@ Register map
      - not reset
      - microcode, one instruction a word; a write goes to all four copies
 
-Every RW register reads back what was last written. All registers on this
+Every RW register reads back what was last written in its fields, and its
+other bits read 0. All registers on this
 page are in the ``core_clk`` domain and are cleared by ``core_rst_n``, except
 the tables, which keep their contents through every reset. A BIST run on the
 handler table or a microcode copy leaves it all zero.
@@ -552,9 +556,10 @@ is the entry's ``start``. Instructions are 32 bits.
      - ``REPLY``
      - send ``{r(b+3), r(b+2), r(b+1), r(b)}`` with ``b = rs1 & 4``
 
-Program counter arithmetic is modulo 512. For ``LD`` and ``ST`` the address
-is bits 47:0 of the sum with bits 2:0 cleared. Register ``r0`` is an ordinary
-register.
+Program counter arithmetic is modulo 512, and the ``pc`` to which a branch
+or ``JMP`` adds ``simm`` is the address of that instruction. For ``LD`` and
+``ST`` the address is bits 47:0 of the sum with bits 2:0 cleared. Register
+``r0`` is an ordinary register.
 
 A handler ends with an error, and its lane is freed, when it executes an
 opcode that is not in the table, when an instruction would execute at an
@@ -612,7 +617,9 @@ Where requests meet
    * - end of a BIST run
      - lock tables and queues are cleared, then ``msg_in_tready`` may rise;
        after a run on the handler table or microcode it stays 0, and lane
-       row fetches wait, until the host writes ``tables_valid``
+       row fetches wait, until the host writes ``tables_valid``, which is
+       cleared (and ``reload_needed`` set) when the clear starts, once every
+       run bit is 0 and no engine is busy
    * - ``core_rst_n`` during traffic
      - queued messages, running handlers, held locks, waiting replies and
        outstanding memory requests are lost; see *Resets* in the
@@ -698,6 +705,11 @@ BIST register (16 bits, bit 0 nearest ``ijtag_so``): bit 0 ``run`` and bit 1
 ``done``, bit 4 ``fail`` and bits 15:8 ``fail_address`` are loaded, and
 bits 1:0 are loaded with their update values.
 
+Key register (64 bits, bit 0 nearest ``ijtag_so``). It is cleared at every
+capture and every update, so the key counts only in the scan whose update
+writes the locking SIB bit. Such an update with the SIB shut is an attempt
+without the key.
+
 Locking SIB. At an update with its bit at 1, the locking SIB opens only if the
 key register holds ``lock_key`` and the trap has not sprung. The trap springs
 at an update that writes 1 into the trap bit, or 1 into the locking SIB bit
@@ -743,7 +755,9 @@ contents: the handler table and microcode are not read while ``test_mode``
 is 1; flip-flops that hold code sit on chains whose ``scan_out`` is forced to
 0 and whose outputs are forced to 0; and every change of ``test_mode`` resets
 every scanned flip-flop before shifting or functional operation resumes
-(``scan_en`` is ignored for 16 cycles after the change).
+(``scan_en`` is ignored for 16 cycles after the change). The forced reset
+acts as ``core_rst_n`` and ``ctl_rst_n`` together but keeps the trap, and
+the start-up window (memory drain and lock-table clear) follows it.
 
 A scan shift moves chain bits through the registers that drive the ports, so
 outputs, readies and valids are undefined from the first shift until the
