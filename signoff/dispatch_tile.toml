@@ -32,7 +32,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0, code_mask = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched by the flow after synthesis"
