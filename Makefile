@@ -2,7 +2,6 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 BUILD := build
-LANES ?= 4
 THREADS ?= 4
 
 .PHONY: all ci signoff model bench clean pictures

@@ -77,6 +77,7 @@
       "model/fakeram7_256x32.sv",
       "model/fakeram_256x64.sv",
       "model/amdu_model.sv",
+      "tb/status_crossing_check.sv",
       "tb/dispatch_tb.sv"
     ],
     "inc": [],

@@ -89,12 +89,12 @@ A stage starts from the database that the previous stage saved, so a stage
 can be repeated alone. Each stage depends on a key file
 (``build/tile/STAGE.key``) that holds the checksums of its inputs: the
 previous database, the scripts and settings it uses, and for synthesis the
-RTL and ``LANES``. The key is rewritten only when that content changes, so
-a file that is touched but not changed rebuilds nothing. ``LANES`` comes
-from the top-level ``Makefile``. The placer's and the routers' results
-depend on the thread count, so each OpenROAD stage runs at a count fixed in
-its makefile, whatever ``THREADS`` is given: the tile at four threads to
-routing and twelve from its ECO stage on, and the top at twelve.
+RTL, whose package sets ``LANES``. The key is rewritten only when that
+content changes, so a file that is touched but not changed rebuilds
+nothing. The placer's and the routers' results depend on the thread count,
+so each OpenROAD stage runs at a count fixed in its makefile, whatever
+``THREADS`` is given: the tile at four threads to its clock tree and
+twelve from routing on, and the top at twelve.
 
 Synthesis
 ---------

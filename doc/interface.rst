@@ -358,7 +358,9 @@ Register map
      - ``EXEC_LIMIT``
      - RW
      - 1024
-     - bits 15:0, most instructions a handler may execute
+     - bits 15:0, most instructions a handler may execute; running
+       handlers obey the current value, so a handler that has already
+       executed as many as a new, lower value ends at once
    * - ``0x0020``
      - ``MSG_COUNT``
      - RO
@@ -703,7 +705,11 @@ after capture is the last element's last bit.
 BIST register (16 bits, bit 0 nearest ``ijtag_so``): bit 0 ``run`` and bit 1
 ``continuous`` are written at update; at capture bit 2 ``busy``, bit 3
 ``done``, bit 4 ``fail`` and bits 15:8 ``fail_address`` are loaded, and
-bits 1:0 are loaded with their update values.
+bits 1:0 are loaded with their update values. The four status fields of
+one capture always come from one state of the engine, so ``done`` is never
+seen without the ``fail`` and ``fail_address`` of its pass. A change at the
+engine is seen by captures from the seventh rising edge of ``tck`` after
+it at the latest.
 
 Key register (64 bits, bit 0 nearest ``ijtag_so``). It is cleared at every
 capture and every update, so the key counts only in the scan whose update

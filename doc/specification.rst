@@ -30,8 +30,10 @@ Levels
      - once
      - about 18,000, with eleven SRAMs
 
-The tile parameter ``LANES`` (4 planned, 3 to 5 accepted) sets the lanes per
-tile. It is chosen, among the values that meet the throughput, nearest
+The constant ``LANES`` of the package ``amdu_pkg`` (4 planned, 3 to 5
+accepted) sets the lanes per tile. Both levels read it from the package, so
+the tile is instantiated without a parameter and the hardened tile and the
+top always agree. It is chosen, among the values that meet the throughput, nearest
 218,000 placed cells in all. The tile is identical in all eight places and
 knows nothing of its position: the top addresses each tile by its own valid
 signals and adds the tile number to memory tags.
@@ -268,7 +270,7 @@ and registered inside the tile next to its pins, in both directions.
    * - ``exec_limit``
      - 16
      - in
-     - ``EXEC_LIMIT``, static during a handler
+     - ``EXEC_LIMIT``
    * - ``issue_valid``
      - 1
      - in

@@ -12,14 +12,25 @@ line ``BENCH PASS``.
 
 The bench is built by Verilator (``--binary --timing``) from the RTL files of
 ``designs/dispatch_top.json`` followed by the three SRAM models, the reference
-model and the bench. It runs once for each entry of the bench's plusargs, with
+model, the status crossing checker (``tb/status_crossing_check.sv``) and the
+bench. It runs once for each entry of the bench's plusargs, with
 ``+period_ns`` last. Parameters are not overridden, and the bench reads no
 file and writes none. The lanes per tile are read from ``CONFIG``.
+``make check-lanes`` builds the same bench at ``LANES`` of 5 and 3, from a
+copy of the RTL with the package constant changed, and runs every run of
+the bench.
+
+Only a second build with ``SYNCHRONIZER_SKEW`` defined, on the RTL, reaches
+inside ``dut``: the first stage of the BIST status synchronizer and a lock
+bank's SRAM model, for the status crossing cases of ``test=bist``. The
+sign-off tool runs it as an extra bench.
 
 Gaps, operands, ready percentages and response delays are drawn with
 ``$urandom``, which the sign-off tool and the netlist runs reseed. A case that
 needs a particular state sets it up directly at the ports, for example by
-holding memory responses, so that no check depends on the seed.
+holding memory responses, so that no check depends on the seed. The status
+crossing cases draw the late bits with ``$urandom`` too, and a correct
+design passes with every draw.
 
 Testbench
 ---------
@@ -202,7 +213,10 @@ Runs
        handlers that end at once. The tiles are placed by the lane choice
        of *Specification*, from the tile of a probe's load. Over the middle
        of each run every active tile gets at least half of an equal share
-       of the port.
+       of the port. First, with every lane but the highest of each tile
+       held by loads answered after 256 cycles, one more message must
+       reach ``mem_req`` from the highest lane of the next tile in
+       round-robin order within 9 cycles.
      - R3 (X ends at X+2)
      - none
    * - ``test=tables``
@@ -219,6 +233,9 @@ Runs
        A handler that jumps past its end into a row that is not buffered,
        once on every lane.
        A handler entry and then a microcode word rewritten during traffic.
+       A handler looping one instruction a cycle, with ``EXEC_LIMIT``
+       lowered from 1,024 to 100 about 555 cycles after its reply, must end
+       within 100 cycles.
      - none
      - none
    * - ``test=reset_core``
@@ -238,7 +255,10 @@ Runs
        at the first ``ctl_clk`` edge of a core reset, once with the reset
        falling in each ``core_clk`` cycle of a ``ctl_clk`` cycle: both are
        answered only after the reset, the write first, and the read returns
-       the written value. All three resets together in mid-traffic.
+       the written value. A write of ``EXEC_LIMIT``, a write of ``CONTROL``
+       and a read of ``CONTROL``, each with a core reset first sampled 1 to
+       12 cycles after its handshake. All three resets together in
+       mid-traffic.
      - R6, R10
      - none
    * - ``test=reset_other``
@@ -259,7 +279,16 @@ Runs
        ``reload_needed`` is set and ``msg_in_tready`` stays 0 until the
        tables are reloaded and ``tables_valid`` is written, and lanes
        waiting for a row finish correctly. ``tck_rst_n`` stops a continuous
-       run. Every engine ends done without a fail.
+       run. Every engine without a planted fault ends done without a fail.
+       Built with ``SYNCHRONIZER_SKEW``, the run plants a coupling fault in
+       lock bank 3 (a write of 0 to entry 254 sets entry 255), so that the
+       last read of the march is the first to fail, holds back a random
+       half of the status bits that change at the synchronizer's first
+       stage for one ``tck`` edge, and captures at every ``tck`` edge
+       through a single run and a continuous run that fails after
+       ``done``. No capture may show ``done`` without the ``fail`` and
+       ``fail_address`` of its pass, and ``fail_address`` is 0 while
+       ``fail`` is 0.
      - R7
      - none
    * - ``test=lsib``
@@ -286,17 +315,19 @@ Where the documents are silent
 
 The bench takes these decisions. Each follows from the text where it can.
 
-- The bit order of the key register is not given. The bench drives a
-  ``lock_key`` that reads the same in both orders, and the wrong key
-  differs from it in both.
+- The bench drives a ``lock_key`` that reads the same in both bit orders,
+  and the wrong key differs from it in both, so the key register's bit
+  order, which *Interface* gives, is not tested.
 - The first bit out of ``ijtag_so`` after capture is taken to be the last
   element's last bit, with no extra stage. Scans without an update are used
   to read BIST status and to measure the path, as the client port allows.
 - How long a March C- run takes is not given, so runs are polled until
   ``done``.
-- A write cut by ``core_rst_n`` must hold the new value when its response
-  comes after the reset; otherwise either value is accepted. A write cut by
-  ``ctl_rst_n`` may leave either value but must not be answered.
+- No AXI4-Lite response may rise while ``core_rst_n`` is low. A write
+  answered before a core reset leaves the reset value, and one answered
+  after it the new value. A read answered after a core reset returns the
+  value after the reset. A write cut by ``ctl_rst_n`` may leave either
+  value but must not be answered.
 - In the R6 case the stale response comes in the last cycle of the drain
   window, later than the 256 cycles that NIC memory may take. That is the
   case as the review gives it.

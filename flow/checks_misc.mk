@@ -13,11 +13,11 @@ endef
 
 # four-state reset
 check-four-state:
-	LANES=$(LANES) bash scripts/four_state.sh
+	bash scripts/four_state.sh
 
 check-four-state-fault:
-	$(call planted_fault,four_state_fault,LANES=$(LANES) bash scripts/four_state.sh --fault tests/cases/four_state_fault.patch,^FOUR_STATE FAIL axil_bvalid has)
-	$(call planted_fault,four_state_gate_fault,LANES=$(LANES) bash scripts/four_state.sh --fault tests/cases/four_state_gate_fault.patch,^FOUR_STATE FAIL \S+u_lane\.u_clock_gate has an unknown enable)
+	$(call planted_fault,four_state_fault,bash scripts/four_state.sh --fault tests/cases/four_state_fault.patch,^FOUR_STATE FAIL axil_bvalid has)
+	$(call planted_fault,four_state_gate_fault,bash scripts/four_state.sh --fault tests/cases/four_state_gate_fault.patch,^FOUR_STATE FAIL \S+u_lane\.u_clock_gate has an unknown enable)
 
 # threshold voltage mix
 # Each level is read from the newer of its final and placed database, unless
@@ -30,3 +30,41 @@ check-vt-top:
 
 check-vt-fault:
 	$(call planted_fault,vt_fault,python3 scripts/vt_mix.py --netlist tests/cases/vt_fault.v --top vt_fault,^FAIL slvt share: 33\.3%.* 4 of 12 cells)
+
+# bench at the other accepted lane counts
+# The sign-off bench runs at the package's LANES alone, so a copy of the
+# sources is built with the package constant changed.
+LANES_CHECKED := 5 3
+LANES_SOURCES = $(shell jq -r '.files[], .bench.files[]' designs/dispatch_top.json)
+
+.PHONY: check-lanes $(LANES_CHECKED:%=check-lanes%)
+
+check-lanes: $(LANES_CHECKED:%=check-lanes%)
+
+$(LANES_CHECKED:%=check-lanes%): check-lanes%:
+	rm -rf $(CHECKS_DIR)/lanes$*
+	mkdir -p $(CHECKS_DIR)/lanes$*
+	cp --parents $(LANES_SOURCES) $(CHECKS_DIR)/lanes$*
+	sed -E -i 's/^(  localparam int LANES = )[0-9]+;$$/\1$*;/' $(CHECKS_DIR)/lanes$*/rtl/amdu_pkg.sv
+	grep -q '^  localparam int LANES = $*;$$' $(CHECKS_DIR)/lanes$*/rtl/amdu_pkg.sv
+	cd $(CHECKS_DIR)/lanes$* && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module dispatch_tb --Mdir obj -o bench -j $(THREADS) \
+	  $(LANES_SOURCES) > build.log 2>&1 || { tail -20 build.log; exit 1; }
+	@mapfile -t runs < <(jq -r '.bench.plusargs[]' designs/dispatch_top.json); \
+	period=$$(jq -r '.clocks[0].period_ns' designs/dispatch_top.json); \
+	seconds=$$(jq -r '.bench.seconds' designs/dispatch_top.json); \
+	[ $${#runs[@]} -gt 0 ] || { echo "check-lanes$*: no bench runs listed"; exit 1; }; \
+	failed=0; \
+	for plusargs in "$${runs[@]}"; do \
+	  log=$(CHECKS_DIR)/lanes$*/$$(echo $$plusargs | tr -d + | tr ' ' _).log; \
+	  timeout $$seconds $(CHECKS_DIR)/lanes$*/obj/bench +verilator+seed+1 $$plusargs +period_ns=$$period > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "LANES=$* $$plusargs: pass"; \
+	  else \
+	    grep -m 5 'BENCH FAIL' $$log; \
+	    echo "LANES=$* $$plusargs: FAIL, see $$log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "check-lanes$*: $$(( $${#runs[@]} - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

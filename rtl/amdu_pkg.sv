@@ -1,6 +1,7 @@
 package amdu_pkg;
 
   localparam int TILES = 8;
+  localparam int LANES = 4;
   localparam int QUEUE_DEPTH = 64;
   localparam int DRAIN_CYCLES = 256;
   localparam int LOCK_ENTRIES = 256;

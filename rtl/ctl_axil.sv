@@ -56,6 +56,7 @@ module ctl_axil (
   logic        read_address_taken;
   logic        write_release;
   logic        read_release;
+  logic        access_done;
   logic        write_address_held_next;
   logic        write_data_held_next;
   logic        read_address_held_next;
@@ -74,9 +75,13 @@ module ctl_axil (
   assign write_data_taken = axil_wvalid && axil_wready;
   assign read_address_taken = axil_arvalid && axil_arready;
 
+  // An acknowledge seen while the core is in reset belongs to an access that
+  // the reset undoes, so the request stays raised and the core carries the
+  // access out again after the reset.
+  assign access_done = state == STATE_ACCESS && op_acknowledge && !core_in_reset;
   assign write_release = (state == STATE_IDLE && write_address_held && write_data_held && write_strobe != 4'hf)
-      || (state == STATE_ACCESS && op_acknowledge && op_write);
-  assign read_release = state == STATE_ACCESS && op_acknowledge && !op_write;
+      || (access_done && op_write);
+  assign read_release = access_done && !op_write;
 
   assign write_address_held_next = (write_address_held && !write_release) || write_address_taken;
   assign write_data_held_next = (write_data_held && !write_release) || write_data_taken;
@@ -154,7 +159,7 @@ module ctl_axil (
           end
         end
         STATE_ACCESS: begin
-          if (op_acknowledge) begin
+          if (access_done) begin
             op_request <= 1'b0;
             if (op_write) begin
               axil_bvalid <= 1'b1;

@@ -1,6 +1,6 @@
-module dispatch_tile #(
-  parameter int LANES = 4
-) (
+module dispatch_tile
+  import amdu_pkg::LANES;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic [15:0]      exec_limit,

@@ -1,6 +1,6 @@
-module dispatch_top #(
-  parameter int LANES = 4
-) (
+module dispatch_top
+  import amdu_pkg::LANES;
+(
   input  logic         core_clk,
   input  logic         ctl_clk,
   input  logic         tck,

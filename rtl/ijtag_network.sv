@@ -98,6 +98,27 @@ module ijtag_network (
 
   // bist registers
   for (genvar engine = 0; engine < 11; engine++) begin : g_bist_reg
+    logic [10:0] status;
+    logic [10:0] status_last;
+    logic [10:0] status_steady;
+
+    // Each bit of a status word has its own synchronizer and can come out one
+    // tck edge after the others. The word is taken only after it has stood
+    // still over two edges, to avoid a capture that joins bits of two words.
+    assign status = {fail_address_sync[8*engine +: 8], fail_sync[engine], done_sync[engine], busy_sync[engine]};
+
+    always_ff @(posedge tck) begin
+      if (!tck_rst_n) begin
+        status_last <= '0;
+        status_steady <= '0;
+      end else begin
+        status_last <= status;
+        if (status == status_last) begin
+          status_steady <= status;
+        end
+      end
+    end
+
     ijtag_bist_reg #(
       .EARLY_SO(engine == 9)
     ) u_bist_reg (
@@ -108,10 +129,10 @@ module ijtag_network (
       .update(update_enable && on_path[engine]),
       .si(serial_in[engine]),
       .so(serial_out[engine]),
-      .busy(busy_sync[engine]),
-      .done(done_sync[engine]),
-      .fail(fail_sync[engine]),
-      .fail_address(fail_address_sync[8*engine +: 8]),
+      .busy(status_steady[0]),
+      .done(status_steady[1]),
+      .fail(status_steady[2]),
+      .fail_address(status_steady[10:3]),
       .run(run_bits[engine]),
       .continuous(continuous_bits[engine])
     );

@@ -183,7 +183,7 @@ module lane (
   assign offset = pc - start;
   assign decode_stop = issue
                      ? (issue_length == 10'd0 || exec_limit == 16'd0)
-                     : ({1'b0, offset} >= length || count == exec_limit);
+                     : ({1'b0, offset} >= length || count >= exec_limit);
 
   // a row arrives only while the lane waits for it, and pc holds meanwhile,
   // so the row number needs no compare

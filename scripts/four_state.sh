@@ -44,7 +44,7 @@ fi
 # the clock gate for the testbench's own copy, which checks its enable.
 blackboxes="--blackboxed-module clock_gate --blackboxed-module fakeram7_64x256 --blackboxed-module fakeram7_256x32 --blackboxed-module fakeram_256x64"
 {
-  echo "read_slang -G LANES=${LANES:-4} --top dispatch_top --keep-hierarchy $blackboxes ${files[*]/#/$work/src/} ${models[*]/#/$work/src/}"
+  echo "read_slang --top dispatch_top --keep-hierarchy $blackboxes ${files[*]/#/$work/src/} ${models[*]/#/$work/src/}"
   echo "setattr -unset init"
   echo "hierarchy -check -top dispatch_top"
   echo "proc"

@@ -20,7 +20,9 @@ set_clock_uncertainty -hold 10 [get_clocks tck]
 
 # tck crossings
 # tck is asynchronous to the core clocks. Every crossing ends in a two-flop synchronizer, so the
-# groups keep their paths and a bound of one functional core_clk period holds a word together.
+# groups keep their paths. The bound of one functional core_clk period lets each bit of a word
+# arrive at most one edge of the receiving clock after the others, and the network takes a BIST
+# status word only after it has stood still over two tck edges.
 set_clock_groups -asynchronous -allow_paths -group [get_clocks {core_clk ctl_clk}] -group [get_clocks tck]
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk] 1111
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] 1111

@@ -4,6 +4,13 @@ patience = 4
 # ctl_clk is core_clk divided by two outside the block, with rising edges aligned
 related_clocks = [["core_clk", "ctl_clk"]]
 
+# the status crossing cases of the BIST run, which reach the synchronizer's first stage
+[[extra_bench]]
+top = "dispatch_tb"
+files = ["model/fakeram7_64x256.sv", "model/fakeram7_256x32.sv", "model/fakeram_256x64.sv", "model/amdu_model.sv", "tb/status_crossing_check.sv", "tb/dispatch_tb.sv"]
+defines = ["SYNCHRONIZER_SKEW"]
+plusargs = ["+test=bist"]
+
 # top_dir: the build folder of the top's layout (signoff run ... -D top_dir=FOLDER)
 [vars]
 top_dir = "build/top"
@@ -85,7 +92,7 @@ reason = "the register file answers OKAY or SLVERR only, whose low response bit 
 scheme = "synchroniser"
 from = ["u_egress.u_sram.u_bist.*", "u_fetch_*.u_sram.u_bist.*", "u_msg_dispatch.g_bank[*].u_bank.u_sram.u_bist.*", "u_msg_dispatch.u_handler_table.u_bist.*", "u_msg_dispatch.u_queue.u_sram.u_bist.*"]
 to = ["u_ijtag_network.u_status_sync.stage1"]
-reason = "BIST status enters tck through two-flop synchronizers, and the status words hold still once done is set"
+reason = "BIST status enters tck through two-flop synchronizers, and the network takes each engine's status word only after it has stood still over two tck edges"
 
 [[crossing]]
 scheme = "reset"

@@ -2034,6 +2034,65 @@ module dispatch_tb;
                    2 * first_column, first, last - 1, shares));
   endtask
 
+  // Slow loads hold every lane of every tile but the highest, so the next
+  // message must start at once on the highest lane of the tile after the
+  // last one issued to.
+  task automatic highest_lane_probe();
+    bit [47:0] filler = '0;
+    bit [47:0] address;
+    int index;
+    int last_tile;
+    int tag;
+    int value;
+    longint start;
+    longint shown = -1;
+    delay_min = MEMORY_RESPONSE_LIMIT;
+    delay_max = MEMORY_RESPONSE_LIMIT;
+    for (int k = 0; k < 8 * (lanes - 1); k++) begin
+      filler = private_base();
+      send(make_message(H_LOADS, '0, 64'(filler), 64'd2, operand()));
+    end
+    start = cycle;
+    while (first_event(EVENT_TAKEN, 0, filler, start) < 0 && cycle - start < 2000)
+      @(core_tick);
+    if (first_event(EVENT_TAKEN, 0, filler, start) < 0) begin
+      fail("the last load to fill the lower lanes never reached mem_req");
+      return;
+    end
+    last_tile = first_event_tag(EVENT_TAKEN, 0, filler) / 8;
+
+    address = private_base();
+    index = accepted_total;
+    send(make_message(H_LOADS, '0, 64'(address), 64'd1, operand()));
+    while (accepted_total <= index && cycle - start < 4000)
+      @(core_tick);
+    if (accepted_total <= index) begin
+      fail("the message for the highest lane was not taken");
+      return;
+    end
+    start = cycle;
+    while (shown < 0 && cycle - start < 1000) begin
+      @(core_tick);
+      shown = first_event(EVENT_SHOWN, 0, address, accept_cycles[index]);
+    end
+    if (shown < 0)
+      fail($sformatf("a message to lane %0d never ran with the lower lanes busy", lanes - 1));
+    else begin
+      tag = first_event_tag(EVENT_SHOWN, 0, address);
+      value = int'(shown - accept_cycles[index]) - 5 - (3 - tag[5:3] / 2);
+      note($sformatf("lanes 0 to %0d busy: the next message ran on lane %0d of tile %0d, first instruction in %0d",
+                     lanes - 2, tag[2:0], tag[5:3], value));
+      if (tag[2:0] != lanes - 1 || tag[5:3] != (last_tile + 1) % 8)
+        fail($sformatf("the message ran on lane %0d of tile %0d, expected lane %0d of tile %0d", tag[2:0], tag[5:3],
+                       lanes - 1, (last_tile + 1) % 8));
+      if (value > 9)
+        fail($sformatf("the message on the highest lane took %0d cycles to its first instruction", value));
+    end
+    wait_done(8000);
+    delay_min = 2;
+    delay_max = 12;
+  endtask
+
   task automatic test_memory();
     bit [33:0] shared[4];
     bit [33:0] x;
@@ -2045,6 +2104,7 @@ module dispatch_tb;
     load_handlers('{H_LDST, H_ATOMIC, H_ISA, H_LOADS, H_REPLIES, H_QUIET});
     enable();
     log_memory = 1;
+    highest_lane_probe();
 
     // back-pressure and responses out of order
     ready_percent = 60;
@@ -2198,6 +2258,34 @@ module dispatch_tb;
     allow_new_tables();
   endtask
 
+  // A handler that loops one instruction a cycle is given a limit below its
+  // count about 555 cycles after its reply. It must end at once with the
+  // limit error, well before the old limit of 1024.
+  task automatic limit_lowered_in_run();
+    longint start = cycle;
+    longint replied;
+    longint written;
+    longint seen;
+    longint replies_before = replies_seen;
+    send(make_message(H_LIMIT, '0, operand(), operand(), operand()));
+    while (replies_seen == replies_before && cycle - start < 2000)
+      @(core_tick);
+    if (replies_seen == replies_before) begin
+      fail("the looping handler sent no reply");
+      return;
+    end
+    replied = cycle;
+    repeat (555) @(core_tick);
+    reg_write(REG_EXEC_LIMIT, 100);
+    written = cycle;
+    wait_status(STATUS_IDLE, 1, 100, seen);
+    note($sformatf("EXEC_LIMIT of 100 answered %0d cycles after the reply, STATUS.idle read %0d cycles later",
+                   written - replied, seen - written));
+    wait_done(2000);
+    reg_write(REG_EXEC_LIMIT, EXEC_LIMIT_RESET);
+    check_counters();
+  endtask
+
   task automatic test_tables();
     bit [31:0] data;
     bit [31:0] config_word;
@@ -2312,6 +2400,7 @@ module dispatch_tb;
     reg_expect(REG_WAIT_COUNT, 1, '1, "WAIT_COUNT after one conflict");
     reg_write(REG_EXEC_LIMIT, EXEC_LIMIT_RESET);
     check_counters();
+    limit_lowered_in_run();
 
     // out of range into another row, once on every lane
     for (int k = 0; k < total_lanes; k++)
@@ -2488,6 +2577,107 @@ module dispatch_tb;
                    phase, taken_cycle, fall_cycle, rise_cycle, write_cycle, read_cycle));
   endtask
 
+  // One access is taken at a ctl_clk edge (cycle 0), and core_rst_n is first
+  // sampled low offset cycles later. Kind 0 writes EXEC_LIMIT, kind 1 writes
+  // CONTROL and kind 2 reads CONTROL. No response may rise in the core reset.
+  // A response before it shows the registers as they were, the reset then
+  // undoing a write, and a response after it shows them after the reset with
+  // the access carried out.
+  task automatic access_across_core_reset(int kind, int offset);
+    bit write = kind < 2;
+    bit [15:0] address = kind == 0 ? REG_EXEC_LIMIT : REG_CONTROL;
+    bit [31:0] value = kind == 0 ? 32'd390 : 32'd1;
+    bit [31:0] reset_value = kind == 0 ? 32'(EXEC_LIMIT_RESET) : 32'd0;
+    string name = kind == 0 ? "write of EXEC_LIMIT" : kind == 1 ? "write of CONTROL" : "read of CONTROL";
+    string outcome = write ? "the register reads" : "it returned";
+    bit [31:0] expected;
+    bit [31:0] data;
+    bit [31:0] read_data = '0;
+    bit [1:0] response = 2'b11;
+    bit taken;
+    bit answered = 0;
+    bit answered_early = 0;
+    bit answered_in_reset = 0;
+    int answer_edge = -1;
+
+    if (kind == 2)
+      reg_write(REG_CONTROL, 32'h3);
+    while (axil_lock)
+      @(ctl_tick);
+    axil_lock = 1;
+    @(ctl_tick);
+    if (write) begin
+      axil_awaddr = address;
+      axil_wdata = value;
+      axil_wstrb = 4'hf;
+      axil_awvalid = 1;
+      axil_wvalid = 1;
+      axil_bready = 1;
+      taken = axil_awready && axil_wready;
+    end else begin
+      axil_araddr = address;
+      axil_arvalid = 1;
+      axil_rready = 1;
+      taken = axil_arready;
+    end
+    ctl_edge();
+    axil_awvalid = 0;
+    axil_wvalid = 0;
+    axil_arvalid = 0;
+
+    // core_clk edges counted from the handshake
+    fork
+      begin
+        repeat (offset - 1)
+          @(after_edge);
+        core_reset_pulse(CORE_RESET_CYCLES, 1);
+      end
+      begin
+        int edge_count = 0;
+        while (!answered && edge_count < 2000) begin
+          @(after_edge);
+          edge_count++;
+          if (ctl_clk && (write ? axil_bvalid : axil_rvalid)) begin
+            answered = 1;
+            answer_edge = edge_count;
+            answered_early = edge_count < offset;
+            answered_in_reset = core_low_at_core_edge;
+            response = write ? axil_bresp : axil_rresp;
+            read_data = axil_rdata;
+          end
+        end
+        ctl_edge();
+        axil_bready = 0;
+        axil_rready = 0;
+      end
+    join
+    axil_lock = 0;
+
+    if (!taken)
+      fail($sformatf("%s with a core reset %0d cycles in: the port was not ready", name, offset));
+    if (!answered) begin
+      fail($sformatf("%s with a core reset %0d cycles in got no response", name, offset));
+      return;
+    end
+    if (answered_in_reset)
+      fail($sformatf("%s answered in cycle %0d, inside a core reset first sampled in cycle %0d", name, answer_edge,
+                     offset));
+    if (response != 2'b00)
+      fail($sformatf("%s with a core reset %0d cycles in answered %0d", name, offset, response));
+    if (write) begin
+      expected = answered_early ? reset_value : value;
+      reg_read(address, data);
+    end else begin
+      expected = answered_early ? 32'h3 : 32'h0;
+      data = read_data;
+    end
+    if (data != expected)
+      fail($sformatf("%s answered in cycle %0d, core reset first sampled in cycle %0d: %s %h, expected %h", name,
+                     answer_edge, offset, outcome, data, expected));
+    if (kind == 0)
+      model.exec_limit = int'(data[15:0]);
+  endtask
+
   task automatic test_reset_core();
     bit [33:0] shared = lock_address(2'd1, 8'd66, 24'hb00);
     bit [7:0] held_tags[$];
@@ -2598,6 +2788,11 @@ module dispatch_tb;
     for (int phase = 0; phase < 2; phase++)
       access_pair_at_core_reset(phase);
     reg_expect(REG_EXEC_LIMIT, 32'h0a51, 32'hffff, "EXEC_LIMIT after the accesses taken at a core reset");
+
+    // core reset in each cycle from a handshake to its response
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 1; offset <= 12; offset++)
+        access_across_core_reset(kind, offset);
     wait_ready_to_run();
 
     // every reset at its minimum length together, in mid-traffic
@@ -2831,6 +3026,8 @@ module dispatch_tb;
                    clear_cycle));
   endtask
 
+  status_crossing_check u_status_crossing ();
+
   task automatic test_bist();
     bit [33:0] shared = lock_address(2'd3, 8'd21, 24'he00);
     bit [31:0] status;
@@ -2893,6 +3090,7 @@ module dispatch_tb;
     note($sformatf("continuous run over %0d cycles after tck_rst_n", seen - stop_cycle));
     wait_done(20000);
     check_ways_free(3);
+    u_status_crossing.run_cases();
     check_counters();
     check_memory();
   endtask

@@ -9,9 +9,10 @@ FLOW_STAGE := flow/lib/stage.tcl flow/lib/kit.tcl flow/lib/scan.tcl flow/lib/rep
 
 # Each stage runs at a fixed thread count, whatever THREADS is given, since the
 # router's and the placer's results depend on it and a make must repeat them:
-# four to routing, twelve from the ECO stage on.
+# four to the clock tree, twelve from routing on.
 $(TILE_DIR)/floorplan.odb $(TILE_DIR)/gplace.odb $(TILE_DIR)/place.odb $(TILE_DIR)/reports/ir.VDD.rpt: override THREADS = 4
-$(TILE_DIR)/cts.odb $(TILE_DIR)/route.odb: override THREADS = 4
+$(TILE_DIR)/cts.odb: override THREADS = 4
+$(TILE_DIR)/route.odb: override THREADS = 12
 $(TILE_DIR)/eco.odb $(TILE_DIR)/eco_timing.odb $(TILE_DIR)/final.odb $(TILE_DIR)/views/dispatch_tile.lef $(TILE_DIR)/views/dispatch_tile_%.lib: override THREADS = 12
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-ir tile-ci FORCE
@@ -37,10 +38,10 @@ define run_stage
 endef
 
 $(TILE_DIR)/synth.key: FORCE
-	$(call content_key,$(TILE_DESIGN) $(TILE_RTL) $(FLOW_SYNTH) flow/tile/setup.tcl,LANES=$(LANES))
+	$(call content_key,$(TILE_DESIGN) $(TILE_RTL) $(FLOW_SYNTH) flow/tile/setup.tcl)
 
 $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.key
-	$(call run_stage,synth,$(TILE_ENV) DESIGN_TOP=dispatch_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_PARAMS="LANES=$(LANES)" yosys -c flow/lib/synth.tcl)
+	$(call run_stage,synth,$(TILE_ENV) DESIGN_TOP=dispatch_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_PARAMS="" yosys -c flow/lib/synth.tcl)
 	@grep -m1 -A1 "cells$$" $(TILE_DIR)/reports/synth_stat.txt | head -1
 
 $(TILE_DIR)/floorplan.key: $(TILE_DIR)/synth.v FORCE

@@ -40,17 +40,17 @@ endef
 $(TOP_PROVISIONAL): $(TILE_DIR)/floorplan.odb flow/top/provisional_tile.py $(TILE_RTL)
 	@mkdir -p $(@D)
 	echo "read_db $<; write_abstract_lef -bloat_occupied_layers $(@D)/floorplan_abstract.lef" | openroad -exit -no_init -no_splash > $(@D)/abstract.log 2>&1
-	TMPDIR=/tmp yosys -q -p "read_slang -G LANES=$(LANES) --top dispatch_tile $(TILE_RTL); write_json $(@D)/dispatch_tile_ports.json"
+	TMPDIR=/tmp yosys -q -p "read_slang --top dispatch_tile $(TILE_RTL); write_json $(@D)/dispatch_tile_ports.json"
 	python3 flow/top/provisional_tile.py $(@D)/dispatch_tile_ports.json $(@D)/floorplan_abstract.lef $(@D)
 
 # Synthesis sees the tile as a black box, so only the ports of its view count, not its timing.
 TILE_PORT_DIGEST = $(shell cat $(wildcard $(TILE_DIR)/views/dispatch_tile_slow.lib) /dev/null | grep -E '^ *(pin|bus|direction)\b' | sha256sum | cut -c1-16)
 
 $(TOP_DIR)/synth.key: FORCE
-	$(call top_key,$(TOP_RTL) $(TOP_SYNTH_FLOW),LANES=$(LANES) tile_ports=$(TILE_PORT_DIGEST))
+	$(call top_key,$(TOP_RTL) $(TOP_SYNTH_FLOW),tile_ports=$(TILE_PORT_DIGEST))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.key | $(TOP_PROVISIONAL)
-	$(call top_stage,synth,$(TOP_ENV) DESIGN_TOP=dispatch_top SYNTH_FILES="$(TOP_RTL)" SYNTH_PARAMS="LANES=$(LANES)" yosys -c flow/top/synth.tcl)
+	$(call top_stage,synth,$(TOP_ENV) DESIGN_TOP=dispatch_top SYNTH_FILES="$(TOP_RTL)" SYNTH_PARAMS="" yosys -c flow/top/synth.tcl)
 	@grep -m1 -A1 "cells$$" $(TOP_DIR)/reports/synth_stat.txt | head -1
 
 $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.v FORCE
