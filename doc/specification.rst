@@ -713,8 +713,11 @@ The floorplan, with its derived sizes, is in *Floorplan*.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``6c8b84f``, the last change to ``rtl/``. On
-it the top testbench reaches 97.1% of lines and 96.6% of branches, and CI
-holds both to 90% on every landing. A later change to the RTL needs a
-reason from a run report, a review finding or a failing test, which its
-commit message gives.
+The RTL was frozen at commit ``6c8b84f``. Commit ``0988a2e`` changed it to
+mend four defects, each shown by a testbench case that failed before the
+change: the lane count, now one package constant for both levels, an
+AXI4-Lite access waiting at a core reset, a lowered ``EXEC_LIMIT``, and the
+BIST status crossing. On that RTL the top testbench reaches 97.16% of lines
+and 96.57% of branches, and CI holds both to 90% on every landing. A later
+change to the RTL needs a reason from a run report, a review finding or a
+failing test, which its commit message gives.

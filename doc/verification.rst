@@ -22,8 +22,12 @@ the bench.
 
 Only a second build with ``SYNCHRONIZER_SKEW`` defined, on the RTL, reaches
 inside ``dut``: the first stage of the BIST status synchronizer and a lock
-bank's SRAM model, for the status crossing cases of ``test=bist``. The
-sign-off tool runs it as an extra bench.
+bank's SRAM model, for the status crossing cases of ``test=bist``.
+``make check-status-crossing`` builds it and runs ``test=bist`` with three
+draws of the late bits. The sign-off tool's mutants build the design
+without its hierarchy, so that build cannot serve as an extra bench there,
+and a mutant of the status filter is caught only if the plain bench
+catches it.
 
 Gaps, operands, ready percentages and response delays are drawn with
 ``$urandom``, which the sign-off tool and the netlist runs reseed. A case that

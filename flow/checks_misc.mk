@@ -68,3 +68,13 @@ $(LANES_CHECKED:%=check-lanes%): check-lanes%:
 	done; \
 	echo "check-lanes$*: $$(( $${#runs[@]} - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# BIST status crossing with late synchronizer bits, also shown failing with
+# the status words taken straight from the synchronizers
+.PHONY: check-status-crossing check-status-crossing-fault
+
+check-status-crossing:
+	THREADS=$(THREADS) bash scripts/status_crossing.sh
+
+check-status-crossing-fault:
+	$(call planted_fault,status_crossing_fault,THREADS=$(THREADS) bash scripts/status_crossing.sh --fault tests/cases/status_crossing_fault.patch,captured done without the fail|captured fail [01] with address)

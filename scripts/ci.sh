@@ -37,6 +37,7 @@ mkdir -p build/ci
 step top-function verdict_ok build/ci/top_function.log \
   signoff run signoff/dispatch_top.toml --only lock,design,bench,coverage,mutants -j 12
 step top-lanes make check-lanes
+step top-status-crossing make check-status-crossing
 step tile-function verdict_ok build/ci/tile_function.log \
   signoff run signoff/dispatch_tile.toml --only lock,design
 step tile-place make tile-place

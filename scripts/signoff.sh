@@ -33,6 +33,9 @@ step tile-signoff signoff run signoff/dispatch_tile.toml
 step top-signoff signoff run signoff/dispatch_top.toml
 
 # the project's own checks, each with its planted fault
+step lanes make check-lanes
+step status-crossing make check-status-crossing
+step status-crossing-fault make check-status-crossing-fault
 step four-state make check-four-state
 step four-state-faults make check-four-state-fault
 step vt-tile make check-vt-tile

@@ -4,13 +4,6 @@ patience = 4
 # ctl_clk is core_clk divided by two outside the block, with rising edges aligned
 related_clocks = [["core_clk", "ctl_clk"]]
 
-# the status crossing cases of the BIST run, which reach the synchronizer's first stage
-[[extra_bench]]
-top = "dispatch_tb"
-files = ["model/fakeram7_64x256.sv", "model/fakeram7_256x32.sv", "model/fakeram_256x64.sv", "model/amdu_model.sv", "tb/status_crossing_check.sv", "tb/dispatch_tb.sv"]
-defines = ["SYNCHRONIZER_SKEW"]
-plusargs = ["+test=bist"]
-
 # top_dir: the build folder of the top's layout (signoff run ... -D top_dir=FOLDER)
 [vars]
 top_dir = "build/top"
