@@ -9,7 +9,7 @@ pictures: ``tile_place.png``, ``tile_final.png``, ``top_place.png`` and
 and ``top_flat_ir_VSS.png``; overflow of the top's global route after the
 clock tree: ``top_congestion.png`` (run ``top-route-22``, the route
 stage's first global route). The tile's
-pictures are run ``tile-route-4``'s, the routed top picture and the flat
+pictures are run ``tile-route-5``'s, the routed top picture and the flat
 IR maps run ``top-route-19``'s.
 
 .. list-table::
@@ -407,7 +407,7 @@ IR maps run ``top-route-19``'s.
      - ``tile-route-4.rst``
    * - top-route-22
      - top
-     - floorplan with the edge band on the rebuilt tile's views: placement, clock tree and route stage; detailed route started
+     - floorplan with the edge band on the rebuilt tile's views: placement, clock tree and route stage; detailed route stopped with the machine in its fourth pass
      - -2.3 placed, -4.3 after the tree, -218.8 at the global route without repair
      - -14,333
      - -45.2 at the global route
@@ -415,3 +415,13 @@ IR maps run ``top-route-19``'s.
      - not routed in this record
      - 78,082 cells after the route stage
      - ``top-route-22.rst``
+   * - tile-route-5
+     - tile
+     - ``make`` from an empty build folder on the mended RTL (commit ``0988a2e``), detailed route at twelve threads; sign-off run: SIGNOFF PASS
+     - +29.8 (-43.1 routed before the ECO stages)
+     - 0
+     - +15.0
+     - 0 at global route
+     - 0 router, DRC and LVS pass
+     - 51,684 cells
+     - ``tile-route-5.rst``

@@ -141,5 +141,7 @@ its first 50 minutes. Its passes at the time of this record (10:15):
      - 11,686
      - 12,093
 
-Pass 3 was running. The route's end, the ECO stage, the GDS and the
-sign-off run are not in this record.
+Pass 3 was running when the machine stopped, and the route was not
+resumed: the build folder was gone afterwards, and the top was built again
+on the mended RTL as run ``top-route-23``. This run has no routed
+database, ECO stage, GDS or sign-off run.

@@ -14,17 +14,23 @@ and `dispatch_top`, which holds the eleven SRAMs on a central spine.
 
 ![routed top](runs/top_final.png)
 
-The design is **not signed off**: the tile is, the top is not. The RTL is
-frozen at commit `6c8b84f` (see *RTL freeze* in the specification), and a
-later change needs a reason from a run report, a review finding or a
-failing test.
+The design is **not signed off**: the tile is, the top is not. The RTL was
+frozen at commit `6c8b84f` and changed at commit `0988a2e` to mend four
+defects, each with a testbench case that failed before (see *RTL freeze*
+in the specification). A later change needs a reason from a run report, a
+review finding or a failing test. No ECO script or patch stands outside
+the flow.
 
-The tile is routed to GDS with its views, and its sign-off run gives
-SIGNOFF PASS in every mode (run `tile-route-4`: setup +16.4 ps at SS, hold
-+15.0 ps at FF, static drop 0.26%, DRC and LVS clean). It is the tile that
-`make` builds from a clean checkout of the current scripts; its detailed
-route alone takes about four hours at the fixed four threads, and its two
-ECO stages about three more.
+The tile is routed to GDS with its views on the current RTL, and its
+sign-off run gives SIGNOFF PASS in every mode (run `tile-route-5`: setup
++29.8 ps at SS, hold +15.0 ps at FF, static drop 0.31%, DRC and LVS
+clean, equivalence with `code_mask` free). It is the tile that `make`
+builds from a clean checkout of the current scripts, in about two hours
+and ten minutes from synthesis to views.
+
+The top on the current RTL is run `top-route-23`, which had reached its
+route stage when this revision was written (see its record). Every routed
+top below was built from the RTL before commit `0988a2e`.
 
 The top stands on a 225.50 um spine. Its latest routed top with a GDS and
 a full sign-off run is run `top-route-19` (the detailed route of run
@@ -49,7 +55,7 @@ SS, hold +13.6 ps at FF), built its clock tree (-4.3 ps, +13.7 ps, skew
 112.9 ps) and routed it globally with 697 overflows, all at the south
 mouths of the microcode channels in the spine and none at the edges
 (`top-route-21`: 1,081, 641 of them over the tile rows); its detailed
-route had not finished when this revision was written.
+route stopped with the machine after three passes and was not resumed.
 On the netlists of run `top-route-18` `make check-scan-top`, the R8 and
 the R9 netlist runs pass and flat timing fails as sign-off's slack does;
 flat static drop on run `top-route-19` is 1.40% on VDD and 1.84% on VSS
@@ -62,19 +68,19 @@ the latest measured figure and the run that made it.
 | --- | --- | --- | --- |
 | message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.941 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput`, RTL of commit `851004a` |
 | header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, RTL of commit `851004a` |
-| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commit `07ef4f5`; `tile-route-4` |
-| coverage of the top's RTL | 90% of lines and branches | 97.1% of lines, 96.6% of branches | `signoff run --only coverage` on the frozen RTL (commit `6c8b84f`) |
-| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 49,215 by Yosys's count without buffers, flattened before mapping with the test controller and the IEEE 1687 network kept whole (the size check ran on 51,977 of `top-size-3`) | `top-place-8`, commit `2dbaa22` |
-| tile cells at synthesis | at most 1.5 x 50,000 | 45,512 | `top-size-3` |
+| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commit `5295b3d`; `tile-route-5` |
+| coverage of the top's RTL | 90% of lines and branches | 97.2% of lines, 96.6% of branches | `make ci` on commit `5295b3d` |
+| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 49,602 by Yosys's count without buffers, flattened before mapping with the test controller and the IEEE 1687 network kept whole (the size check ran on 51,977 of `top-size-3`) | `top-route-23`, commit `0988a2e` |
+| tile cells at synthesis | at most 1.5 x 50,000 | 45,534 (size check passed) | `tile-route-5` |
 | top setup slack at SS, placed, ideal clocks | -56 ps | with the edge band on the rebuilt tile's views -2.3 ps placed, -4.3 ps after the tree, -218.8 ps at global route without repair (`top-route-22`); +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints); -567.8 ps routed and extracted from the floorplan with 0.032 um pins, -50.5 ps on the ECO stage's estimate before its route; with the trunk clock stage -2.7 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
 | top hold slack at FF, placed | 0 ps | with the edge band on the rebuilt tile's views +13.6 ps placed, +13.7 ps after the tree, -45.2 ps at global route without repair (`top-route-22`); +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair; -51.9 ps routed and extracted without repair; -18.2 ps after the ECO stage (9 endpoints at the reply queue SRAM's write data); -153.2 ps routed and extracted from the floorplan with 0.032 um pins (microcode copy 2's SRAM, its clock 170 ps late), +6.1 ps on the ECO stage's estimate; with the trunk clock stage +12.6 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
 | spine tracks at SRAM columns (R11) | no overflow | 697 overflows in 427 gcells at the global route after the clock tree, all in the spine, 276 and 266 at the south mouths of the channels of microcode copies 2 and 1, none at the die's edges; 286 at placement, 5 of them horizontal over the SRAMs; before the edge band 749 after the tree (`top-route-20`), most of the rest along the die's edges | `top-route-22`; `top-route-20` |
 | top outline | rectangle, about 400 x 240 um | 400.24 x 437.18 um, spine 225.50 um, tile rows 2.16 um from the north and south edges, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 18.59) um (the routed tops up to `top-route-21` had 400.24 x 432.86 um, the tiles at the edges) | `top-place-9`, `top-route-22` |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
-| SLVT cells per level | at most 25% | top 0.6% (445 of 80,351 cells) routed, 1.5% (1,251 of 82,383) after the ECO stage; tile 1.1% (548 of 51,718) | `check-vt-top` on `top-route-18`, `top-route-19`; `check-vt-tile` on `tile-route-4` |
-| static IR drop, tile, power virus | at most 0.5% | 0.26% | `tile-route-4` |
+| SLVT cells per level | at most 25% | top 0.6% (445 of 80,351 cells) routed, 1.5% (1,251 of 82,383) after the ECO stage; tile 0.6% (313 of 51,684) | `check-vt-top` on `top-route-18`, `top-route-19`; `check-vt-tile` on `tile-route-5` |
+| static IR drop, tile, power virus | at most 0.5% | 0.31% | `tile-route-5` |
 | flat static IR drop, power virus | at most 2.4% | VDD 1.40%, VSS 1.84% (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-19` |
-| tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 26 checks (setup +16.4 ps at SS, hold +15.0 ps at FF, slew, DRC, LVS, IR 0.26%, power 14.15 mW, clock skew 37.2 ps, clock pin slew 59.3 ps against 60 ps, gatesim, mutants 26 of 30 and 17 of 20) | `tile-route-4`, scripts of commit `3baec25` |
+| tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 26 checks (setup +29.8 ps at SS, hold +15.0 ps at FF, slew, DRC, LVS, equivalence with `code_mask` free, IR 0.31%, power 13.47 mW, clock skew 32.7 ps, clock pin slew 43.3 ps against 60 ps, gatesim, mutants 26 of 30 and 17 of 20) | `tile-route-5`, RTL and scripts of commit `0988a2e` |
 | static IR drop, top, power virus | at most 1.9% | VDD 1.40%, VSS 1.84% | `top-route-19` |
 | top sign-off, every mode | SIGNOFF PASS | SIGNOFF FAIL on the routed top after its ECO stage, every check but drc, bench, coverage and mutants, in two runs: 18 pass (equiv 6 of 6, rtl, gatesim 20 of 20, structure, crossings 10 of 10, placement, grid, macros, power 218.13 mW, IR, corners, size, levels, sdc, constrained and exceptions among them); slack (setup -150.8 ps, hold -18.2 ps), slew (294 pins), LVS (234 shorts, 1 open), routing (1,840 violations, 1 open) and clock pin slew (71.3 ps at TT on 105 pins) are open, parasitics fails on the open net; DRC, run on its own afterwards on 361 of the die's 1,804 windows (28 minutes), fails with 90 markers in 8 rules, all in the spine | `top-route-19` |
 
@@ -85,11 +91,11 @@ the stated SRAM power estimate.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design` on the tile, the tile through global placement, `signoff run --early` on both levels, and the tile's floorplan check with its planted faults |
+| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design` on the tile, the bench at `LANES` of 5 and 3 (`check-lanes`), the BIST status crossing cases (`check-status-crossing`), the tile through global placement, `signoff run --early` on both levels, and the tile's floorplan check with its planted faults |
 | `make model` | the two Murphi models of the lock protocol (needs `rumur`) |
 | `make tile-place`, `make top-place` | each level to a placed database under `build/` (the top's stage ends with a global route of the placed top and the spine check) |
 | `make tile-views`, `make top-final` | the tile to GDS with its LEF and Liberty views; the top through its clock tree, routing, ECO stage and GDS |
-| `make signoff` | every level through its layout stages, `signoff run` on each, and the project's own checks, each shown failing on a planted fault: four-state reset, Vt mix, scan shift, R8 and R9 netlist runs, the code_mask reset proof, flat timing, flat IR and the floorplan checks |
+| `make signoff` | every level through its layout stages, `signoff run` on each, and the project's own checks, each shown failing on a planted fault: the bench at the other lane counts, the BIST status crossing, four-state reset, Vt mix, scan shift, R8 and R9 netlist runs, the code_mask reset proof, flat timing, flat IR and the floorplan checks |
 | `make check-four-state`, `check-vt-tile`, `check-scan-top`, `check-code-mask`, `check-flat-timing`, `check-flat-ir` and the others in `flow/checks_*.mk` | one of the project's own checks |
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls
