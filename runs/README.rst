@@ -425,3 +425,13 @@ IR maps run ``top-route-19``'s.
      - 0 router, DRC and LVS pass
      - 51,684 cells
      - ``tile-route-5.rst``
+   * - top-route-23
+     - top
+     - the mended RTL (commit ``0988a2e``) on ``tile-route-5``'s views: placement, clock tree and route stage; detailed route stopped at once
+     - +1.8 placed, -2.2 after the tree, -335.8 at the global route without repair
+     - -67,925
+     - -149.0 at the global route (clock skew 268.6 ps there)
+     - 496 at the route stage's second global route, along the SRAM row's south edge
+     - not routed
+     - 78,904 cells after the route stage
+     - ``top-route-23.rst``
