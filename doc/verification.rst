@@ -622,7 +622,8 @@ of their flip-flops through buffers and inverters, and fails when it reaches
 a scan flip-flop. The walk stops at any other gate, because the controller's
 quiesce sequence and the BIST status synchronizers read scanned registers
 through logic by design (1,030 such paths into 131 of their flip-flops on
-the placed top). Only 7 of their 601 flip-flops there take D through buffers
-and inverters alone. The others have a gate on D (a synchronous reset, an
+a placed top of the RTL before commit ``0988a2e``, whose IEEE 1687 network
+gained the status filter). Only 7 of their 601 flip-flops there take D
+through buffers and inverters alone. The others have a gate on D (a synchronous reset, an
 enable or their own logic), and a merge behind that gate is not seen. A
 failure of the chain structure ends the run before the shift.

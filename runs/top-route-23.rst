@@ -99,11 +99,30 @@ overflowing gcells and the clock as above, a routed database of this
 placement would not have served the ECO stage. This run has no routed
 database, GDS or sign-off run.
 
-Not done
---------
+Placement global route
+----------------------
 
-The placement global route and its spine check were not part of the
-chain (``make build/top/final.odb`` does not need them). Two causes stand
-open for the next run: the microcode channels' south mouths (read and
-write data of every copy) and clock leaves that the tree builder draws
-across the SRAM row.
+``make build/top/groute.odb`` ran afterwards. A comment in the shift-mode
+SDC had changed since the chain started, so ``make`` ran global placement
+again. It gave the same figures, and the placement stage's key did not
+change, so the placement above stands. The placement global route
+overflowed 159 times (``top-route-22``: 286), and the spine check stopped
+the stage, as it must:
+
+.. code-block:: text
+
+   Total         12645653       4205825           33.26%             2 /  7 / 159
+   Error: groute.tcl, 118 spine: 5 horizontal overflow gcells over SRAMs
+
+Trial
+-----
+
+The clock tree stage was run once more in a scratch folder with the tree
+builder's ``-obstruction_aware`` option added, on the same placement. It
+gave the same figures as the stage above (skew 85.2 ps at SS, clock pin
+slew 90.2 ps, 78,876 cells), so the option does not keep the leaves off
+the SRAM row, and the flow does not use it. Its route stage was stopped.
+
+Two causes stand open for the next run: the microcode channels' south
+mouths (read and write data of every copy) and clock leaves that the tree
+builder draws across the SRAM row.

@@ -79,7 +79,7 @@ the latest measured figure and the run that made it.
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,534 (size check passed) | `tile-route-5` |
 | top setup slack at SS, placed, ideal clocks | -56 ps | with the edge band on the rebuilt tile's views -2.3 ps placed, -4.3 ps after the tree, -218.8 ps at global route without repair (`top-route-22`); +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints); -567.8 ps routed and extracted from the floorplan with 0.032 um pins, -50.5 ps on the ECO stage's estimate before its route; with the trunk clock stage -2.7 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
 | top hold slack at FF, placed | 0 ps | with the edge band on the rebuilt tile's views +13.6 ps placed, +13.7 ps after the tree, -45.2 ps at global route without repair (`top-route-22`); +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair; -51.9 ps routed and extracted without repair; -18.2 ps after the ECO stage (9 endpoints at the reply queue SRAM's write data); -153.2 ps routed and extracted from the floorplan with 0.032 um pins (microcode copy 2's SRAM, its clock 170 ps late), +6.1 ps on the ECO stage's estimate; with the trunk clock stage +12.6 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
-| spine tracks at SRAM columns (R11) | no overflow | on the current RTL 496 overflows in 335 gcells at the global route after the clock tree, 277 at the south mouth of microcode copy 1's channel and 107 at copy 2's, on the SRAMs' read and write data (`top-route-23`); before it 697 overflows in 427 gcells at the global route after the clock tree, all in the spine, 276 and 266 at the south mouths of the channels of microcode copies 2 and 1, none at the die's edges; 286 at placement, 5 of them horizontal over the SRAMs; before the edge band 749 after the tree (`top-route-20`), most of the rest along the die's edges | `top-route-23`; `top-route-22`; `top-route-20` |
+| spine tracks at SRAM columns (R11) | no overflow | on the current RTL 496 overflows in 335 gcells at the global route after the clock tree, 277 at the south mouth of microcode copy 1's channel and 107 at copy 2's, on the SRAMs' read and write data, and 159 at placement, 5 of them horizontal over the SRAMs (`top-route-23`); before it 697 overflows in 427 gcells at the global route after the clock tree, all in the spine, 276 and 266 at the south mouths of the channels of microcode copies 2 and 1, none at the die's edges; 286 at placement, 5 of them horizontal over the SRAMs; before the edge band 749 after the tree (`top-route-20`), most of the rest along the die's edges | `top-route-23`; `top-route-22`; `top-route-20` |
 | top outline | rectangle, about 400 x 240 um | 400.24 x 437.18 um, spine 225.50 um, tile rows 2.16 um from the north and south edges, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 18.59) um (the routed tops up to `top-route-21` had 400.24 x 432.86 um, the tiles at the edges) | `top-place-9`, `top-route-22` |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
 | SLVT cells per level | at most 25% | top 0.6% (445 of 80,351 cells) routed, 1.5% (1,251 of 82,383) after the ECO stage; tile 0.6% (313 of 51,684) | `check-vt-top` on `top-route-18`, `top-route-19`; `check-vt-tile` on `tile-route-5` |
