@@ -724,7 +724,9 @@ measured at the slow corner from the mean arrival of the top's registers:
   tiles' registers line up with the top's;
 - clock gates whose registers arrive early are delayed as in the tile;
 - registers that the builder left on branch nets move to the nearest leaf,
-  groups of clock pins over 60 ps of slew get a buffer of their own, and
+  groups of clock pins over 60 ps of slew get a buffer of their own, the
+  registers of a leaf on the far side of the SRAM row from its buffer get
+  a buffer of that size on their own side (run ``top-route-24``), and
   port registers more than 30 ps ahead of the register mean get a delay
   buffer (``flow/top/clock_repair.tcl``);
 - each chain's flip-flops between its fixed points (the port, lockup

@@ -435,3 +435,13 @@ IR maps run ``top-route-19``'s.
      - not routed
      - 78,904 cells after the route stage
      - ``top-route-23.rst``
+   * - top-route-24
+     - top
+     - ``top-route-23``'s placement with clock leaves split at the SRAM row: clock tree and route stage
+     - -2.2 after the tree, -358.2 at the global route without repair
+     - -66,811
+     - -47.8 at the global route (clock skew 153.4 ps there, 268.6 before)
+     - 520 at the route stage's second global route, in the same band
+     - not routed
+     - 78,901 cells after the route stage
+     - ``top-route-24.rst``

@@ -230,6 +230,62 @@ proc split_long_leaves {limit cell reach sibling_distance rounds} {
   return $inserted
 }
 
+# clock leaves across the sram row
+# A leaf whose driver sits on one side of the SRAM row can feed registers on
+# the other side too. The placement estimate runs such a wire straight over
+# the row, but global routing took it round the congested channel mouths
+# (260 um of guides for a 61 um span, 234 ps of slew in run top-route-23).
+# The far registers of each such leaf get a buffer of the driver's size on
+# their own side, so one wire crosses the row instead of a branch each.
+proc split_row_crossing_leaves {row_low row_high} {
+  set crossing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driver [$inst findITerm Y]
+    if {[$driver getNet] eq "NULL" || ![sta::is_clock [get_pins [$inst getName]/Y]]} {
+      continue
+    }
+    set driver_y [lindex [pin_um $driver] 1]
+    if {$driver_y >= $row_low && $driver_y <= $row_high} {
+      continue
+    }
+    set far {}
+    foreach load [[$driver getNet] getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "CLK" || [[[$load getInst] getMaster] isBlock]} {
+        continue
+      }
+      set y [lindex [pin_um $load] 1]
+      if {($driver_y < $row_low && $y > $row_high) || ($driver_y > $row_high && $y < $row_low)} {
+        lappend far $load
+      }
+    }
+    if {[llength $far]} {
+      lappend crossing [list [[$inst getMaster] getName] $far]
+    }
+  }
+
+  foreach entry $crossing {
+    lassign $entry master loads
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach load $loads {
+      lassign [pin_um $load] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    set count [llength $loads]
+    insert_buffer -load_pins $pins -buffer_cell $master -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
+      -buffer_name clkbuf_row -net_name clknet_row
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  return [llength $crossing]
+}
+
 # slow clock wires
 # Routed clock nets can be far slower than the placement estimate where the
 # router takes M4 and M5 or goes around congestion (107 ps on one 80 um net

@@ -320,6 +320,13 @@ estimate_parasitics -placement
 set split [split_long_leaves 60.0 BUFx8_ASAP7_75t_L 25.0 60.0 3]
 puts "long clock leaves: $split buffers"
 
+# leaves across the sram row
+set sram_high -1e9
+foreach entry $sram_clocks {
+  set sram_high [expr {max($sram_high, [[[lindex $entry 0] getBBox] yMax] / double($units))}]
+}
+puts "clock leaves across the sram row: [split_row_crossing_leaves $sram_low $sram_high] buffers"
+
 # early port registers
 # Sign-off allows 55.6 ps either side of the register mean at every corner,
 # and this estimate only steers the flow. Half of that is kept for the

@@ -34,8 +34,10 @@ of skew, and the route stage's global route at 496 overflows, all along
 the SRAM row's south edge, most at the mouths of the microcode channels.
 On that global route the clock skew rose to 268.6 ps, where clock leaves
 cross the SRAM row, and setup read -335.8 ps and hold -149.0 ps before
-repair, so its detailed route was stopped. Every routed top below was
-built from the RTL before commit `0988a2e`.
+repair, so its detailed route was stopped. The clock stage now splits
+such leaves at the SRAM row (run `top-route-24`: skew 153.4 ps and hold
+-47.8 ps on the global route, overflow unchanged at 520). Every routed top
+below was built from the RTL before commit `0988a2e`.
 
 The top stands on a 225.50 um spine. Its latest routed top with a GDS and
 a full sign-off run is run `top-route-19` (the detailed route of run
