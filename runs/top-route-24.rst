@@ -49,3 +49,17 @@ The worst hold path now runs between registers of the east neighbor stage
 517 reported overflows are vertical, in the band at y 185 to 200 um under
 the SRAM row, 295 of them at x 80 to 120 um. The run was not routed in
 detail, since the overflow stands.
+
+Trial: fetch units fenced into their channels
+---------------------------------------------
+
+The read data of each microcode SRAM runs from its pins in the channel to
+the fetch unit's logic, most of which the placer put south of the row
+(copy 1: 293 cells south, 89 north and 73 in the row), so the data for
+the north tile crosses the south mouth twice. A trial in a scratch folder
+fenced each fetch unit (about 455 cells) into its 8 um channel beside its
+SRAM's pins, on a floorplan otherwise the same. Placement read -10.6 ps and
++13.9 ps with 69,397 cells (72,919 without the fences), but the route
+stage's first global route overflowed 36,411 times (530 without), on every
+layer from M2 to M7, so the fences are not in the flow and the trial was
+stopped there.
