@@ -548,11 +548,14 @@ of a macro.
 Routed results
 --------------
 
-Figures of the routed tile at ``LANES`` = 4, from the stage reports.
-Setup is at the slow corner and hold at the fast corner, in ps. Cells
-exclude taps, decaps and fill, and utilization counts cells and taps over
-the core. The final row is on parasitics extracted from the routed layout
-and agrees with the sign-off timing.
+Figures of the routed tile at ``LANES`` = 4, from the stage reports of
+run ``tile-route-5`` (RTL and scripts of commit ``0988a2e``). Setup is at
+the slow corner and hold at the fast corner, in ps. Cells exclude taps,
+decaps and fill, and utilization counts cells and taps over the core; from
+the route stage on the stage report counts fill too (100%), so the ECO
+stage's figure stands for the routed rows. The last two rows are on
+parasitics extracted from the routed layout; the final row agrees with the
+sign-off timing (setup +29.8 ps, hold +15.0 ps).
 
 .. list-table::
    :header-rows: 1
@@ -566,76 +569,93 @@ and agrees with the sign-off timing.
      - cells
      - utilization
    * - placement
-     - +7.5
+     - +2.2
      - 0
-     - +13.9
+     - +13.6
      -
      -
-     - 51,557
-     - 57.9%
+     - 47,528
+     - 58.8%
    * - clock tree, after repair
-     - -0.8
-     - -2.0
-     - +13.5
-     -
-     -
-     - 52,834
-     - 59.8%
-   * - global route, before repair
-     - -85.1
-     - -22,156
-     - +8.6
+     - +0.2
      - 0
-     -
-     -
-     -
-   * - global route, after repair
-     - +1.1
-     - 0
-     - +15.0
-     - 0
-     -
-     - 52,900
-     - 59.8%
-   * - detailed route, extracted
-     - -42.7
-     - -1,876
      - +12.0
      -
+     -
+     - 51,362
+     - 64.4%
+   * - global route, before repair
+     - -65.3
+     - -6,228
+     - +8.5
      - 0
-     - 52,900
-     - 59.8%
+     -
+     - 51,362
+     - 64.4%
+   * - global route, after repair
+     - +0.1
+     - 0
+     - +14.3
+     - 0
+     -
+     - 51,481
+     -
+   * - detailed route, extracted
+     - -43.1
+     - -2,812
+     - +12.1
+     -
+     - 0
+     - 51,481
+     -
+   * - ECO stage, on its estimate
+     - +30.0
+     - 0
+     - +15.0
+     -
+     -
+     - 51,653
+     - 64.7%
+   * - final, extracted
+     - +29.8
+     - 0
+     - +15.0
+     -
+     - 0
+     - 51,684
+     -
 
 .. list-table::
    :header-rows: 1
 
-   * - clock figure
+   * - clock figure (final stage)
      - slow
      - fast
    * - mean insertion delay at the registers
-     - 218 ps
-     - 128 ps
+     - 339 ps
+     - 197 ps
    * - skew over all registers
-     - 61 ps
-     - 45 ps
+     - 33 ps
+     - 25 ps
    * - farthest register from the mean
-     - 42 ps
-     - 26 ps
+     - 17 ps
+     - 14 ps
    * - worst clock pin slew
-     - 55 ps
+     - 65 ps
      -
    * - clock buffers
-     - 399
+     - 639
      -
 
-The routed tile has 375,208 um of signal wire (M2 89,053, M3 145,677,
-M4 72,453, M5 62,504 and M6 5,521 um) and 647,756 vias. Detailed routing
-took 77 minutes on four threads and reached no violation in its eighth
-pass. The clock stage takes about 3 minutes, global routing with its
-repairs 8 minutes, the final stage 3 and the views 3. In run
-``tile-eco-5`` the detailed route again took eight passes, in 2 h 24 min
-at four threads while other runs shared the machine, and the ECO stage's
-reroute 27 minutes at twelve.
+The stage report's clock pin slew is at SS; sign-off judges the limit at
+TT, where the same tile reads 43.3 ps. The routed tile has 365,691 um of
+signal wire (M2 70,261, M3 122,490, M4 81,902, M5 67,134 and M6 23,903 um)
+and 619,761 vias. Detailed routing took 50 minutes at twelve threads and
+reached no violation in its seventh pass. Synthesis to views took 2 h 10 min
+with other jobs beside it (run ``tile-route-5``). In run ``tile-eco-5``
+the detailed route took eight passes, in 2 h 24 min at four threads while
+other runs shared the machine, and the ECO stage's reroute 27 minutes at
+twelve.
 
 The worst setup paths start at the ungated issue registers of the tile
 interface (``issue_lane_q``) and end in a lane (``mem_request_wdata``,

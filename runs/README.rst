@@ -445,3 +445,13 @@ IR maps run ``top-route-19``'s.
      - not routed
      - 78,901 cells after the route stage
      - ``top-route-24.rst``
+   * - top-place-10
+     - top
+     - trial: each microcode copy's write-data gates held north of the SRAM row and its fetch register south of it, to placement global route; not taken into the flow
+     - +7.0 placed
+     - 0
+     - +13.9
+     - 2,949 at the placement global route (159 without the change)
+     - not routed
+     - 70,114 cells after placement
+     - ``top-place-10.rst``
