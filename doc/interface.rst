@@ -297,14 +297,15 @@ The port follows AXI4-Lite with 32-bit data. It serves one transaction at a
 time. When a write (both address and data taken) and a read are waiting in
 the same cycle, the write is served first. Writes take effect as whole 32-bit
 words; ``axil_wstrb`` must be ``4'hf``, and a write with any other strobe is
-answered SLVERR and changes nothing. An address that is not in the map, or
-not a multiple of four, is answered SLVERR; a read of it returns 0. A write
-to a read-only register is answered OKAY and changes nothing. All ready
-signals are 0 from the first ``ctl_clk`` edge that samples ``ctl_rst_n`` low
-until the reset ends, and from the first ``ctl_clk`` edge that samples
-``core_rst_n`` low until the core reset has ended. A transfer taken at the
-first edge of a ``ctl_rst_n`` ends without a response, and one taken at the
-first edge of a core reset waits and is served after the core reset.
+answered SLVERR at once, also during a core reset, and changes nothing. An
+address that is not in the map, or not a multiple of four, is answered
+SLVERR; a read of it returns 0. A write to a read-only register is answered
+OKAY and changes nothing. All ready signals are 0 from the first ``ctl_clk``
+edge that samples ``ctl_rst_n`` low until the reset ends, and from the first
+``ctl_clk`` edge that samples ``core_rst_n`` low until the core reset has
+ended. A transfer taken at the first edge of a ``ctl_rst_n`` ends without a
+response, and one taken at the first edge of a core reset waits and is
+served after the core reset, unless it is a write refused for its strobe.
 
 A register access is carried out in the ``core_clk`` domain, so a
 transaction takes about ten ``ctl_clk`` cycles. A ``ctl_rst_n`` alone ends
