@@ -870,6 +870,11 @@ pin access before the pass had found one for every pin). The route session
 now lists the signal nets of each pin that the router names in DRT-1231,
 exits with status 3, and is started again with the wires of those nets
 destroyed, at most four times (``flow/top/top.mk``).
+In run ``top-route-25`` those passes left 1,285 violations, and a new
+router session on the routed ECO database, run to rip up the wires near
+them, found every net routed in its first two passes (48 minutes) and
+stopped with DRT-1231 on another scan flip-flop's pin in its third, so the
+flow has no such stage.
 The final stage is the tile's, with the tile's GDS merged in. The kit's
 SRAMs have no layout, so their cells stay empty (``GDS_ALLOW_EMPTY``) and
 sign-off reads them as black boxes.

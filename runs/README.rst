@@ -9,8 +9,8 @@ pictures: ``tile_place.png``, ``tile_final.png``, ``top_place.png`` and
 and ``top_flat_ir_VSS.png``; overflow of the top's global route after the
 clock tree: ``top_congestion.png`` (run ``top-route-22``, the route
 stage's first global route). The tile's
-pictures are run ``tile-route-5``'s, the routed top picture and the flat
-IR maps run ``top-route-19``'s.
+pictures are run ``tile-route-5``'s, the routed top picture run
+``top-route-25``'s and the flat IR maps run ``top-route-19``'s.
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +455,13 @@ IR maps run ``top-route-19``'s.
      - not routed
      - 70,114 cells after placement
      - ``top-place-10.rst``
+   * - top-route-25
+     - top
+     - detailed route of ``top-route-24``'s global route, ECO stage and final stage; sign-off run without drc
+     - -176.2 routed and extracted after the ECO stage (-317.8 before it, -45.0 on its estimate)
+     - -14,224.6
+     - -17.5 (-48.9 before the ECO stage)
+     - 520 at the global route routed
+     - 28 router violations after the detailed route, 1,285 after the ECO route; LVS 228 shorts, 43 opens; drc not run
+     - 80,980 cells
+     - ``top-route-25.rst``

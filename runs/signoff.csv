@@ -15,11 +15,11 @@ dispatch_tile,setup_slack_ns,0.029819
 dispatch_tile,synth_cells,45534
 dispatch_tile,timed_endpoints,31332
 dispatch_tile,wire_length_um,366619
-dispatch_top,cell_area_um2,12545.1
+dispatch_top,cell_area_um2,12492.9
 dispatch_top,core_area_um2,172741
-dispatch_top,die_area_um2,173248
-dispatch_top,hold_slack_ns,-0.018161
+dispatch_top,die_area_um2,174977
+dispatch_top,hold_slack_ns,-0.017504
 dispatch_top,period_ns,1.111
-dispatch_top,power_mw,218.131
-dispatch_top,setup_slack_ns,-0.150777
-dispatch_top,synth_cells,49196
+dispatch_top,power_mw,212.03
+dispatch_top,setup_slack_ns,-0.176224
+dispatch_top,synth_cells,49583

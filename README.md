@@ -28,45 +28,38 @@ clean, equivalence with `code_mask` free). It is the tile that `make`
 builds from a clean checkout of the current scripts, in about two hours
 and ten minutes from synthesis to views.
 
-The top on the current RTL is run `top-route-23`: placed with setup +1.8 ps
-at SS and hold +13.9 ps at FF, clock tree -2.2 ps and +13.7 ps with 85.2 ps
-of skew, and the route stage's global route at 496 overflows, all along
-the SRAM row's south edge, most at the mouths of the microcode channels.
-On that global route the clock skew rose to 268.6 ps, where clock leaves
-cross the SRAM row, and setup read -335.8 ps and hold -149.0 ps before
-repair, so its detailed route was stopped. The clock stage now splits
-such leaves at the SRAM row (run `top-route-24`: skew 153.4 ps and hold
--47.8 ps on the global route, overflow unchanged at 520). Every routed top
-below was built from the RTL before commit `0988a2e`.
+The top on the current RTL is routed to GDS in run `top-route-25` and is
+not signed off. Run `top-route-23` placed it (setup +1.8 ps at SS, hold
++13.9 ps at FF) and built its clock tree (-2.2 ps, +13.7 ps, skew
+85.2 ps); the clock stage splits clock leaves that cross the SRAM row
+(run `top-route-24`: skew 153.4 ps on the global route instead of
+268.6 ps), and the route stage's global route overflows 520 times, all
+along the SRAM row's south edge, most at the mouths of the microcode
+channels. Run `top-route-25` routed that global route in detail (28
+router violations after seven passes, none at the mouths); on the
+extracted routes setup read -317.8 ps and hold -48.9 ps. The ECO stage
+repaired them to -45.0 ps and +5.9 ps on its estimate, with 6,079 nets
+routed again, and its route, which stops after three passes, left 1,285
+violations (333 shorts) and 43 open nets. Its sign-off run, without drc
+for time, passes lock, design, size, equivalence (6 of 6), the RTL
+match, gatesim (20 of 20), structure, crossings (10 of 10), placement,
+macros, grid, power (212.03 mW), IR (1.84% against 1.9%), corners and
+levels; slack (setup -176.2 ps at SS on 387 endpoints, hold -17.5 ps at
+FF on 5), slew (123 pins at SS), LVS (228 shorts, 43 opens) and
+parasitics (the 43 open nets) are open.
+Routing, clocks, sdc, constrained and exceptions ran in a second run.
+A new router session to rip up the ECO route's violations stopped with
+DRT-1231 in its third pass and is not in the flow.
 
-The top stands on a 225.50 um spine. Its latest routed top with a GDS and
-a full sign-off run is run `top-route-19` (the detailed route of run
-`top-route-18`, repaired by the ECO stage on its extracted routes and routed
-again in three passes): setup -150.8 ps at SS (279 endpoints) and hold
--18.2 ps at FF (9 endpoints), 294 pins over the slew limit, 1,840 routing
-violations with one open net, 234 shorts in the GDS, 90 DRC markers in the
-spine and 105 clock pins over the slew limit at TT, while equivalence, the
-RTL match, gatesim, crossings, power, IR, sdc, constrained, exceptions and
-the rest pass. Two later runs changed the flow without reaching a GDS.
-Run `top-route-20` drew the M7 port pins at the layer's width (641 router
-violations against 1,048, 12 on M7 against 869). Run `top-route-21` built
-the plan's clock trunk for the tile pins (skew 143.6 ps at SS on the
-extracted routes against 230.6 ps) and its ECO stage took the extracted
-setup of -426.0 ps to -31.0 ps on its estimate, with hold from -53.0 ps
-to +2.5 ps; its detailed route left 1,132 violations, 1,056 of them over
-the tile rows, where port nets leave their M7 pins sideways along the
-die's edge, and a machine stop cut off its ECO route. The floorplan now
-moves both tile rows 2.16 um in from the die's edges. On it and on the
-rebuilt tile's views, run `top-route-22` placed the top (setup -2.3 ps at
-SS, hold +13.6 ps at FF), built its clock tree (-4.3 ps, +13.7 ps, skew
-112.9 ps) and routed it globally with 697 overflows, all at the south
-mouths of the microcode channels in the spine and none at the edges
-(`top-route-21`: 1,081, 641 of them over the tile rows); its detailed
-route stopped with the machine after three passes and was not resumed.
-On the netlists of run `top-route-18` `make check-scan-top`, the R8 and
-the R9 netlist runs pass and flat timing fails as sign-off's slack does;
-flat static drop on run `top-route-19` is 1.40% on VDD and 1.84% on VSS
-against 2.4%.
+Run `top-route-19`, on the RTL before commit `0988a2e`, was the last
+routed top before it (setup -150.8 ps, hold -18.2 ps, 1,840 routing
+violations with one open net); runs `top-route-20` to `top-route-22`
+drew the M7 port pins at the layer's width, built the plan's clock trunk
+for the tile pins and moved both tile rows 2.16 um in from the die's
+edges, which cleared the overflow along the edges. On the netlists of
+run `top-route-18` `make check-scan-top`, the R8 and the R9 netlist runs
+pass and flat timing fails as sign-off's slack does; flat static drop on
+run `top-route-19` is 1.40% on VDD and 1.84% on VSS against 2.4%.
 Open items
 stand in `signoff/pending`, and the table below gives each target against
 the latest measured figure and the run that made it.
@@ -79,17 +72,17 @@ the latest measured figure and the run that made it.
 | coverage of the top's RTL | 90% of lines and branches | 97.2% of lines, 96.6% of branches | `make ci` on commit `5295b3d` |
 | top cells at synthesis (own logic) | at most 1.5 x 36,000 | 49,602 by Yosys's count without buffers, flattened before mapping with the test controller and the IEEE 1687 network kept whole (the size check ran on 51,977 of `top-size-3`) | `top-route-23`, commit `0988a2e` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,534 (size check passed) | `tile-route-5` |
-| top setup slack at SS, placed, ideal clocks | -56 ps | with the edge band on the rebuilt tile's views -2.3 ps placed, -4.3 ps after the tree, -218.8 ps at global route without repair (`top-route-22`); +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints); -567.8 ps routed and extracted from the floorplan with 0.032 um pins, -50.5 ps on the ECO stage's estimate before its route; with the trunk clock stage -2.7 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
-| top hold slack at FF, placed | 0 ps | with the edge band on the rebuilt tile's views +13.6 ps placed, +13.7 ps after the tree, -45.2 ps at global route without repair (`top-route-22`); +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair; -51.9 ps routed and extracted without repair; -18.2 ps after the ECO stage (9 endpoints at the reply queue SRAM's write data); -153.2 ps routed and extracted from the floorplan with 0.032 um pins (microcode copy 2's SRAM, its clock 170 ps late), +6.1 ps on the ECO stage's estimate; with the trunk clock stage +12.6 ps after the tree | `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
-| spine tracks at SRAM columns (R11) | no overflow | on the current RTL 496 overflows in 335 gcells at the global route after the clock tree, 277 at the south mouth of microcode copy 1's channel and 107 at copy 2's, on the SRAMs' read and write data, and 159 at placement, 5 of them horizontal over the SRAMs (`top-route-23`); before it 697 overflows in 427 gcells at the global route after the clock tree, all in the spine, 276 and 266 at the south mouths of the channels of microcode copies 2 and 1, none at the die's edges; 286 at placement, 5 of them horizontal over the SRAMs; before the edge band 749 after the tree (`top-route-20`), most of the rest along the die's edges | `top-route-23`; `top-route-22`; `top-route-20` |
+| top setup slack at SS, placed, ideal clocks | -56 ps | on the current RTL +1.8 ps placed, -2.2 ps after the tree (`top-route-23`), -317.8 ps routed and extracted without repair, -45.0 ps on the ECO stage's estimate and -176.2 ps routed and extracted after it (`top-route-25`); before it, with the edge band on the rebuilt tile's views -2.3 ps placed, -4.3 ps after the tree, -218.8 ps at global route without repair (`top-route-22`); +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints); -567.8 ps routed and extracted from the floorplan with 0.032 um pins, -50.5 ps on the ECO stage's estimate before its route; with the trunk clock stage -2.7 ps after the tree | `top-route-23`; `top-route-25`; `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
+| top hold slack at FF, placed | 0 ps | on the current RTL +13.9 ps placed, +13.7 ps after the tree (`top-route-23`), -48.9 ps routed and extracted without repair, +5.9 ps on the ECO stage's estimate and -17.5 ps routed and extracted after it (`top-route-25`); before it, with the edge band on the rebuilt tile's views +13.6 ps placed, +13.7 ps after the tree, -45.2 ps at global route without repair (`top-route-22`); +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair; -51.9 ps routed and extracted without repair; -18.2 ps after the ECO stage (9 endpoints at the reply queue SRAM's write data); -153.2 ps routed and extracted from the floorplan with 0.032 um pins (microcode copy 2's SRAM, its clock 170 ps late), +6.1 ps on the ECO stage's estimate; with the trunk clock stage +12.6 ps after the tree | `top-route-23`; `top-route-25`; `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
+| spine tracks at SRAM columns (R11) | no overflow | on the current RTL with clock leaves split at the SRAM row 520 overflows at the global route after the clock tree, 510 of them vertical under the SRAM row, whose detailed route left 28 violations, none at the channel mouths (`top-route-24`, `top-route-25`); before the split 496 overflows in 335 gcells at the global route after the clock tree, 277 at the south mouth of microcode copy 1's channel and 107 at copy 2's, on the SRAMs' read and write data, and 159 at placement, 5 of them horizontal over the SRAMs (`top-route-23`); before it 697 overflows in 427 gcells at the global route after the clock tree, all in the spine, 276 and 266 at the south mouths of the channels of microcode copies 2 and 1, none at the die's edges; 286 at placement, 5 of them horizontal over the SRAMs; before the edge band 749 after the tree (`top-route-20`), most of the rest along the die's edges | `top-route-24`; `top-route-25`; `top-route-23`; `top-route-22`; `top-route-20` |
 | top outline | rectangle, about 400 x 240 um | 400.24 x 437.18 um, spine 225.50 um, tile rows 2.16 um from the north and south edges, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 18.59) um (the routed tops up to `top-route-21` had 400.24 x 432.86 um, the tiles at the edges) | `top-place-9`, `top-route-22` |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
-| SLVT cells per level | at most 25% | top 0.6% (445 of 80,351 cells) routed, 1.5% (1,251 of 82,383) after the ECO stage; tile 0.6% (313 of 51,684) | `check-vt-top` on `top-route-18`, `top-route-19`; `check-vt-tile` on `tile-route-5` |
+| SLVT cells per level | at most 25% | top 1.8% (1,480 of 80,980 cells) in the final stage's report of `top-route-25`, not run through `check-vt-top`; before it 0.6% (445 of 80,351 cells) routed, 1.5% (1,251 of 82,383) after the ECO stage; tile 0.6% (313 of 51,684) | `check-vt-top` on `top-route-18`, `top-route-19`; `check-vt-tile` on `tile-route-5` |
 | static IR drop, tile, power virus | at most 0.5% | 0.31% | `tile-route-5` |
 | flat static IR drop, power virus | at most 2.4% | VDD 1.40%, VSS 1.84% (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-19` |
 | tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 26 checks (setup +29.8 ps at SS, hold +15.0 ps at FF, slew, DRC, LVS, equivalence with `code_mask` free, IR 0.31%, power 13.47 mW, clock skew 32.7 ps, clock pin slew 43.3 ps against 60 ps, gatesim, mutants 26 of 30 and 17 of 20) | `tile-route-5`, RTL and scripts of commit `0988a2e` |
-| static IR drop, top, power virus | at most 1.9% | VDD 1.40%, VSS 1.84% | `top-route-19` |
-| top sign-off, every mode | SIGNOFF PASS | SIGNOFF FAIL on the routed top after its ECO stage, every check but drc, bench, coverage and mutants, in two runs: 18 pass (equiv 6 of 6, rtl, gatesim 20 of 20, structure, crossings 10 of 10, placement, grid, macros, power 218.13 mW, IR, corners, size, levels, sdc, constrained and exceptions among them); slack (setup -150.8 ps, hold -18.2 ps), slew (294 pins), LVS (234 shorts, 1 open), routing (1,840 violations, 1 open) and clock pin slew (71.3 ps at TT on 105 pins) are open, parasitics fails on the open net; DRC, run on its own afterwards on 361 of the die's 1,804 windows (28 minutes), fails with 90 markers in 8 rules, all in the spine | `top-route-19` |
+| static IR drop, top, power virus | at most 1.9% | 1.84% (12.9 mV), the worse net (IR check passed) | `top-route-25` |
+| top sign-off, every mode | SIGNOFF PASS | SIGNOFF PARTIAL on the routed top after its ECO stage, every check but drc, bench, coverage and mutants, in two runs: 15 pass in the first (equiv 6 of 6, rtl, gatesim 20 of 20, structure, crossings 10 of 10, placement, grid, macros, power 212.03 mW, IR 1.84%, corners, size, levels, lock, design); slack (setup -176.2 ps, hold -17.5 ps), slew (123 pins at SS), LVS (228 shorts, 43 opens) and parasitics (43 open nets) are open; routing, clocks, sdc, constrained and exceptions in a second run; drc not run | `top-route-25` |
 
 Figures marked as estimates rest on the SRAMs' typical-only views and on
 the stated SRAM power estimate.
