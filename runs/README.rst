@@ -462,6 +462,6 @@ pictures are run ``tile-route-5``'s, the routed top picture run
      - -14,224.6
      - -17.5 (-48.9 before the ECO stage)
      - 520 at the global route routed
-     - 28 router violations after the detailed route, 1,285 after the ECO route; LVS 228 shorts, 43 opens; drc not run
+     - 28 router violations after the detailed route, 1,285 after the ECO route (1,282 and 43 opens in sign-off); LVS 228 shorts, 43 opens; drc not run
      - 80,980 cells
      - ``top-route-25.rst``

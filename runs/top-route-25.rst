@@ -133,5 +133,11 @@ RTL. Verdict SIGNOFF PARTIAL.
   nets open, from the ECO route's 1,285 violations.
 - parasitics: the same 43 nets have no or partial parasitics.
 
-The second run (routing, clocks, sdc, constrained, exceptions) had not
-ended when this record was written.
+The second run (42 minutes): sdc (31 of 31), constrained (26 of 26) and
+exceptions (3 of 3) pass; open are
+
+- routing: 1,282 violations in the routed database (377 end-of-line
+  keep-out, 347 shorts, 281 cut spacing, 140 metal spacing, 86 end-of-line
+  spacing, 43 minimum area, 8 cut shorts) and the 43 open nets;
+- clocks: clock pin slew 68.7 ps at TT against 60 ps on 2 of 13,481 clock
+  pins (``u_mem_rsp_3.data[47]``) in every mode; the other 30 items pass.
