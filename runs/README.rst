@@ -457,11 +457,11 @@ pictures are run ``tile-route-5``'s, the routed top picture run
      - ``top-place-10.rst``
    * - top-route-25
      - top
-     - detailed route of ``top-route-24``'s global route, ECO stage and final stage; sign-off run without drc
+     - detailed route of ``top-route-24``'s global route, ECO stage and final stage; sign-off runs
      - -176.2 routed and extracted after the ECO stage (-317.8 before it, -45.0 on its estimate)
      - -14,224.6
      - -17.5 (-48.9 before the ECO stage)
      - 520 at the global route routed
-     - 28 router violations after the detailed route, 1,285 after the ECO route (1,282 and 43 opens in sign-off); LVS 228 shorts, 43 opens; drc not run
+     - 28 router violations after the detailed route, 1,285 after the ECO route (1,282 and 43 opens in sign-off); LVS 228 shorts, 43 opens; drc 129 markers on 361 of 1,804 windows
      - 80,980 cells
      - ``top-route-25.rst``

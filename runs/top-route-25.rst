@@ -111,8 +111,7 @@ Sign-off
 lock,design,size,equiv,rtl,gatesim,structure,crossings,placement,macros,grid,antenna,power,ir,lvs,corners,parasitics,slack,electrical,levels``
 (24 minutes), at the same time as ``-j 4 --only
 routing,clocks,sdc,constrained,exceptions`` in a folder of its own. drc
-was left out for time (about half an hour on the top's windows in run
-``top-route-19``), and bench, coverage and mutants run in CI on the same
+ran after them in a third run, and bench, coverage and mutants run in CI on the same
 RTL. Verdict SIGNOFF PARTIAL.
 
 - Pass: lock, design, size, equiv (6 of 6), rtl (7 of 7), gatesim (20 of
@@ -141,3 +140,12 @@ exceptions (3 of 3) pass; open are
   spacing, 43 minimum area, 8 cut shorts) and the 43 open nets;
 - clocks: clock pin slew 68.7 ps at TT against 60 ps on 2 of 13,481 clock
   pins (``u_mem_rsp_3.data[47]``) in every mode; the other 30 items pass.
+
+A third run, ``--only drc -j 12`` in a folder of its own after the two
+above (36 minutes), ran the deck on 361 of the die's 1,804 windows and
+found 129 markers in 11 rules (V5 spacing 46, M4 horizontal spacing 22,
+V6 spacing 16, V4 spacing 11, M5 spacing 10, M4 bends 8, M4 vertical
+spacing 6, M1 area 4, V3 width 2, M6 spacing 2, M6 width 2), all but the
+two M6 width markers (x 300.2 um, y 337.9 um, over the north tile row)
+in the spine, where the ECO route left its violations; 3 of its 14 items
+pass. Marker by marker they were not compared with the router's report.

@@ -40,8 +40,8 @@ router violations after seven passes, none at the mouths); on the
 extracted routes setup read -317.8 ps and hold -48.9 ps. The ECO stage
 repaired them to -45.0 ps and +5.9 ps on its estimate, with 6,079 nets
 routed again, and its route, which stops after three passes, left 1,285
-violations (333 shorts) and 43 open nets. Its sign-off run, without drc
-for time, passes lock, design, size, equivalence (6 of 6), the RTL
+violations (333 shorts) and 43 open nets. Its sign-off runs pass lock,
+design, size, equivalence (6 of 6), the RTL
 match, gatesim (20 of 20), structure, crossings (10 of 10), placement,
 macros, grid, power (212.03 mW), IR (1.84% against 1.9%), corners and
 levels; slack (setup -176.2 ps at SS on 387 endpoints, hold -17.5 ps at
@@ -49,7 +49,9 @@ FF on 5), slew (123 pins at SS), LVS (228 shorts, 43 opens) and
 parasitics (the 43 open nets) are open.
 A second run passes sdc, constrained and exceptions, and finds 1,282
 routing violations with the 43 open nets and clock pin slew of 68.7 ps
-at TT against 60 ps on 2 of 13,481 clock pins.
+at TT against 60 ps on 2 of 13,481 clock pins. The drc check, on 361 of the
+die's 1,804 windows, finds 129 markers in 11 rules, nearly all in the
+spine.
 A new router session to rip up the ECO route's violations stopped with
 DRT-1231 in its third pass and is not in the flow.
 
@@ -84,7 +86,7 @@ the latest measured figure and the run that made it.
 | flat static IR drop, power virus | at most 2.4% | VDD 1.40%, VSS 1.84% (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-19` |
 | tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 26 checks (setup +29.8 ps at SS, hold +15.0 ps at FF, slew, DRC, LVS, equivalence with `code_mask` free, IR 0.31%, power 13.47 mW, clock skew 32.7 ps, clock pin slew 43.3 ps against 60 ps, gatesim, mutants 26 of 30 and 17 of 20) | `tile-route-5`, RTL and scripts of commit `0988a2e` |
 | static IR drop, top, power virus | at most 1.9% | 1.84% (12.9 mV), the worse net (IR check passed) | `top-route-25` |
-| top sign-off, every mode | SIGNOFF PASS | SIGNOFF PARTIAL on the routed top after its ECO stage, every check but drc, bench, coverage and mutants, in two runs: 15 pass in the first (equiv 6 of 6, rtl, gatesim 20 of 20, structure, crossings 10 of 10, placement, grid, macros, power 212.03 mW, IR 1.84%, corners, size, levels, lock, design); slack (setup -176.2 ps, hold -17.5 ps), slew (123 pins at SS), LVS (228 shorts, 43 opens) and parasitics (43 open nets) are open; in a second run sdc, constrained and exceptions pass, and routing (1,282 violations, 43 opens) and clock pin slew (68.7 ps at TT on 2 pins) are open; drc not run | `top-route-25` |
+| top sign-off, every mode | SIGNOFF PASS | SIGNOFF PARTIAL on the routed top after its ECO stage, every check but bench, coverage and mutants, in three runs: 15 pass in the first (equiv 6 of 6, rtl, gatesim 20 of 20, structure, crossings 10 of 10, placement, grid, macros, power 212.03 mW, IR 1.84%, corners, size, levels, lock, design); slack (setup -176.2 ps, hold -17.5 ps), slew (123 pins at SS), LVS (228 shorts, 43 opens) and parasitics (43 open nets) are open; in a second run sdc, constrained and exceptions pass, and routing (1,282 violations, 43 opens) and clock pin slew (68.7 ps at TT on 2 pins) are open; drc, run on its own on 361 of 1,804 windows (36 minutes), fails with 129 markers in 11 rules | `top-route-25` |
 
 Figures marked as estimates rest on the SRAMs' typical-only views and on
 the stated SRAM power estimate.
