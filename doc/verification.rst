@@ -67,7 +67,10 @@ The bench has one agent for each port group of the block.
      - random beats, or every bit toggling each cycle in the power run
    * - register host
      - ``axil_``
-     - one access at a time, address and data presented together
+     - one access at a time, address and data presented together; in
+       ``test=tables`` also a write master that presents a write's data
+       after its address, and the next write as soon as the address and
+       data of the last one are taken, without waiting for its response
    * - IEEE 1687 host
      - ``ijtag_``
      - drives capture, shift and update on the falling edge of ``tck`` and
@@ -227,8 +230,15 @@ Runs
      - Reset values of every register; ``CONTROL`` and ``STATUS``;
        ``EXEC_LIMIT``; SLVERR for unmapped and misaligned addresses and for
        strobes other than ``4'hf``, with nothing changed; writes to read-only
-       registers; a write and a read presented together; table words read
-       back. 40 messages through a handler that uses every opcode, with
+       registers. Right after a write refused for its strobe, a write of
+       ``EXEC_LIMIT`` whose data comes 4 cycles after its address. Four
+       writes presented back to back (``EXEC_LIMIT``, two handler words and
+       a microcode word), each as soon as the last one's address and data
+       are taken: each is answered OKAY, in order and never before it is
+       taken, and each reads back as written. A refused write and a write
+       of ``EXEC_LIMIT`` behind it, each with its data 2 cycles after its
+       address: SLVERR, then OKAY with the value written. A write and a
+       read presented together; table words read back. 40 messages through a handler that uses every opcode, with
        boundary operands. The three error ends and ``END`` with its error
        bit, beats with ``tlast`` at 0, an invalid entry and an entry of
        length 0. A beat with ``tlast`` at 0 sent 0 to 5 cycles after a
@@ -339,6 +349,11 @@ The bench takes these decisions. Each follows from the text where it can.
   ``EXEC_LIMIT`` and every running or queued handler. The drain window after
   it, and AXI4-Lite reads of the tables in test mode, are not specified and
   not checked.
+- The port "serves one transaction at a time", and AXI4-Lite lets a master
+  present the next write before the last response. The bench takes that
+  every write whose address and data are taken is answered once, in
+  order, and takes effect, whatever the port does with its readies in the
+  meantime; when the readies rise during an access is not checked.
 - ``WAIT_COUNT`` is checked only where the documents fix it: one message
   waiting once for one holder.
 - Read-write registers are written with their defined bits only, and bits
@@ -459,6 +474,22 @@ mutants, some under other numbers. Earlier draws led to the cases for a
 lock-free message two cycles ahead of a locking one on its address, an
 out-of-range jump into a row that is not buffered on every lane, and a
 compare in another bank on the index of a held entry.
+
+A fault outside the draw passed every run of the bench before the write
+cases of ``test=tables`` above: ``write_release`` of ``ctl_axil`` with its
+strobe term joined by OR (``... && write_data_held || write_strobe !=
+4'hf``). It releases a held write whenever the last write data taken had a
+strobe other than ``4'hf``, and releases a write with a full strobe in the
+cycle its access starts. Every earlier write came with its address and
+data together and waited for its response, and register writes are
+answered within a few cycles, so neither effect reached a port. The bench
+now catches it in two ways, each on its own: a write address taken after a
+refused write is dropped before its data comes, and a write presented
+behind a table write is taken during that write's access and dropped at
+its end; either write is never answered. ``make check-bench-faults`` runs
+``test=tables`` with the fault patched into a copy of the RTL and requires
+both reports. Each case was also run alone (the other one taken out of a
+copy of the bench) on the faulty RTL, and failed.
 
 The remaining survivors change nothing that the documents state at the
 ports.
@@ -606,6 +637,17 @@ them all.
      - placed top with ideal clocks: -81.3 ps setup at SS in func and
        mbist (325 endpoints), shift and FF pass; the routed top is not run
        yet
+   * - ``check-bench-faults``
+     - the bench's ``test=tables`` on a copy of the RTL with a fault
+       patched in; it must fail with the lines named for the fault
+     - ``write_release`` of ``ctl_axil`` (line 82) with its strobe term
+       joined by OR instead of AND, so that a write is released as soon
+       as its strobe is not ``4'hf`` and at once when it starts its access
+     - reported by both cases: the write whose data comes 4 cycles after
+       its address is never answered (its address is dropped behind the
+       refused write's strobe), and of four writes back to back one is
+       never answered (it is taken while the one before it is in its
+       access and dropped at that access's end)
    * - ``check-flat-ir``
      - the top's power-virus drop at each tile copy added to the tile's
        own map, at most 2.4%, with a picture of each rail

@@ -78,3 +78,11 @@ check-status-crossing:
 
 check-status-crossing-fault:
 	$(call planted_fault,status_crossing_fault,THREADS=$(THREADS) bash scripts/status_crossing.sh --fault tests/cases/status_crossing_fault.patch,captured done without the fail|captured fail [01] with address)
+
+# bench cases shown failing on planted faults of the RTL, each a patch on a
+# copy of the sources, with the lines that the run must print
+.PHONY: check-bench-faults
+
+check-bench-faults:
+	$(call planted_fault,axil_release_fault,THREADS=$(THREADS) bash scripts/bench_fault.sh --fault tests/cases/axil_release_fault.patch +test=tables,^BENCH FAIL tables .*address 4 cycles before data. after a refused write: 0 of 1 writes answered)
+	@grep -m 1 -E "^BENCH FAIL tables .*four writes back to back: 3 of 4 writes answered" $(CHECKS_DIR)/axil_release_fault.log || { echo "axil_release_fault: the back-to-back case did not report the fault"; exit 1; }

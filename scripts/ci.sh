@@ -38,6 +38,7 @@ step top-function verdict_ok build/ci/top_function.log \
   signoff run signoff/dispatch_top.toml --only lock,design,bench,coverage,mutants -j 12
 step top-lanes make check-lanes
 step top-status-crossing make check-status-crossing
+step top-bench-faults make check-bench-faults
 step tile-function verdict_ok build/ci/tile_function.log \
   signoff run signoff/dispatch_tile.toml --only lock,design
 step tile-place make tile-place

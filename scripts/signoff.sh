@@ -36,6 +36,7 @@ step top-signoff signoff run signoff/dispatch_top.toml
 step lanes make check-lanes
 step status-crossing make check-status-crossing
 step status-crossing-fault make check-status-crossing-fault
+step bench-faults make check-bench-faults
 step four-state make check-four-state
 step four-state-faults make check-four-state-fault
 step vt-tile make check-vt-tile

@@ -2179,6 +2179,79 @@ module dispatch_tb;
       fail($sformatf("write to %h with strobe %h answered %0d, expected SLVERR", address, strobe, response));
   endtask
 
+  // A write master that does not wait for responses. The address of each
+  // write is presented as soon as the one before it is taken; its data
+  // together with it (data_delay 0) or data_delay ctl_clk cycles after the
+  // address is taken, and never before the data of the write before it is
+  // taken. bready stays 1, and the responses are collected in order.
+  task automatic axil_writes_pipelined(input bit [15:0] addresses[$], input bit [31:0] values[$],
+                                       input bit [3:0] strobes[$], input int data_delay,
+                                       output bit [1:0] responses[$], input string name);
+    int count = addresses.size();
+    int next_address = 0;
+    int next_data = 0;
+    int taken_at[$];
+    int waited = 0;
+    bit aw_taken;
+    bit w_taken;
+    responses = {};
+    while (axil_lock)
+      @(ctl_tick);
+    axil_lock = 1;
+    @(ctl_tick);
+    axil_bready = 1;
+    forever begin
+      if (!axil_awvalid && next_address < count) begin
+        axil_awaddr = addresses[next_address];
+        axil_awvalid = 1;
+      end
+      if (!axil_wvalid && next_data < count
+          && ((data_delay == 0 && next_data <= next_address)
+              || (next_data < taken_at.size() && waited >= taken_at[next_data] + data_delay))) begin
+        axil_wdata = values[next_data];
+        axil_wstrb = strobes[next_data];
+        axil_wvalid = 1;
+      end
+      aw_taken = axil_awvalid && axil_awready;
+      w_taken = axil_wvalid && axil_wready;
+      if (axil_bvalid) begin
+        if (responses.size() >= next_address || responses.size() >= next_data)
+          fail($sformatf("%s: write response %0d before its address and data were taken", name,
+                         responses.size() + 1));
+        responses.push_back(axil_bresp);
+      end
+      if (responses.size() == count)
+        break;
+      @(ctl_tick);
+      waited++;
+      if (aw_taken) begin
+        axil_awvalid = 0;
+        taken_at.push_back(waited);
+        next_address++;
+      end
+      if (w_taken) begin
+        axil_wvalid = 0;
+        next_data++;
+      end
+      if (waited > 1000) begin
+        fail($sformatf("%s: %0d of %0d writes answered (%0d addresses and %0d data taken)", name,
+                       responses.size(), count, next_address, next_data));
+        axil_timeouts++;
+        break;
+      end
+    end
+    @(ctl_tick);
+    axil_awvalid = 0;
+    axil_wvalid = 0;
+    axil_bready = 0;
+    axil_lock = 0;
+  endtask
+
+  task automatic expect_write_responses(bit [1:0] responses[$], bit [1:0] expected[$], string name);
+    if (responses != expected)
+      fail($sformatf("%s: responses %p, expected %p", name, responses, expected));
+  endtask
+
   // a write and a read presented in the same cycle
   task automatic write_and_read_together(bit [15:0] address, bit [31:0] data, output bit [31:0] read_data);
     bit write_done = 0;
@@ -2337,6 +2410,39 @@ module dispatch_tb;
     expect_slverr_write(REG_UCODE + 16'd4, 4'h7);
     reg_expect(REG_EXEC_LIMIT, 32'h1234, 32'hffff, "EXEC_LIMIT after rejected writes");
     reg_expect(REG_CONTROL, 32'h3, '1, "CONTROL after rejected writes");
+    // Writes whose address comes before their data, and writes presented
+    // without waiting for the response to the last one. The write data taken
+    // last was refused for its strobe, so the first case also shows that a
+    // refused write's strobe does not refuse or drop a later write address.
+    begin
+      bit [1:0] responses[$];
+      bit [31:0] back_to_back[$];
+      axil_writes_pipelined('{REG_EXEC_LIMIT}, '{32'h0345}, '{4'hf}, 4, responses,
+                            "address 4 cycles before data, after a refused write");
+      expect_write_responses(responses, '{2'b00}, "address 4 cycles before data, after a refused write");
+      reg_expect(REG_EXEC_LIMIT, 32'h0345, 32'hffff, "EXEC_LIMIT written with data 4 cycles after the address");
+      // a register write, which is answered within a few cycles, and table
+      // writes, which wait for their SRAMs, each presented as soon as the
+      // address and data of the write before it are taken
+      back_to_back = '{32'h0503, $urandom, $urandom, $urandom};
+      axil_writes_pipelined('{REG_EXEC_LIMIT, REG_HANDLER + 16'(4 * 254), REG_UCODE + 16'(4 * 504),
+                              REG_HANDLER + 16'(4 * 255)}, back_to_back, '{4'hf, 4'hf, 4'hf, 4'hf}, 0, responses,
+                            "four writes back to back");
+      expect_write_responses(responses, '{2'b00, 2'b00, 2'b00, 2'b00}, "four writes back to back");
+      model.handler_table[254] = back_to_back[1];
+      model.microcode[504] = back_to_back[2];
+      model.handler_table[255] = back_to_back[3];
+      reg_expect(REG_EXEC_LIMIT, 32'h0503, 32'hffff, "EXEC_LIMIT after four writes back to back");
+      reg_expect(REG_HANDLER + 16'(4 * 254), back_to_back[1], '1, "HANDLER word 254 written back to back");
+      reg_expect(REG_UCODE + 16'(4 * 504), back_to_back[2], '1, "UCODE word 504 written back to back");
+      reg_expect(REG_HANDLER + 16'(4 * 255), back_to_back[3], '1, "HANDLER word 255 written back to back");
+      axil_writes_pipelined('{REG_EXEC_LIMIT, REG_EXEC_LIMIT}, '{32'h0611, 32'h0612}, '{4'h3, 4'hf}, 2, responses,
+                            "a refused write and a write behind it, data 2 cycles after each address");
+      expect_write_responses(responses, '{2'b10, 2'b00},
+                             "a refused write and a write behind it, data 2 cycles after each address");
+      reg_expect(REG_EXEC_LIMIT, 32'h0612, 32'hffff, "EXEC_LIMIT after a refused write and a write behind it");
+      model.exec_limit = 32'h0612;
+    end
     begin
       bit [31:0] ignored;
       bit [1:0] response;
