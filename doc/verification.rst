@@ -425,8 +425,11 @@ passed with ``+verilator+seed+2`` to ``+verilator+seed+5``, and
      -
 
 The ten runs take 19 to 22 s together on the shared machine, the longest
-being ``test=lsib``, ``test=locks`` and ``test=bist`` at 4 to 5 s each. The
-turns by tile add about 1.2 s to ``test=memory``.
+being ``test=lsib``, ``test=locks`` and ``test=bist`` at 4 to 5 s each
+(21.4 s in a bench run on commit ``4e2b92e``, with ``test=tables`` at
+0.6 s; 32.9 s in the run just before it and in the landing checks on that
+commit, with every run slower, against the sign-off's 40 s). The turns by
+tile add about 1.2 s to ``test=memory``.
 
 The registered readies of ``msg_in``, ``mem_rsp`` and AXI4-Lite moved each
 reset rule of the bench from the pin to the pin as sampled at the last edge

@@ -76,8 +76,8 @@ the latest measured figure and the run that made it.
 | --- | --- | --- | --- |
 | message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.941 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput`, RTL of commit `851004a` |
 | header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, RTL of commit `851004a` |
-| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commit `5295b3d`; `tile-route-5` |
-| coverage of the top's RTL | 90% of lines and branches | 97.2% of lines, 96.6% of branches | `make ci` on commit `5295b3d` |
+| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commits `5295b3d` and `4e2b92e`; `tile-route-5` |
+| coverage of the top's RTL | 90% of lines and branches | 97.2% of lines, 96.6% of branches | `make ci` on commits `5295b3d` and `4e2b92e` |
 | top cells at synthesis (own logic) | at most 1.5 x 36,000 | 49,602 by Yosys's count without buffers, flattened before mapping with the test controller and the IEEE 1687 network kept whole (the size check ran on 51,977 of `top-size-3`) | `top-route-23`, commit `0988a2e` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,534 (size check passed) | `tile-route-5` |
 | top setup slack at SS, placed, ideal clocks | -56 ps | on the current RTL +1.8 ps placed, -2.2 ps after the tree (`top-route-23`), -317.8 ps routed and extracted without repair, -45.0 ps on the ECO stage's estimate and -176.2 ps routed and extracted after it (`top-route-25`); -183.1 ps after the ECO stage with the whole top routed again, -159.4 ps after the threshold stage (`top-route-26`); before it, with the edge band on the rebuilt tile's views -2.3 ps placed, -4.3 ps after the tree, -218.8 ps at global route without repair (`top-route-22`); +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints); -567.8 ps routed and extracted from the floorplan with 0.032 um pins, -50.5 ps on the ECO stage's estimate before its route; with the trunk clock stage -2.7 ps after the tree | `top-route-23`; `top-route-25`; `top-route-26`; `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
