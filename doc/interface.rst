@@ -764,7 +764,9 @@ is 1; flip-flops that hold code sit on chains whose ``scan_out`` is forced to
 every scanned flip-flop before shifting or functional operation resumes
 (``scan_en`` is ignored for 16 cycles after the change). The forced reset
 acts as ``core_rst_n`` and ``ctl_rst_n`` together but keeps the trap, and
-the start-up window (memory drain and lock-table clear) follows it.
+the start-up window (memory drain and lock-table clear) follows it. A
+microcode write reads its row before writing it, so while ``test_mode`` is 1
+with the locking SIB shut it is answered SLVERR and changes nothing.
 
 A scan shift moves chain bits through the registers that drive the ports, so
 outputs, readies and valids are undefined from the first shift until the

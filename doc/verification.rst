@@ -318,6 +318,14 @@ Runs
        handlers running or queued: none of them replies, and ``CONTROL``,
        the counters and ``EXEC_LIMIT`` read their reset values. The tables
        keep their contents, so traffic runs afterwards without a reload.
+       Then microcode writes, each to a word of its own, with
+       ``test_mode`` raised 0 to 13 cycles after the handshake, for 60
+       cycles and for one cycle, and one write in test mode. A write
+       answered OKAY must be in all four copies: the word is read back,
+       and eight messages, one on each tile, run every written word and
+       store and reply their sum. One answered SLVERR must change nothing;
+       one not answered may leave either value and is written again. The
+       write in test mode must be answered SLVERR.
      - R8 (at the ports)
      - none
 
@@ -349,6 +357,10 @@ The bench takes these decisions. Each follows from the text where it can.
   ``EXEC_LIMIT`` and every running or queued handler. The drain window after
   it, and AXI4-Lite reads of the tables in test mode, are not specified and
   not checked.
+- A write in progress when ``test_mode`` changes may be answered before the
+  forced reset ends it. The bench takes that a microcode write so answered
+  OKAY is in all four copies and one answered SLVERR changed nothing; one
+  ended without a response may leave either value, as after ``ctl_rst_n``.
 - The port "serves one transaction at a time", and AXI4-Lite lets a master
   present the next write before the last response. The bench takes that
   every write whose address and data are taken is answered once, in
@@ -493,6 +505,16 @@ its end; either write is never answered. ``make check-bench-faults`` runs
 ``test=tables`` with the fault patched into a copy of the RTL and requires
 both reports. Each case was also run alone (the other one taken out of a
 copy of the bench) on the faulty RTL, and failed.
+
+Three faults of microcode writes across a ``test_mode`` change, each a
+patch on a copy of the RTL, are caught by the microcode cases of
+``test=scan_guard`` (``make check-bench-faults``): a load that ends,
+without writing, once code reads are blocked, so that a write with
+``test_mode`` raised 5 or 7 cycles after its handshake is answered OKAY and
+leaves the word old in every copy; a load that merges the row
+read while code reads were blocked, which writes zeros over the rest of the
+row when the block lasts one cycle; and a write in test mode sent to the
+copies instead of being refused, which is never answered.
 
 The remaining survivors change nothing that the documents state at the
 ports.
@@ -641,16 +663,22 @@ them all.
        mbist (325 endpoints), shift and FF pass; the routed top is not run
        yet
    * - ``check-bench-faults``
-     - the bench's ``test=tables`` on a copy of the RTL with a fault
-       patched in; it must fail with the lines named for the fault
+     - the bench's ``test=tables`` or ``test=scan_guard`` on a copy of the
+       RTL with a fault patched in; it must fail with the lines named for
+       the fault
      - ``write_release`` of ``ctl_axil`` (line 82) with its strobe term
        joined by OR instead of AND, so that a write is released as soon
-       as its strobe is not ``4'hf`` and at once when it starts its access
+       as its strobe is not ``4'hf`` and at once when it starts its access;
+       and three faults of ``fetch_unit`` and ``core_regs`` in microcode
+       writes across a ``test_mode`` change (see *Mutants*)
      - reported by both cases: the write whose data comes 4 cycles after
        its address is never answered (its address is dropped behind the
        refused write's strobe), and of four writes back to back one is
        never answered (it is taken while the one before it is in its
-       access and dropped at that access's end)
+       access and dropped at that access's end); the microcode faults:
+       a write answered OKAY that reads old, a word that reads 0 after a
+       one-cycle ``test_mode`` pulse, and a write in test mode never
+       answered
    * - ``check-flat-ir``
      - the top's power-virus drop at each tile copy added to the tile's
        own map, at most 2.4%, with a picture of each rail

@@ -86,3 +86,6 @@ check-status-crossing-fault:
 check-bench-faults:
 	$(call planted_fault,axil_release_fault,THREADS=$(THREADS) bash scripts/bench_fault.sh --fault tests/cases/axil_release_fault.patch +test=tables,^BENCH FAIL tables .*address 4 cycles before data. after a refused write: 0 of 1 writes answered)
 	@grep -m 1 -E "^BENCH FAIL tables .*four writes back to back: 3 of 4 writes answered" $(CHECKS_DIR)/axil_release_fault.log || { echo "axil_release_fault: the back-to-back case did not report the fault"; exit 1; }
+	$(call planted_fault,ucode_drop_fault,THREADS=$(THREADS) bash scripts/bench_fault.sh --fault tests/cases/ucode_drop_fault.patch +test=scan_guard,^BENCH FAIL scan_guard .*raised [0-9]+ cycles in for 60. answered OKAY: the word reads)
+	$(call planted_fault,ucode_merge_fault,THREADS=$(THREADS) bash scripts/bench_fault.sh --fault tests/cases/ucode_merge_fault.patch +test=scan_guard,^BENCH FAIL scan_guard .*raised [0-9]+ cycles in for 1. .*the word reads 00000000)
+	$(call planted_fault,ucode_refuse_fault,THREADS=$(THREADS) bash scripts/bench_fault.sh --fault tests/cases/ucode_refuse_fault.patch +test=scan_guard,^BENCH FAIL scan_guard .*microcode write in test mode got no response)

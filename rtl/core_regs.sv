@@ -21,6 +21,7 @@ module core_regs #(
   input  logic        bist_active,
   input  logic        idle,
   input  logic        tables_invalidate,
+  input  logic        code_read_block,
   output logic        control_enable,
   output logic        control_tables_valid,
   output logic        reload_needed,
@@ -134,6 +135,12 @@ module core_regs #(
               table_address <= op_address[9:2];
               table_wdata <= op_wdata;
               access <= ACCESS_TABLE;
+            end else if (ucode_hit && op_write && code_read_block) begin
+              // While code reads are blocked a microcode row cannot be read
+              // for the merge, so the write is refused and changes nothing.
+              op_error <= 1'b1;
+              op_acknowledge <= 1'b1;
+              access <= ACCESS_ACKNOWLEDGE;
             end else if (ucode_hit) begin
               load_request <= 1'b1;
               load_write <= op_write;

@@ -66,7 +66,9 @@ module ctl_axil (
   // pin to these outputs has no room within the port budgets. They fall at
   // the first edge that samples a reset low. A transfer taken at that edge
   // under ctl_rst_n ends without a response, and one taken under core_rst_n
-  // waits and is carried out after the core reset, as any waiting access is.
+  // waits and is carried out after the core reset, as any waiting access is,
+  // unless it is a write refused for its strobe, which is answered SLVERR at
+  // once.
   assign axil_awready = awready_register;
   assign axil_wready = wready_register;
   assign axil_arready = arready_register;

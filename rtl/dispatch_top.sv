@@ -359,6 +359,7 @@ module dispatch_top
     .bist_active          (bist_active),
     .idle                 (queue_empty && lanes_idle),
     .tables_invalidate    (tables_invalidate),
+    .code_read_block      (code_read_block),
     .control_enable       (control_enable),
     .control_tables_valid (control_tables_valid),
     .reload_needed        (reload_needed),

@@ -73,6 +73,7 @@ module fetch_unit #(
   logic         engine_owns;
   logic         code_stale;
   logic         load_blocked;
+  logic         load_waits;
   logic         load_owns_slot;
   logic         load_read;
   logic         load_write_now;
@@ -94,6 +95,11 @@ module fetch_unit #(
 
   assign engine_owns = bist_run || bist_busy;
   assign load_blocked = engine_owns || code_read_block;
+  // A write waits while code reads are blocked, since its row cannot be read
+  // for the merge; the forced reset that follows a test_mode change ends it
+  // unanswered. A read is answered 0. A load blocked by a BIST run on this
+  // copy ends without writing, as the run leaves the copy all zero.
+  assign load_waits = load_write_q && code_read_block;
 
   // slot owners in priority order
   assign load_owns_slot = (load_state == LOAD_READ) || (load_state == LOAD_HOLD) || (load_state == LOAD_MERGE) || (load_state == LOAD_MERGE_LATE);
@@ -186,10 +192,10 @@ module fetch_unit #(
           end
         end
         LOAD_READ: begin
-          if (load_blocked) begin
+          if (load_blocked && !load_waits) begin
             load_state <= LOAD_IDLE;
             load_done_q <= 1'b1;
-          end else if (!first_valid) begin
+          end else if (!first_valid && !load_blocked) begin
             load_state <= load_write_q ? LOAD_HOLD : LOAD_CAPTURE;
           end
         end
@@ -197,12 +203,13 @@ module fetch_unit #(
           load_state <= LOAD_IDLE;
           load_done_q <= 1'b1;
         end
+        // the row read while code reads were blocked is zero, so it is read again
         LOAD_HOLD: begin
-          load_state <= LOAD_MERGE;
+          load_state <= load_waits ? LOAD_READ : LOAD_MERGE;
         end
         LOAD_MERGE: begin
-          if (first_valid && !load_blocked) begin
-            load_state <= LOAD_MERGE_LATE;
+          if ((first_valid && !load_blocked) || load_waits) begin
+            load_state <= load_waits ? LOAD_READ : LOAD_MERGE_LATE;
           end else begin
             load_state <= LOAD_IDLE;
             load_done_q <= 1'b1;
@@ -211,7 +218,7 @@ module fetch_unit #(
         LOAD_MERGE_LATE: begin
           // a first-row read in both merge cycles breaks the dispatch
           // cadence; the row is read again
-          if (first_valid && !load_blocked) begin
+          if ((first_valid && !load_blocked) || load_waits) begin
             load_state <= LOAD_READ;
           end else begin
             load_state <= LOAD_IDLE;
@@ -238,7 +245,7 @@ module fetch_unit #(
       load_rdata_q <= '0;
     end else if (load_state == LOAD_CAPTURE) begin
       load_rdata_q <= sram_rd[32*load_address_q[2:0] +: 32];
-    end else if (load_state == LOAD_READ && load_blocked) begin
+    end else if (load_state == LOAD_READ && load_blocked && !load_waits) begin
       load_rdata_q <= '0;
     end
   end

@@ -3265,6 +3265,188 @@ module dispatch_tb;
     lsib_try_key("with the right key after a second core_rst_n");
   endtask
 
+  // Microcode writes across a test_mode change. Each case writes a word of
+  // its own in a handler that adds every word's immediate into r4, so that a
+  // word left old in any copy changes the stored and replied sum of a message
+  // run from that copy. A write answered OKAY must be in all four copies; one
+  // that is not answered (the forced reset ends it) is written again after
+  // test mode, since it may or may not have taken effect.
+  localparam int H_CODE_PROBE = 23;
+  localparam int CODE_PROBE_START = 400;
+  localparam int CODE_PROBE_WORDS = 15;
+  localparam int CODE_PROBE_HOLD = 60;
+
+  string code_probe_outcomes = "";
+
+  function automatic bit [31:0] code_probe_word(int k, bit written);
+    return alu_imm(OP_ADDI, 4, 4, written ? (1 << k) : 0);
+  endfunction
+
+  task automatic load_code_probe();
+    for (int k = 0; k < CODE_PROBE_WORDS; k++)
+      reg_write(REG_UCODE + 16'(4 * (CODE_PROBE_START + k)), code_probe_word(k, 0));
+    reg_write(REG_UCODE + 16'(4 * (CODE_PROBE_START + CODE_PROBE_WORDS)), store(4, 1, 0));
+    reg_write(REG_UCODE + 16'(4 * (CODE_PROBE_START + CODE_PROBE_WORDS + 1)), alu(OP_OR, 5, 0, 0));
+    reg_write(REG_UCODE + 16'(4 * (CODE_PROBE_START + CODE_PROBE_WORDS + 2)), reply(4));
+    reg_write(REG_UCODE + 16'(4 * (CODE_PROBE_START + CODE_PROBE_WORDS + 3)), finish(0));
+    reg_write(REG_HANDLER + 16'(4 * H_CODE_PROBE), handler_entry(CODE_PROBE_START, CODE_PROBE_WORDS + 4, 0, 1));
+  endtask
+
+  // the forced reset clears the counters and the execution limit
+  function automatic void forced_reset_seen();
+    pending = {};
+    model.clear_counters();
+    model.exec_limit = EXEC_LIMIT_RESET;
+    release_counters();
+  endfunction
+
+  task automatic ucode_write_across_test_mode(int offset, int hold, bit written);
+    int word = CODE_PROBE_START + offset;
+    bit [15:0] address = REG_UCODE + 16'(4 * word);
+    bit [31:0] value = code_probe_word(offset, written);
+    bit [31:0] data;
+    bit [1:0] response = 2'b11;
+    bit taken;
+    bit answered = 0;
+    int answer_edge = -1;
+    longint seen;
+    string outcome;
+
+    while (axil_lock)
+      @(ctl_tick);
+    axil_lock = 1;
+    @(ctl_tick);
+    axil_awaddr = address;
+    axil_wdata = value;
+    axil_wstrb = 4'hf;
+    axil_awvalid = 1;
+    axil_wvalid = 1;
+    axil_bready = 1;
+    taken = axil_awready && axil_wready;
+    @(after_edge);
+    if (offset == 0)
+      test_mode = 1;
+    ctl_edge();
+    axil_awvalid = 0;
+    axil_wvalid = 0;
+
+    // core_clk edges counted from the handshake
+    fork
+      begin
+        if (offset > 0) begin
+          repeat (offset - 1)
+            @(after_edge);
+          test_mode = 1;
+        end
+        repeat (hold)
+          @(after_edge);
+        test_mode = 0;
+      end
+      begin
+        int edge_count = 0;
+        while (!answered && edge_count < CODE_PROBE_HOLD + 40) begin
+          @(after_edge);
+          edge_count++;
+          if (ctl_clk && axil_bvalid) begin
+            answered = 1;
+            answer_edge = edge_count;
+            response = axil_bresp;
+          end
+        end
+        ctl_edge();
+        axil_bready = 0;
+      end
+    join
+    axil_lock = 0;
+    forced_reset_seen();
+    repeat (40)
+      @(core_tick);
+    wait_status(STATUS_INIT_BUSY, 0, 2000, seen);
+
+    if (!taken)
+      fail($sformatf("microcode write with test_mode raised %0d cycles in for %0d: the port was not ready", offset,
+                     hold));
+    if (answered && response == 2'b00)
+      model.microcode[word] = value;
+    else if (answered && response != 2'b10)
+      fail($sformatf("microcode write with test_mode raised %0d cycles in for %0d answered %0d in cycle %0d",
+                     offset, hold, response, answer_edge));
+    if (!answered)
+      outcome = "not answered";
+    else if (response == 2'b00)
+      outcome = "answered OKAY";
+    else
+      outcome = $sformatf("answered %0d", response);
+    code_probe_outcomes = {code_probe_outcomes, $sformatf(" %0d: %s;", offset, outcome)};
+    // a write that was not answered may have taken effect or not
+    reg_read(address, data);
+    if (data != model.microcode[word] && !(data == value && !answered))
+      fail($sformatf("microcode write with test_mode raised %0d cycles in for %0d, %s: the word reads %h, expected %h",
+                     offset, hold, outcome, data, model.microcode[word]));
+    if (!answered)
+      reg_write(address, value);
+  endtask
+
+  task automatic ucode_write_in_test_mode();
+    int word = CODE_PROBE_START + CODE_PROBE_WORDS - 1;
+    bit [15:0] address = REG_UCODE + 16'(4 * word);
+    bit [31:0] value = code_probe_word(CODE_PROBE_WORDS - 1, 1);
+    bit [31:0] ignored;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit answered;
+    longint seen;
+
+    @(after_edge);
+    test_mode = 1;
+    repeat (8)
+      @(core_tick);
+    forced_reset_seen();
+    repeat (40)
+      @(core_tick);
+    register_access(1, address, value, 4'hf, ignored, response, answered);
+    @(after_edge);
+    test_mode = 0;
+    repeat (40)
+      @(core_tick);
+    forced_reset_seen();
+    wait_status(STATUS_INIT_BUSY, 0, 2000, seen);
+    if (!answered)
+      fail("microcode write in test mode got no response");
+    else if (response == 2'b00)
+      model.microcode[word] = value;
+    else if (response != 2'b10)
+      fail($sformatf("microcode write in test mode answered %0d", response));
+    else
+      note("microcode write in test mode answered SLVERR");
+    reg_read(address, data);
+    if (data != model.microcode[word])
+      fail($sformatf("microcode write in test mode, answered %0d: the word reads %h, expected %h", response, data,
+                     model.microcode[word]));
+  endtask
+
+  // messages one at a time go to the tile after the last one issued to, so
+  // eight of them run on every tile and read every microcode copy
+  task automatic code_probe_on_every_tile();
+    bit [7:0] tiles_seen = '0;
+    enable();
+    log_memory = 1;
+    for (int k = 0; k < 8; k++) begin
+      bit [47:0] base = private_base();
+      int tag;
+      send(make_message(H_CODE_PROBE, '0, 64'(base), operand(), operand()));
+      wait_done(4000);
+      tag = first_event_tag(EVENT_TAKEN, 1, base);
+      if (tag < 0)
+        fail($sformatf("probe message %0d stored nothing", k));
+      else
+        tiles_seen[tag[5:3]] = 1;
+    end
+    log_memory = 0;
+    if (tiles_seen != 8'hff)
+      fail($sformatf("probe messages ran on tiles %b, not on all eight", tiles_seen));
+  endtask
+
   task automatic test_scan_guard();
     bit [33:0] shared = lock_address(2'd0, 8'd45, 24'hf00);
     longint seen;
@@ -3307,6 +3489,24 @@ module dispatch_tb;
     enable();
     mixed_traffic(80, shared);
     wait_done(20000);
+    check_counters();
+    check_memory();
+
+    // microcode writes with test_mode raised during the access for 60 cycles,
+    // and in test mode; then with test_mode raised for one cycle, so that code
+    // reads are blocked in one cycle of the access, and the words written back
+    load_code_probe();
+    for (int offset = 0; offset < CODE_PROBE_WORDS - 1; offset++)
+      ucode_write_across_test_mode(offset, CODE_PROBE_HOLD, 1);
+    note($sformatf("microcode writes by cycle of a %0d-cycle test_mode rise:%s", CODE_PROBE_HOLD,
+                   code_probe_outcomes));
+    ucode_write_in_test_mode();
+    code_probe_on_every_tile();
+    code_probe_outcomes = "";
+    for (int offset = 0; offset < CODE_PROBE_WORDS - 1; offset++)
+      ucode_write_across_test_mode(offset, 1, 0);
+    note($sformatf("microcode writes by cycle of a one-cycle test_mode pulse:%s", code_probe_outcomes));
+    code_probe_on_every_tile();
     check_counters();
     check_memory();
   endtask
