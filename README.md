@@ -102,7 +102,7 @@ the stated SRAM power estimate.
 | `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design` on the tile, the bench at `LANES` of 5 and 3 (`check-lanes`), the BIST status crossing cases (`check-status-crossing`), the bench on copies of the RTL with planted faults of AXI4-Lite writes and of microcode writes across a `test_mode` change, which it must report (`check-bench-faults`), the tile through global placement, `signoff run --early` on both levels, and the tile's floorplan check with its planted faults |
 | `make model` | the two Murphi models of the lock protocol (needs `rumur`) |
 | `make tile-place`, `make top-place` | each level to a placed database under `build/` (the top's stage ends with a global route of the placed top and the spine check) |
-| `make tile-views`, `make top-final` | the tile to GDS with its LEF and Liberty views; the top through its clock tree, routing, ECO stage, threshold stage and GDS |
+| `make tile-views`, `make top-final` | the tile to GDS with its LEF and Liberty views; the top through its clock tree, routing, two rounds of the ECO and threshold stages, and GDS |
 | `make signoff` | every level through its layout stages, `signoff run` on each, and the project's own checks, each shown failing on a planted fault: the bench at the other lane counts and on planted faults of AXI4-Lite and microcode writes, the BIST status crossing, four-state reset, Vt mix, scan shift, R8 and R9 netlist runs, the code_mask reset proof, flat timing, flat IR and the floorplan checks |
 | `make check-four-state`, `check-vt-tile`, `check-scan-top`, `check-code-mask`, `check-flat-timing`, `check-flat-ir` and the others in `flow/checks_*.mk` | one of the project's own checks |
 
