@@ -717,7 +717,12 @@ The RTL was frozen at commit ``6c8b84f``. Commit ``0988a2e`` changed it to
 mend four defects, each shown by a testbench case that failed before the
 change: the lane count, now one package constant for both levels, an
 AXI4-Lite access waiting at a core reset, a lowered ``EXEC_LIMIT``, and the
-BIST status crossing. On that RTL the top testbench reaches 97.16% of lines
-and 96.57% of branches, and CI holds both to 90% on every landing. A later
+BIST status crossing. Commit ``6158294`` changed the microcode word loads
+of ``fetch_unit`` and the microcode write of ``core_regs``, so that a write
+is never answered OKAY without being in all four copies when ``test_mode``
+changes during it or is 1, shown by the microcode cases of
+``test=scan_guard``, which failed before the change. On that RTL the top
+testbench reaches 97.3% of lines and 96.8% of branches (landing checks on
+commit ``b311015``), and CI holds both to 90% on every landing. A later
 change to the RTL needs a reason from a run report, a review finding or a
 failing test, which its commit message gives.

@@ -438,10 +438,12 @@ passed with ``+verilator+seed+2`` to ``+verilator+seed+5``, and
 
 The ten runs take 19 to 22 s together on the shared machine, the longest
 being ``test=lsib``, ``test=locks`` and ``test=bist`` at 4 to 5 s each
-(21.4 s in a bench run on commit ``4e2b92e``, with ``test=tables`` at
-0.6 s; 32.9 s in the run just before it and in the landing checks on that
-commit, with every run slower, against the sign-off's 40 s). The turns by
-tile add about 1.2 s to ``test=memory``.
+(21.0 s run one after another with the sign-off's bench build of commit
+``b311015``, with ``test=scan_guard`` at 1.0 s; 44.5 s in the landing
+checks on that commit, run beside a tile layout of twelve threads, with
+``test=locks`` at 13.0 s, against the sign-off's 40 s). The turns by tile
+add about 1.2 s to ``test=memory``, and the microcode cases about 0.7 s to
+``test=scan_guard``.
 
 The registered readies of ``msg_in``, ``mem_rsp`` and AXI4-Lite moved each
 reset rule of the bench from the pin to the pin as sampled at the last edge
@@ -460,9 +462,11 @@ Mutants
 ~~~~~~~
 
 The sign-off draw (default seed) takes about 17 minutes with ``-j 4``,
-including the equivalence proofs of the survivors. Four drawn mutants are
-proved equivalent, two in each draw, and one is set aside by the tool. Each
-of them is redrawn.
+including the equivalence proofs of the survivors. In the landing checks
+on commit ``b311015`` five drawn mutants are proved equivalent, two in the
+draw of all modules and three in the control draw, and one is set aside by
+the tool. Each of them is redrawn. The survivors below are numbered as in
+that draw.
 
 .. list-table::
    :header-rows: 1
@@ -531,18 +535,18 @@ ports.
        cycle and is read only two cycles after a read, so the lost reset
        never reaches an output. The mutant is equivalent, but the proof
        did not finish on the full design.
-   * - 12
+   * - 13
      - ``clock_gate`` of one lane, ``test_enable`` inverted
      - the lane clock runs in every functional cycle, but each register
        behind the gate has its own enable or is loaded before it is used.
        In scan shift the gate would follow lane busy, which only the scan
        chains of the netlist show.
-   * - 18
+   * - 19
      - ``sram_64x256`` of microcode copy 3, ``!read_block`` stuck at 1
      - the macro is read in test mode, but the wrapper output stays
        forced to 0 and every functional read loads the macro output again,
        so only the macro pins change
-   * - 94
+   * - 95
      - ``bist_engine`` of microcode copy 0, reset value of ``memory_ce``
        stuck at 1
      - the engine asks for a read only while ``core_rst_n`` is low, which

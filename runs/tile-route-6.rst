@@ -1,0 +1,20 @@
+tile-route-6: the tile rebuilt from an empty build folder
+=========================================================
+
+The build folder was gone at the start of this run, so ``make tile-views``
+made the tile again from an empty folder, with the scripts and tile RTL of
+run ``tile-route-5`` (the RTL change of commit ``6158294`` is in the top's
+``fetch_unit`` and ``core_regs`` only). Synthesis to views took 2 h 18 min
+(07:11 to 09:29), with the bench, the fault checks and the landing checks
+running beside it.
+
+Every figure that the stages print equals run ``tile-route-5``'s: clock
+tree setup +0.2 ps at SS and hold +12.0 ps at FF (51,362 cells); final
+stage setup +29.8 ps at SS, hold +15.0 ps at FF and +25.4 ps at SS,
+51,684 cells (LVT 33.5%, RVT 65.9%, SLVT 0.6%), clock skew 32.7 ps at SS
+(latency 323.6 to 356.3 ps) and 24.8 ps at FF. The four views (abstract,
+slow, fast and typical, each written in a session of its own) are the ones
+that run ``top-route-27`` reads.
+
+``signoff run`` was not run on this build; the tile's sign-off stands on
+run ``tile-route-5``, whose scripts and RTL these are.

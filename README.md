@@ -12,12 +12,13 @@ It is built in ASAP7 for 900 MHz at the SS corner (0.63 V, 100 C) as two
 levels: `dispatch_tile` (four lanes), hardened once and placed eight times,
 and `dispatch_top`, which holds the eleven SRAMs on a central spine.
 
-![routed top](runs/top_final.png)
+![routed top of run top-route-26](runs/top_final.png)
 
 The design is **not signed off**: the tile is, the top is not. The RTL was
 frozen at commit `6c8b84f` and changed at commit `0988a2e` to mend four
-defects, each with a testbench case that failed before (see *RTL freeze*
-in the specification). A later change needs a reason from a run report, a
+defects and at commit `6158294` to mend microcode writes across a
+`test_mode` change, each with a testbench case that failed before (see
+*RTL freeze* in the specification). A later change needs a reason from a run report, a
 review finding or a failing test. No ECO script or patch stands outside
 the flow.
 
@@ -28,8 +29,15 @@ clean, equivalence with `code_mask` free). It is the tile that `make`
 builds from a clean checkout of the current scripts, in about two hours
 and ten minutes from synthesis to views.
 
-The top on the current RTL is routed to GDS in run `top-route-26` and is
-not signed off. Run `top-route-23` placed it (setup +1.8 ps at SS, hold
+The top on the current RTL is laid out again from an empty build folder in
+run `top-route-27`, on the tile views of run `tile-route-6` (a rebuild that
+repeats `tile-route-5`): placed with setup +12.1 ps at SS and hold
++14.1 ps at FF, and its clock tree built (setup -5.4 ps, hold +10.1 ps,
+skew 83.1 ps at SS) and globally routed (404 overflowing gcells; setup
+-215.9 ps and hold -32.6 ps on the global route without repair); no
+detailed route, ECO round or sign-off of it is recorded yet. Every routed top figure below is of the RTL of commit
+`0988a2e`, before the change of commit `6158294`, and none is signed off.
+On that RTL run `top-route-26` routed the top to GDS, and run `top-route-23` placed it (setup +1.8 ps at SS, hold
 +13.9 ps at FF) and built its clock tree (-2.2 ps, +13.7 ps, skew
 85.2 ps); the clock stage splits clock leaves that cross the SRAM row
 (run `top-route-24`: skew 153.4 ps on the global route instead of
@@ -76,13 +84,13 @@ the latest measured figure and the run that made it.
 | --- | --- | --- | --- |
 | message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.941 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput`, RTL of commit `851004a` |
 | header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput`, RTL of commit `851004a` |
-| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commits `5295b3d` and `4e2b92e`; `tile-route-5` |
-| coverage of the top's RTL | 90% of lines and branches | 97.2% of lines, 96.6% of branches | `make ci` on commits `5295b3d` and `4e2b92e` |
+| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commits `5295b3d`, `4e2b92e` and `b311015`; `tile-route-5` |
+| coverage of the top's RTL | 90% of lines and branches | 97.3% of lines, 96.8% of branches | `make ci` on commit `b311015` (97.2% and 96.6% on `5295b3d` and `4e2b92e`) |
 | top cells at synthesis (own logic) | at most 1.5 x 36,000 | 49,602 by Yosys's count without buffers, flattened before mapping with the test controller and the IEEE 1687 network kept whole (the size check ran on 51,977 of `top-size-3`) | `top-route-23`, commit `0988a2e` |
 | tile cells at synthesis | at most 1.5 x 50,000 | 45,534 (size check passed) | `tile-route-5` |
-| top setup slack at SS, placed, ideal clocks | -56 ps | on the current RTL +1.8 ps placed, -2.2 ps after the tree (`top-route-23`), -317.8 ps routed and extracted without repair, -45.0 ps on the ECO stage's estimate and -176.2 ps routed and extracted after it (`top-route-25`); -183.1 ps after the ECO stage with the whole top routed again, -159.4 ps after the threshold stage (`top-route-26`); before it, with the edge band on the rebuilt tile's views -2.3 ps placed, -4.3 ps after the tree, -218.8 ps at global route without repair (`top-route-22`); +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints); -567.8 ps routed and extracted from the floorplan with 0.032 um pins, -50.5 ps on the ECO stage's estimate before its route; with the trunk clock stage -2.7 ps after the tree | `top-route-23`; `top-route-25`; `top-route-26`; `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
-| top hold slack at FF, placed | 0 ps | on the current RTL +13.9 ps placed, +13.7 ps after the tree (`top-route-23`), -48.9 ps routed and extracted without repair, +5.9 ps on the ECO stage's estimate and -17.5 ps routed and extracted after it (`top-route-25`); -12.8 ps after the ECO stage with the whole top routed again, -0.7 ps (one endpoint) after the threshold stage (`top-route-26`); before it, with the edge band on the rebuilt tile's views +13.6 ps placed, +13.7 ps after the tree, -45.2 ps at global route without repair (`top-route-22`); +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair; -51.9 ps routed and extracted without repair; -18.2 ps after the ECO stage (9 endpoints at the reply queue SRAM's write data); -153.2 ps routed and extracted from the floorplan with 0.032 um pins (microcode copy 2's SRAM, its clock 170 ps late), +6.1 ps on the ECO stage's estimate; with the trunk clock stage +12.6 ps after the tree | `top-route-23`; `top-route-25`; `top-route-26`; `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
-| spine tracks at SRAM columns (R11) | no overflow | on the current RTL with clock leaves split at the SRAM row 520 overflows at the global route after the clock tree, 510 of them vertical under the SRAM row, whose detailed route left 28 violations, none at the channel mouths (`top-route-24`, `top-route-25`), and the ECO stage's full route of the repaired top none (`top-route-26`); before the split 496 overflows in 335 gcells at the global route after the clock tree, 277 at the south mouth of microcode copy 1's channel and 107 at copy 2's, on the SRAMs' read and write data, and 159 at placement, 5 of them horizontal over the SRAMs (`top-route-23`); before it 697 overflows in 427 gcells at the global route after the clock tree, all in the spine, 276 and 266 at the south mouths of the channels of microcode copies 2 and 1, none at the die's edges; 286 at placement, 5 of them horizontal over the SRAMs; before the edge band 749 after the tree (`top-route-20`), most of the rest along the die's edges | `top-route-24`; `top-route-25`; `top-route-23`; `top-route-22`; `top-route-20` |
+| top setup slack at SS, placed, ideal clocks | -56 ps | on the current RTL +12.1 ps placed, -5.4 ps after the tree (`top-route-27`); on the RTL of commit `0988a2e` +1.8 ps placed, -2.2 ps after the tree (`top-route-23`), -317.8 ps routed and extracted without repair, -45.0 ps on the ECO stage's estimate and -176.2 ps routed and extracted after it (`top-route-25`); -183.1 ps after the ECO stage with the whole top routed again, -159.4 ps after the threshold stage (`top-route-26`); before it, with the edge band on the rebuilt tile's views -2.3 ps placed, -4.3 ps after the tree, -218.8 ps at global route without repair (`top-route-22`); +5.9 ps placed, +0.2 ps after the clock tree, -436.5 ps at global route without repair; -526.8 ps routed and extracted without repair; -150.8 ps after the ECO stage (lock bank 3's `update_side` to bank 0's `write_pending`, 279 endpoints); -567.8 ps routed and extracted from the floorplan with 0.032 um pins, -50.5 ps on the ECO stage's estimate before its route; with the trunk clock stage -2.7 ps after the tree | `top-route-27`; `top-route-23`; `top-route-25`; `top-route-26`; `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
+| top hold slack at FF, placed | 0 ps | on the current RTL +14.1 ps placed, +10.1 ps after the tree (`top-route-27`); on the RTL of commit `0988a2e` +13.9 ps placed, +13.7 ps after the tree (`top-route-23`), -48.9 ps routed and extracted without repair, +5.9 ps on the ECO stage's estimate and -17.5 ps routed and extracted after it (`top-route-25`); -12.8 ps after the ECO stage with the whole top routed again, -0.7 ps (one endpoint) after the threshold stage (`top-route-26`); before it, with the edge band on the rebuilt tile's views +13.6 ps placed, +13.7 ps after the tree, -45.2 ps at global route without repair (`top-route-22`); +13.6 ps placed, +12.8 ps after the clock tree, -168.5 ps at global route without repair; -51.9 ps routed and extracted without repair; -18.2 ps after the ECO stage (9 endpoints at the reply queue SRAM's write data); -153.2 ps routed and extracted from the floorplan with 0.032 um pins (microcode copy 2's SRAM, its clock 170 ps late), +6.1 ps on the ECO stage's estimate; with the trunk clock stage +12.6 ps after the tree | `top-route-27`; `top-route-23`; `top-route-25`; `top-route-26`; `top-route-17`; `top-route-18`; `top-route-19`; `top-route-20`; `top-clock-2` |
+| spine tracks at SRAM columns (R11) | no overflow | on the RTL of commit `0988a2e` with clock leaves split at the SRAM row 520 overflows at the global route after the clock tree, 510 of them vertical under the SRAM row, whose detailed route left 28 violations, none at the channel mouths (`top-route-24`, `top-route-25`), and the ECO stage's full route of the repaired top none (`top-route-26`); before the split 496 overflows in 335 gcells at the global route after the clock tree, 277 at the south mouth of microcode copy 1's channel and 107 at copy 2's, on the SRAMs' read and write data, and 159 at placement, 5 of them horizontal over the SRAMs (`top-route-23`); before it 697 overflows in 427 gcells at the global route after the clock tree, all in the spine, 276 and 266 at the south mouths of the channels of microcode copies 2 and 1, none at the die's edges; 286 at placement, 5 of them horizontal over the SRAMs; before the edge band 749 after the tree (`top-route-20`), most of the rest along the die's edges | `top-route-24`; `top-route-25`; `top-route-23`; `top-route-22`; `top-route-20` |
 | top outline | rectangle, about 400 x 240 um | 400.24 x 437.18 um, spine 225.50 um, tile rows 2.16 um from the north and south edges, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 18.59) um (the routed tops up to `top-route-21` had 400.24 x 432.86 um, the tiles at the edges) | `top-place-9`, `top-route-22` |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
 | SLVT cells per level | at most 25% | top 2.6% (2,068 of 80,980 cells) after the threshold stage (`check-vt-top` on `top-route-26`); 1.8% (1,480 of 80,980 cells) in the final stage's report of `top-route-25`, not run through `check-vt-top`; before it 0.6% (445 of 80,351 cells) routed, 1.5% (1,251 of 82,383) after the ECO stage; tile 0.6% (313 of 51,684) | `check-vt-top` on `top-route-26`, `top-route-18`, `top-route-19`; `check-vt-tile` on `tile-route-5` |
