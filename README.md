@@ -32,10 +32,19 @@ and ten minutes from synthesis to views.
 The top on the current RTL is laid out again from an empty build folder in
 run `top-route-27`, on the tile views of run `tile-route-6` (a rebuild that
 repeats `tile-route-5`): placed with setup +12.1 ps at SS and hold
-+14.1 ps at FF, and its clock tree built (setup -5.4 ps, hold +10.1 ps,
-skew 83.1 ps at SS) and globally routed (404 overflowing gcells; setup
--215.9 ps and hold -32.6 ps on the global route without repair); no
-detailed route, ECO round or sign-off of it is recorded yet. Every routed top figure below is of the RTL of commit
++14.1 ps at FF, its clock tree built (setup -5.4 ps, hold +10.1 ps,
+skew 83.1 ps at SS), globally routed (404 overflowing gcells, 396 of them
+under the SRAM row) and routed in detail (217 router violations after
+seven passes; setup -227.4 ps and hold -38.5 ps extracted). The first ECO
+round and its full reroute (one router violation left) and the threshold
+stage took it to setup -95.9 ps (eight paths from tile scan outputs to
+the top's `scan_out` ports, and `forced_reset` into tile 4 at -13.4 ps)
+and hold -18.4 ps; the second ECO
+round's estimate reads -38.6 ps and +10.4 ps, and its route, the final
+stage and sign-off of this run are not recorded yet. On the global
+route's netlist `make check-scan-top` and the R9 netlist run pass and the
+R8 netlist run fails (a handler table entry seen on `nbr_out_data` in
+test mode; `signoff/pending`, row `r8_netlist`). Every routed top figure below is of the RTL of commit
 `0988a2e`, before the change of commit `6158294`, and none is signed off.
 On that RTL run `top-route-26` routed the top to GDS, and run `top-route-23` placed it (setup +1.8 ps at SS, hold
 +13.9 ps at FF) and built its clock tree (-2.2 ps, +13.7 ps, skew
