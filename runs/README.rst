@@ -10,7 +10,7 @@ and ``top_flat_ir_VSS.png``; overflow of the top's global route after the
 clock tree: ``top_congestion.png`` (run ``top-route-22``, the route
 stage's first global route). The tile's
 pictures are run ``tile-route-5``'s, the routed top picture run
-``top-route-26``'s and the flat IR maps run ``top-route-19``'s.
+``top-route-27``'s and the flat IR maps run ``top-route-19``'s.
 
 .. list-table::
    :header-rows: 1
@@ -475,3 +475,23 @@ pictures are run ``tile-route-5``'s, the routed top picture run
      - no router violation after the ECO route; LVS, parasitics and routing pass; drc 4 markers of M6 width on 361 of 1,804 windows
      - 80,980 cells
      - ``top-route-26.rst``
+   * - tile-route-6
+     - tile
+     - the tile rebuilt from an empty build folder; its sign-off run
+     - +29.8
+     - 0.0
+     - +15.0
+     - none
+     - clean (SIGNOFF PASS, 27 checks)
+     - 51,684 cells
+     - ``tile-route-6.rst``
+   * - top-route-27
+     - top
+     - the top on the RTL of commit ``6158294`` from an empty build folder: detailed route, two ECO rounds with full routes and threshold stages, final stage; sign-off runs
+     - +1.89 at sign-off (-227.4 routed and extracted before the ECO rounds)
+     - 0.0
+     - +10.0 at sign-off (-38.5 before the ECO rounds)
+     - 404 gcells at the global route
+     - 217 router violations after the detailed route, none after the second ECO route; LVS and routing pass; drc no marker on 361 of 1,804 windows
+     - 80,900 cells
+     - ``top-route-27.rst``

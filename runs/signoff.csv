@@ -15,11 +15,15 @@ dispatch_tile,setup_slack_ns,0.029819
 dispatch_tile,synth_cells,45534
 dispatch_tile,timed_endpoints,31332
 dispatch_tile,wire_length_um,366619
-dispatch_top,cell_area_um2,12492.9
+dispatch_top,bench_first_issue_cycles,8
+dispatch_top,bench_message_interval_cycles,1.941
+dispatch_top,bench_virus_window_end_ns,13911.9
+dispatch_top,bench_virus_window_start_ns,11689.9
+dispatch_top,cell_area_um2,12467.2
 dispatch_top,core_area_um2,172741
 dispatch_top,die_area_um2,174977
-dispatch_top,hold_slack_ns,-0.00067
+dispatch_top,hold_slack_ns,0.01
 dispatch_top,period_ns,1.111
-dispatch_top,power_mw,212.11
-dispatch_top,setup_slack_ns,-0.159401
-dispatch_top,synth_cells,49583
+dispatch_top,power_mw,103.874
+dispatch_top,setup_slack_ns,0.00189
+dispatch_top,synth_cells,49952

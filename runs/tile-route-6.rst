@@ -16,5 +16,11 @@ stage setup +29.8 ps at SS, hold +15.0 ps at FF and +25.4 ps at SS,
 slow, fast and typical, each written in a session of its own) are the ones
 that run ``top-route-27`` reads.
 
-``signoff run`` was not run on this build; the tile's sign-off stands on
-run ``tile-route-5``, whose scripts and RTL these are.
+``signoff run signoff/dispatch_tile.toml -j 6`` on this build's GDS
+(21:22 to 21:55, beside the top's sign-off runs of run ``top-route-27``,
+whose levels check needs it) gave SIGNOFF PASS in every mode, 27 checks
+passed: setup +29.8 ps at SS, hold +15.0 ps at FF, static drop 0.31%,
+power 13.47 mW, clock skew 32.7 ps, mutants 26 of 30 and 17 of 20, and
+its figures within 2% of the recorded ones (record, 18 of 18). A first
+``--only ir`` run had written into the same folder, which a full run
+empties, so no earlier report stood there.

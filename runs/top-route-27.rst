@@ -121,8 +121,32 @@ added 194 hold cells, 82 of them on failing setup paths and made smaller,
 and changed 449 cells and 592 nets. On its estimate (179 nets on their
 placement estimate) setup read -38.6 ps (total -69.8 ps, all on
 ``scan_out[12]``, ``[0]`` and ``[13]``) and hold +10.4 ps at FF, with no
-slew or capacitance violation and 80,900 cells. Its route session started
-at 18:47.
+slew or capacitance violation and 80,900 cells. Its route session (18:47
+to 20:31, 1 h 34 min at twelve threads beside the landing checks, up to
+35.4 GB) destroyed the wires of 86,588 nets and ended after fourteen
+passes at no violation: 45,893, 11,186, 9,500, 959, 337, 289, 173, 103,
+17, 17, 5, 1, 1 and 0.
+
+Second threshold stage: on the extracted routes
+(``reports/eco_vt2_input.rpt``, scan outputs timed) setup read -54.6 ps
+at SS (total -95.5 ps; worst ``u_msg_dispatch.u_dispatcher``'s
+``issue_payload[235]`` into tile 6, then ``forced_reset`` into tiles 0
+and 1 at -6.7 ps and less), hold +9.2 ps at FF and +26.8 ps at SS, and
+the violator report has 103 pins over the slew limit (worst 693 ps at
+``_52676_/A2`` against 320 ps). 28 cells were made SLVT; no endpoint was
+below 2 ps of hold.
+
+Final stage
+-----------
+
+The final stage (20:37 to 20:42), in a session of its own with the flow's
+constraints, reads setup +1.9 ps at SS (no failing endpoint) and hold
++9.2 ps at FF (+26.8 ps at SS); 80,900 cells, SLVT 1,040 (1.3%), LVT
+64,333, RVT 15,527 (``make check-vt-top``: 1.3% against 25%); clock skew
+154.1 ps at SS (latency 572.3 to 726.5 ps) and 105.4 ps at FF; clock pin
+slew at most 61.3 ps at SS, at ``u_reply_stage_0``'s ``down_higher``,
+which the second ECO round clocks from higher in its branch. The layout
+picture ``runs/top_final.png`` is this run's.
 
 Netlist checks on the global route's netlist
 --------------------------------------------
@@ -163,3 +187,48 @@ netlist of run ``tile-route-6``, in a folder of their own
   ``signoff/pending`` (``r8_netlist``).
 
 The checks were not run on the final netlists of this run.
+
+Sign-off
+--------
+
+``signoff run signoff/dispatch_top.toml -j 6 --record --out
+build/signoff/top_route27 --only
+lock,design,bench,goals,size,equiv,rtl,gatesim,structure,crossings,placement,macros,grid,antenna,power,ir,lvs,corners,parasitics,slack,electrical,levels,frozen,rebuilt,faults``
+(20:44 to 21:17), beside ``-j 4 --only
+routing,clocks,sdc,constrained,exceptions`` and ``-j 4 --only drc``, each
+in a folder of its own, and ``make check-flat-timing``. Coverage and
+mutants ran in the landing checks on the same RTL (commit ``fc96640``:
+97.3% of lines, 96.8% of branches, 27 of 30 and 18 of 20 mutants).
+
+- Pass: lock, design, bench (15 of 15), goals (message interval 1.941
+  cycles, first issue 8 cycles), size (49,952 cells), equiv (6 of 6),
+  rtl (7 of 7), gatesim (20 of 20), structure, crossings (10 of 10),
+  placement, macros (19 of 19), grid, lvs (7 of 7), parasitics (3 of 3),
+  corners (14 of 14); antenna, frozen, rebuilt and faults are N/A.
+- slack: every item of timing passes in every mode and corner: setup
+  +1.89 ps at SS in func and mbist (``u_test_ctrl``'s ``forced_reset`` to
+  tile 0's ``fetch_rsp_data[48]``), output setup +4.3 ps (tile 6's
+  ``scan_out[0]`` to ``scan_out[12]``), hold +10.0 ps at FF in every
+  mode (``mem_rsp_data[49]`` to ``u_mem_port``'s ``rsp_data_q[49]``),
+  +26.8 ps at SS and +23.4 ps at TT. The check failed only on its pending
+  row (``dispatch_top:slack``), which no longer matched a failure and is
+  removed.
+- electrical: 93 pins over the slew limit at SS, 56 at TT and 59 at FF in
+  every mode (worst 0.693 ns at ``_52676_/A2`` against 0.32 ns), and one
+  pin over the capacitance limit (``_73252_/Y``, 23.09 fF at SS against
+  23.04 fF); open on its pending row, whose figures are now this run's.
+- Second folder (20:44 to 21:59): routing (5 of 5: no routing violation,
+  no open net), clocks (33 of 33), sdc (31 of 31), constrained (26 of 26)
+  and exceptions (3 of 3) pass.
+- power (103.9 mW, 64.7 mW of it the SRAMs' estimate), IR (1.83%,
+  12.8 mV, on VSS at the handler table SRAM; 1.36% on VDD) and levels
+  ran in the first folder before any sign-off run of the tile's own had
+  judged its GDS: levels failed (``dispatch_tile: no run of its own has
+  judged this GDS``) and the tiles' power was left out of the total. The
+  tile's run (SIGNOFF PASS, run ``tile-route-6``) followed, and then
+  ``--only power,ir,levels`` in a fourth folder.
+- drc (third folder, 20:44 to 22:05, the deck on 361 of the die's 1,804
+  windows): no marker; the GDS holds every wire, via, pin and cell of the
+  database (258 rules run). The check failed only on its pending row (the
+  M6 width markers at the tile column edge of run ``top-route-26``, whose
+  supply shapes the second ECO round removes), which is removed.
