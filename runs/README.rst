@@ -10,7 +10,7 @@ and ``top_flat_ir_VSS.png``; overflow of the top's global route after the
 clock tree: ``top_congestion.png`` (run ``top-route-22``, the route
 stage's first global route). The tile's
 pictures are run ``tile-route-5``'s, the routed top picture run
-``top-route-27``'s and the flat IR maps run ``top-route-19``'s.
+``top-route-27``'s and the flat IR maps run ``top-route-27``'s (``make check-flat-ir`` with the top's map from its fourth sign-off folder).
 
 .. list-table::
    :header-rows: 1

@@ -24,6 +24,6 @@ dispatch_top,core_area_um2,172741
 dispatch_top,die_area_um2,174977
 dispatch_top,hold_slack_ns,0.01
 dispatch_top,period_ns,1.111
-dispatch_top,power_mw,103.874
+dispatch_top,power_mw,211.671
 dispatch_top,setup_slack_ns,0.00189
 dispatch_top,synth_cells,49952

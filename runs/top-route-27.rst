@@ -232,3 +232,35 @@ mutants ran in the landing checks on the same RTL (commit ``fc96640``:
   database (258 rules run). The check failed only on its pending row (the
   M6 width markers at the tile column edge of run ``top-route-26``, whose
   supply shapes the second ECO round removes), which is removed.
+- Fourth folder (``--only power,ir,levels -j 8``, 21:56 to 22:14): power
+  211.7 mW (each tile counted with the 13.47 mW of its own run, 107.8 mW
+  in all, and 64.7 mW the SRAMs' estimate), IR 1.84% (12.9 mV) on VSS and
+  1.37% on VDD, both at the handler table SRAM, against 1.9%; levels
+  passes (the tile's report says PASS on the same GDS and RTL).
+
+Every failing item of the top's sign-off is now electrical, on its pending
+row. ``runs/signoff.csv`` took this run's figures from the first folder
+and then the power figure from ``--only power --record`` in a fifth
+folder, with the tiles' power counted.
+
+Project checks on the final layout
+----------------------------------
+
+- ``make check-vt-top``: SLVT 1.3% (1,040 of 80,900 cells) against 25%.
+- ``make check-flat-timing`` (final netlists and parasitics of both
+  levels, every tile copy, slow and fast corners, every mode; 20:45 to
+  21:37): ``FLAT FAIL``. Setup -252.5 ps at SS in func and mbist (2,504
+  endpoints), worst from ``u_msg_dispatch.u_dispatcher``'s
+  ``issue_payload[2]`` to tile 6's ``issue_payload_q[2]``: the launch
+  clock arrives at 717.2 ps and the capture clock inside the tile at
+  581.2 ps, and the tile's own hold cells on that input take 640 and
+  122 ps at SS. Shift passes; hold passes (+8.3 ps at FF, +25.3 ps at
+  SS). The output nets of 28 clock repeaters (``clkbuf_split*``) read no
+  parasitics from ``final.spef``, which fails every corner and mode. The
+  ``flat_timing`` row of ``signoff/pending`` holds these figures.
+- ``make check-flat-ir FLAT_IR_TOP_MAP=build/signoff/top_route27d/ir/{rail}.voltage.csv``
+  with the tile's map of its run on ``tile-route-6``'s GDS: ``FLAT_IR
+  PASS`` on VDD (1.37%, 9.56 mV) and VSS (1.84%, 12.86 mV), both at the
+  handler table SRAM, against 2.4%; inside the tiles at most 6.42 mV
+  (0.92%, tile 6, VSS). The maps are ``runs/top_flat_ir_VDD.png`` and
+  ``runs/top_flat_ir_VSS.png``.

@@ -50,13 +50,17 @@ parasitics, corners, routing (no violation, no open net), clocks, sdc,
 constrained and exceptions, and slack in every mode and corner: setup
 +1.89 ps at SS, output setup +4.3 ps, hold +10.0 ps at FF. Electrical is
 open: 93 pins over the slew limit at SS (worst 0.693 ns against 0.32 ns)
-and one pin 0.05 fF over its capacitance limit. The drc check, on 361 of the die's 1,804 windows, finds no marker. The first run's
-power (103.9 mW), IR drop (1.83%) and levels check came before the tile's
-own sign-off run on the GDS of run `tile-route-6` (SIGNOFF PASS, 27
-checks), so levels failed and the tiles' power was left out; the power, IR and levels checks were run again after it in a fourth folder, whose result is not recorded here.
+and one pin 0.05 fF over its capacitance limit. The drc check, on 361 of the die's 1,804 windows, finds no marker. Power, IR
+drop and levels, run again once the tile's own sign-off run had judged
+the GDS of run `tile-route-6` (SIGNOFF PASS, 27 checks), pass: 211.7 mW
+(64.7 mW of it the SRAMs' estimate and 107.8 mW the eight tiles at the 13.47 mW of their own run), 1.84% on VSS and 1.37%
+on VDD against 1.9%. Electrical is then the top's only failing check, open in
+`signoff/pending`: the slew and capacitance limits are not met, so the
+top is not signed off.
 The project's flat timing on the same netlists fails setup by 252.5 ps
 at SS on paths into the tiles, where sign-off times the tiles by their
-Liberty views, and passes hold; on the global route's netlist the scan
+Liberty views, and passes hold; flat static drop passes (1.84% on VSS
+against 2.4%); on the global route's netlist the scan
 shift and R9 netlist runs pass and the R8 netlist run fails on a handler
 table entry seen on `nbr_out_data` in test mode.
 
@@ -78,10 +82,10 @@ target against the latest measured figure and the run that made it.
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
 | SLVT cells per level | at most 25% | top 1.3% (1,040 of 80,900 cells); tile 0.6% (313 of 51,684) | `check-vt-top` on `top-route-27`; `check-vt-tile` on `tile-route-5` |
 | static IR drop, tile, power virus | at most 0.5% | 0.31% | `tile-route-5` |
-| flat static IR drop, power virus | at most 2.4% | VDD 1.40%, VSS 1.84% (`runs/top_flat_ir_*.png`), on the RTL before commit `0988a2e`; not run on `top-route-27` | `check-flat-ir` on `top-route-19` |
+| flat static IR drop, power virus | at most 2.4% | VDD 1.37%, VSS 1.84% (12.86 mV at the handler table SRAM); inside the tiles at most 0.92% (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-27` |
 | tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +29.8 ps at SS, hold +15.0 ps at FF, slew, DRC, LVS, equivalence with `code_mask` free, IR 0.31%, power 13.47 mW, clock skew 32.7 ps, gatesim, mutants 26 of 30 and 17 of 20, figures within 2% of the record) | `tile-route-6`, the GDS of the scripts and RTL of commit `0988a2e` (the tile's RTL is unchanged since) |
-| static IR drop, top, power virus | at most 1.9% | 1.83% (12.8 mV) on VSS, 1.36% on VDD, with the tiles' power left out; the run with it is not recorded | `top-route-27` |
-| top sign-off, every mode | SIGNOFF PASS | not signed off: every check but coverage and mutants (run in the landing checks on the same RTL) in three folders; electrical open (slew, capacitance) and levels failed before the tile's run; every other check passes, slack in every mode (setup +1.89 ps, hold +10.0 ps) and drc with no marker on 361 of 1,804 windows | `top-route-27` |
+| static IR drop, top, power virus | at most 1.9% | 1.84% (12.9 mV) on VSS, 1.37% on VDD (IR check passed) | `top-route-27` |
+| top sign-off, every mode | SIGNOFF PASS | not signed off: every check but coverage and mutants (run in the landing checks on the same RTL) in four folders; electrical open (93 pins over the slew limit at SS, one over the capacitance limit); every other check passes, slack in every mode (setup +1.89 ps, output setup +4.3 ps, hold +10.0 ps), drc with no marker on 361 of 1,804 windows, power 211.7 mW, IR 1.84%, levels | `top-route-27` |
 
 Figures marked as estimates rest on the SRAMs' typical-only views and on
 the stated SRAM power estimate.
