@@ -92,6 +92,7 @@
       "+test=reset_other",
       "+test=bist",
       "+test=lsib",
+      "+test=lsib_write",
       "+test=scan_guard"
     ]
   },

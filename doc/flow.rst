@@ -684,8 +684,9 @@ flip-flops then carried other lanes' names, and the comparison with the RTL
 pairs registers by name. The top is also flattened after the generic
 passes and before mapping, so that a port tied off at an instance reaches
 the module's gates. Mapped and flattened afterwards, the message queue's
-and the reply queue's ``read_block`` (tied low) each drove 257 AND gates
-through one inverter, which no later pass optimized. Flattening early took
+and the reply queue's ``read_block`` (tied low; the output block is now a
+port of its own, ``data_block``, also tied low there) each drove 257 AND
+gates through one inverter, which no later pass optimized. Flattening early took
 the netlist from 52,039 to 48,886 cells. The test controller and the IEEE
 1687 network stay whole through that optimization and are flattened after
 mapping. The floorplan keeps their flip-flops off the scan chains by name,

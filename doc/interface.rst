@@ -760,14 +760,17 @@ Scan port (south edge)
 Scan chains are clocked by ``core_clk`` and ``ctl_clk`` (10 ns in shift).
 While the locking SIB is shut, scan cannot reveal table or microcode
 contents: the handler table and microcode are not read while ``test_mode``
-is 1; flip-flops that hold code sit on chains whose ``scan_out`` is forced to
+is 1, but for the row that a microcode write already under way reads for
+its merge; flip-flops that hold code sit on chains whose ``scan_out`` is forced to
 0 and whose outputs are forced to 0; and every change of ``test_mode`` resets
 every scanned flip-flop before shifting or functional operation resumes
 (``scan_en`` is ignored for 16 cycles after the change). The forced reset
 acts as ``core_rst_n`` and ``ctl_rst_n`` together but keeps the trap, and
 the start-up window (memory drain and lock-table clear) follows it. A
 microcode write reads its row before writing it, so while ``test_mode`` is 1
-with the locking SIB shut it is answered SLVERR and changes nothing.
+with the locking SIB shut it is answered SLVERR, in a register's time, and
+changes nothing; one that the locking SIB's shutting meets is either refused
+so or done in all four copies and answered OKAY, in its usual time.
 
 A scan shift moves chain bits through the registers that drive the ports, so
 outputs, readies and valids are undefined from the first shift until the

@@ -313,6 +313,26 @@ Runs
        segment.
      - R9
      - none
+   * - ``test=lsib_write``
+     - With ``test_mode`` at 1 and the locking SIB opened by the key, a scan
+       that writes 0 into the locking SIB bit and, at the same time, a
+       microcode write, each to a word of its own, with the update edge at
+       each offset from 6 ``core_clk`` cycles before the write's handshake
+       to 12 after it (``tck``'s low phase is lengthened by one
+       ``core_clk`` period where the offset needs the other parity). Each
+       write must be answered SLVERR three ``ctl_clk`` cycles after it is
+       taken or OKAY five or six cycles after, to the edge that takes the
+       response. After ``test_mode`` falls, each word is read back and must
+       be new after OKAY and old after SLVERR, and eight messages, one on
+       each tile, run every word and store and reply their sum. Once,
+       ``ctl_rst_n`` is pulsed in the cycle after such a write's handshake:
+       a read of ``ID`` offered at the first ``ctl_clk`` edge after it must
+       be taken and answered as after a ``ctl_rst_n`` with the port idle
+       (taken at the third edge, answered three cycles later). Once, the
+       update writes the trap bit instead, which shuts the locking SIB as
+       well.
+     - none
+     - none
    * - ``test=scan_guard``
      - ``test_mode`` raised for 40 cycles with the locking SIB shut and 48
        handlers running or queued: none of them replies, and ``CONTROL``,
@@ -329,8 +349,8 @@ Runs
      - R8 (at the ports)
      - none
 
-The ten runs together take about 20 s of simulation with the bench built
-at ``-O1``, as the sign-off tool builds it.
+The eleven runs together take about 35 s of simulation with the bench
+built at ``-O1``, as the sign-off tool builds it.
 
 Where the documents are silent
 ------------------------------
@@ -432,6 +452,10 @@ passed with ``+verilator+seed+2`` to ``+verilator+seed+5``, and
    * - ``test=lsib``
      - pass
      -
+   * - ``test=lsib_write``
+     - pass
+     - update up to 1 cycle after the handshake: SLVERR in 3 cycles;
+       from 2 cycles after: OKAY in 6
    * - ``test=scan_guard``
      - pass
      -
@@ -510,15 +534,19 @@ its end; either write is never answered. ``make check-bench-faults`` runs
 both reports. Each case was also run alone (the other one taken out of a
 copy of the bench) on the faulty RTL, and failed.
 
-Three faults of microcode writes across a ``test_mode`` change, each a
-patch on a copy of the RTL, are caught by the microcode cases of
-``test=scan_guard`` (``make check-bench-faults``): a load that ends,
-without writing, once code reads are blocked, so that a write with
+Four faults of microcode writes, each a patch on a copy of the RTL, are
+caught by the bench (``make check-bench-faults``). Two are caught by the
+microcode cases of ``test=scan_guard``: a load that ends, without writing,
+once a ``test_mode`` change blocks code reads, so that a write with
 ``test_mode`` raised 5 or 7 cycles after its handshake is answered OKAY and
-leaves the word old in every copy; a load that merges the row
-read while code reads were blocked, which writes zeros over the rest of the
-row when the block lasts one cycle; and a write in test mode sent to the
-copies instead of being refused, which is never answered.
+leaves the word old in every copy; and a write in test mode sent to the
+copies instead of being refused, which is never answered. Two are caught by
+``test=lsib_write``: a write load that waits while code reads are blocked,
+as before the mend of writes that the locking SIB's shutting meets (*RTL
+freeze* in *Specification*), which leaves such a write unanswered (``not
+answered in 400 ctl_clk cycles``); and a copy that passes its write's row
+to the merge as 0 while code reads are blocked, which writes zeros over the
+rest of the row (``reads 00000000 after test mode``).
 
 The remaining survivors change nothing that the documents state at the
 ports.

@@ -88,6 +88,7 @@ module dispatch_top
   logic        bist_active;
   logic        tables_invalidate;
   logic        code_read_block;
+  logic        code_load_hold;
   logic        code_mask;
   logic        scan_en_internal;
 
@@ -280,6 +281,7 @@ module dispatch_top
     .bist_active          (bist_active),
     .tables_invalidate    (tables_invalidate),
     .code_read_block      (code_read_block),
+    .code_load_hold       (code_load_hold),
     .code_mask            (code_mask),
     .scan_en_internal     (scan_en_internal)
   );
@@ -449,6 +451,7 @@ module dispatch_top
     .load_done         (load_done[0]),
     .load_rdata        (load_rdata[0]),
     .code_read_block   (code_read_block),
+    .code_load_hold    (code_load_hold),
     .code_mask         (code_mask),
     .bist_run          (bist_run[6]),
     .bist_continuous   (bist_continuous[6]),
@@ -482,6 +485,7 @@ module dispatch_top
     .load_done         (load_done[1]),
     .load_rdata        (load_rdata[1]),
     .code_read_block   (code_read_block),
+    .code_load_hold    (code_load_hold),
     .code_mask         (code_mask),
     .bist_run          (bist_run[7]),
     .bist_continuous   (bist_continuous[7]),
@@ -515,6 +519,7 @@ module dispatch_top
     .load_done         (load_done[2]),
     .load_rdata        (load_rdata[2]),
     .code_read_block   (code_read_block),
+    .code_load_hold    (code_load_hold),
     .code_mask         (code_mask),
     .bist_run          (bist_run[8]),
     .bist_continuous   (bist_continuous[8]),
@@ -548,6 +553,7 @@ module dispatch_top
     .load_done         (load_done[3]),
     .load_rdata        (load_rdata[3]),
     .code_read_block   (code_read_block),
+    .code_load_hold    (code_load_hold),
     .code_mask         (code_mask),
     .bist_run          (bist_run[9]),
     .bist_continuous   (bist_continuous[9]),

@@ -91,6 +91,7 @@ module egress (
     .wd                (chain_data),
     .rd                (sram_rd),
     .read_block        (1'b0),
+    .data_block        (1'b0),
     .bist_run          (bist_run),
     .bist_continuous   (bist_continuous),
     .bist_busy         (bist_busy),

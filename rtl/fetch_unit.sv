@@ -28,6 +28,7 @@ module fetch_unit #(
   output logic [31:0]  load_rdata,
 
   input  logic         code_read_block,
+  input  logic         code_load_hold,
   input  logic         code_mask,
   input  logic         bist_run,
   input  logic         bist_continuous,
@@ -80,6 +81,8 @@ module fetch_unit #(
   logic         lane_read;
   logic         sram_read;
   logic         sram_ce;
+  logic         sram_read_block;
+  logic         sram_data_block;
   logic [5:0]   sram_addr;
   logic [255:0] sram_wd;
   logic [255:0] sram_rd;
@@ -94,12 +97,15 @@ module fetch_unit #(
   logic [5:0]             grant_row;
 
   assign engine_owns = bist_run || bist_busy;
-  assign load_blocked = engine_owns || code_read_block;
-  // A write waits while code reads are blocked, since its row cannot be read
-  // for the merge; the forced reset that follows a test_mode change ends it
-  // unanswered. A read is answered 0. A load blocked by a BIST run on this
-  // copy ends without writing, as the run leaves the copy all zero.
-  assign load_waits = load_write_q && code_read_block;
+  // A write is refused while code reads are blocked as its access starts, so
+  // a write load that reaches a copy is carried out in every copy: it reads
+  // and merges its own row even if the block rises meanwhile. It waits only
+  // while test_mode changes, and the forced reset that follows ends it
+  // unanswered. A read blocked by code reads is answered 0. A load blocked by
+  // a BIST run on this copy ends without writing, as the run leaves the copy
+  // all zero.
+  assign load_blocked = engine_owns || (load_write_q ? code_load_hold : code_read_block);
+  assign load_waits = load_write_q && code_load_hold;
 
   // slot owners in priority order
   assign load_owns_slot = (load_state == LOAD_READ) || (load_state == LOAD_HOLD) || (load_state == LOAD_MERGE) || (load_state == LOAD_MERGE_LATE);
@@ -203,7 +209,7 @@ module fetch_unit #(
           load_state <= LOAD_IDLE;
           load_done_q <= 1'b1;
         end
-        // the row read while code reads were blocked is zero, so it is read again
+        // the row read while test_mode changed is zero, so it is read again
         LOAD_HOLD: begin
           load_state <= load_waits ? LOAD_READ : LOAD_MERGE;
         end
@@ -265,6 +271,12 @@ module fetch_unit #(
 
   // microcode copy
   assign sram_ce = sram_read || load_write_now;
+  // While code reads are blocked the copy reads and passes on only the row
+  // of a write load: the macro is read in its read cycle, and the row is
+  // passed to the fetch register in the next two cycles (the macro output
+  // holds it, since no other read is made meanwhile).
+  assign sram_read_block = code_read_block && !(load_write_q && load_read);
+  assign sram_data_block = code_read_block && !(load_write_q && ((load_state == LOAD_HOLD) || (load_state == LOAD_MERGE)));
 
   always_comb begin
     if (first_valid) begin
@@ -284,7 +296,8 @@ module fetch_unit #(
     .addr              (sram_addr),
     .wd                (sram_wd),
     .rd                (sram_rd),
-    .read_block        (code_read_block),
+    .read_block        (sram_read_block),
+    .data_block        (sram_data_block),
     .bist_run          (bist_run),
     .bist_continuous   (bist_continuous),
     .bist_busy         (bist_busy),

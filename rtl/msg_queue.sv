@@ -84,6 +84,7 @@ module msg_queue (
     .wd(write_data),
     .rd(read_data),
     .read_block(1'b0),
+    .data_block(1'b0),
     .bist_run(bist_run),
     .bist_continuous(bist_continuous),
     .bist_busy(bist_busy),

@@ -7,6 +7,7 @@ module sram_64x256 (
   input  logic [255:0] wd,
   output logic [255:0] rd,
   input  logic         read_block,
+  input  logic         data_block,
   input  logic         bist_run,
   input  logic         bist_continuous,
   output logic         bist_busy,
@@ -61,7 +62,8 @@ module sram_64x256 (
     .rd_out(macro_rd)
   );
 
-  // read block
-  assign rd = read_block ? '0 : macro_rd;
+  // read block: no read is made while read_block is 1, and rd is 0 while
+  // data_block is 1
+  assign rd = data_block ? '0 : macro_rd;
 
 endmodule

@@ -24,6 +24,7 @@ module test_ctrl (
   output logic        bist_active,
   output logic        tables_invalidate,
   output logic        code_read_block,
+  output logic        code_load_hold,
   output logic        code_mask,
   output logic        scan_en_internal
 );
@@ -114,6 +115,9 @@ module test_ctrl (
 
   assign code_blocked = ((test_mode || forced_reset) && !lsib_open_sync) || mode_changing;
   assign code_read_block = code_blocked;
+  // A microcode write under way waits only for a test_mode change, which the
+  // forced reset follows; the locking SIB shutting does not stop it.
+  assign code_load_hold = mode_changing;
   assign code_mask = code_blocked;
 
   // bist requests

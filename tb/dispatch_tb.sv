@@ -145,7 +145,11 @@ module dispatch_tb;
     end
   end
 
-  // tck is asynchronous, so its first edge is placed at an odd offset
+  // tck is asynchronous, so its first edge is placed at an odd offset; a test
+  // may lengthen one low phase by a core_clk period to move tck's edges
+  // against core_clk's
+  bit tck_stretch = 0;
+
   initial begin
     #(7.37);
     forever begin
@@ -153,6 +157,10 @@ module dispatch_tb;
       #(10.0);
       tck = 0;
       #(10.0);
+      if (tck_stretch) begin
+        tck_stretch = 0;
+        #(period_ns);
+      end
     end
   end
 
@@ -886,6 +894,14 @@ module dispatch_tb;
   string engine_name[11] = '{"queue", "reply", "lock0", "lock1", "lock2", "lock3", "handler", "ucode0", "ucode1",
                              "ucode2", "ucode3"};
 
+  // bit of the scan in progress on ijtag_si, and the time of the last update edge
+  int scan_position = -1;
+  realtime update_edge_time = 0;
+
+  always @(posedge tck)
+    if (ijtag_select && ijtag_update)
+      update_edge_time = $realtime;
+
   task automatic ijtag_scan(bit do_update);
     int length = scan_in_bits.size();
     scan_out_bits = {};
@@ -896,6 +912,7 @@ module dispatch_tb;
     @(negedge tck);
     ijtag_capture = 0;
     for (int j = 0; j < length; j++) begin
+      scan_position = j;
       ijtag_shift = 1;
       ijtag_si = scan_in_bits[j];
       scan_out_bits.push_back(ijtag_so);
@@ -907,6 +924,7 @@ module dispatch_tb;
         return;
       end
     end
+    scan_position = -1;
     ijtag_shift = 0;
     ijtag_update = do_update;
     @(negedge tck);
@@ -3511,6 +3529,275 @@ module dispatch_tb;
     check_memory();
   endtask
 
+  // Microcode writes that the locking SIB's shutting meets in test mode. With
+  // test_mode at 1 and the locking SIB opened by the key, a scan writes 0 into
+  // the locking SIB bit while a microcode write is taken, with the update
+  // edge at each offset from 6 core_clk cycles before the handshake to 12
+  // after it (offset k: the update edge lies after core_clk edge k - 1 and
+  // at or before edge k, counted from the handshake edge as 0). Each write
+  // must be answered OKAY or SLVERR three to six ctl_clk cycles after it is
+  // taken; after test mode every word reads as the answers give, and every
+  // tile runs the words read back. Once, ctl_rst_n is pulsed while such a
+  // write is under way, and a read of ID after it must be answered in its
+  // usual time; once, the update springs the trap instead.
+  localparam int LSIB_WRITE_FIRST = -6;
+  localparam int LSIB_WRITE_LAST = 12;
+  localparam int LSIB_WRITE_WAIT = 400;
+
+  bit [LSIB_WRITE_LAST - LSIB_WRITE_FIRST:0] lsib_write_offsets_seen = '0;
+  string lsib_write_outcomes = "";
+  bit lsib_write_unanswered[CODE_PROBE_WORDS];
+
+  // the SIB shuts at the update that opens the locking SIB, so that the scan
+  // that shuts it again is 83 bits long
+  task automatic lsib_open_with_key();
+    if (!sib_open)
+      network_write(1, 0);
+    key_write = lock_key;
+    network_write(0, 1);
+    if (!lsib_open)
+      fail("the locking SIB did not open with the key");
+  endtask
+
+  // A read of ID offered at the first ctl_clk edge after a ctl_rst_n: the
+  // edge that takes it, counted from the offer, and the ctl_clk cycles from
+  // there to the edge that takes its response. The ctl_rst_n has been
+  // released just after a ctl_clk edge.
+  int id_read_taken_edge = -1;
+  int id_read_cycles = -1;
+
+  task automatic id_read_after_ctl_reset(output int taken_edge, output int answer_cycles);
+    bit [31:0] data;
+    bit answered;
+    bit [1:0] response;
+    taken_edge = -1;
+    answer_cycles = -1;
+    fork
+      register_access(0, REG_ID, '0, '0, data, response, answered, 1);
+      // tick i lies between ctl_clk edges i and i + 1 after the offer, and the
+      // valid and ready seen there are sampled at edge i + 1
+      for (int i = 0; i < LSIB_WRITE_WAIT && answer_cycles < 0; i++) begin
+        @(ctl_tick);
+        if (taken_edge < 0 && axil_arvalid && axil_arready)
+          taken_edge = i + 1;
+        else if (taken_edge >= 0 && axil_rvalid && axil_rready)
+          answer_cycles = i + 1 - taken_edge;
+      end
+    join
+    if (!answered || response != 2'b00 || data != ID_VALUE)
+      fail($sformatf("ID read after ctl_rst_n: answered %0b, %0d, %h", answered, response, data));
+  endtask
+
+  // Offers the write so that its handshake falls at the ctl_clk edge whose
+  // offset to the coming update edge is the one asked for; where no ctl_clk
+  // edge has it, tck's current low phase is lengthened by one core_clk period.
+  task automatic write_at_update(int offset, int word, bit written, bit ctl_reset, bit trap = 0);
+    bit [15:0] address = REG_UCODE + 16'(4 * (CODE_PROBE_START + word));
+    bit [31:0] value = code_probe_word(word, written);
+    realtime update_due;
+    realtime handshake_time;
+    int measured;
+    int answer_cycles = -1;
+    bit taken;
+    bit answered = 0;
+    bit [1:0] response = 2'b11;
+    int read_taken_edge = -1;
+    int read_cycles = -1;
+    string outcome;
+
+    while (axil_lock)
+      @(ctl_tick);
+    axil_lock = 1;
+    trap_write = trap;
+    fork
+      network_write(0, 0);
+      begin
+        int edge_offset;
+        wait (scan_position >= 0 && scan_position == scan_in_bits.size() - 1);
+        // at the negedge that presents the last bit: update set at the next
+        // negedge, taken at the rising edge after that (30 ns from here)
+        update_due = $realtime + 30.0;
+        // in the high phase before the update is set: the offset of the next
+        // ctl_clk edge falls by two at each ctl_clk cycle, so where it has
+        // the other parity, the low phase that ends at the update edge is
+        // lengthened by one core_clk period
+        #(11.0);
+        @(ctl_tick);
+        edge_offset = int'($ceil((update_due - ($realtime + 1.5 * period_ns)) / period_ns));
+        if ((edge_offset - offset) % 2 != 0) begin
+          tck_stretch = 1;
+          update_due = update_due + period_ns;
+          edge_offset++;
+        end
+        if (edge_offset < offset)
+          fail($sformatf("write at an update: offset %0d is past at %0d", offset, edge_offset));
+        while (edge_offset > offset) begin
+          @(ctl_tick);
+          edge_offset = int'($ceil((update_due - ($realtime + 1.5 * period_ns)) / period_ns));
+        end
+        axil_awaddr = address;
+        axil_wdata = value;
+        axil_wstrb = 4'hf;
+        axil_awvalid = 1;
+        axil_wvalid = 1;
+        axil_bready = 1;
+        taken = axil_awready && axil_wready;
+        ctl_edge();
+        handshake_time = $realtime - 0.1;
+        axil_awvalid = 0;
+        axil_wvalid = 0;
+        if (ctl_reset) begin
+          ctl_edge();
+          ctl_rst_n = 0;
+          repeat (CTL_RESET_CYCLES) ctl_edge();
+          ctl_rst_n = 1;
+          axil_bready = 0;
+          axil_lock = 0;
+          id_read_after_ctl_reset(read_taken_edge, read_cycles);
+          axil_lock = 1;
+        end else begin
+          // counted to the ctl_clk edge that takes the response
+          for (int n = 1; n <= LSIB_WRITE_WAIT && !answered; n++) begin
+            ctl_edge();
+            if (axil_bvalid) begin
+              answered = 1;
+              answer_cycles = n + 1;
+              response = axil_bresp;
+            end
+          end
+          ctl_edge();
+        end
+        axil_bready = 0;
+      end
+    join
+    axil_lock = 0;
+    trap_write = 0;
+
+    measured = int'($ceil((update_edge_time - handshake_time) / period_ns));
+    if (measured != offset)
+      fail($sformatf("write at an update: the update edge is at offset %0d, %0d was asked for", measured, offset));
+    else if (offset >= LSIB_WRITE_FIRST && offset <= LSIB_WRITE_LAST)
+      lsib_write_offsets_seen[offset - LSIB_WRITE_FIRST] = 1;
+    if (!taken)
+      fail($sformatf("microcode write with the update at offset %0d: the port was not ready", offset));
+    if (lsib_open)
+      fail("the locking SIB did not shut");
+
+    if (ctl_reset) begin
+      if (read_taken_edge != id_read_taken_edge || read_cycles != id_read_cycles)
+        fail($sformatf("ID read after ctl_rst_n in a microcode write at offset %0d: taken at edge %0d after the offer and answered %0d cycles later, against %0d and %0d with the port idle",
+                       offset, read_taken_edge, read_cycles, id_read_taken_edge, id_read_cycles));
+      lsib_write_unanswered[word] = 1;
+      lsib_write_outcomes = {lsib_write_outcomes, $sformatf(" %0d: ended by ctl_rst_n, ID read taken at edge %0d and answered in %0d;",
+                                                            offset, read_taken_edge, read_cycles)};
+      return;
+    end
+
+    if (!answered)
+      outcome = "not answered";
+    else if (response == 2'b00)
+      outcome = $sformatf("OKAY in %0d", answer_cycles);
+    else
+      outcome = $sformatf("response %0d in %0d", response, answer_cycles);
+    if (answered && response == 2'b10)
+      outcome = $sformatf("SLVERR in %0d", answer_cycles);
+    lsib_write_outcomes = {lsib_write_outcomes, $sformatf(" %0d: %s;", offset, outcome)};
+    if (!answered)
+      fail($sformatf("microcode write with the update at offset %0d not answered in %0d ctl_clk cycles", offset,
+                     LSIB_WRITE_WAIT));
+    else if (response != 2'b00 && response != 2'b10)
+      fail($sformatf("microcode write with the update at offset %0d answered %0d", offset, response));
+    else if ((response == 2'b00 && answer_cycles != 5 && answer_cycles != 6) || (response == 2'b10 && answer_cycles != 3))
+      fail($sformatf("microcode write with the update at offset %0d answered %0d ctl_clk cycles after it was taken",
+                     offset, answer_cycles));
+    if (answered && response == 2'b00)
+      model.microcode[CODE_PROBE_START + word] = value;
+  endtask
+
+  // test_mode falls with the locking SIB shut, so the forced reset follows;
+  // then each word reads as its answer gave and every tile runs the words
+  task automatic lsib_write_round_end();
+    longint seen;
+    @(after_edge);
+    test_mode = 0;
+    repeat (8)
+      @(core_tick);
+    forced_reset_seen();
+    repeat (40)
+      @(core_tick);
+    wait_status(STATUS_INIT_BUSY, 0, 2000, seen);
+    for (int k = 0; k < CODE_PROBE_WORDS; k++) begin
+      bit [15:0] address = REG_UCODE + 16'(4 * (CODE_PROBE_START + k));
+      bit [31:0] data;
+      reg_read(address, data);
+      if (lsib_write_unanswered[k] && (data == code_probe_word(k, 0) || data == code_probe_word(k, 1)))
+        model.microcode[CODE_PROBE_START + k] = data;
+      else if (data != model.microcode[CODE_PROBE_START + k])
+        fail($sformatf("microcode word %0d reads %h after test mode, expected %h", CODE_PROBE_START + k, data,
+                       model.microcode[CODE_PROBE_START + k]));
+      lsib_write_unanswered[k] = 0;
+    end
+    code_probe_on_every_tile();
+  endtask
+
+  task automatic lsib_write_round_start();
+    lsib_open_with_key();
+    @(after_edge);
+    test_mode = 1;
+    repeat (300)
+      @(core_tick);
+  endtask
+
+  task automatic test_lsib_write();
+    int offset = LSIB_WRITE_FIRST;
+    watchdog_cycles = 400000;
+    power_up(0);
+    load_code_probe();
+    ctl_reset_pulse(CTL_RESET_CYCLES);
+    id_read_after_ctl_reset(id_read_taken_edge, id_read_cycles);
+    note($sformatf("ID read after ctl_rst_n with the port idle: taken at edge %0d after the offer, answered %0d cycles later",
+                   id_read_taken_edge, id_read_cycles));
+    if (id_read_cycles != 3)
+      fail($sformatf("ID read after ctl_rst_n with the port idle answered %0d cycles after it was taken", id_read_cycles));
+
+    // the first round writes 1 << k into word k, the second writes the first
+    // words back to 0
+    lsib_write_round_start();
+    for (int k = 0; k < CODE_PROBE_WORDS; k++) begin
+      if (!lsib_open)
+        lsib_open_with_key();
+      write_at_update(offset, k, 1, 0);
+      offset++;
+    end
+    note($sformatf("microcode writes by offset of the update that shuts the locking SIB:%s", lsib_write_outcomes));
+    lsib_write_round_end();
+
+    lsib_write_outcomes = "";
+    lsib_write_round_start();
+    for (int k = 0; offset <= LSIB_WRITE_LAST; k++) begin
+      if (!lsib_open)
+        lsib_open_with_key();
+      write_at_update(offset, k, 0, 0);
+      offset++;
+    end
+    lsib_open_with_key();
+    write_at_update(2, CODE_PROBE_WORDS - 1, 0, 1);
+    // the trap bit shuts the locking SIB at the update as well, and keeps it
+    // shut to the end of the run
+    lsib_open_with_key();
+    write_at_update(3, CODE_PROBE_WORDS - 2, 0, 0, 1);
+    if (!trap_sprung)
+      fail("the trap did not spring");
+    note($sformatf("microcode writes by offset of the update that shuts the locking SIB:%s", lsib_write_outcomes));
+    lsib_write_round_end();
+
+    for (int k = LSIB_WRITE_FIRST; k <= LSIB_WRITE_LAST; k++)
+      if (!lsib_write_offsets_seen[k - LSIB_WRITE_FIRST])
+        fail($sformatf("no microcode write with the update at offset %0d", k));
+    check_counters();
+    check_memory();
+  endtask
+
   bit started = 0;
 
   task automatic finish_run();
@@ -3533,7 +3820,7 @@ module dispatch_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "throughput";
     if (!(test_name inside {"throughput", "virus", "locks", "memory", "tables", "reset_core", "reset_other", "bist",
-                            "lsib", "scan_guard"})) begin
+                            "lsib", "lsib_write", "scan_guard"})) begin
       fail($sformatf("no test named %s", test_name));
       $finish;
     end
@@ -3609,6 +3896,14 @@ module dispatch_tb;
     wait (started);
     if (test_name == "lsib") begin
       test_lsib();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "lsib_write") begin
+      test_lsib_write();
       finish_run();
     end
   end

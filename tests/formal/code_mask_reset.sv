@@ -51,6 +51,7 @@ module code_mask_reset #(
     .bist_active         (),
     .tables_invalidate   (),
     .code_read_block     (),
+    .code_load_hold      (),
     .code_mask           (code_mask),
     .scan_en_internal    ()
   );
