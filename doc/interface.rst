@@ -309,7 +309,8 @@ served after the core reset, unless it is a write refused for its strobe.
 
 A register access is carried out in the ``core_clk`` domain, so a register
 is answered three ``ctl_clk`` cycles after its transfer is taken, and a
-table word five or six. A ``ctl_rst_n`` alone ends any transaction in
+table word five or six, or seven for a microcode write while messages are
+dispatched. A ``ctl_rst_n`` alone ends any transaction in
 progress without a response; the access itself may or may not take effect.
 A ``core_rst_n`` while a transaction is waiting performs the access after
 the core reset instead; every access is idempotent, so the outcome is as if
