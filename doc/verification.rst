@@ -540,7 +540,7 @@ microcode cases of ``test=scan_guard``: a load that ends, without writing,
 once a ``test_mode`` change blocks code reads, so that a write with
 ``test_mode`` raised 5 or 7 cycles after its handshake is answered OKAY and
 leaves the word old in every copy; and a write in test mode sent to the
-copies instead of being refused, which is never answered. Two are caught by
+copies instead of being refused, which is then answered OKAY. Two are caught by
 ``test=lsib_write``: a write load that waits while code reads are blocked,
 as before the mend of writes that the locking SIB's shutting meets (*RTL
 freeze* in *Specification*), which leaves such a write unanswered (``not
@@ -701,16 +701,17 @@ them all.
      - ``write_release`` of ``ctl_axil`` (line 82) with its strobe term
        joined by OR instead of AND, so that a write is released as soon
        as its strobe is not ``4'hf`` and at once when it starts its access;
-       and three faults of ``fetch_unit`` and ``core_regs`` in microcode
-       writes across a ``test_mode`` change (see *Mutants*)
+       and four faults of ``fetch_unit`` and ``core_regs`` in microcode
+       writes across a ``test_mode`` change or the locking SIB's shutting
+       (see *Mutants*)
      - reported by both cases: the write whose data comes 4 cycles after
        its address is never answered (its address is dropped behind the
        refused write's strobe), and of four writes back to back one is
        never answered (it is taken while the one before it is in its
        access and dropped at that access's end); the microcode faults:
-       a write answered OKAY that reads old, a word that reads 0 after a
-       one-cycle ``test_mode`` pulse, and a write in test mode never
-       answered
+       a write answered OKAY that reads old, a write in test mode answered
+       OKAY, a write that the locking SIB's shutting meets never answered,
+       and words that read 0 after such a write
    * - ``check-flat-ir``
      - the top's power-virus drop at each tile copy added to the tile's
        own map, at most 2.4%, with a picture of each rail

@@ -3429,14 +3429,15 @@ module dispatch_tb;
       @(core_tick);
     forced_reset_seen();
     wait_status(STATUS_INIT_BUSY, 0, 2000, seen);
+    // refused: the row cannot be read for the merge while the locking SIB is shut
     if (!answered)
       fail("microcode write in test mode got no response");
-    else if (response == 2'b00)
-      model.microcode[word] = value;
     else if (response != 2'b10)
-      fail($sformatf("microcode write in test mode answered %0d", response));
+      fail($sformatf("microcode write in test mode answered %0d, expected SLVERR", response));
     else
       note("microcode write in test mode answered SLVERR");
+    if (answered && response == 2'b00)
+      model.microcode[word] = value;
     reg_read(address, data);
     if (data != model.microcode[word])
       fail($sformatf("microcode write in test mode, answered %0d: the word reads %h, expected %h", response, data,
