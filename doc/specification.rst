@@ -726,8 +726,8 @@ changed the microcode word loads of ``fetch_unit``, the code block of
 ``test_ctrl`` and the microcode copy's wrapper, so that a microcode write
 that the locking SIB's shutting meets in test mode is either refused or
 done in all four copies and answered in its usual time, shown by
-``test=lsib_write``, which failed before the change. On the RTL of commit
-``6158294`` the top testbench reaches 97.3% of lines and 96.8% of branches (landing checks on
-commit ``b311015``), and CI holds both to 90% on every landing. A later
+``test=lsib_write``, which failed before the change. On that RTL the top
+testbench reaches 97.6% of lines and 97.1% of branches (landing checks on
+commit ``d609814``), and CI holds both to 90% on every landing. A later
 change to the RTL needs a reason from a run report, a review finding or a
 failing test, which its commit message gives.

@@ -460,14 +460,16 @@ passed with ``+verilator+seed+2`` to ``+verilator+seed+5``, and
      - pass
      -
 
-The ten runs take 19 to 22 s together on the shared machine, the longest
-being ``test=lsib``, ``test=locks`` and ``test=bist`` at 4 to 5 s each
-(21.0 s run one after another with the sign-off's bench build of commit
-``b311015``, with ``test=scan_guard`` at 1.0 s; 44.5 s in the landing
-checks on that commit, run beside a tile layout of twelve threads, with
-``test=locks`` at 13.0 s, against the sign-off's 40 s). The turns by tile
-add about 1.2 s to ``test=memory``, and the microcode cases about 0.7 s to
-``test=scan_guard``.
+The eleven runs take 45.4 s one after another with the sign-off's bench
+build of commit ``d609814``, on the shared machine beside a tile layout of
+twelve threads and the landing checks, against the sign-off's 40 s: the
+longest are ``test=lsib_write`` at 13.2 s, ``test=locks`` at 8.3 s,
+``test=bist`` at 7.0 s and ``test=lsib`` at 6.8 s. The ten runs without
+``test=lsib_write`` took 21.0 s one after another on commit ``b311015``
+and take 32.1 s in this measurement, so the machine's load counts for
+about half as much again; ``test=lsib_write`` spends nearly all of its
+112 us of simulated time in 21 scans of 163 bits that open the locking
+SIB and 21 of 83 bits that shut it, at ``tck``'s 20 ns.
 
 The registered readies of ``msg_in``, ``mem_rsp`` and AXI4-Lite moved each
 reset rule of the bench from the pin to the pin as sampled at the last edge
@@ -487,7 +489,8 @@ Mutants
 
 The sign-off draw (default seed) takes about 17 minutes with ``-j 4``,
 including the equivalence proofs of the survivors. In the landing checks
-on commit ``b311015`` five drawn mutants are proved equivalent, two in the
+on commit ``d609814`` (RTL of commit ``17a28eb``; the same draw and the
+same survivors as on commit ``b311015``) five drawn mutants are proved equivalent, two in the
 draw of all modules and three in the control draw, and one is set aside by
 the tool. Each of them is redrawn. The survivors below are numbered as in
 that draw.
@@ -571,9 +574,13 @@ ports.
        chains of the netlist show.
    * - 19
      - ``sram_64x256`` of microcode copy 3, ``!read_block`` stuck at 1
-     - the macro is read in test mode, but the wrapper output stays
-       forced to 0 and every functional read loads the macro output again,
-       so only the macro pins change
+     - the macro is read while code reads are blocked, but the wrapper
+       output stays forced to 0 (``data_block``) but in the two cycles
+       that pass a microcode write's row to its merge; a first-row read
+       in those cycles reaches the fetch register only after the merge
+       has taken the write's row (as it does with code reads open), and
+       ``code_mask`` forces the fetch register's outputs to 0, so only the
+       macro pins and that register change
    * - 95
      - ``bist_engine`` of microcode copy 0, reset value of ``memory_ce``
        stuck at 1
