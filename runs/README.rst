@@ -9,8 +9,9 @@ pictures: ``tile_place.png``, ``tile_final.png``, ``top_place.png`` and
 and ``top_flat_ir_VSS.png``; overflow of the top's global route after the
 clock tree: ``top_congestion.png`` (run ``top-route-22``, the route
 stage's first global route). The tile's
-pictures are run ``tile-route-5``'s, the routed top picture run
-``top-route-27``'s and the flat IR maps run ``top-route-27``'s (``make check-flat-ir`` with the top's map from its fourth sign-off folder).
+placed picture is run ``tile-route-5``'s (``tile-route-7`` places the tile
+as ``tile-route-5`` did), its final picture run ``tile-route-7``'s, the
+routed top picture run ``top-route-27``'s and the flat IR maps run ``top-route-27``'s (``make check-flat-ir`` with the top's map from its fourth sign-off folder).
 
 .. list-table::
    :header-rows: 1
@@ -495,3 +496,23 @@ pictures are run ``tile-route-5``'s, the routed top picture run
      - 217 router violations after the detailed route, none after the second ECO route; LVS and routing pass; drc no marker on 361 of 1,804 windows
      - 80,900 cells
      - ``top-route-27.rst``
+   * - tile-route-7
+     - tile
+     - the tile rebuilt from an empty build folder on a newly installed machine (figures differ from the clock tree on); its sign-off run
+     - +27.4
+     - 0.0
+     - +15.0 (+14.9 at sign-off)
+     - none
+     - clean (SIGNOFF PASS, 27 checks)
+     - 51,617 cells
+     - ``tile-route-7.rst``
+   * - top-route-28
+     - top
+     - the top on the RTL of commit ``17a28eb`` from an empty build folder, on ``tile-route-7``'s views; not finished: through the detailed route and the first ECO round's repair (-20.7, +9.0 on its estimate); netlist runs on its clock tree's netlist
+     - -194.5 routed and extracted (-5.0 after the clock tree)
+     - -11,391.0
+     - -47.8 routed and extracted (+14.1 after the clock tree)
+     - 315 gcells at the global route
+     - 1 router violation after the detailed route (M3 spacing)
+     - 79,136 cells
+     - ``top-route-28.rst``

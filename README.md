@@ -16,76 +16,77 @@ and `dispatch_top`, which holds the eleven SRAMs on a central spine.
 
 The design is **not signed off**: the tile is, the top is not. The RTL was
 frozen at commit `6c8b84f` and changed at commit `0988a2e` to mend four
-defects and at commit `6158294` to mend microcode writes across a
-`test_mode` change, each with a testbench case that failed before (see
-*RTL freeze* in the specification). A later change needs a reason from a run report, a
-review finding or a failing test. No ECO script or patch stands outside
-the flow: every ECO of the top is a stage of `make top-final`.
+defects, at commit `6158294` to mend microcode writes across a
+`test_mode` change and at commit `17a28eb` to mend microcode writes that
+the locking SIB's shutting meets in test mode, each with a testbench case
+that failed before (see *RTL freeze* in the specification). A later change
+needs a reason from a run report, a review finding or a failing test. No
+ECO script or patch stands outside the flow: every ECO of the top is a
+stage of `make top-final`.
 
 The tile is routed to GDS with its views on the current RTL, and its
-sign-off run gives SIGNOFF PASS in every mode (runs `tile-route-5` and,
-on the rebuilt GDS that the top holds, `tile-route-6`: setup
-+29.8 ps at SS, hold +15.0 ps at FF, static drop 0.31%, DRC and LVS
-clean, equivalence with `code_mask` free). It is the tile that `make`
-builds from a clean checkout of the current scripts, in about two hours
-and ten minutes from synthesis to views; run `tile-route-6` rebuilt it
-from an empty build folder and repeated every figure of `tile-route-5`.
+sign-off run gives SIGNOFF PASS in every mode (run `tile-route-7`, the
+GDS that `make` builds from a clean checkout of the current scripts in
+about two and a half hours from synthesis to views: setup +27.4 ps at SS,
+hold +14.9 ps at FF, static drop 0.31%, DRC and LVS clean, equivalence
+with `code_mask` free). Its figures from the clock tree on differ from
+those of runs `tile-route-5` and `tile-route-6` with the same scripts on
+a newly installed machine; the cause was not found.
 
-The top on the current RTL is run `top-route-27`, made by `make top-final`
-from an empty build folder on the tile views of run `tile-route-6`. Placed,
-setup was +12.1 ps at SS and hold +14.1 ps at FF; after the clock tree
--5.4 ps and +10.1 ps (skew 83.1 ps at SS). The global route overflows in
-404 gcells, nearly all under the SRAM row at the mouths of the microcode
-channels, and the detailed route left 217 router violations (setup
--227.4 ps and hold -38.5 ps extracted). Two ECO rounds, each with a full
-route of the repaired top and a stage that changes only cells' threshold
-flavours, end with no router violation, and the final stage reads setup
-+1.9 ps at SS and hold +9.2 ps at FF; 80,900 cells, 1.3% of them SLVT,
-clock skew 154.1 ps at SS.
+The last finished layout of the top is run `top-route-27`, on the RTL of
+commit `6158294`, before the change of commit `17a28eb`; every top layout
+figure below that names it is of that RTL. Made by `make top-final` on the
+tile views of run `tile-route-6`, it ends with no router violation, setup
++1.9 ps at SS and hold +9.2 ps at FF; 80,900 cells, 1.3% of them SLVT.
+Its sign-off passes every check but electrical (93 pins over the slew
+limit at SS, worst 0.693 ns against 0.32 ns, and one pin 0.05 fF over its
+capacitance limit), with slack in every mode and corner (setup +1.89 ps,
+output setup +4.3 ps, hold +10.0 ps), drc with no marker on 361 of 1,804
+windows, power 211.7 mW and IR drop 1.84% against 1.9%. The project's flat
+timing on its netlists fails setup by 252.5 ps at SS on paths into the
+tiles, and the R8 netlist run on its global route's netlist fails on a
+handler table entry seen on `nbr_out_data` in test mode.
 
-Its sign-off runs, in three folders side by side, pass lock, design,
-bench, goals, size, equivalence (6 of 6), the RTL match, gatesim (20 of
-20), structure, crossings (10 of 10), placement, macros, grid, LVS,
-parasitics, corners, routing (no violation, no open net), clocks, sdc,
-constrained and exceptions, and slack in every mode and corner: setup
-+1.89 ps at SS, output setup +4.3 ps, hold +10.0 ps at FF. Electrical is
-open: 93 pins over the slew limit at SS (worst 0.693 ns against 0.32 ns)
-and one pin 0.05 fF over its capacitance limit. The drc check, on 361 of the die's 1,804 windows, finds no marker. Power, IR
-drop and levels, run again once the tile's own sign-off run had judged
-the GDS of run `tile-route-6` (SIGNOFF PASS, 27 checks), pass: 211.7 mW
-(64.7 mW of it the SRAMs' estimate and 107.8 mW the eight tiles at the 13.47 mW of their own run), 1.84% on VSS and 1.37%
-on VDD against 1.9%. Electrical is then the top's only failing check, open in
-`signoff/pending`: the slew and capacitance limits are not met, so the
-top is not signed off.
-The project's flat timing on the same netlists fails setup by 252.5 ps
-at SS on paths into the tiles, where sign-off times the tiles by their
-Liberty views, and passes hold; flat static drop passes (1.84% on VSS
-against 2.4%); on the global route's netlist the scan
-shift and R9 netlist runs pass and the R8 netlist run fails on a handler
-table entry seen on `nbr_out_data` in test mode.
+The top on the current RTL is run `top-route-28`, made by `make
+top-final` from an empty build folder on the tile views of run
+`tile-route-7`, and not finished: placed, setup +1.6 ps at SS and hold
++14.1 ps at FF; after the clock tree -5.0 ps and +14.1 ps (skew 102.5 ps
+at SS); the global route overflows in 315 gcells, nearly all under the
+SRAM row at the mouths of the microcode channels; the detailed route
+leaves one router violation (setup -194.5 ps and hold -47.8 ps
+extracted), and the first ECO round's repair reads -20.7 ps and +9.0 ps
+on its estimate. The route of that repair, the second round, the final
+stage and sign-off have not run to an end. Its
+chain order puts flip-flops that drive `nbr_out_data` and `axil_rdata`
+downstream of code flip-flops on two of the chains into the tiles' masked
+chains, so a shift in test mode carries code flip-flops' bits to those
+ports (`runs/top-route-28.rst`); nothing was changed for it. On its clock
+tree's netlist the scan shift and R9 netlist runs pass; the R8 run had
+not ended, and its dump of the output ports in test mode holds no table
+word. The top on the current RTL is not signed off.
 
 Open items stand in `signoff/pending`, and the table below gives each
 target against the latest measured figure and the run that made it.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.941 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput` in the sign-off run of `top-route-27` (RTL of commit `6158294`) |
-| header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput` in the sign-off run of `top-route-27` |
-| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commits `b311015` and `fc96640`; `tile-route-5` |
-| coverage of the top's RTL | 90% of lines and branches | 97.3% of lines, 96.8% of branches | `make ci` on commits `b311015` and `fc96640` |
-| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 49,952 by the size check's count (49,971 in the synthesis log), flattened before mapping with the test controller and the IEEE 1687 network kept whole; size check passed | `top-route-27` |
-| tile cells at synthesis | at most 1.5 x 50,000 | 45,534 (size check passed) | `tile-route-5` |
-| top setup slack at SS, placed, ideal clocks | -56 ps | +12.1 ps placed, -5.4 ps after the clock tree; +1.89 ps routed, at sign-off | `top-route-27` |
-| top hold slack at FF, placed | 0 ps | +14.1 ps placed, +10.1 ps after the clock tree; +10.0 ps routed, at sign-off | `top-route-27` |
-| spine tracks at SRAM columns (R11) | no overflow | 404 overflowing gcells at the global route after the clock tree, 396 of them under the SRAM row at the microcode channels' south mouths; the detailed route left 217 router violations and the ECO rounds' full routes 1 and none | `top-route-27` |
+| message interval, 32-instruction handlers, no lock conflict | at most 2.5 cycles | 1.941 (the worse of all lock addresses in bank 0 and spread addresses) | bench `test=throughput` in the landing checks on commit `d609814` (RTL of commit `17a28eb`) |
+| header to first instruction, uncontended | at most 9 cycles | 8 | bench `test=throughput` in the landing checks on commit `d609814` |
+| testbench mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; tile's modules 26 of 30, 17 of 20 | `make ci` on commit `d609814`; `tile-route-7` |
+| coverage of the top's RTL | 90% of lines and branches | 97.6% of lines, 97.1% of branches | `make ci` on commit `d609814` |
+| top cells at synthesis (own logic) | at most 1.5 x 36,000 | 49,689 by the size check's count (49,709 in the synthesis log), flattened before mapping with the test controller and the IEEE 1687 network kept whole; size check passed | `top-route-28` (`signoff run --only size` on its synthesis) |
+| tile cells at synthesis | at most 1.5 x 50,000 | 45,534 (size check passed) | `tile-route-7` |
+| top setup slack at SS, placed, ideal clocks | -56 ps | current RTL: +1.6 ps placed, -5.0 ps after the clock tree; RTL of commit `6158294`: +12.1 ps placed, -5.4 ps after the clock tree, +1.89 ps routed, at sign-off | `top-route-28`; `top-route-27` |
+| top hold slack at FF, placed | 0 ps | current RTL: +14.1 ps placed, +14.1 ps after the clock tree; RTL of commit `6158294`: +14.1 ps placed, +10.1 ps after the clock tree, +10.0 ps routed, at sign-off | `top-route-28`; `top-route-27` |
+| spine tracks at SRAM columns (R11) | no overflow | current RTL: 315 overflowing gcells at the global route after the clock tree, 312 of the 325 in the congestion report under the SRAM row at the microcode channels' south mouths; RTL of commit `6158294`: 404, and the detailed route left 217 router violations and the ECO rounds' full routes 1 and none | `top-route-28`; `top-route-27` |
 | top outline | rectangle, about 400 x 240 um | 400.24 x 437.18 um, spine 225.50 um, tile rows 2.16 um from the north and south edges, tile columns at 0, 100.08, 200.16 and 300.24 um, bumps 8 x 9 at 50 um from (25.00, 18.59) um | `top-place-9`, `top-route-22`, `top-route-27` |
 | tile width | multiple of 100 um | 100.00 x 103.68 um | `tile-eco-4` |
-| SLVT cells per level | at most 25% | top 1.3% (1,040 of 80,900 cells); tile 0.6% (313 of 51,684) | `check-vt-top` on `top-route-27`; `check-vt-tile` on `tile-route-5` |
-| static IR drop, tile, power virus | at most 0.5% | 0.31% | `tile-route-5` |
+| SLVT cells per level | at most 25% | top 1.3% (1,040 of 80,900 cells); tile 1.1% (565 of 51,617) | `check-vt-top` on `top-route-27`; the final stage of `tile-route-7` |
+| static IR drop, tile, power virus | at most 0.5% | 0.31% | `tile-route-7` |
 | flat static IR drop, power virus | at most 2.4% | VDD 1.37%, VSS 1.84% (12.86 mV at the handler table SRAM); inside the tiles at most 0.92% (`runs/top_flat_ir_*.png`) | `check-flat-ir` on `top-route-27` |
-| tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +29.8 ps at SS, hold +15.0 ps at FF, slew, DRC, LVS, equivalence with `code_mask` free, IR 0.31%, power 13.47 mW, clock skew 32.7 ps, gatesim, mutants 26 of 30 and 17 of 20, figures within 2% of the record) | `tile-route-6`, the GDS of the scripts and RTL of commit `0988a2e` (the tile's RTL is unchanged since) |
+| tile sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +27.4 ps at SS, hold +14.9 ps at FF, slew, DRC, LVS, equivalence with `code_mask` free, IR 0.31%, power 13.53 mW, clock skew 34.4 ps, gatesim, mutants 26 of 30 and 17 of 20, figures within 2% of the record) | `tile-route-7`, the GDS of the scripts and tile RTL of commit `0988a2e` (the tile's RTL is unchanged since) |
 | static IR drop, top, power virus | at most 1.9% | 1.84% (12.9 mV) on VSS, 1.37% on VDD (IR check passed) | `top-route-27` |
-| top sign-off, every mode | SIGNOFF PASS | not signed off: every check but coverage and mutants (run in the landing checks on the same RTL) in four folders; electrical open (93 pins over the slew limit at SS, one over the capacitance limit); every other check passes, slack in every mode (setup +1.89 ps, output setup +4.3 ps, hold +10.0 ps), drc with no marker on 361 of 1,804 windows, power 211.7 mW, IR 1.84%, levels | `top-route-27` |
+| top sign-off, every mode | SIGNOFF PASS | not signed off. On the current RTL no sign-off run has been made (run `top-route-28` is not finished). On the RTL of commit `6158294`, every check but coverage and mutants (run in the landing checks on that RTL) in four folders; electrical open (93 pins over the slew limit at SS, one over the capacitance limit); every other check passes, slack in every mode (setup +1.89 ps, output setup +4.3 ps, hold +10.0 ps), drc with no marker on 361 of 1,804 windows, power 211.7 mW, IR 1.84%, levels | `top-route-27` |
 
 Figures marked as estimates rest on the SRAMs' typical-only views and on
 the stated SRAM power estimate.
@@ -94,7 +95,7 @@ the stated SRAM power estimate.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design` on the tile, the bench at `LANES` of 5 and 3 (`check-lanes`), the BIST status crossing cases (`check-status-crossing`), the bench on copies of the RTL with planted faults of AXI4-Lite writes and of microcode writes across a `test_mode` change, which it must report (`check-bench-faults`), the tile through global placement, `signoff run --early` on both levels, and the tile's floorplan check with its planted faults |
+| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design` on the tile, the bench at `LANES` of 5 and 3 (`check-lanes`), the BIST status crossing cases (`check-status-crossing`), the bench on copies of the RTL with planted faults of AXI4-Lite writes and of microcode writes across a `test_mode` change or the locking SIB's shutting, which it must report (`check-bench-faults`), the tile through global placement, `signoff run --early` on both levels, and the tile's floorplan check with its planted faults |
 | `make model` | the two Murphi models of the lock protocol (needs `rumur`) |
 | `make tile-place`, `make top-place` | each level to a placed database under `build/` (the top's stage ends with a global route of the placed top and the spine check) |
 | `make tile-views`, `make top-final` | the tile to GDS with its LEF and Liberty views; the top through its clock tree, routing, two rounds of the ECO and threshold stages, and GDS |
