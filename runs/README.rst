@@ -516,3 +516,13 @@ routed top picture run ``top-route-27``'s and the flat IR maps run ``top-route-2
      - 1 router violation after the detailed route (M3 spacing)
      - 79,136 cells
      - ``top-route-28.rst``
+   * - tile-route-8
+     - tile
+     - the tile rebuilt from an empty build folder on a slower machine (5 h 01 min, detailed routes 2.4 times the CPU time); every stage's figures as ``tile-route-7``'s
+     - +27.4
+     - 0.0
+     - +15.0
+     - none
+     - no router violation
+     - 51,617 cells
+     - ``tile-route-8.rst``

@@ -26,8 +26,9 @@ stage of `make top-final`.
 
 The tile is routed to GDS with its views on the current RTL, and its
 sign-off run gives SIGNOFF PASS in every mode (run `tile-route-7`, the
-GDS that `make` builds from a clean checkout of the current scripts in
-about two and a half hours from synthesis to views: setup +27.4 ps at SS,
+GDS that `make` builds from a clean checkout of the current scripts,
+from synthesis to views in 2 h 25 min, or 5 h 01 min with the same
+figures on the slower machine of run `tile-route-8`: setup +27.4 ps at SS,
 hold +14.9 ps at FF, static drop 0.31%, DRC and LVS clean, equivalence
 with `code_mask` free). Its figures from the clock tree on differ from
 those of runs `tile-route-5` and `tile-route-6` with the same scripts on
@@ -63,7 +64,10 @@ chains, so a shift in test mode carries code flip-flops' bits to those
 ports (`runs/top-route-28.rst`); nothing was changed for it. On its clock
 tree's netlist the scan shift and R9 netlist runs pass; the R8 run had
 not ended, and its dump of the output ports in test mode holds no table
-word. The top on the current RTL is not signed off.
+word. Run `top-route-29` makes the top again from an empty build folder,
+with the same scripts, on the views of run `tile-route-8` (whose figures
+are those of run `tile-route-7`); it had not passed its synthesis when
+this was written. The top on the current RTL is not signed off.
 
 Open items stand in `signoff/pending`, and the table below gives each
 target against the latest measured figure and the run that made it.
