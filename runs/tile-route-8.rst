@@ -76,4 +76,10 @@ recorded.
 
 ``make top-final THREADS=12`` was started on these views at 19:11 (run
 ``top-route-29``), and ``signoff run signoff/dispatch_tile.toml -j 3`` on
-this build's GDS beside it; neither had ended when this record was written.
+this build's GDS beside it. Through placement the top printed the figures
+of run ``top-route-28`` (synthesis 49,709 cells, floorplan 49,756 at 60.3%,
+global placement -437.6 and -37.2 ps, placement +1.6 and +14.1 ps with
+72,938 cells; ``signoff run --only size`` on its synthesis passes, counting
+49,690 cells against at most 54,000, one more than in that run's record with
+the same synthesis figure, which was not traced). Its clock tree stage and
+the tile's sign-off run had not ended when this record was written.

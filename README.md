@@ -66,7 +66,9 @@ tree's netlist the scan shift and R9 netlist runs pass; the R8 run had
 not ended, and its dump of the output ports in test mode holds no table
 word. Run `top-route-29` makes the top again from an empty build folder,
 with the same scripts, on the views of run `tile-route-8` (whose figures
-are those of run `tile-route-7`); it had not passed its synthesis when
+are those of run `tile-route-7`); through placement it printed the
+figures of run `top-route-28` (49,709 cells at synthesis, setup +1.6 ps
+and hold +14.1 ps placed), and its clock tree stage had not ended when
 this was written. The top on the current RTL is not signed off.
 
 Open items stand in `signoff/pending`, and the table below gives each
